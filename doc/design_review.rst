@@ -1,0 +1,238 @@
+.. ============================================================================
+.. design_review.rst  Failing cases against the design and their fixes
+.. ============================================================================
+
+=============================
+Spinebill-ULFE design review
+=============================
+
+1 Cases
+=======
+
+Each case below was worked through the design step by step and fails as stated.
+The following table gives each case with its severity, the fix or the reason
+for none, and the testbench run or flow run that covers it. Section numbers
+refer to the interface specification unless the block specification is named.
+Rows marked open are not yet fixed in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 30 16
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - **Wires over the inner banks.** About 217 north-south nets had to
+       cross bank 2 on TopMetal1, which holds about 150 tracks after the
+       supply straps. A detour would load ``A_DOUT`` with about 0.3 pF
+       against the macro's 64 fF limit.
+     - high
+     - TopMetal1 over banks 1 and 2 carries only the ``A_DOUT`` of banks 0
+       and 3, with the supply straps placed around it. Every other net past
+       the stack runs in the east column (block specification 7.3).
+     - floorplan and global route (layer of every ``A_DOUT`` net),
+       placement timing of the bank read path
+   * - **FIFO after a reset of one domain.** With both FIFO pointers at 6, a
+       sample reset returned the write pointer to 0 and the core computed 10
+       stale words to read. A core reset alone re-read 6 used words.
+     - high
+     - Either reset empties both FIFO sides and both pointer synchronizers,
+       and the core reads only while it sees neither reset. A sample reset
+       ends symbol timing and raises ``SAMPLE_GAP``. Minimum length
+       8 ``clk_sample`` periods (3.1, block specification 2.2).
+     - reset_core, reset_sample, reset_both
+   * - **Unwritten memory words.** After a core reset and a new
+       configuration, the first inter-pilot correlation read power-up data
+       from the other estimate store and stepped the track frequency at
+       random.
+     - high
+     - A flag for each aircraft marks valid previous estimates and written
+       track state. The first correlation after a reset or a configuration
+       is skipped, and the track starts from the configured values.
+     - reconfig, gate-level runs from random memory contents
+   * - **Rotated sample overflow.** I = Q = 32,767 at 45 degrees gives
+       I' = 46,340, which wrapped to -19,196 in the model and the RTL alike.
+     - high
+     - I' and Q' saturate to 16 bits after rounding. The accumulators still
+       wrap (6.2).
+     - saturation
+   * - **Window start on the bank write.** A's last read held bank 3 while
+       B's last sample (address 1611) reached the FIFO head. Judging arrival
+       on the delayed bank write started B one cycle after the model.
+     - medium
+     - A sample arrives when it reaches the FIFO head, for the window start
+       and the stale rule (4.1, 5.5).
+     - collision
+   * - **Spread offsets.** One aircraft at offset 0 and eleven at 100
+       samples, each started as soon as ready, put about 7,128 cycles
+       between the first and last FFT word against the limit of 6,150.
+     - medium
+     - Windows are sorted by offset and run back to back from the first
+       cycle at which all have arrived. The offset range 0 to 1,023 follows
+       from that rule and the buffer depth (block specification 5.2).
+     - workload
+   * - **Output FIFO depth.** A five-word FIFO with about seven words in
+       flight allowed five reads in nine cycles, and twelve aircraft took
+       about 11,000 cycles.
+     - medium
+     - Ten credits against the eight that one word a cycle needs (5.3,
+       block specification 5.3).
+     - workload
+   * - **Window overwritten under backpressure.** With the first sample
+       1,900 samples old, ``fft_ready`` low after word 100 for about 3,750
+       cycles let sample s+110 be overwritten. The FFT got 402 words from
+       about 270 us later without a flag.
+     - medium
+     - The stale rule is checked on every request. A window that reaches it
+       is cut with ``fft_last``, the symbol's other stale windows are
+       skipped, and events report both (5.4).
+     - backpressure
+   * - **Packets without framing.** A core reset after a header and one
+       payload word made the parser take the next payload word as a header,
+       and every later packet was cut in the wrong place.
+     - medium
+     - ``pkt_in_last`` and ``pkt_out_last`` frame every packet. After a
+       reset, an unknown type or a wrong length the parser drops words up to
+       the next last word and sends an error reply (9.1).
+     - packets, reset_core
+   * - **Core size.** The first core of 1,045 by 3,130 um reached 53% only
+       with the cells after the tree and repair, and 49 to 50% at the
+       floorplan.
+     - medium
+     - The core is sized for 53% at the floorplan from the synthesized
+       cells, flip-flops at scan size, and the macros (block specification
+       7.1).
+     - floorplan, utilization check in CI
+   * - **Slow readout overrun.** ``est_ready`` low across two pilot symbols
+       let new estimates overwrite words not yet read, since ``pilot_`` has
+       no ready.
+     - medium
+     - Estimates must be read out before the aircraft's pilots of the symbol
+       after next. A readout that falls behind is cut with ``est_last`` and
+       raises ``READOUT_CUT`` (7.5).
+     - est_stall
+   * - **Phase reload between windows.** Reloading the lane's final phase
+       lost the 36 samples between windows, so the loop settled at 1.07
+       times the true Doppler (2,141 Hz for 2,000 Hz).
+     - high
+     - Each window's load advances phase and frequency from the previous
+       window's first sample by the real sample count (6.1).
+     - workload, reconfig
+   * - **Window move read as Doppler.** A one-sample window move rotated bin
+       k by k/512 turn, and with pilots near bin 110 the inter-pilot
+       correlation read about 3.0 kHz of residual frequency.
+     - medium
+     - Ct is skipped for a symbol whose offset differs from that of the
+       previous symbol (7.4, 8.1). The timing dither case below stays open.
+     - pilots
+   * - **Symbol timing after a sample reset.** After a sample reset around
+       sample 200 the core took sample 202 as the symbol start, and every
+       later window spanned two OFDM symbols.
+     - high
+     - ``dfe_start`` flags each symbol's first sample through the FIFO.
+       After any reset, symbol timing starts only at a flagged sample (4.1,
+       4.3).
+     - reset_sample
+   * - **Asynchronous clear of running core logic.** ``rst_sample_n``
+       cleared the core's read pointer and pointer synchronizer through an
+       asynchronous reset while the scheduler sampled them. Recovery and
+       removal checks cover only the release.
+     - high
+     - Each reset reaches the other domain only as data. Each side clears
+       its FIFO pointers synchronously, and the write-pointer clear waits for
+       the second ``clk_sample`` edge (3.1, block specification 2.2).
+     - reset_sample, reset_core, reset_both, crossings check
+   * - **Skipped or cut windows in the loop.** A window skipped under
+       backpressure let symbol s+2 be correlated with s as if adjacent, so a
+       1 kHz residual read as 2 kHz. Pilots of a cut window looked good.
+     - medium
+     - The window queue carries the symbol number and the cut flag. A cut
+       window's group is not good, and Ct needs estimates of symbol n-1
+       (7.2, 7.4).
+     - backpressure, pilots
+   * - **Predicted offsets of 512 samples or more.** ``offset_pred`` is
+       unsigned with 6 fraction bits, but 8.3 sign-extends it. A value of
+       600.0 (0x9600) gives (-27,136 + 32) >> 6 = -424, clamped to 0, so the
+       window is read 600 samples early.
+     - high
+     - Open. Zero-extend ``offset_pred`` in 8.3.
+     - workload, with offsets above 511 set through ``offset_pred``
+   * - **Timing dither starves the frequency loop.** At a true delay of
+       100.5 samples with ``kp_t`` = 2 and ``ki_t`` = 4, the integral timing
+       loop of 8.3 moves o(a) between 100 and 101 on every symbol, or on
+       every second symbol when the update lands after the next batch is
+       formed. Ct is then skipped on every symbol or on half of them.
+     - high
+     - Open. Remove the known rotation of each Ct product for the offset
+       step instead of skipping the correlation.
+     - pilots
+   * - **Configuration during a pilot group.** A configuration whose sixth
+       cycle falls between the first and last pilot of the same aircraft's
+       group clears ``prev_valid``. The group, judged at its first pilot,
+       sets it again at its last pilot and sends its update. The next group,
+       rotated with the new phase, is correlated against the old one. A
+       quarter-turn phase step gives E = 2^21, 3,750 Hz before the loop
+       shifts.
+     - medium
+     - Open. Carry a configuration count for each aircraft in the window
+       queue entry, and treat a group or update of an older count as not
+       good.
+     - reconfig
+   * - **Pilot group longer than 32.** 7.4 writes pilot i to word a*32 + i
+       for every pilot of a group. A lost ``pilot_last`` merges two windows
+       into one group of 64 pilots, whose pilots 32 to 63 overwrite the next
+       aircraft's words in the same store without ``READOUT_CUT``. The merged
+       group takes one queue entry for two windows, so every later group
+       takes the wrong entry and fails until a core reset.
+     - medium
+     - Open. Write only pilots 0 to 31, and realign the window queue after a
+       group of the wrong length.
+     - pilots
+   * - **Output frames cut by a core reset.** A track reply (0x83, four
+       payload words) has its header and two words taken when ``rst_core_n``
+       falls. The next reply is a two-word error or event reply, so the host
+       sees five words ending in last, a valid track reply with rate
+       0xFF000001 and phase 1. FFT windows and readouts are cut without
+       ``fft_last`` or ``est_last`` in the same way.
+     - medium
+     - Open. State in 3.1 that the FFT, the equalizer and the host's reply
+       parser are reset with ``rst_core_n``, or that each drops a partial
+       frame at a core reset.
+     - reset_core
+   * - **Stale rule aliasing.** 5.4 judges a sample by (W - j) mod 2^16, and
+       only when a request is made. ``fft_ready`` low for 65,000 sample
+       times after a request of a sample 1,000 samples old leaves an age of
+       66,000 mod 65,536 = 464. The next request reads a sample 65,536 newer
+       with no cut and no event.
+     - low
+     - Open. Evaluate the stale rule in every cycle for the next request and
+       hold it until the window ends.
+     - backpressure
+   * - **Update and packet operation in one cycle.** A request whose last
+       word is taken in p_last+22 makes its operation arrive in p_last+23
+       with the track update, and 8.4 orders operations only by arrival. The
+       order moves the configure or position reply by six cycles and the
+       update latency between 19 and 25 cycles.
+     - low
+     - Open. Give the track update priority on a tie.
+     - packets
+   * - **Load cycle after a skipped window.** 6.1 takes a window's load
+       cycle from the first request of the previous window, which a skipped
+       window or one dropped at a sample gap never makes. A command applied
+       before the load instead of on top of it moves the next window's phase
+       by N times the command's frequency step.
+     - low
+     - Open. Define the load cycle for these windows, for example as the
+       cycle in which the previous window ended, was skipped or was dropped.
+     - backpressure, reset_sample
+   * - **Lane state outside the area estimate.** 6.1 keeps 113 bits of lane
+       state for each of 16 aircraft, 1,808 scan flip-flops or 0.125 mm2,
+       against a scheduler estimate of 1,500 cells. With its read
+       multiplexers and load arithmetic the block comes to about 39,000
+       cells and 0.82 mm2, and 53% needs about 1,070 by 3,200 um instead of
+       1,010 by 3,030 um.
+     - medium
+     - The estimates in the block specification (3, 7.1) are raised. Trial
+       synthesis fixes the outline.
+     - trial synthesis and floorplan
