@@ -186,8 +186,9 @@ high first in cycle g), no sample arrives while the flag is high, and in cycle
 g+1, once for each rise:
 
 * a window that has requested at least one word makes its next request, when it
-  has a credit, as a cut word (section 5.4), and the other windows of its batch
-  are dropped without requests;
+  has a credit, as a cut word (section 5.4), and every other window of the
+  batch is dropped without requests, also when the batch has been formed but has
+  made no request yet;
 * the start queue is emptied, and no batch is formed while the flag is high;
 * the symbol number rises by one, so that no symbol before the gap is adjacent
   to one after it, and the event ``SAMPLE_GAP`` is raised.
@@ -371,14 +372,16 @@ first bit gives s0 and the second s1, with bit 0 meaning +1 and bit 1 meaning
 -------------------
 
 Estimates of symbol number n are written to store n mod 2, word a*32 + i, for
-pilot i of aircraft a, in cycle p+2, whether or not the group turns out good.
+pilot i of a group whose queue entry names aircraft a, in cycle p+2, whether or
+not the group turns out good. A group that found no entry writes nothing, and
+pilots after the 32nd are not written.
 For each aircraft the block keeps a flag ``prev_valid`` with the symbol number,
 offset and configuration epoch of its last good group. At the last pilot of a
 good group these take the group's values. A group that is not good clears the
 flag, and so does a configuration of the aircraft.
 
-The epoch is a 2-bit count for each aircraft that rises with each
-configuration. A window carries the epoch of its aircraft in its load cycle X,
+The epoch is a 2-bit count for each aircraft that rises at the end of the sixth
+cycle of each configure operation (section 8.4). A window carries the epoch of its aircraft in its load cycle X,
 through the window queue, to its group. A group whose epoch differs from the
 aircraft's epoch at its last pilot was derotated under an older configuration:
 it is read out, but it neither sets ``prev_valid`` nor makes a track update.
@@ -388,12 +391,16 @@ it is read out, but it neither sets ``prev_valid`` nor makes a track update.
 
 A good group queues a readout of its 32 estimates. The job can start in cycle
 p+3, where p is the cycle of the group's last pilot. Jobs are served in order,
-one at a time. A readout requests words 0 to 31 of the aircraft from its store,
+one at a time. The job queue holds 32 jobs, one for each aircraft and store, so
+it cannot overflow. A readout requests words 0 to 31 of the aircraft from its store,
 one per cycle, in each cycle c in which
 
 * the ``est_`` credit count in cycle c-1 is above zero (it starts at 4, falls in
   each cycle with a request, and rises in the cycle after each word taken), and
 * the store is not written or read for a pilot in cycle c (section 7.4 and 8.1).
+
+The credit count in cycle c is the count in cycle c-1, less one for a request in
+cycle c, plus one for a word taken in cycle c-1.
 
 A word requested in cycle c enters the output FIFO at the end of cycle c+1.
 ``est_aircraft`` gives the aircraft and ``est_last`` marks word 31.
@@ -401,9 +408,11 @@ A word requested in cycle c enters the output FIFO at the end of cycle c+1.
 Estimates of symbol n must be read out before the aircraft's pilots of symbol
 n+2 arrive, since those overwrite them. When the first pilot of a group for
 aircraft a and store n mod 2 is accepted while a readout of aircraft a from
-that store is queued or running, the readout is cut. A queued job is dropped. A
-running job makes one more request as a cut word, with zero data and
-``est_last``, and ends. Either raises ``READOUT_CUT``.
+that store is queued or running, the readout is cut. A queued job is dropped and
+costs no cycle. A running job (one that has made its first request but not its
+last) makes its next request, from cycle p+1 and under the same conditions as
+any request, as a cut word with zero data and ``est_last``, and ends. Either
+raises ``READOUT_CUT``.
 
 8 Correlations and track loops
 ==============================
@@ -416,7 +425,9 @@ correlation is enabled if ``prev_valid`` is set for a with symbol number n-1,
 the same offset and the same epoch, judged at the group's first pilot. An offset that moved between
 the two symbols rotates every bin by a different amount, so the comparison is
 skipped for that symbol. When enabled, the estimate g(i) of pilot i of the
-previous symbol is read from the other store in cycle p+2.
+previous symbol is read from the other store in cycle p+2, for each pilot while
+the group is still good (every pilot so far carries the entry's aircraft, and
+it is one of the first 32).
 
 With h(i) the estimates of pilot i, the correlations are
 

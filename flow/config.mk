@@ -1,0 +1,54 @@
+# ============================================================================
+# config.mk  Flow settings of the block ulfe by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit and run-time platform
+# ----------------------------------------------------------------------------
+export PLATFORM_DIR      = $(BUILD_DIR)/platform
+export WITHDRAWN_MACRO   = RM_IHPSG13_1P_2048x64_c2_bm_bist
+export SRAM_VIEWS        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export CORNERS           = slow fast
+export LIB_SLOW          = sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_FAST          = sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_LIB_SLOW    = slow_1p08V_125C.lib
+export MACRO_LIB_FAST    = fast_1p32V_m55C.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export CLOCK_GATE_CELL   = sg13g2_slgcp_1
+export CLOCK_GATE_MIN    = 8
+export ABC_PERIOD_PS     = 8695
+export ABC_DRIVER        = sg13g2_buf_2
+export ABC_LOAD_FF       = 6
+export DONT_USE          = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION  = 0.53
+export CORE_ASPECT       = 3.0
+export CORE_MARGIN       = 10.0
+export MACRO_HALO        = 12.0
+export EAST_COLUMN_MIN   = 150.0
+export BANK_CHANNEL      = 30.24
+export PIN_HOR_LAYER     = Metal3
+export PIN_VER_LAYER     = Metal2
+export SCAN_CHAINS       = 8
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export RAIL_WIDTH        = 0.44
+export STRAP_WIDTH       = 3.2
+export STRAP_PITCH       = 44.96
+export MACRO_STRAP_WIDTH = 2.0
+export MACRO_STRAP_PITCH = 20.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY     = 0.62
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

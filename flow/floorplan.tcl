@@ -1,0 +1,303 @@
+# ============================================================================
+# floorplan.tcl  Core size, macro column, keep-outs and pins
+# ============================================================================
+source $::env(FLOW_DIR)/load.tcl
+
+load_stage ""
+read_verilog $build_dir/synth/ulfe.v
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# One instance of a master whose name matches a pattern, or an error
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 1 "floorplan: [llength $found] instances of $master match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops
+# ----------------------------------------------------------------------------
+# Flip-flops become scan flip-flops before sizing, so that the core is sized
+# with them. The chains are stitched after global placement.
+scan_replace
+set scan_enable [$block findNet scan_en]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {$enable ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    $enable connect $scan_enable
+    incr scan_flops
+  }
+}
+puts "floorplan: $scan_flops scan flip-flops"
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell of each kind, loaded by the reset pins of
+# flip-flops without reset and the SRAMs' unused inputs. Each load gets its
+# own tie cell, before the core is sized, so that the ties count in it.
+repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# ----------------------------------------------------------------------------
+# Core size
+# ----------------------------------------------------------------------------
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite CoreSite] ne "NULL"} {
+    set site [$lib findSite CoreSite]
+  }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+set cell_area  0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+
+set utilization $::env(CORE_UTILIZATION)
+set aspect      $::env(CORE_ASPECT)
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_width  [snap [expr {sqrt($core_area / $aspect)}] $site_width]
+set core_height [snap [expr {$aspect * $core_width}] $row_height]
+set margin_x    [snap $::env(CORE_MARGIN) $site_width]
+set margin_y    [snap $::env(CORE_MARGIN) $row_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set fill [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %d, %.0f um2 with scan flip-flops; macros %.0f um2" $cell_count $cell_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, utilization %.2f%%" $core_width $core_height $fill]
+
+# ----------------------------------------------------------------------------
+# Tracks and routing layers
+# ----------------------------------------------------------------------------
+# Metal1 to Metal5 follow the cells' 0.48 um by 0.42 um grid, not the
+# platform's own tracks. TopMetal2 gets no tracks: it belongs to the chip.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# Macro column
+# ----------------------------------------------------------------------------
+# Each SRAM has its pins on the lower edge of its LEF view, so R0 turns them
+# south and MX north. Every macro faces the band that holds its logic.
+set sram512 RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram256 RM_IHPSG13_1P_256x64_c2_bm_bist
+set halo    $::env(MACRO_HALO)
+set channel $::env(BANK_CHANNEL)
+
+# Stack   from north   master    instance         orientation
+set stack {
+  band    north        {}        {}               {}
+  macro   sym_bank0    sram512   *sym_bank0*      R0
+  gap     channel_a    {}        {}               {}
+  macro   sym_bank1    sram512   *sym_bank1*      R0
+  band    mux          {}        {}               {}
+  macro   sym_bank2    sram512   *sym_bank2*      MX
+  gap     channel_b    {}        {}               {}
+  macro   sym_bank3    sram512   *sym_bank3*      MX
+  band    lane         {}        {}               {}
+  macro   track_store  sram256   *track_store*    MX
+  gap     back_to_back {}        {}               {}
+  macro   est_store0   sram512   *est_store0*     R0
+  band    estimator    {}        {}               {}
+  macro   est_store1   sram512   *est_store1*     MX
+}
+
+# Cell bands share the free height by their planned cell counts:
+# packet_if (north); ingress and symbol_buffer (mux); scheduler, two
+# derotator lanes, fft_output and track_unit (lane); pilot_estimator and
+# correlator (estimator).
+set band_cells [dict create north 2500 mux 2200 lane 21300 estimator 5000]
+set gap_height [dict create channel_a $channel channel_b $channel back_to_back [expr {2 * $halo}]]
+
+set fixed 0.0
+foreach {kind name master pattern orient} $stack {
+  switch $kind {
+    macro {
+      set sram($name) [find_macro [set $master] $pattern]
+      set height($name) [snap [um [[$sram($name) getMaster] getHeight]] $row_height]
+    }
+    gap {
+      set height($name) [snap [dict get $gap_height $name] $row_height]
+    }
+  }
+  if {$kind ne "band"} {
+    set fixed [expr {$fixed + $height($name)}]
+  }
+}
+set free [expr {$core_height - $fixed}]
+set total_cells [tcl::mathop::+ {*}[dict values $band_cells]]
+
+set macro_width [um [[$sram(sym_bank0) getMaster] getWidth]]
+set east_column [expr {$core_width - $macro_width - $halo}]
+puts [format "floorplan: east column %.1f um, cell bands %.1f um in all" $east_column $free]
+if {$east_column < $::env(EAST_COLUMN_MIN) || $free <= 0} {
+  utl::error FLW 2 "floorplan: the macro column does not fit the core"
+}
+
+# Whole rows for every band; the lane band takes what rounding leaves, so
+# that the last macro sits on the south edge of the core.
+set rows_left [expr {$free / $row_height}]
+foreach name {north mux estimator} {
+  set height($name) [expr {floor($free * [dict get $band_cells $name] / $total_cells / $row_height) * $row_height}]
+  set rows_left [expr {$rows_left - $height($name) / $row_height}]
+}
+set height(lane) [expr {round($rows_left) * $row_height}]
+
+set y $core_y1
+foreach {kind name master pattern orient} $stack {
+  set bottom [expr {$y - $height($name)}]
+  set span($name) [list $bottom $y]
+  # The pin edge of a macro lies on the edge of its span that faces its band.
+  if {$kind eq "macro"} {
+    set sram_y $bottom
+    if {$orient eq "MX"} {
+      set sram_y [expr {$y - [um [[$sram($name) getMaster] getHeight]]}]
+    }
+    place_macro -macro_name [$sram($name) getName] -location [list $core_x0 $sram_y] -orientation $orient -exact
+    $sram($name) setPlacementStatus FIRM
+  }
+  puts [format "floorplan: %-13s %-6s y %8.2f to %8.2f" $name $kind $bottom $y]
+  set y $bottom
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# A hard halo on the north, south and east sides of every macro. The west
+# side is the core edge. Cells stay out of the channel between back-to-back
+# macros, where the halos meet.
+foreach {kind name master pattern orient} $stack {
+  if {$kind ne "macro"} continue
+  set box [$sram($name) getBBox]
+  set x1 [expr {[um [$box xMax]] + $halo}]
+  set y0 [expr {max($core_y0, [um [$box yMin]] - $halo)}]
+  set y1 [expr {min($core_y1, [um [$box yMax]] + $halo)}]
+  create_blockage -region [list $core_x0 $y0 $x1 $y1]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# ----------------------------------------------------------------------------
+# Bank mux region
+# ----------------------------------------------------------------------------
+# The bank mux and the read register stay in the mux band, under the pins of
+# banks 1 and 2, so that the read data of banks 0 and 3 come straight down
+# and up across the inner banks. The read data's fan-out is followed through
+# gates to the first registers.
+set frontier {}
+foreach bank {sym_bank0 sym_bank1 sym_bank2 sym_bank3} {
+  foreach iterm [$sram($bank) getITerms] {
+    if {[string match {A_DOUT*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+set mux_cells {}
+set read_register 0
+for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$cell getMaster] isBlock] || [info exists in_mux($cell)]} continue
+      set in_mux($cell) 1
+      lappend mux_cells $cell
+      if {[$cell findITerm CLK] ne "NULL"} {
+        incr read_register
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+lassign $span(mux) mux_y0 mux_y1
+set region [odb::dbRegion_create $block mux_band]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $core_x0] [dbu [expr {$mux_y0 + $halo}]] \
+  [dbu [expr {$core_x0 + $macro_width}]] [dbu [expr {$mux_y1 - $halo}]]
+foreach cell $mux_cells {
+  $region addInst $cell
+}
+puts "floorplan: mux band holds [llength $mux_cells] cells, $read_register of them read register bits"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set_pin_length -hor_length 1.0 -ver_length 1.0
+
+# Samples on the west edge beside the mux band
+set_io_pin_constraint -region left:[expr {$mux_y0 + 4}]-[expr {$mux_y1 - 4}] \
+  -pin_names [get_ports {dfe_*}]
+
+# FFT samples on the east edge beside the lane band, pilots and estimates
+# beside the estimator band
+lassign $span(lane) lane_y0 lane_y1
+lassign $span(estimator) est_y0 est_y1
+set_io_pin_constraint -region right:[expr {$lane_y0 + 4}]-[expr {$lane_y1 - 4}] \
+  -pin_names [get_ports {fft_*}]
+set_io_pin_constraint -region right:[expr {$est_y0 - 60}]-[expr {$est_y1 + 60}] \
+  -pin_names [get_ports {pilot_* est_*}]
+
+# Packets and test ports on the north edge above the macro column, clocks
+# and resets above the east column, where the clock trunk starts
+set east_x0 [expr {$core_x0 + $macro_width + $halo}]
+set_io_pin_constraint -region top:[expr {$core_x0 + 20}]-[expr {$east_x0 - 20}] \
+  -pin_names [get_ports {pkt_* scan_* test_mode}]
+set_io_pin_constraint -region top:[expr {$east_x0 + 20}]-[expr {$core_x1 - 20}] \
+  -pin_names [get_ports {clk_core clk_sample rst_core_n rst_sample_n}]
+
+place_pins -hor_layers $::env(PIN_HOR_LAYER) -ver_layers $::env(PIN_VER_LAYER) \
+  -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+
+save_stage 2_floorplan.odb

@@ -1,0 +1,241 @@
+# ============================================================================
+# place.tcl  Global placement, scan chains, repair and legal placement
+# ============================================================================
+source $::env(FLOW_DIR)/load.tcl
+
+load_stage 3_pdn.odb
+read_sdc $::env(SDC_FUNC)
+load_parasitics
+
+# The test controls are left free while the flow repairs, so that their
+# nets get buffer trees and shift paths are timed too. The reports below
+# hold them at their functional values again.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_dont_use $::env(DONT_USE)
+
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
+  -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Bank mux under its pins
+# ----------------------------------------------------------------------------
+# Every cell of the bank mux and read register moves to the mean x of the
+# A_DOUT pins that feed it, which is the x of its data bit in all four
+# banks, and stays within the mux band. Legal placement follows later.
+proc data_pin_x {inst depth} {
+  set found {}
+  if {$depth > 4} {
+    return $found
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] ne "D"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      if {[[$source getMaster] isBlock]} {
+        if {[string match {A_DOUT*} [[$driver getMTerm] getName]]} {
+          set box [$driver getBBox]
+          lappend found [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      } elseif {[$source getRegion] ne "NULL" && [$source findITerm CLK] eq "NULL"} {
+        lappend found {*}[data_pin_x $source [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set region [$block findRegion mux_band]
+set band [lindex [$region getBoundaries] 0]
+set aligned 0
+foreach inst [$region getRegionInsts] {
+  set pins [data_pin_x $inst 0]
+  if {![llength $pins]} continue
+  set x [expr {round([tcl::mathop::+ {*}$pins] / double([llength $pins]))}]
+  set x [expr {max([$band xMin], min($x - [[$inst getMaster] getWidth] / 2, [$band xMax] - [[$inst getMaster] getWidth]))}]
+  set y [lindex [$inst getLocation] 1]
+  set y [expr {max([$band yMin], min($y, [$band yMax] - [[$inst getMaster] getHeight]))}]
+  $inst setLocation $x $y
+  incr aligned
+}
+puts "place: $aligned bank mux cells under their data bits"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The port that clocks a flip-flop, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Scan flip-flops by clock port, with their placed centres
+set flops [dict create]
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data eq "NULL"} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    utl::error FLW 20 "place: no clock port found for [$inst getName]"
+  }
+  set box [$inst getBBox]
+  dict lappend flops $root [list $inst [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                       [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Chain 0 holds the clk_sample flip-flops and chains 1 to 7 the clk_core
+# ones, each chain a horizontal stripe walked in alternate directions.
+set chains [dict create 0 [dict get $flops clk_sample]]
+set core_flops [lsort -real -decreasing -index 2 [dict get $flops clk_core]]
+set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
+set per_chain [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
+for {set chain 1} {$chain <= $core_chains} {incr chain} {
+  set first [expr {($chain - 1) * $per_chain}]
+  dict set chains $chain [lrange $core_flops $first [expr {$first + $per_chain - 1}]]
+}
+
+set row_pitch 40.0
+set synchronizer_pattern {*first_stage*}
+dict for {chain members} $chains {
+  set ordered {}
+  set rows [dict create]
+  foreach member $members {
+    dict lappend rows [expr {int(floor([lindex $member 2] / $row_pitch))}] $member
+  }
+  set reverse 0
+  foreach row [lsort -integer -decreasing [dict keys $rows]] {
+    set order [expr {$reverse ? "-decreasing" : "-increasing"}]
+    foreach member [lsort -real $order -index 1 [dict get $rows $row]] {
+      lappend ordered [lindex $member 0]
+    }
+    set reverse [expr {!$reverse}]
+  }
+
+  # A chain never ends on a synchronizer stage: its scan output would
+  # carry a metastable value. Such a stage moves to the front of the chain.
+  set turns 0
+  while {[string match $synchronizer_pattern [[lindex $ordered end] getName]] && [incr turns] < [llength $ordered]} {
+    set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+  }
+
+  # Scan input port to the first flip-flop
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $ordered {
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set output [$inst findITerm Q]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      $output connect $previous
+    }
+  }
+
+  # Last flip-flop to the scan output. The tie cell that held the output
+  # low is removed.
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set out_driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_driver $iterm
+    }
+  }
+  set out_inst [$out_driver getInst]
+  set tie_net $out_net
+  if {[[$out_inst getMaster] getName] eq "sg13g2_buf_1"} {
+    set tie_net [[$out_inst findITerm A] getNet]
+    [$out_inst findITerm A] disconnect
+    [$out_inst findITerm A] connect $previous
+  } else {
+    $out_driver disconnect
+    [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  }
+  foreach iterm [$tie_net getITerms] {
+    set tie [$iterm getInst]
+    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbNet_destroy $tie_net
+  }
+  puts "place: scan chain $chain, [llength $ordered] flip-flops"
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers and repair
+# ----------------------------------------------------------------------------
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# The buffer pass leaves out inputs under case analysis.
+foreach port {test_mode scan_en} {
+  insert_buffer -buffer_cell sg13g2_buf_2 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 4_place.odb
+write_def $build_dir/4_place.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+set timing $reports/4_place_timing.rpt
+report_worst_slack -max -digits 3 > $timing
+report_tns -max -digits 3 >> $timing
+report_worst_slack -min -digits 3 >> $timing
+
+foreach bank {0 1 2 3} {
+  puts "place: bank read path from sym_bank$bank"
+  report_checks -path_delay max -corner slow -through [get_pins "*sym_bank$bank*/A_DOUT*"] \
+    -format full_clock_expanded -fields {slew cap} -digits 3 >> $timing
+}
+report_checks -path_delay max -corner slow -from [get_cells {*phase*_reg}] -to [get_cells {*phase*_reg}] \
+  -format full_clock_expanded -fields {slew cap} -digits 3 >> $timing
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_design_area >> $timing
+puts [exec cat $timing]

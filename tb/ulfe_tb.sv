@@ -1,0 +1,1606 @@
+// ============================================================================
+// ulfe_tb.sv  Self-checking top-level testbench against the reference model
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ulfe_tb;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string  test;
+  int     seed;
+  real    period_ns;
+  longint core_period_ps;
+  longint sample_period_ps;
+  longint core_offset_ps;
+  longint sample_offset_ps;
+  longint core_high_ps;
+  longint sample_high_ps;
+  longint limit_cycles;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        clk_core;
+  logic        clk_sample;
+  logic        rst_core_n;
+  logic        rst_sample_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [63:0] dfe_data;
+  logic        dfe_valid;
+  logic        dfe_start;
+  logic        fft_ready;
+  logic [63:0] pilot_data;
+  logic [3:0]  pilot_aircraft;
+  logic        pilot_last;
+  logic        pilot_valid;
+  logic        est_ready;
+  logic [31:0] pkt_in_data;
+  logic        pkt_in_last;
+  logic        pkt_in_valid;
+  logic        pkt_out_ready;
+
+  logic [7:0]  dut_scan_out,      ref_scan_out;
+  logic [63:0] dut_fft_data,      ref_fft_data;
+  logic [3:0]  dut_fft_aircraft,  ref_fft_aircraft;
+  logic        dut_fft_last,      ref_fft_last;
+  logic        dut_fft_valid,     ref_fft_valid;
+  logic [63:0] dut_est_data,      ref_est_data;
+  logic [3:0]  dut_est_aircraft,  ref_est_aircraft;
+  logic        dut_est_last,      ref_est_last;
+  logic        dut_est_valid,     ref_est_valid;
+  logic        dut_pkt_in_ready,  ref_pkt_in_ready;
+  logic [31:0] dut_pkt_out_data,  ref_pkt_out_data;
+  logic        dut_pkt_out_last,  ref_pkt_out_last;
+  logic        dut_pkt_out_valid, ref_pkt_out_valid;
+
+  ulfe dut (
+    .clk_core       (clk_core),
+    .clk_sample     (clk_sample),
+    .rst_core_n     (rst_core_n),
+    .rst_sample_n   (rst_sample_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (dut_scan_out),
+    .dfe_data       (dfe_data),
+    .dfe_valid      (dfe_valid),
+    .dfe_start      (dfe_start),
+    .fft_data       (dut_fft_data),
+    .fft_aircraft   (dut_fft_aircraft),
+    .fft_last       (dut_fft_last),
+    .fft_valid      (dut_fft_valid),
+    .fft_ready      (fft_ready),
+    .pilot_data     (pilot_data),
+    .pilot_aircraft (pilot_aircraft),
+    .pilot_last     (pilot_last),
+    .pilot_valid    (pilot_valid),
+    .est_data       (dut_est_data),
+    .est_aircraft   (dut_est_aircraft),
+    .est_last       (dut_est_last),
+    .est_valid      (dut_est_valid),
+    .est_ready      (est_ready),
+    .pkt_in_data    (pkt_in_data),
+    .pkt_in_last    (pkt_in_last),
+    .pkt_in_valid   (pkt_in_valid),
+    .pkt_in_ready   (dut_pkt_in_ready),
+    .pkt_out_data   (dut_pkt_out_data),
+    .pkt_out_last   (dut_pkt_out_last),
+    .pkt_out_valid  (dut_pkt_out_valid),
+    .pkt_out_ready  (pkt_out_ready)
+  );
+
+  ulfe_model model (
+    .clk_core       (clk_core),
+    .clk_sample     (clk_sample),
+    .rst_core_n     (rst_core_n),
+    .rst_sample_n   (rst_sample_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (ref_scan_out),
+    .dfe_data       (dfe_data),
+    .dfe_valid      (dfe_valid),
+    .dfe_start      (dfe_start),
+    .fft_data       (ref_fft_data),
+    .fft_aircraft   (ref_fft_aircraft),
+    .fft_last       (ref_fft_last),
+    .fft_valid      (ref_fft_valid),
+    .fft_ready      (fft_ready),
+    .pilot_data     (pilot_data),
+    .pilot_aircraft (pilot_aircraft),
+    .pilot_last     (pilot_last),
+    .pilot_valid    (pilot_valid),
+    .est_data       (ref_est_data),
+    .est_aircraft   (ref_est_aircraft),
+    .est_last       (ref_est_last),
+    .est_valid      (ref_est_valid),
+    .est_ready      (est_ready),
+    .pkt_in_data    (pkt_in_data),
+    .pkt_in_last    (pkt_in_last),
+    .pkt_in_valid   (pkt_in_valid),
+    .pkt_in_ready   (ref_pkt_in_ready),
+    .pkt_out_data   (ref_pkt_out_data),
+    .pkt_out_last   (ref_pkt_out_last),
+    .pkt_out_valid  (ref_pkt_out_valid),
+    .pkt_out_ready  (pkt_out_ready)
+  );
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // one generator per process keeps each stream independent of scheduling order
+  longint unsigned rng_state [0:5];
+  localparam int RNG_DIRECTOR = 0;
+  localparam int RNG_SAMPLE   = 1;
+  localparam int RNG_FFT      = 2;
+  localparam int RNG_PILOT    = 3;
+  localparam int RNG_HOST     = 4;
+  localparam int RNG_EST      = 5;
+
+  function automatic int unsigned random(int stream);
+    longint unsigned x;
+    x = rng_state[stream];
+    x ^= x << 13;
+    x ^= x >> 7;
+    x ^= x << 17;
+    rng_state[stream] = x;
+    return x[47:16];
+  endfunction
+
+  function automatic int random_range(int stream, int low, int high);
+    return low + int'(random(stream) % (high - low + 1));
+  endfunction
+
+  function automatic logic chance(int stream, int percent);
+    return int'(random(stream) % 100) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  function automatic longint gcd(longint a, longint b);
+    while (b != 0) begin
+      longint t;
+      t = a % b;
+      a = b;
+      b = t;
+    end
+    return a;
+  endfunction
+
+  // rising edge n of clk_core (n from 1) and k of clk_sample
+  function automatic longint core_edge_ps(longint n);
+    return core_offset_ps + (n - 1) * core_period_ps;
+  endfunction
+
+  function automatic longint sample_edge_ps(longint k);
+    return sample_offset_ps + (k - 1) * sample_period_ps;
+  endfunction
+
+  function automatic longint first_core_edge_after(longint t);
+    return (t - core_offset_ps) / core_period_ps + 2;
+  endfunction
+
+  function automatic longint first_sample_edge_after(longint t);
+    return (t - sample_offset_ps) / sample_period_ps + 2;
+  endfunction
+
+  initial begin
+    clk_core   = 1'b0;
+    clk_sample = 1'b0;
+  end
+
+  initial begin : core_clock
+    #1;
+    #((core_offset_ps - 1000) / 1000.0);
+    forever begin
+      clk_core = 1'b1;
+      #(core_high_ps / 1000.0);
+      clk_core = 1'b0;
+      #((core_period_ps - core_high_ps) / 1000.0);
+    end
+  end
+
+  initial begin : sample_clock
+    #1;
+    #((sample_offset_ps - 1000) / 1000.0);
+    forever begin
+      clk_sample = 1'b1;
+      #(sample_high_ps / 1000.0);
+      clk_sample = 1'b0;
+      #((sample_period_ps - sample_high_ps) / 1000.0);
+    end
+  end
+
+  longint core_cycle;
+  longint sample_cycle;
+  initial begin
+    core_cycle   = 0;
+    sample_cycle = 0;
+  end
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+  always @(posedge clk_sample)
+    sample_cycle <= sample_cycle + 1;
+
+  // ==========================================================================
+  // Comparison
+  // ==========================================================================
+
+  logic compare_on;
+  int   mismatches;
+  int   checks_failed;
+  initial begin
+    compare_on    = 1'b0;
+    mismatches    = 0;
+    checks_failed = 0;
+  end
+
+  // the first ten mismatches, and the first of every other signal
+  int mismatch_by_signal [string];
+
+  task automatic mismatch(string name, logic [63:0] dut_value, logic [63:0] ref_value);
+    mismatches++;
+    if (!mismatch_by_signal.exists(name))
+      mismatch_by_signal[name] = 0;
+    mismatch_by_signal[name]++;
+    if (mismatches <= 10 || mismatch_by_signal[name] == 1)
+      $display("MISMATCH cycle %0d %s dut=%h model=%h", core_cycle, name, dut_value, ref_value);
+  endtask
+
+  always @(posedge clk_core)
+    if (compare_on) begin
+      if (dut_scan_out !== ref_scan_out)
+        mismatch("scan_out", 64'(dut_scan_out), 64'(ref_scan_out));
+      if (dut_fft_valid !== ref_fft_valid)
+        mismatch("fft_valid", 64'(dut_fft_valid), 64'(ref_fft_valid));
+      if (dut_fft_data !== ref_fft_data)
+        mismatch("fft_data", dut_fft_data, ref_fft_data);
+      if (dut_fft_aircraft !== ref_fft_aircraft)
+        mismatch("fft_aircraft", 64'(dut_fft_aircraft), 64'(ref_fft_aircraft));
+      if (dut_fft_last !== ref_fft_last)
+        mismatch("fft_last", 64'(dut_fft_last), 64'(ref_fft_last));
+      if (dut_est_valid !== ref_est_valid)
+        mismatch("est_valid", 64'(dut_est_valid), 64'(ref_est_valid));
+      if (dut_est_data !== ref_est_data)
+        mismatch("est_data", dut_est_data, ref_est_data);
+      if (dut_est_aircraft !== ref_est_aircraft)
+        mismatch("est_aircraft", 64'(dut_est_aircraft), 64'(ref_est_aircraft));
+      if (dut_est_last !== ref_est_last)
+        mismatch("est_last", 64'(dut_est_last), 64'(ref_est_last));
+      if (dut_pkt_in_ready !== ref_pkt_in_ready)
+        mismatch("pkt_in_ready", 64'(dut_pkt_in_ready), 64'(ref_pkt_in_ready));
+      if (dut_pkt_out_valid !== ref_pkt_out_valid)
+        mismatch("pkt_out_valid", 64'(dut_pkt_out_valid), 64'(ref_pkt_out_valid));
+      if (dut_pkt_out_data !== ref_pkt_out_data)
+        mismatch("pkt_out_data", 64'(dut_pkt_out_data), 64'(ref_pkt_out_data));
+      if (dut_pkt_out_last !== ref_pkt_out_last)
+        mismatch("pkt_out_last", 64'(dut_pkt_out_last), 64'(ref_pkt_out_last));
+    end
+
+  task automatic check(logic condition, string message);
+    if (!condition) begin
+      checks_failed++;
+      $display("CHECK FAILED %s", message);
+    end
+  endtask
+
+  // ==========================================================================
+  // Aircraft as configured by the host
+  // ==========================================================================
+
+  logic        host_active [0:15];
+  int          host_offset [0:15];
+  logic [14:0] host_seed   [0:15];
+  logic [31:0] host_phase  [0:15];
+  logic [31:0] host_freq   [0:15];
+  real         channel_phase     [0:15];
+  real         channel_step      [0:15];
+  real         channel_slope     [0:15];
+  real         channel_amplitude [0:15];
+  int          groups_sent       [0:15];
+
+  initial
+    for (int a = 0; a < 16; a++) begin
+      host_active[a]       = 1'b0;
+      host_offset[a]       = 0;
+      host_seed[a]         = 15'h1;
+      host_phase[a]        = 32'h0;
+      host_freq[a]         = 32'h0;
+      channel_phase[a]     = 0.3 * a;
+      channel_step[a]      = 0.02 + 0.01 * a;
+      channel_slope[a]     = 0.004 * (a % 5);
+      channel_amplitude[a] = 6000.0 + 500.0 * a;
+      groups_sent[a]       = 0;
+    end
+
+  // ==========================================================================
+  // Host: request packets
+  // ==========================================================================
+
+  logic [32:0] host_queue [$];
+  int          host_gap_percent;
+  int          reply_ready_percent;
+  logic        reply_hold;
+  int          replies_seen [0:255];
+  int          error_codes  [0:7];
+  int          reply_word;
+  logic [7:0]  reply_type;
+
+  initial begin
+    host_gap_percent    = 10;
+    reply_ready_percent = 100;
+    reply_hold          = 1'b0;
+    reply_word          = 0;
+    reply_type          = 8'h0;
+    for (int i = 0; i < 256; i++)
+      replies_seen[i] = 0;
+    for (int i = 0; i < 8; i++)
+      error_codes[i] = 0;
+    pkt_in_valid  = 1'b0;
+    pkt_in_data   = 32'h0;
+    pkt_in_last   = 1'b0;
+    pkt_out_ready = 1'b0;
+  end
+
+  task automatic push_word(logic [31:0] word, logic last);
+    host_queue.push_back({last, word});
+  endtask
+
+  function automatic logic [31:0] header(logic [7:0] kind, int a, int length);
+    return {kind, 4'h0, 4'(a), 8'h00, 8'(length)};
+  endfunction
+
+  task automatic send_configure(int a, logic on, int offset_samples, logic [31:0] phase, logic [31:0] freq,
+                                logic [31:0] lane_rate, logic [14:0] pilot_seed, logic [15:0] gains);
+    push_word(header(8'h01, a, 5), 1'b0);
+    push_word({8'h00, gains, 7'h00, on}, 1'b0);
+    push_word(phase, 1'b0);
+    push_word(freq, 1'b0);
+    push_word(lane_rate, 1'b0);
+    push_word({1'b0, pilot_seed, 16'(offset_samples * 64)}, 1'b1);
+    host_active[a] = on;
+    host_offset[a] = offset_samples;
+    host_seed[a]   = pilot_seed;
+    host_phase[a]  = phase;
+    host_freq[a]   = freq;
+  endtask
+
+  task automatic send_position(int a, int offset_fraction, logic [31:0] freq, logic [31:0] lane_rate);
+    push_word(header(8'h02, a, 3), 1'b0);
+    push_word({16'h0, 16'(offset_fraction)}, 1'b0);
+    push_word(freq, 1'b0);
+    push_word(lane_rate, 1'b1);
+  endtask
+
+  task automatic send_read_track(int a);
+    push_word(header(8'h03, a, 0), 1'b1);
+  endtask
+
+  task automatic send_read_status();
+    push_word(header(8'h04, 0, 0), 1'b1);
+  endtask
+
+  // any one-word packet brings the parser back after a core reset
+  task automatic send_resync();
+    push_word(header(8'h04, 0, 0), 1'b1);
+  endtask
+
+  always @(posedge clk_core) begin
+    if (pkt_in_valid && dut_pkt_in_ready)
+      void'(host_queue.pop_front());
+    if (host_queue.size() != 0 && (pkt_in_valid && !dut_pkt_in_ready || !chance(RNG_HOST, host_gap_percent))) begin
+      pkt_in_valid <= 1'b1;
+      pkt_in_data  <= host_queue[0][31:0];
+      pkt_in_last  <= host_queue[0][32];
+    end else begin
+      pkt_in_valid <= 1'b0;
+      pkt_in_data  <= 32'(random(RNG_HOST));
+      pkt_in_last  <= random(RNG_HOST) % 2 == 0;
+    end
+  end
+
+  // replies are checked by the comparison; these counts only prove coverage
+  always @(posedge clk_core) begin
+    if (compare_on && dut_pkt_out_valid && pkt_out_ready) begin
+      if (reply_word == 0) begin
+        reply_type = dut_pkt_out_data[31:24];
+        replies_seen[reply_type]++;
+      end else if (reply_word == 1 && reply_type == 8'hFF && dut_pkt_out_data < 8) begin
+        error_codes[dut_pkt_out_data[2:0]]++;
+      end
+      reply_word = dut_pkt_out_last ? 0 : reply_word + 1;
+    end
+    if (!rst_core_n)
+      reply_word = 0;
+    pkt_out_ready <= !reply_hold && chance(RNG_HOST, reply_ready_percent);
+  end
+
+  // ==========================================================================
+  // Sample source
+  // ==========================================================================
+
+  int          sample_spacing;
+  int          sample_jitter;
+  int          symbol_length;
+  int          sample_mode;
+  logic        samples_on;
+  longint      samples_presented;
+  longint      next_sample_edge;
+  longint      start_numbers [$];
+  localparam int SAMPLES_RANDOM    = 0;
+  localparam int SAMPLES_FULLSCALE = 1;
+
+  initial begin
+    sample_spacing    = 4;
+    sample_jitter     = 0;
+    symbol_length     = 548;
+    sample_mode       = SAMPLES_RANDOM;
+    samples_on        = 1'b0;
+    samples_presented = 0;
+    next_sample_edge  = 8;
+    dfe_valid         = 1'b0;
+    dfe_start         = 1'b0;
+    dfe_data          = 64'h0;
+  end
+
+  // full-scale words over every sign combination
+  function automatic logic [63:0] fullscale_word(longint n);
+    logic [15:0] corner [0:3];
+    logic [31:0] h;
+    corner[0] = 16'h7fff;
+    corner[1] = 16'h8000;
+    corner[2] = 16'd30000;
+    corner[3] = 16'hd8f0;
+    h = 32'(n) * 32'h9e3779b1;
+    h = h ^ (h >> 15);
+    return {corner[h[7:6]], corner[h[5:4]], corner[h[3:2]], corner[h[1:0]]};
+  endfunction
+
+  function automatic logic [63:0] random_word(int stream);
+    logic [63:0] word;
+    for (int i = 0; i < 4; i++)
+      word[i*16 +: 16] = 16'(random_range(stream, -12000, 12000));
+    return word;
+  endfunction
+
+  // collision targeting, used only by the collision run
+  longint forced_edge;
+  logic   collision_plan;
+  initial begin
+    forced_edge    = 0;
+    collision_plan = 1'b0;
+  end
+
+  // arrival cycle of a sample presented at sample edge k
+  function automatic longint arrival_cycle(longint k);
+    return first_core_edge_after(sample_edge_ps(k + 1)) + 1;
+  endfunction
+
+  task automatic plan_collision(longint edge_now, output logic present);
+    longint first;
+    longint jump;
+    int     needed;
+    int     bank;
+    present = 1'b1;
+    if (!model.batch_active || !model.batch_started)
+      return;
+    first = model.batch_first_request;
+    for (int k = 1; k < model.batch_windows; k++) begin
+      jump = first + 512 * k;
+      bank = int'((model.window_first[k - 1] + 16'd511) % 4);
+      needed = (bank - int'(samples_presented % 4) + 4) % 4;
+      if (arrival_cycle(edge_now + 4 * needed) > jump - 2)
+        continue;
+      // hold the stream only over the last samples before the jump
+      if (arrival_cycle(edge_now + 4 * needed + 16) < jump - 2)
+        present = 1'b1;
+      else
+        present = arrival_cycle(edge_now + 4 * needed) >= jump - 2;
+      return;
+    end
+  endtask
+
+  // the value driven at edge e is sampled at edge e+1
+  always @(posedge clk_sample) begin
+    logic   present;
+    longint edge_now;
+    edge_now = sample_cycle + 2;
+    present  = samples_on && edge_now >= next_sample_edge;
+    if (present && collision_plan)
+      plan_collision(edge_now, present);
+    if (forced_edge != 0) begin
+      if (edge_now == forced_edge)
+        present = samples_on;
+      else if (edge_now > forced_edge - 4 && edge_now < forced_edge)
+        present = 1'b0;
+      if (edge_now >= forced_edge)
+        forced_edge = 0;
+    end
+    if (present) begin
+      dfe_valid <= 1'b1;
+      dfe_start <= (samples_presented % symbol_length) == 0;
+      if ((samples_presented % symbol_length) == 0)
+        start_numbers.push_back(samples_presented);
+      dfe_data  <= (sample_mode == SAMPLES_FULLSCALE) ? fullscale_word(samples_presented) : random_word(RNG_SAMPLE);
+      samples_presented = samples_presented + 1;
+      next_sample_edge  = edge_now + sample_spacing + ((sample_jitter > 0) ? random_range(RNG_SAMPLE, 0, sample_jitter) : 0);
+    end else begin
+      dfe_valid <= 1'b0;
+      dfe_start <= random(RNG_SAMPLE) % 2 == 0;
+      dfe_data  <= {random(RNG_SAMPLE), random(RNG_SAMPLE)};
+    end
+  end
+
+  // ==========================================================================
+  // FFT and pilot return
+  // ==========================================================================
+
+  int          fft_ready_percent;
+  logic        fft_hold;
+  logic [3:0]  window_aircraft_queue [$];
+  logic [63:0] window_bins_queue     [$];
+  longint      window_done_queue     [$];
+  logic [63:0] window_bins [0:31];
+  int          word_index;
+  longint      fft_words;
+  longint      windows_seen;
+  longint      batch_first_word;
+  longint      batch_last_word;
+  int          symbol_cycles;
+  int          active_count;
+
+  initial begin
+    fft_ready_percent = 100;
+    fft_hold          = 1'b0;
+    word_index        = 0;
+    fft_words         = 0;
+    windows_seen      = 0;
+    symbol_cycles     = 0;
+    active_count      = 1;
+    fft_ready         = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      word_index = 0;
+    if (compare_on && dut_fft_valid && fft_ready) begin
+      fft_words++;
+      if (word_index % 16 == 0 && word_index < 512)
+        window_bins[word_index / 16] = dut_fft_data;
+      if (word_index == 0 && windows_seen % active_count == 0)
+        batch_first_word = core_cycle;
+      word_index++;
+      if (dut_fft_last) begin
+        for (int i = 0; i < 32; i++) begin
+          window_bins_queue.push_back((i * 16 < word_index) ? window_bins[i] : 64'h0);
+        end
+        window_aircraft_queue.push_back(dut_fft_aircraft);
+        window_done_queue.push_back(core_cycle);
+        windows_seen++;
+        word_index = 0;
+        if (windows_seen % active_count == 0) begin
+          batch_last_word = core_cycle;
+          if (windows_seen / active_count == 3)
+            symbol_cycles = int'(batch_last_word - batch_first_word + 1);
+        end
+      end
+    end
+    fft_ready <= !fft_hold && chance(RNG_FFT, fft_ready_percent);
+  end
+
+  // pilots
+  localparam int PILOTS_CHANNEL = 0;
+  localparam int PILOTS_BINS    = 1;
+  localparam int PILOTS_CORNERS = 2;
+  int          pilot_mode;
+  logic        pilots_on;
+  int          pilot_delay;
+  int          pilot_spacing_max;
+  int          pilot_index;
+  longint      pilot_next;
+  int          pilot_count;
+  int          pilot_wrong_at;
+  logic        pilot_lose_last;
+  logic        pilot_extra_group;
+  logic        pilot_drop_group;
+  int          pilot_group_length;
+  logic [3:0]  pilot_group_aircraft;
+  logic [14:0] pilot_lfsr;
+  logic        pilot_stray;
+  logic [3:0]  pilot_stray_aircraft;
+  longint      pilots_sent;
+
+  initial begin
+    pilot_mode         = PILOTS_CHANNEL;
+    pilots_on          = 1'b1;
+    pilot_delay        = 40;
+    pilot_spacing_max  = 6;
+    pilot_index        = -1;
+    pilot_next         = 0;
+    pilot_count        = 32;
+    pilot_wrong_at     = -1;
+    pilot_lose_last    = 1'b0;
+    pilot_extra_group  = 1'b0;
+    pilot_drop_group   = 1'b0;
+    pilot_group_length = 32;
+    pilot_stray        = 1'b0;
+    pilots_sent        = 0;
+    pilot_valid        = 1'b0;
+    pilot_last         = 1'b0;
+    pilot_data         = 64'h0;
+    pilot_aircraft     = 4'h0;
+  end
+
+  function automatic logic [31:0] scrambled_antenna(real amplitude, real angle, logic s0, logic s1);
+    int h_i;
+    int h_q;
+    int m0;
+    int m1;
+    h_i = $rtoi(amplitude * $cos(angle));
+    h_q = $rtoi(amplitude * $sin(angle));
+    m0  = s0 ? -1 : 1;
+    m1  = s1 ? -1 : 1;
+    return {16'(h_q * m0 + h_i * m1), 16'(h_i * m0 - h_q * m1)};
+  endfunction
+
+  task automatic drop_window();
+    void'(window_aircraft_queue.pop_front());
+    void'(window_done_queue.pop_front());
+    for (int i = 0; i < 32; i++)
+      void'(window_bins_queue.pop_front());
+  endtask
+
+  always @(posedge clk_core) begin
+    logic        send;
+    logic        s0;
+    logic        s1;
+    logic [63:0] word;
+    int          a;
+    send = 1'b0;
+    if (!rst_core_n) begin
+      window_aircraft_queue.delete();
+      window_bins_queue.delete();
+      window_done_queue.delete();
+      pilot_index = -1;
+    end
+    if (pilot_stray && core_cycle + 1 >= pilot_next) begin
+      pilot_valid    <= 1'b1;
+      pilot_data     <= {random(RNG_PILOT), random(RNG_PILOT)};
+      pilot_aircraft <= pilot_stray_aircraft;
+      pilot_last     <= 1'b1;
+      pilot_stray    = 1'b0;
+      pilot_next     = core_cycle + 1 + 4;
+      pilots_sent++;
+    end else if (pilot_index < 0 && pilots_on && window_aircraft_queue.size() != 0 &&
+        core_cycle >= window_done_queue[0] + pilot_delay && core_cycle + 1 >= pilot_next) begin
+      if (pilot_drop_group) begin
+        pilot_drop_group = 1'b0;
+        drop_window();
+      end else begin
+        pilot_index          = 0;
+        pilot_group_aircraft = window_aircraft_queue[0];
+        pilot_group_length   = pilot_count;
+        a = int'(pilot_group_aircraft);
+        pilot_lfsr = (host_seed[a] == 15'h0) ? 15'h1 : host_seed[a];
+      end
+    end
+    if (pilot_index >= 0 && core_cycle + 1 >= pilot_next) begin
+      a = int'(pilot_group_aircraft);
+      s0 = pilot_lfsr[14];
+      pilot_lfsr = {pilot_lfsr[13:0], pilot_lfsr[14] ^ pilot_lfsr[13]};
+      s1 = pilot_lfsr[14];
+      pilot_lfsr = {pilot_lfsr[13:0], pilot_lfsr[14] ^ pilot_lfsr[13]};
+      if (pilot_mode == PILOTS_BINS) begin
+        word = window_bins_queue[pilot_index % 32];
+      end else if (pilot_mode == PILOTS_CORNERS) begin
+        // the estimate saturates only from -32768 inputs
+        for (int i = 0; i < 4; i++)
+          word[i*16 +: 16] = (random(RNG_PILOT) % 3 == 0) ? 16'h7fff : 16'h8000;
+      end else begin
+        real angle;
+        angle = channel_phase[a] + channel_step[a] * groups_sent[a] + channel_slope[a] * pilot_index;
+        word = {scrambled_antenna(channel_amplitude[a] * 0.8, angle + 1.0, s0, s1),
+                scrambled_antenna(channel_amplitude[a], angle, s0, s1)};
+      end
+      pilot_valid    <= 1'b1;
+      pilot_data     <= word;
+      pilot_aircraft <= (pilot_index == pilot_wrong_at) ? pilot_group_aircraft + 4'd1 : pilot_group_aircraft;
+      pilot_last     <= (pilot_index == pilot_group_length - 1) && !pilot_lose_last;
+      pilots_sent++;
+      send = 1'b1;
+      pilot_next = core_cycle + 1 + random_range(RNG_PILOT, 4, pilot_spacing_max);
+      pilot_index++;
+      if (pilot_index == pilot_group_length) begin
+        pilot_wrong_at  = -1;
+        pilot_lose_last = 1'b0;
+        pilot_count = 32;
+        groups_sent[a]++;
+        pilot_index = -1;
+        if (pilot_extra_group)
+          pilot_extra_group = 1'b0;
+        else
+          drop_window();
+      end
+    end else if (!send) begin
+      pilot_valid    <= 1'b0;
+      pilot_data     <= {random(RNG_PILOT), random(RNG_PILOT)};
+      pilot_aircraft <= 4'(random(RNG_PILOT));
+      pilot_last     <= random(RNG_PILOT) % 2 == 0;
+    end
+  end
+
+  // ==========================================================================
+  // Equalizer
+  // ==========================================================================
+
+  int   est_ready_percent;
+  logic est_hold;
+  int   est_words;
+  initial begin
+    est_ready_percent = 90;
+    est_hold          = 1'b0;
+    est_words         = 0;
+    est_ready         = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (compare_on && dut_est_valid && est_ready)
+      est_words++;
+    est_ready <= !est_hold && chance(RNG_EST, est_ready_percent);
+  end
+
+  // ==========================================================================
+  // Input rules kept by the bench itself
+  // ==========================================================================
+
+  longint last_dfe_edge;
+  longint last_pilot_cycle;
+  initial begin
+    last_dfe_edge    = -10;
+    last_pilot_cycle = -10;
+  end
+
+  always @(posedge clk_sample)
+    if (dfe_valid) begin
+      if (sample_cycle - last_dfe_edge < 4)
+        check(1'b0, $sformatf("dfe_valid %0d edges after the previous one", sample_cycle - last_dfe_edge));
+      last_dfe_edge = sample_cycle;
+    end
+
+  always @(posedge clk_core)
+    if (pilot_valid) begin
+      if (core_cycle - last_pilot_cycle < 4)
+        check(1'b0, $sformatf("pilot_valid %0d cycles after the previous one", core_cycle - last_pilot_cycle));
+      last_pilot_cycle = core_cycle;
+    end
+
+  // ==========================================================================
+  // Bank collisions seen in the model's schedule
+  // ==========================================================================
+
+  logic        read_seen   [0:3];
+  logic [1:0]  read_bank   [0:3];
+  logic        write_seen  [0:3];
+  logic [1:0]  write_bank  [0:3];
+  int          single_wait [0:3];
+  int          double_wait [0:3];
+
+  initial
+    for (int i = 0; i < 4; i++) begin
+      read_seen[i]   = 1'b0;
+      write_seen[i]  = 1'b0;
+      single_wait[i] = 0;
+      double_wait[i] = 0;
+    end
+
+  // index 0 is the newest cycle
+  always @(negedge clk_core) begin
+    for (int i = 3; i > 0; i--) begin
+      read_seen[i]  = read_seen[i-1];
+      read_bank[i]  = read_bank[i-1];
+      write_seen[i] = write_seen[i-1];
+      write_bank[i] = write_bank[i-1];
+    end
+    read_seen[0]  = model.observe_read;
+    read_bank[0]  = model.observe_read_sample[1:0];
+    write_seen[0] = model.observe_arrival;
+    write_bank[0] = model.observe_arrival_number[1:0];
+    if (write_seen[2] && read_seen[1] && read_bank[1] == write_bank[2]) begin
+      if (read_seen[0] && read_bank[0] == write_bank[2])
+        double_wait[write_bank[2]]++;
+      else
+        single_wait[write_bank[2]]++;
+    end
+  end
+
+  // ==========================================================================
+  // Saturation rule, checked apart from the model
+  // ==========================================================================
+
+  logic   saturation_check;
+  int     saturation_words;
+  int     saturation_hits;
+  int     saturation_errors;
+  int     check_cos [0:1023];
+  int     check_sin [0:1023];
+  longint window_count_by_aircraft [0:15];
+  int     saturation_word [0:15];
+
+  initial begin
+    saturation_check  = 1'b0;
+    saturation_words  = 0;
+    saturation_hits   = 0;
+    saturation_errors = 0;
+    for (int i = 0; i < 1024; i++) begin
+      real c;
+      real s;
+      c = 32767.0 * $cos(6.283185307179586 * i / 1024.0);
+      s = 32767.0 * $sin(6.283185307179586 * i / 1024.0);
+      check_cos[i] = (c < 0.0) ? -$rtoi(0.5 - c) : $rtoi(c + 0.5);
+      check_sin[i] = (s < 0.0) ? -$rtoi(0.5 - s) : $rtoi(s + 0.5);
+    end
+    for (int a = 0; a < 16; a++) begin
+      window_count_by_aircraft[a] = 0;
+      saturation_word[a]          = 0;
+    end
+  end
+
+  function automatic int limit16(longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return int'(value);
+  endfunction
+
+  // batches follow the flagged samples one to one in this run
+  always @(posedge clk_core)
+    if (saturation_check && compare_on && dut_fft_valid && fft_ready) begin
+      int          a;
+      int          m;
+      longint      j;
+      logic [63:0] sample;
+      int          index;
+      int          batch;
+      a     = int'(dut_fft_aircraft);
+      m     = saturation_word[a];
+      batch = int'(window_count_by_aircraft[a]);
+      j     = start_numbers[batch] + longint'(host_offset[a] + m);
+      sample = fullscale_word(j);
+      index = int'(host_phase[a][31:22]);
+      if (host_freq[a] == 32'h0 && model.event_count[0] == 0 && model.event_count[1] == 0) begin
+        for (int ant = 0; ant < 2; ant++) begin
+          longint i_in;
+          longint q_in;
+          int     i_out;
+          int     q_out;
+          i_in  = longint'($signed(sample[ant*32 +: 16]));
+          q_in  = longint'($signed(sample[ant*32 + 16 +: 16]));
+          i_out = limit16((i_in * check_cos[index] + q_in * check_sin[index] + 16384) >>> 15);
+          q_out = limit16((q_in * check_cos[index] - i_in * check_sin[index] + 16384) >>> 15);
+          if (i_out == 32767 || i_out == -32768 || q_out == 32767 || q_out == -32768)
+            saturation_hits++;
+          if (16'(i_out) != dut_fft_data[ant*32 +: 16] || 16'(q_out) != dut_fft_data[ant*32 + 16 +: 16]) begin
+            saturation_errors++;
+            if (saturation_errors <= 5)
+              $display("SATURATION cycle %0d aircraft %0d word %0d antenna %0d got %h expected %h",
+                       core_cycle, a, m, ant, dut_fft_data[ant*32 +: 32], {16'(q_out), 16'(i_out)});
+          end
+        end
+        saturation_words++;
+      end
+      saturation_word[a]++;
+      if (dut_fft_last) begin
+        saturation_word[a] = 0;
+        window_count_by_aircraft[a]++;
+      end
+    end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  longint core_release_edge;
+  int     resets_done;
+  localparam longint RESET_PS = 260400;
+
+  initial begin
+    core_release_edge = 0;
+    resets_done       = 0;
+  end
+
+  // next sample edge at which the source presents a sample
+  function automatic longint next_presenting_edge();
+    longint k;
+    k = sample_cycle + 2;
+    if (k < next_sample_edge)
+      k = next_sample_edge;
+    return k;
+  endfunction
+
+  // keep asynchronous edges clear of every clock edge
+  function automatic longint clear_of_clocks(longint t);
+    longint core_phase;
+    longint sample_phase;
+    for (int i = 0; i < 20; i++) begin
+      core_phase   = (t - core_offset_ps) % core_period_ps;
+      sample_phase = (t - sample_offset_ps) % sample_period_ps;
+      if (core_phase > 150 && core_phase < core_period_ps - 150 &&
+          (core_phase - core_high_ps > 150 || core_high_ps - core_phase > 150) &&
+          sample_phase > 150 && sample_phase < sample_period_ps - 150 &&
+          (sample_phase - sample_high_ps > 150 || sample_high_ps - sample_phase > 150))
+        break;
+      t = t + 337;
+    end
+    return t;
+  endfunction
+
+  // a pulse placed at a step through the transfer of one sample between clocks
+  task automatic reset_pulse(logic core, logic sample, int step);
+    longint k;
+    longint start;
+    longint release_time;
+    longint now;
+    now   = longint'($realtime * 1000.0);
+    k     = next_presenting_edge();
+    start = sample_edge_ps(k) - 5000 + longint'(step) * 9000 + longint'(random_range(RNG_DIRECTOR, 0, 900));
+    if (start < now + 1000)
+      start = start + 4 * sample_period_ps;
+    start        = clear_of_clocks(start);
+    release_time = clear_of_clocks(start + RESET_PS);
+    #((start - now) / 1000.0);
+    if (core)
+      rst_core_n = 1'b0;
+    if (sample) begin
+      rst_sample_n = 1'b0;
+      // the first, second or third edge after the release presents a sample
+      forced_edge = first_sample_edge_after(release_time) + longint'(step % 3);
+    end
+    #((release_time - start) / 1000.0);
+    if (core) begin
+      send_resync();
+      core_release_edge = first_core_edge_after(release_time);
+      rst_core_n = 1'b1;
+    end
+    if (sample)
+      rst_sample_n = 1'b1;
+    resets_done++;
+    if (core) begin
+      // an access on every port in the first cycles out of reset
+      pilot_stray_aircraft = 4'(random(RNG_DIRECTOR));
+      pilot_next           = core_release_edge + longint'(step % 3);
+      pilot_stray          = 1'b1;
+    end
+  endtask
+
+  // both resets asserted and released at different times, overlapping
+  task automatic overlap_pulse(int step);
+    longint now;
+    longint core_start;
+    longint sample_start;
+    longint core_end;
+    longint sample_end;
+    now          = longint'($realtime * 1000.0);
+    core_start   = clear_of_clocks(now + 2000 + longint'(random_range(RNG_DIRECTOR, 0, 40000)));
+    sample_start = clear_of_clocks(now + 2000 + longint'(random_range(RNG_DIRECTOR, 0, 40000)));
+    core_end     = clear_of_clocks(core_start + RESET_PS + longint'(random_range(RNG_DIRECTOR, 0, 100000)));
+    sample_end   = clear_of_clocks(sample_start + RESET_PS + longint'(random_range(RNG_DIRECTOR, 0, 100000)));
+    fork
+      begin
+        #((core_start - now) / 1000.0);
+        rst_core_n = 1'b0;
+        #((core_end - core_start) / 1000.0);
+        send_resync();
+        core_release_edge = first_core_edge_after(core_end);
+        rst_core_n = 1'b1;
+        pilot_stray_aircraft = 4'(random(RNG_DIRECTOR));
+        pilot_next           = core_release_edge + longint'(step % 3);
+        pilot_stray          = 1'b1;
+      end
+      begin
+        #((sample_start - now) / 1000.0);
+        rst_sample_n = 1'b0;
+        forced_edge = first_sample_edge_after(sample_end) + longint'(step % 3);
+        #((sample_end - sample_start) / 1000.0);
+        rst_sample_n = 1'b1;
+      end
+    join
+    resets_done++;
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic finish_run();
+    $display("run %s seed %0d: %0d core cycles, %0d FFT words, %0d windows, %0d pilots, %0d estimates",
+             test, seed, core_cycle, fft_words, windows_seen, pilots_sent, est_words);
+    $display("model: %0d good groups (%0d with Ct, %0d offset moved, %0d cut), %0d track updates, %0d readout cut words",
+             model.good_groups, model.enabled_groups, model.moved_groups, model.cut_groups,
+             model.latency_count, model.readout_cut_words);
+    $display("model: %0d deferred lane commands, %0d readout waits on a busy store, %0d queued readouts dropped",
+             model.deferred_commands, model.store_waits, model.dropped_jobs);
+    $display("events: cut %0d skipped %0d gap %0d readout_cut %0d pilot_error %0d start_overflow %0d queue_overflow %0d",
+             model.event_count[0], model.event_count[1], model.event_count[2], model.event_count[3],
+             model.event_count[4], model.event_count[5], model.event_count[6]);
+    $display("replies: configured %0d position %0d track %0d status %0d event %0d error %0d (resync %0d unknown %0d length %0d too_many %0d)",
+             replies_seen[8'h81], replies_seen[8'h82], replies_seen[8'h83], replies_seen[8'h84],
+             replies_seen[8'h90], replies_seen[8'hFF], error_codes[1], error_codes[2], error_codes[3], error_codes[4]);
+    $display("collision waits by bank: single %0d %0d %0d %0d, double %0d %0d %0d %0d",
+             single_wait[0], single_wait[1], single_wait[2], single_wait[3],
+             double_wait[0], double_wait[1], double_wait[2], double_wait[3]);
+    if (test == "workload") begin
+      $display("FIGURE symbol_cycles %0d", symbol_cycles);
+      $display("FIGURE track_latency_cycles %0d", model.latency_max);
+    end
+    foreach (mismatch_by_signal[name])
+      $display("mismatches on %s: %0d", name, mismatch_by_signal[name]);
+    if (mismatches == 0 && checks_failed == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches, %0d failed checks", mismatches, checks_failed);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    @(posedge clk_core);
+    wait (core_cycle > limit_cycles);
+    $display("watchdog: run %s passed %0d core cycles", test, limit_cycles);
+    checks_failed++;
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Common scenario pieces
+  // ==========================================================================
+
+  logic [15:0] gains_default;
+  initial gains_default = 16'hf8f8;
+
+  // samples start once the configuration has been taken
+  task automatic start_samples();
+    wait (host_queue.size() == 0);
+    wait_cycles(150);
+    samples_on = 1'b1;
+  endtask
+
+  task automatic configure_fleet(int count, int spread, logic [15:0] gains);
+    for (int a = 0; a < count; a++)
+      send_configure(a, 1'b1, (count > 1) ? (a * spread) / (count - 1) : 0,
+                     random(RNG_DIRECTOR), 32'(random_range(RNG_DIRECTOR, -300000, 300000)),
+                     32'(random_range(RNG_DIRECTOR, -20, 20)), 15'(random(RNG_DIRECTOR)), gains);
+    active_count = count;
+  endtask
+
+  task automatic reconfigure_active(logic [15:0] gains);
+    for (int a = 0; a < 16; a++)
+      if (host_active[a])
+        send_configure(a, 1'b1, host_offset[a], host_phase[a], host_freq[a], 32'h0, host_seed[a], gains);
+  endtask
+
+  task automatic housekeeping(int count);
+    for (int i = 0; i < count; i++) begin
+      case (random_range(RNG_DIRECTOR, 0, 3))
+        0: send_read_status();
+        1: send_read_track(random_range(RNG_DIRECTOR, 0, active_count - 1));
+        2: send_position(random_range(RNG_DIRECTOR, 0, active_count - 1),
+                         host_offset[random_range(RNG_DIRECTOR, 0, active_count - 1)] * 64,
+                         32'(random_range(RNG_DIRECTOR, -300000, 300000)), 32'h0);
+        default: send_read_track(random_range(RNG_DIRECTOR, 0, active_count - 1));
+      endcase
+      wait_cycles(random_range(RNG_DIRECTOR, 200, 1500));
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    int ramp;
+    limit_cycles = 340000;
+    symbol_length = 548;
+    fft_ready_percent = 100;
+    est_ready_percent = 100;
+    reply_ready_percent = 100;
+    send_resync();
+    // eleven spread over the offsets that offset_pred reaches, one driven past them by its timing loop
+    ramp = 7;
+    for (int k = 0; k < 12; k++) begin
+      int a;
+      a = (k * 5) % 16;
+      send_configure(a, 1'b1, (k < 11) ? (k * 510) / 10 : 511, random(RNG_DIRECTOR),
+                     32'(random_range(RNG_DIRECTOR, -200000, 200000)), 32'(random_range(RNG_DIRECTOR, -8, 8)),
+                     15'(random(RNG_DIRECTOR)), (a == ramp) ? 16'h0084 : 16'hf8f4);
+    end
+    channel_slope[ramp] = -6.283185307179586 * 0.495;
+    active_count = 12;
+    start_samples();
+    // host traffic beside the stream: reads and unchanged position reports
+    fork
+      forever begin
+        int k;
+        int a;
+        wait_cycles(random_range(RNG_DIRECTOR, 1500, 3000));
+        k = random_range(RNG_DIRECTOR, 0, 10);
+        a = (k * 5) % 16;
+        case (random_range(RNG_DIRECTOR, 0, 2))
+          0:       send_read_status();
+          1:       send_read_track(a);
+          default: send_position(a, host_offset[a] * 64, host_freq[a], 32'h0);
+        endcase
+      end
+    join_none
+    wait (windows_seen >= 4 * 12);
+    check(symbol_cycles > 0, "workload measured a batch");
+    check(model.enabled_groups > 0, "workload ran the frequency loop");
+    // eleven at offset 0 while the ramp reaches 1,023
+    for (int k = 0; k < 11; k++) begin
+      int a;
+      a = (k * 5) % 16;
+      host_offset[a] = 0;
+      send_position(a, 0, host_freq[a], 32'h0);
+    end
+    wait (model.offset[ramp] == 10'd1023);
+    wait (model.batch_active && model.batch_max_offset == 1023);
+    wait (!model.batch_active);
+    wait_cycles(2500);
+    check(model.event_count[0] == 0 && model.event_count[1] == 0, "no stale window with offsets 0 and 1,023");
+    check(model.event_count[5] == 0 && model.event_count[6] == 0, "no queue overflow in the workload");
+    check(model.latency_count > 0, "workload ran track updates");
+  endtask
+
+  task automatic run_collision();
+    limit_cycles = 70000;
+    symbol_length = 441;
+    fft_ready_percent = 100;
+    collision_plan = 1'b1;
+    send_resync();
+    for (int a = 0; a < 12; a++)
+      send_configure(a, 1'b1, a * 7, random(RNG_DIRECTOR), 32'(random_range(RNG_DIRECTOR, -300000, 300000)),
+                     32'h0, 15'(random(RNG_DIRECTOR)), gains_default);
+    active_count = 12;
+    start_samples();
+    wait (windows_seen >= 5 * 12);
+    wait_cycles(300);
+    for (int b = 0; b < 4; b++)
+      check(double_wait[b] > 0, $sformatf("a write waited two reads on bank %0d", b));
+  endtask
+
+  // a configure packet cut by a core reset after its third word
+  task automatic reset_mid_packet(logic sample, int step);
+    push_word(header(8'h01, 2, 5), 1'b0);
+    push_word(32'h0000_0001, 1'b0);
+    push_word(32'h1111_0000, 1'b0);
+    wait (host_queue.size() == 0);
+    reset_pulse(1'b1, sample, step);
+    push_word(32'h2222_0000, 1'b0);
+    push_word(32'h0, 1'b0);
+    push_word(32'h0003_0100, 1'b1);
+  endtask
+
+  task automatic run_resets(logic core, logic sample);
+    longint windows_before;
+    limit_cycles = 130000;
+    symbol_length = 180;
+    sample_jitter = 1;
+    fft_ready_percent = 95;
+    send_resync();
+    configure_fleet(4, 60, gains_default);
+    start_samples();
+    wait (windows_seen >= 6);
+    for (int step = 0; step < 8; step++) begin
+      // most resets land inside a window, the others anywhere
+      if (step % 4 != 3) begin
+        wait (model.batch_active && model.batch_started);
+        wait_cycles(random_range(RNG_DIRECTOR, 1, 1500));
+      end else begin
+        wait_cycles(random_range(RNG_DIRECTOR, 200, 2000));
+      end
+      if (core && sample && step >= 5)
+        overlap_pulse(step);
+      else if (core && step % 4 == 1)
+        reset_mid_packet(sample, step);
+      else
+        reset_pulse(core, sample, step);
+      if (core) begin
+        wait_cycles(random_range(RNG_DIRECTOR, 0, 40));
+        reconfigure_active(gains_default);
+        housekeeping(1);
+      end
+    end
+    windows_before = windows_seen;
+    wait (windows_seen >= windows_before + 2);
+    wait_cycles(3000);
+    check(resets_done == 8, "eight resets applied");
+    check(windows_seen > windows_before, "windows after the last reset");
+    if (sample && !core) begin
+      check(model.event_count[2] > 1, "sample gaps reported");
+      check(model.event_count[0] > 0, "a gap cut a window");
+    end
+  endtask
+
+  // a packet operation whose sixth cycle falls at X+step of a load of its aircraft
+  task automatic meet_load(int step, logic configure);
+    int     window;
+    int     a;
+    longint load;
+    longint last_cycle;
+    wait (model.batch_active && model.batch_started && model.current_window + 2 < model.batch_windows &&
+          model.current_sample < 300);
+    window = model.current_window + 2;
+    a      = model.window_aircraft[window];
+    load   = model.batch_first_request + 512 * (window - 1);
+    last_cycle = load - 6 + step;
+    if (configure) begin
+      push_word(header(8'h01, a, 5), 1'b0);
+      push_word({8'h00, 16'h8484, 7'h00, 1'b1}, 1'b0);
+      push_word(random(RNG_DIRECTOR), 1'b0);
+      push_word(32'(random_range(RNG_DIRECTOR, -300000, 300000)), 1'b0);
+      push_word(32'(random_range(RNG_DIRECTOR, -9, 9)), 1'b0);
+      host_seed[a] = 15'(a + 3);
+    end else begin
+      push_word(header(8'h02, a, 3), 1'b0);
+      push_word({16'h0, 16'(host_offset[a] * 64)}, 1'b0);
+      push_word(32'(random_range(RNG_DIRECTOR, -300000, 300000)), 1'b0);
+    end
+    wait (host_queue.size() == 0);
+    while (core_cycle + 1 < last_cycle) begin
+      @(posedge clk_core);
+      #1;
+    end
+    if (configure)
+      push_word({1'b0, 15'(a + 3), 16'(host_offset[a] * 64)}, 1'b1);
+    else
+      push_word(32'(random_range(RNG_DIRECTOR, -20, 20)), 1'b1);
+    wait (host_queue.size() == 0);
+    wait_cycles(600);
+  endtask
+
+  task automatic run_reconfig();
+    limit_cycles = 70000;
+    symbol_length = 200;
+    fft_ready_percent = 95;
+    send_resync();
+    configure_fleet(5, 200, 16'h8484);
+    start_samples();
+    wait (windows_seen >= 15);
+    // add an aircraft mid-run
+    send_configure(9, 1'b1, 150, 32'h12345678, 32'h00010000, 32'h0, 15'h1234, 16'h8484);
+    active_count = 6;
+    wait_cycles(9000);
+    // reconfigure one in place, deactivate another
+    send_configure(2, 1'b1, 30, 32'h40000000, 32'hfff00000, 32'h3, 15'h0, 16'h8484);
+    send_configure(4, 1'b0, 0, 32'h0, 32'h0, 32'h0, 15'h5, 16'h8484);
+    active_count = 5;
+    housekeeping(4);
+    wait_cycles(3000);
+    // packet operations that meet the loads of their aircraft
+    fft_ready_percent = 100;
+    host_gap_percent  = 0;
+    // a track update queued ahead can move the operation, so the steps inside the load are retried
+    for (int step = -1; step <= 4; step++) begin
+      int deferred_before;
+      deferred_before = model.deferred_commands;
+      meet_load(step, step % 2 == 0);
+      for (int attempt = 0; attempt < 3 && step >= 0 && step <= 3 && model.deferred_commands == deferred_before; attempt++)
+        meet_load(step, step % 2 == 0);
+    end
+    check(model.deferred_commands >= 4, "lane commands met loads");
+    fft_ready_percent = 95;
+    host_gap_percent  = 10;
+    // core reset mid-run, then the same fleet again
+    reset_pulse(1'b1, 1'b0, 3);
+    wait_cycles(20);
+    reconfigure_active(16'h8484);
+    wait_cycles(16000);
+    housekeeping(4);
+    check(model.enabled_groups > 0, "frequency loop ran after configuration");
+  endtask
+
+  task automatic run_saturation();
+    limit_cycles = 40000;
+    symbol_length = 600;
+    sample_mode = SAMPLES_FULLSCALE;
+    fft_ready_percent = 100;
+    pilots_on = 1'b0;
+    saturation_check = 1'b1;
+    send_resync();
+    // eight fixed phases, one in each octant, and two sweeping lanes
+    for (int a = 0; a < 8; a++)
+      send_configure(a, 1'b1, a * 3, 32'(a * 128 + 64) << 22, 32'h0, 32'h0, 15'h1, gains_default);
+    send_configure(8, 1'b1, 25, 32'h0, 32'h00800000, 32'h0, 15'h1, gains_default);
+    send_configure(9, 1'b1, 26, 32'h0, 32'hff000000, 32'h00000100, 15'h1, gains_default);
+    active_count = 10;
+    start_samples();
+    wait (windows_seen >= 3 * 10);
+    wait_cycles(100);
+    check(saturation_words > 1000, "saturation words checked directly");
+    check(saturation_hits > 100, "outputs reached the saturation limit");
+    check(saturation_errors == 0, "saturation rule holds on the checked words");
+    $display("saturation: %0d words checked, %0d at the limit, %0d wrong", saturation_words, saturation_hits, saturation_errors);
+  endtask
+
+  task automatic run_backpressure();
+    limit_cycles = 80000;
+    symbol_length = 230;
+    fft_ready_percent = 90;
+    reply_ready_percent = 70;
+    send_resync();
+    configure_fleet(6, 500, gains_default);
+    start_samples();
+    wait (windows_seen >= 8);
+    // short hold inside the margin, then a slow FFT past the overwrite limit
+    fft_hold = 1'b1;
+    wait_cycles(2000);
+    fft_hold = 1'b0;
+    fft_ready_percent = 30;
+    wait_cycles(16000);
+    fft_hold = 1'b1;
+    wait_cycles(14000);
+    fft_hold = 1'b0;
+    fft_ready_percent = 100;
+    housekeeping(3);
+    wait_cycles(12000);
+    check(model.event_count[0] > 0, "a window was cut");
+    check(model.event_count[1] > 0, "a window was skipped");
+    check(model.event_count[5] > 0, "a symbol start overflowed");
+  endtask
+
+  task automatic run_est_stall();
+    limit_cycles = 60000;
+    symbol_length = 160;
+    fft_ready_percent = 100;
+    est_ready_percent = 80;
+    send_resync();
+    configure_fleet(4, 40, gains_default);
+    start_samples();
+    wait (windows_seen >= 8);
+    est_hold = 1'b1;
+    wait_cycles(9000);
+    est_hold = 1'b0;
+    wait_cycles(4000);
+    est_hold = 1'b1;
+    wait_cycles(5000);
+    est_hold = 1'b0;
+    wait_cycles(8000);
+    check(model.event_count[3] > 0, "a readout was cut");
+    check(model.readout_cut_words > 0, "a running readout ended with a cut word");
+  endtask
+
+  task automatic run_packets();
+    limit_cycles = 50000;
+    symbol_length = 200;
+    reply_ready_percent = 60;
+    host_gap_percent = 30;
+    send_resync();
+    configure_fleet(4, 80, gains_default);
+    send_read_status();
+    start_samples();
+    // truncated, overlong, unknown and wrong length
+    push_word(header(8'h02, 1, 3), 1'b0);
+    push_word(32'h0000_0100, 1'b1);
+    push_word(header(8'h03, 2, 0), 1'b0);
+    push_word(32'hdead_beef, 1'b0);
+    push_word(32'hdead_beef, 1'b1);
+    push_word(header(8'h07, 3, 1), 1'b0);
+    push_word(32'h1, 1'b1);
+    push_word(header(8'h01, 1, 4), 1'b0);
+    for (int i = 0; i < 3; i++)
+      push_word(32'h0, 1'b0);
+    push_word(32'h0, 1'b1);
+    push_word(header(8'h04, 0, 1), 1'b1);
+    send_read_track(1);
+    wait (windows_seen >= 4);
+    // fill to twelve, then one more is refused
+    for (int a = 4; a < 12; a++)
+      send_configure(a, 1'b1, 10 * a, random(RNG_DIRECTOR), 32'h0, 32'h0, 15'(a), gains_default);
+    send_configure(12, 1'b1, 5, 32'h0, 32'h0, 32'h0, 15'h3, gains_default);
+    host_active[12] = 1'b0;
+    send_configure(3, 1'b1, 35, 32'h0, 32'h0, 32'h0, 15'h3, gains_default);
+    send_read_status();
+    send_configure(11, 1'b0, 0, 32'h0, 32'h0, 32'h0, 15'h3, gains_default);
+    send_configure(12, 1'b1, 5, 32'h0, 32'h0, 32'h0, 15'h3, gains_default);
+    active_count = 12;
+    wait (host_queue.size() == 0);
+    wait_cycles(2000);
+    // core reset in the middle of a configure packet
+    reset_mid_packet(1'b0, 2);
+    configure_fleet(3, 40, gains_default);
+    housekeeping(3);
+    reply_hold = 1'b1;
+    send_read_status();
+    wait_cycles(3000);
+    reply_hold = 1'b0;
+    wait (windows_seen >= 20);
+    housekeeping(3);
+    wait_cycles(2000);
+    for (int code = 1; code <= 4; code++)
+      check(error_codes[code] > 0, $sformatf("error reply %0d seen", code));
+  endtask
+
+  task automatic run_pilots();
+    limit_cycles = 70000;
+    symbol_length = 170;
+    fft_ready_percent = 100;
+    send_resync();
+    // a group before any window meets an empty queue
+    pilot_stray_aircraft = 4'h2;
+    pilot_next  = 600;
+    pilot_stray = 1'b1;
+    configure_fleet(5, 50, 16'h8484);
+    start_samples();
+    wait (windows_seen >= 12);
+    pilot_count = 31;
+    wait_cycles(1500);
+    pilot_count = 33;
+    wait_cycles(1500);
+    pilot_wrong_at = 7;
+    wait_cycles(1500);
+    pilot_lose_last = 1'b1;
+    wait_cycles(1500);
+    pilot_extra_group = 1'b1;
+    wait_cycles(1500);
+    pilot_drop_group = 1'b1;
+    wait_cycles(1500);
+    pilot_extra_group = 1'b1;
+    wait_cycles(2000);
+    // full-scale pilots
+    pilot_mode = PILOTS_CORNERS;
+    wait_cycles(1500);
+    pilot_mode = PILOTS_CHANNEL;
+    // move an offset between symbols
+    send_position(1, (host_offset[1] + 9) * 64, 32'h0, 32'h0);
+    wait_cycles(4000);
+    send_position(3, (host_offset[3] + 4) * 64, 32'h0, 32'h0);
+    wait_cycles(3000);
+    // hold the pilots back until the window queue overflows
+    pilots_on = 1'b0;
+    wait_cycles(9000);
+    pilots_on = 1'b1;
+    wait_cycles(4000);
+    // a gap cuts a window, whose pilots still come back
+    reset_pulse(1'b0, 1'b1, 4);
+    wait_cycles(14000);
+    check(model.event_count[4] > 0, "pilot errors raised");
+    check(model.moved_groups > 0, "a moved offset skipped the frequency loop");
+    check(model.event_count[6] > 0, "the window queue overflowed");
+    check(model.cut_groups > 0, "a cut window's pilots returned");
+  endtask
+
+  task automatic run_random();
+    int count;
+    limit_cycles = 70000;
+    symbol_length = random_range(RNG_DIRECTOR, 150, 548);
+    sample_jitter = random_range(RNG_DIRECTOR, 0, 2);
+    fft_ready_percent = random_range(RNG_DIRECTOR, 70, 100);
+    est_ready_percent = random_range(RNG_DIRECTOR, 50, 100);
+    reply_ready_percent = random_range(RNG_DIRECTOR, 40, 100);
+    host_gap_percent = random_range(RNG_DIRECTOR, 0, 50);
+    pilot_mode = PILOTS_BINS;
+    pilot_spacing_max = random_range(RNG_DIRECTOR, 4, 9);
+    count = random_range(RNG_DIRECTOR, 2, 8);
+    send_resync();
+    configure_fleet(count, random_range(RNG_DIRECTOR, 0, 500), 16'(random(RNG_DIRECTOR)));
+    start_samples();
+    for (int phase = 0; phase < 6; phase++) begin
+      wait_cycles(random_range(RNG_DIRECTOR, 3000, 8000));
+      case (random_range(RNG_DIRECTOR, 0, 6))
+        0: reset_pulse(1'b0, 1'b1, random_range(RNG_DIRECTOR, 0, 7));
+        1: begin
+          reset_pulse(1'b1, 1'b0, random_range(RNG_DIRECTOR, 0, 7));
+          reconfigure_active(16'(random(RNG_DIRECTOR)));
+        end
+        2: begin
+          fft_hold = 1'b1;
+          wait_cycles(random_range(RNG_DIRECTOR, 500, 9000));
+          fft_hold = 1'b0;
+        end
+        3: begin
+          push_word(32'(random(RNG_DIRECTOR)), 1'b0);
+          push_word(32'(random(RNG_DIRECTOR)), 1'b1);
+        end
+        4: send_configure(random_range(RNG_DIRECTOR, 0, 15), 1'b1, random_range(RNG_DIRECTOR, 0, 300),
+                          random(RNG_DIRECTOR), 32'(random(RNG_DIRECTOR)) >>> 12, 32'h0, 15'(random(RNG_DIRECTOR)),
+                          16'(random(RNG_DIRECTOR)));
+        5: begin
+          est_hold = 1'b1;
+          wait_cycles(random_range(RNG_DIRECTOR, 500, 6000));
+          est_hold = 1'b0;
+        end
+        default: housekeeping(3);
+      endcase
+      active_count = 0;
+      for (int a = 0; a < 16; a++)
+        active_count += host_active[a];
+      if (active_count == 0)
+        active_count = 1;
+    end
+    wait_cycles(6000);
+  endtask
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+
+  initial begin : director
+    longint difference;
+    longint divisor;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.695;
+    for (int i = 0; i < 6; i++)
+      rng_state[i] = 64'h9e3779b97f4a7c15 * longint'(seed * 8 + i + 1) + 64'h2545f4914f6cdd1d;
+    for (int i = 0; i < 6; i++)
+      for (int k = 0; k < 4; k++)
+        void'(random(i));
+
+    core_period_ps   = longint'(period_ns * 1000.0);
+    sample_period_ps = 32550;
+    core_high_ps     = (core_period_ps + 1) / 2;
+    sample_high_ps   = sample_period_ps / 2;
+    core_offset_ps   = 3000 + longint'(random_range(RNG_DIRECTOR, 0, 5000));
+    sample_offset_ps = 3000 + longint'(random_range(RNG_DIRECTOR, 0, 30000));
+    // the two clocks never share an edge
+    divisor    = gcd(core_period_ps, sample_period_ps);
+    difference = sample_offset_ps - core_offset_ps;
+    if (divisor > 1 && ((difference % divisor) + divisor) % divisor == 0)
+      sample_offset_ps++;
+    limit_cycles = 100000;
+
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = 8'h00;
+    rst_core_n   = 1'b0;
+    rst_sample_n = 1'b0;
+    $display("run %s seed %0d, clk_core %0d ps, clk_sample %0d ps", test, seed, core_period_ps, sample_period_ps);
+
+    // compare once reset has acted on every flip-flop
+    #(300.0);
+    compare_on = 1'b1;
+    #(200.0 + random_range(RNG_DIRECTOR, 0, 100));
+    rst_sample_n = 1'b1;
+    rst_core_n   = 1'b1;
+    wait_cycles(20);
+
+    case (test)
+      "workload":     run_workload();
+      "collision":    run_collision();
+      "reset_core":   run_resets(1'b1, 1'b0);
+      "reset_sample": run_resets(1'b0, 1'b1);
+      "reset_both":   run_resets(1'b1, 1'b1);
+      "reconfig":     run_reconfig();
+      "saturation":   run_saturation();
+      "backpressure": run_backpressure();
+      "est_stall":    run_est_stall();
+      "packets":      run_packets();
+      "pilots":       run_pilots();
+      "random":       run_random();
+      default: begin
+        $display("unknown test %s", test);
+        checks_failed++;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
