@@ -248,7 +248,8 @@ A sample j is stale in cycle c if (W - j) mod 2^16 is 2,048 or more, with W in
 cycle c-1. The rule is checked for every request.
 
 * Sample 0 of a window stale: the window is skipped. It makes no request, uses
-  the one cycle in which its first request would have been made, and raises
+  the one cycle in which its first request would have been made (a cycle that
+  meets the conditions of section 5.2, credit included), and raises
   ``WINDOW_SKIPPED``. The next window is checked in the following cycle.
 * Any later sample stale: the request is made as a cut word, which carries
   ``fft_last`` and all-zero data. The window ends there and raises
@@ -296,10 +297,12 @@ window. All arithmetic wraps modulo 2^32.
 * In both cases R = ``rate``.
 
 The lane state takes ``phase_ref`` = P, ``freq_ref`` = F, ``ref_sample`` = j and
-``ref_valid`` = 1 at the end of cycle X+3. A lane-state command from the track
-unit (section 8.4) that arrives in cycles X to X+3 is applied at the end of cycle
-X+4, on top of the load. At any other time a command is applied at the end of
-the cycle in which it arrives. The phase of a window therefore continues the
+``ref_valid`` = 1 at the end of cycle X+3, even when the window is later skipped.
+A lane-state command from the track unit (section 8.4) for the aircraft being
+loaded that arrives in cycles X to X+3 is applied at the end of cycle X+4, on
+top of the load. A waiting command whose cycle X+4 falls inside a newer load of
+the same aircraft waits again in the same way. Any other command is applied at
+the end of the cycle in which it arrives. The phase of a window therefore continues the
 aircraft's phase in sample time across the samples between its windows.
 
 6.2 Recursion and rotation

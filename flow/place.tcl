@@ -33,6 +33,10 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 # Every cell of the bank mux and read register moves to the mean x of the
 # A_DOUT pins that feed it, which is the x of its data bit in all four
 # banks, and stays within the mux band. Legal placement follows later.
+proc is_buffer {inst} {
+  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
 proc data_pin_x {inst depth} {
   set found {}
   if {$depth > 4} {
@@ -49,15 +53,40 @@ proc data_pin_x {inst depth} {
           set box [$driver getBBox]
           lappend found [expr {([$box xMin] + [$box xMax]) / 2}]
         }
-      } elseif {[$source getRegion] ne "NULL" && [$source findITerm CLK] eq "NULL"} {
-        lappend found {*}[data_pin_x $source [expr {$depth + 1}]]
+      } elseif {[$source findITerm CLK] eq "NULL" && ([$source getRegion] ne "NULL" || [is_buffer $source])} {
+        set above [data_pin_x $source [expr {$depth + 1}]]
+        if {[is_buffer $source] && [llength $above]} {
+          set ::mux_buffers($source) 1
+        }
+        lappend found {*}$above
       }
     }
   }
   return $found
 }
 
+# Buffers that timing-driven placement put into the mux are taken out first,
+# since they sit where the unaligned cells were. Repair buffers again
+# where the aligned nets need it.
 set region [$block findRegion mux_band]
+foreach inst [$region getRegionInsts] {
+  data_pin_x $inst 0
+}
+foreach buffer [array names mux_buffers] {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  if {[llength [$output getBTerms]]} continue
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $buffer} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+puts "place: [array size mux_buffers] buffers taken out of the bank mux"
+
 set band [lindex [$region getBoundaries] 0]
 set aligned 0
 foreach inst [$region getRegionInsts] {

@@ -347,6 +347,7 @@ module ulfe_model (
   logic [15:0] ref_sample [0:15];
   logic        ref_valid  [0:15];
   longint      load_cycle [0:15];
+  logic        load_skip  [0:15];
 
   logic        load_write_valid    [0:7];
   longint      load_write_cycle    [0:7];
@@ -406,6 +407,7 @@ module ulfe_model (
   logic [7:0]  group_symbol;
   logic [9:0]  group_offset;
   logic [1:0]  group_epoch;
+  logic        group_stale_first;
   logic        group_cut;
   logic        group_wrong_aircraft;
   logic        group_enabled;
@@ -505,6 +507,10 @@ module ulfe_model (
   int          offset_moved;
   int          offset_held;
   int          offset_high;
+  int          stale_in_flight;
+  int          config_at_last;
+  int          skip_deferrals;
+  int          op_ties;
   logic        observe_arrival;
   logic [15:0] observe_arrival_number;
   logic        observe_read;
@@ -551,6 +557,7 @@ module ulfe_model (
       ref_sample[a]  = 16'h0;
       ref_valid[a]   = 1'b0;
       load_cycle[a]  = -100;
+      load_skip[a]   = 1'b0;
       active[a]      = 1'b0;
       offset[a]      = 10'h0;
       offset_pred[a] = 16'h0;
@@ -640,6 +647,10 @@ module ulfe_model (
     offset_moved      = 0;
     offset_held       = 0;
     offset_high       = 0;
+    stale_in_flight   = 0;
+    config_at_last    = 0;
+    skip_deferrals    = 0;
+    op_ties           = 0;
     observe_arrival   = 1'b0;
     observe_read      = 1'b0;
     for (int i = 0; i < 7; i++)
@@ -666,7 +677,7 @@ module ulfe_model (
     end
   endtask
 
-  task automatic schedule_load(int window, longint c);
+  task automatic schedule_load(int window, longint c, logic after_skip);
     int          a;
     logic [31:0] p;
     logic [31:0] f;
@@ -677,6 +688,7 @@ module ulfe_model (
     window_rate[window]  = rate[a];
     window_epoch[window] = epoch[a];
     load_cycle[a]        = c;
+    load_skip[a]         = after_skip;
     for (int i = 0; i < 8; i++)
       if (!load_write_valid[i]) begin
         load_write_valid[i]    = 1'b1;
@@ -722,6 +734,8 @@ module ulfe_model (
         if (c >= load_cycle[a] && c <= load_cycle[a] + 3) begin
           command_cycle[i] = load_cycle[a] + 4;
           deferred_commands++;
+          if (load_skip[a])
+            skip_deferrals++;
         end
       end
 
@@ -818,6 +832,7 @@ module ulfe_model (
     logic        est_take;
     logic        out_take;
     logic        in_take;
+    logic        update_now;
 
     // staged writes, applied at the end of the cycle
     logic        arrival;
@@ -855,6 +870,7 @@ module ulfe_model (
     est_take = est_valid && est_ready;
     out_take = pkt_out_valid && pkt_out_ready;
     in_take  = pkt_in_ready && pkt_in_valid;
+    update_now = 1'b0;
 
     arrival      = 1'b0;
     arrival_word = '0;
@@ -896,6 +912,7 @@ module ulfe_model (
         op_angle_f[slot]  = update_angle_f[i];
         op_finished[slot] = update_finished[i];
         update_valid[i]   = 1'b0;
+        update_now        = 1'b1;
       end
 
     // ------------------------------------------------------------------------
@@ -904,6 +921,8 @@ module ulfe_model (
     if (action_valid && action_cycle == c) begin
       int a;
       int count;
+      if (update_now && (action_kind == 1 || action_kind == 2))
+        op_ties++;
       a = int'(action_aircraft);
       action_valid = 1'b0;
       case (action_kind)
@@ -1097,7 +1116,7 @@ module ulfe_model (
         w = request_window;
         a = window_aircraft[w];
         if (request_sample == 0 && w + 1 < batch_windows)
-          schedule_load(w + 1, c);
+          schedule_load(w + 1, c, request_skip);
         if (request_skip && w + 1 < batch_windows && !batch_drop_rest)
           loads_after_skip++;
         if (request_skip) begin
@@ -1183,7 +1202,7 @@ module ulfe_model (
         batch_end = c;
       end else begin
         batch_active = 1'b1;
-        schedule_load(0, c);
+        schedule_load(0, c, 1'b0);
       end
     end
 
@@ -1275,6 +1294,7 @@ module ulfe_model (
         group_entry          = (queue_count != 0);
         group_enabled        = 1'b0;
         group_moved          = 1'b0;
+        group_stale_first    = 1'b0;
         if (group_entry) begin
           int taken;
           // a head entry whose pilots never came gives way to a matching second entry
@@ -1292,6 +1312,7 @@ module ulfe_model (
           group_epoch    = queue_epoch[taken];
           group_cut      = queue_cut[taken];
           a = group_aircraft;
+          group_stale_first = (group_epoch != epoch[a]);
           group_moved   = prev_valid[a] && prev_symbol[a] == group_symbol - 8'd1 &&
                           prev_offset[a] != group_offset;
           group_enabled = !group_cut && prev_valid[a] &&
@@ -1379,8 +1400,12 @@ module ulfe_model (
           job_eligible[(job_head + job_count) % 32] = c + 3;
           job_count++;
           // derotated under an older configuration: read out only
+          if (config_write && config_aircraft == a)
+            config_at_last++;
           if (group_epoch != epoch[a]) begin
             stale_groups++;
+            if (group_stale_first)
+              stale_in_flight++;
           end else begin
             logic signed [63:0] ct_re, ct_im, cf_re, cf_im;
             prev_valid[a]  = 1'b1;

@@ -91,8 +91,8 @@ module derotator_lane (
   // Product stage
   // ==========================================================================
 
-  // Radix-4 Booth rows of x1 y1 + x2 y2 + 2^14 for signed 16-bit operands,
-  // where flip negates the second product. Each row's sign bit is inverted
+  // Radix-4 Booth rows of first_x first_y + second_x second_y + 2^14 for
+  // signed 16-bit operands, where flip negates the second product. Each row's sign bit is inverted
   // and a single constant corrects all of them, so no row is sign-extended.
   function automatic logic [16:0] booth_row(
     input logic [2:0]  digit,

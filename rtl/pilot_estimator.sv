@@ -18,7 +18,10 @@ module pilot_estimator (
     input  logic [3:0]  wq_aircraft,
     input  logic [7:0]  wq_symbol,
     input  logic [9:0]  wq_offset,
+    input  logic [1:0]  wq_epoch,
     input  logic        wq_cut,
+
+    input  logic [31:0] epochs,
 
     input  logic        cfg_apply,
     input  logic [3:0]  cfg_aircraft,
@@ -48,6 +51,38 @@ module pilot_estimator (
     localparam int JOB_DEPTH   = 32;
     localparam int FIFO_DEPTH  = 4;
 
+    // The pilot port is registered first, so a pilot accepted in cycle p is
+    // checked against the window queue and the readout jobs in cycle p+1.
+    // Every state that this work reads (window queue, prev_valid, seeds,
+    // readout jobs and credits) therefore runs one cycle behind the cycle
+    // numbers of the interface, and the events and the window queue count are
+    // corrected for that where they must show in the pilot's own cycle.
+
+    // ========================================================================
+    // Pilot register
+    // ========================================================================
+
+    logic        bin_valid;
+    logic [63:0] bin_data;
+    logic [3:0]  bin_aircraft;
+    logic        bin_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_valid    <= 1'b0;
+            bin_data     <= '0;
+            bin_aircraft <= '0;
+            bin_last     <= 1'b0;
+        end else begin
+            bin_valid <= pilot_valid;
+            if (pilot_valid) begin
+                bin_data     <= pilot_data;
+                bin_aircraft <= pilot_aircraft;
+                bin_last     <= pilot_last;
+            end
+        end
+    end
+
     // ========================================================================
     // Window queue
     // ========================================================================
@@ -55,29 +90,36 @@ module pilot_estimator (
     logic [3:0] queue_aircraft [QUEUE_DEPTH];
     logic [7:0] queue_symbol   [QUEUE_DEPTH];
     logic [9:0] queue_offset   [QUEUE_DEPTH];
+    logic [1:0] queue_epoch    [QUEUE_DEPTH];
     logic       queue_cut      [QUEUE_DEPTH];
     logic [3:0] queue_head;
+    logic [3:0] queue_second;
     logic [3:0] queue_tail;
     logic [4:0] queue_count;
+    logic       queue_written;
 
-    logic       queue_empty;
-    logic       queue_full;
     logic       queue_write;
-    logic       queue_take;
+    logic [1:0] queue_pops;
+    logic [4:0] queue_seen;
     logic [3:0] head_aircraft;
-    logic [7:0] head_symbol;
-    logic [9:0] head_offset;
-    logic       head_cut;
+    logic [3:0] second_aircraft;
+    logic [4:0] head_key;
+    logic [4:0] second_key;
 
-    assign queue_empty   = queue_count == 5'd0;
-    assign queue_full    = queue_count == 5'(QUEUE_DEPTH);
-    assign queue_write   = wq_push & ~queue_full;
-    assign head_aircraft = queue_aircraft[queue_head];
-    assign head_symbol   = queue_symbol[queue_head];
-    assign head_offset   = queue_offset[queue_head];
-    assign head_cut      = queue_cut[queue_head];
+    assign queue_second    = queue_head + 4'd1;
+    assign head_aircraft   = queue_aircraft[queue_head];
+    assign second_aircraft = queue_aircraft[queue_second];
+    assign head_key        = {head_aircraft, queue_symbol[queue_head][0]};
+    assign second_key      = {second_aircraft, queue_symbol[queue_second][0]};
 
-    assign ev_queue_overflow = wq_push & queue_full;
+    // A push in the pilot's own cycle is already in the queue when the pilot
+    // is checked a cycle later, and must stay out of its view.
+    assign queue_seen = queue_count - 5'(queue_written);
+
+    // The pops of a pilot land a cycle late, so they are taken off the count
+    // that a push of this cycle finds.
+    assign queue_write       = wq_push & ((queue_count - 5'(queue_pops)) != 5'(QUEUE_DEPTH));
+    assign ev_queue_overflow = wq_push & ~queue_write;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -85,27 +127,30 @@ module pilot_estimator (
                 queue_aircraft[i] <= '0;
                 queue_symbol[i]   <= '0;
                 queue_offset[i]   <= '0;
+                queue_epoch[i]    <= '0;
                 queue_cut[i]      <= 1'b0;
             end
         end else if (queue_write) begin
             queue_aircraft[queue_tail] <= wq_aircraft;
             queue_symbol[queue_tail]   <= wq_symbol;
             queue_offset[queue_tail]   <= wq_offset;
+            queue_epoch[queue_tail]    <= wq_epoch;
             queue_cut[queue_tail]      <= wq_cut;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue_head  <= '0;
-            queue_tail  <= '0;
-            queue_count <= '0;
+            queue_head    <= '0;
+            queue_tail    <= '0;
+            queue_count   <= '0;
+            queue_written <= 1'b0;
         end else begin
+            queue_written <= queue_write;
             if (queue_write)
                 queue_tail <= queue_tail + 4'd1;
-            if (queue_take)
-                queue_head <= queue_head + 4'd1;
-            queue_count <= queue_count + 5'(queue_write) - 5'(queue_take);
+            queue_head  <= queue_head + 4'(queue_pops);
+            queue_count <= queue_count + 5'(queue_write) - 5'(queue_pops);
         end
     end
 
@@ -113,22 +158,34 @@ module pilot_estimator (
     // Aircraft flags and seeds
     // ========================================================================
 
+    // A configuration takes effect a cycle late here, in step with the pilot
+    // register, so that a pilot still sees the state of its own cycle.
+    logic        config_apply;
+    logic [3:0]  config_aircraft;
+    logic [14:0] config_seed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_apply    <= 1'b0;
+            config_aircraft <= '0;
+            config_seed     <= '0;
+        end else begin
+            config_apply <= cfg_apply;
+            if (cfg_apply) begin
+                config_aircraft <= cfg_aircraft;
+                config_seed     <= (cfg_seed == 15'd0) ? 15'd1 : cfg_seed;
+            end
+        end
+    end
+
     logic [15:0] prev_valid;
     logic [7:0]  prev_symbol [16];
     logic [9:0]  prev_offset [16];
+    logic [1:0]  prev_epoch  [16];
     logic [14:0] seed        [16];
 
-    logic        head_inter;
-    logic [14:0] head_seed;
-
-    assign head_inter = ~queue_empty
-                      & prev_valid[head_aircraft]
-                      & (prev_symbol[head_aircraft] == head_symbol - 8'd1)
-                      & (prev_offset[head_aircraft] == head_offset);
-    assign head_seed  = (seed[head_aircraft] == 15'd0) ? 15'd1 : seed[head_aircraft];
-
     // ========================================================================
-    // Group checks
+    // Group checks, cycle p+1
     // ========================================================================
 
     logic        in_group;
@@ -139,46 +196,83 @@ module pilot_estimator (
     logic [3:0]  group_aircraft;
     logic [7:0]  group_symbol;
     logic [9:0]  group_offset;
+    logic [1:0]  group_epoch;
     logic [5:0]  pilot_count;
     logic [14:0] scrambler;
+    logic [1:0]  epoch_at_pilot;
 
     logic        first_pilot;
+    logic        found;
+    logic        take_second;
+    logic [3:0]  entry_aircraft;
+    logic [7:0]  entry_symbol;
+    logic [9:0]  entry_offset;
+    logic [1:0]  entry_epoch;
+    logic        entry_cut;
+    logic        entry_inter;
+    logic [14:0] entry_seed;
+    logic        head_inter;
+    logic        second_inter;
+
+    // Both candidate entries are checked at once, and the aircraft of the
+    // registered pilot picks one late.
+    assign head_inter   = prev_valid[head_aircraft]
+                        & (prev_symbol[head_aircraft] == queue_symbol[queue_head] - 8'd1)
+                        & (prev_offset[head_aircraft] == queue_offset[queue_head])
+                        & (prev_epoch[head_aircraft] == queue_epoch[queue_head]);
+    assign second_inter = prev_valid[second_aircraft]
+                        & (prev_symbol[second_aircraft] == queue_symbol[queue_second] - 8'd1)
+                        & (prev_offset[second_aircraft] == queue_offset[queue_second])
+                        & (prev_epoch[second_aircraft] == queue_epoch[queue_second]);
+
+    // first pilot: the head entry, or the second when only that one matches
+    assign first_pilot    = bin_valid & ~in_group;
+    assign found          = queue_seen != 5'd0;
+    assign take_second    = (queue_seen >= 5'd2)
+                          & (bin_aircraft != head_aircraft)
+                          & (bin_aircraft == second_aircraft);
+    assign queue_pops     = (first_pilot & found) ? 2'd1 + 2'(take_second) : 2'd0;
+    assign entry_aircraft = take_second ? second_aircraft              : head_aircraft;
+    assign entry_symbol   = take_second ? queue_symbol[queue_second]   : queue_symbol[queue_head];
+    assign entry_offset   = take_second ? queue_offset[queue_second]   : queue_offset[queue_head];
+    assign entry_epoch    = take_second ? queue_epoch[queue_second]    : queue_epoch[queue_head];
+    assign entry_cut      = take_second ? queue_cut[queue_second]      : queue_cut[queue_head];
+    assign entry_inter    = found & (take_second ? second_inter : head_inter);
+    assign entry_seed     = take_second ? seed[second_aircraft] : seed[head_aircraft];
+
     logic        entry_now;
     logic        cut_now;
     logic        inter_now;
     logic [3:0]  aircraft_now;
     logic [7:0]  symbol_now;
     logic [9:0]  offset_now;
+    logic [1:0]  epoch_now;
     logic [5:0]  index_now;
+    logic [14:0] generator;
     logic        clean_now;
     logic        good_now;
     logic        group_end;
     logic        group_good;
-    logic        only_cut;
-    logic [14:0] generator;
+    logic        group_current;
 
-    assign first_pilot  = pilot_valid & ~in_group;
-    assign queue_take   = first_pilot & ~queue_empty;
-
-    assign entry_now    = first_pilot ? ~queue_empty   : group_entry;
-    assign cut_now      = first_pilot ? head_cut       : group_cut;
-    assign inter_now    = first_pilot ? head_inter     : group_inter;
-    assign aircraft_now = first_pilot ? head_aircraft  : group_aircraft;
-    assign symbol_now   = first_pilot ? head_symbol    : group_symbol;
-    assign offset_now   = first_pilot ? head_offset    : group_offset;
+    assign entry_now    = first_pilot ? found          : group_entry;
+    assign cut_now      = first_pilot ? entry_cut      : group_cut;
+    assign inter_now    = first_pilot ? entry_inter    : group_inter;
+    assign aircraft_now = first_pilot ? entry_aircraft : group_aircraft;
+    assign symbol_now   = first_pilot ? entry_symbol   : group_symbol;
+    assign offset_now   = first_pilot ? entry_offset   : group_offset;
+    assign epoch_now    = first_pilot ? entry_epoch    : group_epoch;
     assign index_now    = first_pilot ? 6'd0           : pilot_count;
-    assign generator    = first_pilot ? head_seed      : scrambler;
+    assign generator    = first_pilot ? entry_seed     : scrambler;
 
     // a group is clean while it has an entry, one aircraft and at most 32 pilots
-    assign clean_now  = (first_pilot ? ~queue_empty : group_clean)
-                      & (pilot_aircraft == aircraft_now)
-                      & ~index_now[5];
-    assign good_now   = clean_now & ~cut_now;
-    assign group_end  = pilot_valid & pilot_last;
-    assign group_good = group_end & good_now & (index_now == 6'd31);
-    assign only_cut   = clean_now & cut_now & (index_now == 6'd31);
-
-    assign ev_pilot_error = group_end & ~group_good & ~only_cut;
+    assign clean_now     = (first_pilot ? found : group_clean)
+                         & (bin_aircraft == aircraft_now)
+                         & ~index_now[5];
+    assign good_now      = clean_now & ~cut_now;
+    assign group_end     = bin_valid & bin_last;
+    assign group_good    = group_end & good_now & (index_now == 6'd31);
+    assign group_current = epoch_now == epoch_at_pilot;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -190,10 +284,11 @@ module pilot_estimator (
             group_aircraft <= '0;
             group_symbol   <= '0;
             group_offset   <= '0;
+            group_epoch    <= '0;
             pilot_count    <= '0;
             scrambler      <= '0;
-        end else if (pilot_valid) begin
-            in_group       <= ~pilot_last;
+        end else if (bin_valid) begin
+            in_group       <= ~bin_last;
             group_entry    <= entry_now;
             group_clean    <= clean_now;
             group_cut      <= cut_now;
@@ -201,9 +296,19 @@ module pilot_estimator (
             group_aircraft <= aircraft_now;
             group_symbol   <= symbol_now;
             group_offset   <= offset_now;
+            group_epoch    <= epoch_now;
             pilot_count    <= index_now[5] ? index_now : index_now + 6'd1;
             scrambler      <= {generator[12:0], generator[14] ^ generator[13], generator[13] ^ generator[12]};
         end
+    end
+
+    // The epoch is judged in the cycle of the last pilot. Only a group of 32
+    // pilots can be good, so the group register already names its aircraft.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            epoch_at_pilot <= '0;
+        else
+            epoch_at_pilot <= epochs[2*group_aircraft +: 2];
     end
 
     // previous good group and seed of each aircraft
@@ -213,20 +318,23 @@ module pilot_estimator (
             for (int a = 0; a < 16; a++) begin
                 prev_symbol[a] <= '0;
                 prev_offset[a] <= '0;
-                seed[a]        <= '0;
+                prev_epoch[a]  <= '0;
+                seed[a]        <= 15'd1;
             end
         end else begin
-            if (group_end & entry_now) begin
-                prev_valid[aircraft_now] <= group_good;
-                if (group_good) begin
-                    prev_symbol[aircraft_now] <= symbol_now;
-                    prev_offset[aircraft_now] <= offset_now;
-                end
+            // a group of an older configuration leaves the flag as it is
+            if (group_end & entry_now & ~group_good)
+                prev_valid[aircraft_now] <= 1'b0;
+            if (group_good & group_current) begin
+                prev_valid[aircraft_now]  <= 1'b1;
+                prev_symbol[aircraft_now] <= symbol_now;
+                prev_offset[aircraft_now] <= offset_now;
+                prev_epoch[aircraft_now]  <= epoch_now;
             end
             // a configuration in the same cycle wins over the group result
-            if (cfg_apply) begin
-                prev_valid[cfg_aircraft] <= 1'b0;
-                seed[cfg_aircraft]       <= cfg_seed;
+            if (config_apply) begin
+                prev_valid[config_aircraft] <= 1'b0;
+                seed[config_aircraft]       <= config_seed;
             end
         end
     end
@@ -234,58 +342,6 @@ module pilot_estimator (
     // ========================================================================
     // Pilot pipeline
     // ========================================================================
-
-    // bin stage, cycle p+1
-    logic        bin_valid;
-    logic [63:0] bin_data;
-    logic        bin_negate0;
-    logic        bin_negate1;
-    logic        bin_write;
-    logic        bin_read;
-    logic        bin_store;
-    logic [8:0]  bin_address;
-    logic        bin_record;
-    logic        bin_first;
-    logic        bin_last;
-    logic        bin_good;
-    logic        bin_inter;
-    logic [3:0]  bin_aircraft;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bin_valid    <= 1'b0;
-            bin_data     <= '0;
-            bin_negate0  <= 1'b0;
-            bin_negate1  <= 1'b0;
-            bin_write    <= 1'b0;
-            bin_read     <= 1'b0;
-            bin_store    <= 1'b0;
-            bin_address  <= '0;
-            bin_record   <= 1'b0;
-            bin_first    <= 1'b0;
-            bin_last     <= 1'b0;
-            bin_good     <= 1'b0;
-            bin_inter    <= 1'b0;
-            bin_aircraft <= '0;
-        end else begin
-            bin_valid <= pilot_valid;
-            bin_write <= pilot_valid & entry_now & ~index_now[5];
-            bin_read  <= pilot_valid & good_now & inter_now;
-            if (pilot_valid) begin
-                bin_data     <= pilot_data;
-                bin_negate0  <= generator[14];
-                bin_negate1  <= generator[13];
-                bin_store    <= symbol_now[0];
-                bin_address  <= {aircraft_now, index_now[4:0]};
-                bin_record   <= good_now;
-                bin_first    <= index_now == 6'd0;
-                bin_last     <= pilot_last;
-                bin_good     <= group_good;
-                bin_inter    <= inter_now;
-                bin_aircraft <= aircraft_now;
-            end
-        end
-    end
 
     // descrambled estimate: sat16((x*sx + y*sy) >> 1)
     function automatic logic [15:0] half_sum(input logic [15:0] x, input logic negate_x,
@@ -304,33 +360,22 @@ module pilot_estimator (
             half_sum = half[15:0];
     endfunction
 
-    logic [63:0] estimate;
-    logic [63:0] estimate_next;
-
-    always_comb begin
-        for (int antenna = 0; antenna < 2; antenna++) begin
-            estimate_next[32*antenna +: 16] = half_sum(bin_data[32*antenna +: 16], bin_negate0,
-                                                       bin_data[32*antenna+16 +: 16], bin_negate1);
-            estimate_next[32*antenna+16 +: 16] = half_sum(bin_data[32*antenna+16 +: 16], bin_negate0,
-                                                          bin_data[32*antenna +: 16], ~bin_negate1);
-        end
-    end
-
     // store stage, cycle p+2
-    logic       store_write;
-    logic       store_read;
-    logic       store_select;
-    logic [8:0] store_address;
-    logic       store_record;
-    logic       store_first;
-    logic       store_last;
-    logic       store_good;
-    logic       store_inter;
-    logic [3:0] store_aircraft;
+    logic [1:0]  store_negate;
+    logic        store_write;
+    logic        store_read;
+    logic        store_select;
+    logic [8:0]  store_address;
+    logic        store_record;
+    logic        store_first;
+    logic        store_last;
+    logic        store_good;
+    logic        store_inter;
+    logic [3:0]  store_aircraft;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            estimate       <= '0;
+            store_negate   <= '0;
             store_write    <= 1'b0;
             store_read     <= 1'b0;
             store_select   <= 1'b0;
@@ -342,19 +387,33 @@ module pilot_estimator (
             store_inter    <= 1'b0;
             store_aircraft <= '0;
         end else begin
-            store_write  <= bin_write;
-            store_read   <= bin_read;
-            store_record <= bin_valid & bin_record;
+            store_write  <= bin_valid & entry_now & ~index_now[5];
+            store_read   <= bin_valid & good_now & inter_now;
+            store_record <= bin_valid & good_now;
             if (bin_valid) begin
-                estimate       <= estimate_next;
-                store_select   <= bin_store;
-                store_address  <= bin_address;
-                store_first    <= bin_first;
+                store_negate   <= generator[14:13];
+                store_select   <= symbol_now[0];
+                store_address  <= {aircraft_now, index_now[4:0]};
+                store_first    <= index_now == 6'd0;
                 store_last     <= bin_last;
-                store_good     <= bin_good;
-                store_inter    <= bin_inter;
-                store_aircraft <= bin_aircraft;
+                store_good     <= group_good & group_current;
+                store_inter    <= inter_now;
+                store_aircraft <= aircraft_now;
             end
+        end
+    end
+
+    // The estimate is formed in the store stage from the pilot register,
+    // which holds the pilot until p+4 because pilots come at least four
+    // cycles apart. It must stay valid through the record cycle p+3.
+    logic [63:0] estimate;
+
+    always_comb begin
+        for (int antenna = 0; antenna < 2; antenna++) begin
+            estimate[32*antenna +: 16]    = half_sum(bin_data[32*antenna +: 16], store_negate[1],
+                                                     bin_data[32*antenna+16 +: 16], store_negate[0]);
+            estimate[32*antenna+16 +: 16] = half_sum(bin_data[32*antenna+16 +: 16], store_negate[1],
+                                                     bin_data[32*antenna +: 16], ~store_negate[0]);
         end
     end
 
@@ -384,60 +443,13 @@ module pilot_estimator (
     end
 
     // ========================================================================
-    // Estimate stores
-    // ========================================================================
-
-    logic        readout_valid;
-    logic        readout_cut;
-    logic        readout_last;
-    logic        readout_store;
-    logic [3:0]  readout_aircraft;
-    logic [4:0]  readout_word;
-
-    logic [1:0]  mem_enable;
-    logic [1:0]  mem_write;
-    logic [8:0]  mem_address [2];
-    logic [63:0] mem_rdata   [2];
-
-    always_comb begin
-        for (int s = 0; s < 2; s++) begin
-            logic pilot_access;
-            pilot_access   = (store_write & (store_select == s[0]))
-                           | (store_read  & (store_select != s[0]));
-            mem_write[s]   = store_write & (store_select == s[0]);
-            mem_enable[s]  = pilot_access
-                           | (readout_valid & ~readout_cut & (readout_store == s[0]));
-            mem_address[s] = pilot_access ? store_address : {readout_aircraft, readout_word};
-        end
-    end
-
-    sram_512x64 est_store0 (
-        .clk   (clk),
-        .enable(mem_enable[0]),
-        .write (mem_write[0]),
-        .addr  (mem_address[0]),
-        .wdata (estimate),
-        .rdata (mem_rdata[0])
-    );
-
-    sram_512x64 est_store1 (
-        .clk   (clk),
-        .enable(mem_enable[1]),
-        .write (mem_write[1]),
-        .addr  (mem_address[1]),
-        .wdata (estimate),
-        .rdata (mem_rdata[1])
-    );
-
-    // the estimate register holds a pilot's value until p+5, past the record cycle
-    assign cor_h = estimate;
-    assign cor_g = record_past_store ? mem_rdata[1] : mem_rdata[0];
-
-    // ========================================================================
     // Readout jobs
     // ========================================================================
 
-    // job of a good group, queued at the end of p_last+1 so that it can start in p_last+3
+    // A readout request is decided and sent to the store in its own cycle c,
+    // with the pilot of cycle c-1 already in the pilot register.
+
+    // job of a good group, queued at the end of p_last+2 so that it can start in p_last+3
     logic       job_new;
     logic [3:0] job_new_aircraft;
     logic       job_new_store;
@@ -460,6 +472,7 @@ module pilot_estimator (
     logic [3:0] job_aircraft [JOB_DEPTH];
     logic       job_store    [JOB_DEPTH];
     logic [5:0] job_count;
+    logic [JOB_DEPTH-1:0] job_queued;
 
     // running job, made at least one request and not yet its last
     logic       run_valid;
@@ -469,6 +482,8 @@ module pilot_estimator (
     logic [4:0] run_word;
 
     logic [2:0] credit;
+    logic       taken;
+    logic       taken_before;
     logic [1:0] pilot_busy;
 
     logic                 cut_check;
@@ -482,34 +497,43 @@ module pilot_estimator (
     logic                 request;
     logic                 job_start;
     logic                 cut_pending;
+    logic                 request_cut;
+    logic                 request_last;
+    logic [3:0]           request_aircraft;
+    logic [4:0]           request_word;
     logic [1:0]           removed_before [JOB_DEPTH];
     logic [5:0]           job_remaining;
 
     // a first pilot cuts the readout of its aircraft from the store it will overwrite
-    assign cut_check = first_pilot & ~queue_empty;
+    assign cut_check = first_pilot & found;
     assign run_hit   = cut_check & run_valid
-                     & (run_aircraft == head_aircraft) & (run_store == head_symbol[0]);
+                     & (take_second ? ({run_aircraft, run_store} == second_key)
+                                    : ({run_aircraft, run_store} == head_key));
 
     always_comb begin
         for (int i = 0; i < JOB_DEPTH; i++)
             job_hit[i] = cut_check & (6'(i) < job_count)
-                       & (job_aircraft[i] == head_aircraft) & (job_store[i] == head_symbol[0]);
+                       & (take_second ? ({job_aircraft[i], job_store[i]} == second_key)
+                                      : ({job_aircraft[i], job_store[i]} == head_key));
     end
 
-    assign ev_readout_cut = run_hit | (|job_hit);
+    // stores taken by a pilot write or inter-pilot read in this cycle
+    assign pilot_busy[0] = (store_write & ~store_select) | (store_read &  store_select);
+    assign pilot_busy[1] = (store_write &  store_select) | (store_read & ~store_select);
 
-    // stores taken by a pilot write or inter-pilot read in the next cycle
-    assign pilot_busy[0] = (bin_write & ~bin_store) | (bin_read &  bin_store);
-    assign pilot_busy[1] = (bin_write &  bin_store) | (bin_read & ~bin_store);
-
-    assign head_dropped  = job_hit[0];
-    assign next_present  = job_count > (head_dropped ? 6'd1 : 6'd0);
-    assign next_aircraft = head_dropped ? job_aircraft[1] : job_aircraft[0];
-    assign next_store    = head_dropped ? job_store[1]    : job_store[0];
-    assign want_store    = run_valid ? run_store : next_store;
-    assign request       = (run_valid | next_present) & (credit != 3'd0) & ~pilot_busy[want_store];
-    assign job_start     = request & ~run_valid;
-    assign cut_pending   = run_cut | run_hit;
+    // the credit register holds the count of the cycle before
+    assign head_dropped     = job_hit[0];
+    assign next_present     = job_count > (head_dropped ? 6'd1 : 6'd0);
+    assign next_aircraft    = head_dropped ? job_aircraft[1] : job_aircraft[0];
+    assign next_store       = head_dropped ? job_store[1]    : job_store[0];
+    assign want_store       = run_valid ? run_store : next_store;
+    assign request          = (run_valid | next_present) & (credit != 3'd0) & ~pilot_busy[want_store];
+    assign job_start        = request & ~run_valid;
+    assign cut_pending      = run_cut | run_hit;
+    assign request_cut      = run_valid & cut_pending;
+    assign request_last     = run_valid & (cut_pending | (run_word == 5'd31));
+    assign request_aircraft = run_valid ? run_aircraft : next_aircraft;
+    assign request_word     = run_valid ? run_word : 5'd0;
 
     // entries removed at or below each position: the dropped one and the started one
     always_comb begin
@@ -551,52 +575,138 @@ module pilot_estimator (
         end
     end
 
-    // running job and the request register
+    // running job
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            run_valid        <= 1'b0;
-            run_cut          <= 1'b0;
-            run_aircraft     <= '0;
-            run_store        <= 1'b0;
-            run_word         <= '0;
-            readout_valid    <= 1'b0;
-            readout_cut      <= 1'b0;
-            readout_last     <= 1'b0;
-            readout_store    <= 1'b0;
-            readout_aircraft <= '0;
-            readout_word     <= '0;
-        end else begin
-            readout_valid <= request;
-            if (run_valid) begin
-                if (request) begin
-                    readout_cut      <= cut_pending;
-                    readout_last     <= cut_pending | (run_word == 5'd31);
-                    readout_store    <= run_store;
-                    readout_aircraft <= run_aircraft;
-                    readout_word     <= run_word;
-                    run_word         <= run_word + 5'd1;
-                    run_cut          <= 1'b0;
-                    run_valid        <= ~cut_pending & (run_word != 5'd31);
-                end else begin
-                    run_cut <= cut_pending;
-                end
-            end else if (job_start) begin
-                readout_cut      <= 1'b0;
-                readout_last     <= 1'b0;
-                readout_store    <= next_store;
-                readout_aircraft <= next_aircraft;
-                readout_word     <= 5'd0;
-                run_valid        <= 1'b1;
-                run_cut          <= 1'b0;
-                run_store        <= next_store;
-                run_aircraft     <= next_aircraft;
-                run_word         <= 5'd1;
+            run_valid    <= 1'b0;
+            run_cut      <= 1'b0;
+            run_aircraft <= '0;
+            run_store    <= 1'b0;
+            run_word     <= '0;
+        end else if (run_valid) begin
+            if (request) begin
+                run_word  <= run_word + 5'd1;
+                run_cut   <= 1'b0;
+                run_valid <= ~request_last;
+            end else begin
+                run_cut <= cut_pending;
             end
+        end else if (job_start) begin
+            run_valid    <= 1'b1;
+            run_cut      <= 1'b0;
+            run_store    <= next_store;
+            run_aircraft <= next_aircraft;
+            run_word     <= 5'd1;
+        end
+    end
+
+    // credits
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credit       <= 3'(FIFO_DEPTH);
+            taken_before <= 1'b0;
+        end else begin
+            credit       <= credit - 3'(request) + 3'(taken_before);
+            taken_before <= taken;
         end
     end
 
     // ========================================================================
-    // Output FIFO and credits
+    // Readout cut event, cycle p
+    // ========================================================================
+
+    // Jobs queued, by aircraft and store, kept beside the job queue so that the
+    // event of a first pilot can be raised in the pilot's own cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job_queued <= '0;
+        end else begin
+            if (job_start)
+                job_queued[{next_aircraft, next_store}] <= 1'b0;
+            if (|job_hit)
+                job_queued[take_second ? second_key : head_key] <= 1'b0;
+            if (job_new)
+                job_queued[{job_new_aircraft, job_new_store}] <= 1'b1;
+        end
+    end
+
+    // A running job that makes its last request in this cycle has ended for
+    // a pilot of this cycle. The pilot register is empty in a pilot's own
+    // cycle, since pilots come at least four cycles apart, so no cut from it
+    // is pending and the request needs only the run's own conditions here.
+    logic run_ends;
+    logic run_open;
+    logic head_open;
+    logic second_open;
+    logic port_first;
+    logic port_second;
+
+    assign run_ends    = (run_cut | (run_word == 5'd31)) & (credit != 3'd0) & ~pilot_busy[run_store];
+    assign run_open    = run_valid & ~run_ends;
+    assign head_open   = job_queued[head_key]   | (run_open & ({run_aircraft, run_store} == head_key));
+    assign second_open = job_queued[second_key] | (run_open & ({run_aircraft, run_store} == second_key));
+
+    assign port_first  = pilot_valid & ~in_group & (queue_count != 5'd0);
+    assign port_second = (queue_count >= 5'd2)
+                       & (pilot_aircraft != head_aircraft)
+                       & (pilot_aircraft == second_aircraft);
+
+    assign ev_readout_cut = port_first & (port_second ? second_open : head_open);
+
+    // ========================================================================
+    // Pilot error event, cycle p
+    // ========================================================================
+
+    // good and cut-only groups raise nothing; both need 32 clean pilots
+    assign ev_pilot_error = pilot_valid & pilot_last
+                          & ~(in_group & group_clean
+                              & (pilot_aircraft == group_aircraft)
+                              & (pilot_count == 6'd31));
+
+    // ========================================================================
+    // Estimate stores
+    // ========================================================================
+
+    logic [1:0]  mem_enable;
+    logic [1:0]  mem_write;
+    logic [8:0]  mem_address [2];
+    logic [63:0] mem_rdata   [2];
+
+    always_comb begin
+        for (int s = 0; s < 2; s++) begin
+            logic pilot_access;
+            pilot_access   = (store_write & (store_select == s[0]))
+                           | (store_read  & (store_select != s[0]));
+            mem_write[s]   = store_write & (store_select == s[0]);
+            mem_enable[s]  = pilot_access
+                           | (request & ~request_cut & (want_store == s[0]));
+            mem_address[s] = pilot_access ? store_address : {request_aircraft, request_word};
+        end
+    end
+
+    sram_512x64 est_store0 (
+        .clk   (clk),
+        .enable(mem_enable[0]),
+        .write (mem_write[0]),
+        .addr  (mem_address[0]),
+        .wdata (estimate),
+        .rdata (mem_rdata[0])
+    );
+
+    sram_512x64 est_store1 (
+        .clk   (clk),
+        .enable(mem_enable[1]),
+        .write (mem_write[1]),
+        .addr  (mem_address[1]),
+        .wdata (estimate),
+        .rdata (mem_rdata[1])
+    );
+
+    assign cor_h = estimate;
+    assign cor_g = record_past_store ? mem_rdata[1] : mem_rdata[0];
+
+    // ========================================================================
+    // Output FIFO
     // ========================================================================
 
     logic       fill_valid;
@@ -613,41 +723,35 @@ module pilot_estimator (
             fill_store    <= 1'b0;
             fill_aircraft <= '0;
         end else begin
-            fill_valid <= readout_valid;
-            if (readout_valid) begin
-                fill_cut      <= readout_cut;
-                fill_last     <= readout_last;
-                fill_store    <= readout_store;
-                fill_aircraft <= readout_aircraft;
+            fill_valid <= request;
+            if (request) begin
+                fill_cut      <= request_cut;
+                fill_last     <= request_last;
+                fill_store    <= want_store;
+                fill_aircraft <= request_aircraft;
             end
         end
     end
 
     logic [63:0] fill_data;
-    logic        taken;
 
     assign fill_data = fill_cut   ? 64'd0
                      : fill_store ? mem_rdata[1] : mem_rdata[0];
     assign taken     = est_valid & est_ready;
 
-    // credit holds the count of the current cycle, decided one cycle ahead
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            credit <= 3'(FIFO_DEPTH);
-        else
-            credit <= credit - 3'(request) + 3'(taken);
-    end
-
-    // shifting FIFO so that the port is driven by entry 0
+    // shifting FIFO so that the port is driven by entry 0, which keeps the
+    // last word shown while the FIFO is empty
     logic [63:0]           fifo_data     [FIFO_DEPTH];
     logic [3:0]            fifo_aircraft [FIFO_DEPTH];
     logic                  fifo_last     [FIFO_DEPTH];
     logic [FIFO_DEPTH-1:0] fifo_full;
     logic [FIFO_DEPTH-1:0] fifo_kept;
     logic [FIFO_DEPTH-1:0] fifo_slot;
+    logic [FIFO_DEPTH-1:0] fifo_shift;
 
-    assign fifo_kept = taken ? (fifo_full >> 1) : fifo_full;
-    assign fifo_slot = fill_valid ? (~fifo_kept & (fifo_kept << 1 | FIFO_DEPTH'(1))) : '0;
+    assign fifo_kept  = taken ? (fifo_full >> 1) : fifo_full;
+    assign fifo_slot  = fill_valid ? (~fifo_kept & (fifo_kept << 1 | FIFO_DEPTH'(1))) : '0;
+    assign fifo_shift = taken ? (fifo_full >> 1) : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -663,7 +767,7 @@ module pilot_estimator (
                     fifo_data[i]     <= fill_data;
                     fifo_aircraft[i] <= fill_aircraft;
                     fifo_last[i]     <= fill_last;
-                end else if (taken & (i + 1 < FIFO_DEPTH)) begin
+                end else if (fifo_shift[i]) begin
                     fifo_data[i]     <= fifo_data[(i+1) % FIFO_DEPTH];
                     fifo_aircraft[i] <= fifo_aircraft[(i+1) % FIFO_DEPTH];
                     fifo_last[i]     <= fifo_last[(i+1) % FIFO_DEPTH];
@@ -692,6 +796,21 @@ module pilot_estimator (
     fifo_room : assert property (
         @(posedge clk) disable iff (!rst_n)
         !(fill_valid & fifo_kept[FIFO_DEPTH-1])
+    );
+
+    // the event of a first pilot and the cut made a cycle later agree
+    logic readout_cut_seen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            readout_cut_seen <= 1'b0;
+        else
+            readout_cut_seen <= ev_readout_cut;
+    end
+
+    readout_cut_agrees : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        readout_cut_seen == (run_hit | (|job_hit))
     );
 
 endmodule

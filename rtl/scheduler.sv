@@ -14,6 +14,7 @@ module scheduler (
 
   input  logic [15:0]  active,
   input  logic [159:0] offsets,
+  input  logic [31:0]  epochs,
   input  logic         cmd_valid,
   input  logic [1:0]   cmd_kind,
   input  logic [3:0]   cmd_aircraft,
@@ -46,6 +47,7 @@ module scheduler (
   output logic [7:0]   wq_symbol,
   output logic [9:0]   wq_offset,
   output logic         wq_cut,
+  output logic [1:0]   wq_epoch,
 
   output logic         ev_window_cut,
   output logic         ev_window_skipped,
@@ -235,8 +237,8 @@ module scheduler (
     end
   end
 
-  // Distance from the reference sample, formed in each group beside the final
-  // compare; only meaningful in cycle h.
+  // Each group forms N for its winner beside the final compare. The result is
+  // used only in cycle h.
   always_comb begin
     for (int group = 0; group < 4; group++)
       group_count[group] = start_sample[0] + 16'(group_offset[group]) - group_ref[group];
@@ -274,6 +276,7 @@ module scheduler (
 
   logic        batch_run;
   logic        batch_closing;
+  logic        batch_open;
   logic        batch_started;
   logic [15:0] batch_sample;
   logic [7:0]  batch_symbol;
@@ -282,6 +285,7 @@ module scheduler (
   logic        cut_pending;
   logic        cut_pending_next;
   logic        gap_cut_now;
+  logic        gap_drop;
   logic        key_clock;
   logic        list_clock;
   logic        list_shift;
@@ -336,7 +340,7 @@ module scheduler (
       end else if (sorting) begin
         key_remaining <= key_remaining & ~pick;
         sort_left     <= sort_left - 4'd1;
-        sorting       <= sort_left != 4'd0;
+        sorting       <= (sort_left != 4'd0) & ~gap_drop;
       end
 
       if ((batch_form || sorting) && pick_valid)
@@ -420,14 +424,18 @@ module scheduler (
   assign stale       = sample_age >= 16'd2048;
   assign batch_ready = batch_span >= 16'(ready_threshold);
 
-  assign decide   = batch_run & ~batch_closing & list_valid[0];
-  // A sample-domain reset seen while a window is part way through cuts that
-  // window at its next request and drops the rest of the batch.
-  assign gap_cut_now   = cut_pending | (gap_start & decide & in_window);
-  assign gap_cut       = gap_cut_now & credit_ok;
-  assign cut_pending_next = gap_cut_now & ~credit_ok;
+  assign batch_open = batch_run & ~batch_closing;
+  assign decide     = batch_open & list_valid[0];
 
-  assign may_go   = decide & ~gap_cut_now & credit_ok
+  // A sample-domain reset seen while a window is part way through cuts that
+  // window at its next request and drops the rest of the batch. With no window
+  // part way through, the whole batch is dropped, even one still being sorted.
+  assign gap_cut_now      = cut_pending | (gap_start & decide & in_window);
+  assign gap_cut          = gap_cut_now & credit_ok;
+  assign cut_pending_next = gap_cut_now & ~credit_ok;
+  assign gap_drop         = gap_start & batch_open & ~in_window;
+
+  assign may_go   = decide & ~cut_pending & ~gap_start & credit_ok
                   & (batch_started | (batch_age == SORT_CYCLES & batch_ready));
 
   assign skip       = may_go & ~in_window & stale;
@@ -438,7 +446,7 @@ module scheduler (
   assign request_next   = issue | cut | gap_cut;
   assign last_next      = window_end | cut | gap_cut;
   assign window_advance = window_end | cut | skip;
-  assign batch_end      = (window_advance & ~list_valid[1]) | gap_cut;
+  assign batch_end      = (window_advance & ~list_valid[1]) | gap_cut | gap_drop;
   assign load_next      = ((issue & ~in_window) | skip) & list_valid[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -477,6 +485,7 @@ module scheduler (
   logic       stage_first;
   logic       stage_last;
   logic [3:0] stage_aircraft;
+  logic [1:0] window_epoch [AIRCRAFT];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -499,6 +508,7 @@ module scheduler (
       wq_symbol         <= '0;
       wq_offset         <= '0;
       wq_cut            <= 1'b0;
+      wq_epoch          <= '0;
       ev_window_cut     <= 1'b0;
       ev_window_skipped <= 1'b0;
     end else begin
@@ -524,6 +534,7 @@ module scheduler (
       wq_symbol         <= batch_symbol;
       wq_offset         <= list_offset[0];
       wq_cut            <= cut | gap_cut;
+      wq_epoch          <= window_epoch[list_aircraft[0]];
 
       ev_window_cut     <= cut | gap_cut;
       ev_window_skipped <= skip;
@@ -608,6 +619,20 @@ module scheduler (
         read_rate      = read_rate | rate[aircraft];
         read_ref_valid = read_ref_valid | ref_valid[aircraft];
       end
+    end
+  end
+
+  // An aircraft has one window per batch, so its epoch is kept per aircraft
+  // until the window queue push. Every epoch is taken in cycle h, which keeps
+  // the sort out of the enables, and each later load takes its own again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int aircraft = 0; aircraft < AIRCRAFT; aircraft++)
+        window_epoch[aircraft] <= '0;
+    end else begin
+      for (int aircraft = 0; aircraft < AIRCRAFT; aircraft++)
+        if (batch_form || (load_go && load_select[aircraft]))
+          window_epoch[aircraft] <= epochs[2*aircraft +: 2];
     end
   end
 
@@ -825,11 +850,13 @@ module scheduler (
     end
   end
 
-  assign apply_kind     = pend_apply ? pend_kind : cmd_kind;
-  assign apply_aircraft = pend_apply ? pend_aircraft : cmd_aircraft;
-  assign apply_phase    = pend_apply ? pend_phase : cmd_phase;
-  assign apply_freq     = pend_apply ? pend_freq : cmd_freq;
-  assign apply_rate     = pend_apply ? pend_rate : cmd_rate;
+  // The command fields are chosen by the due flag alone, which keeps the sort
+  // of cycle h out of the read-add path of an add command.
+  assign apply_kind     = pend_due ? pend_kind : cmd_kind;
+  assign apply_aircraft = pend_due ? pend_aircraft : cmd_aircraft;
+  assign apply_phase    = pend_due ? pend_phase : cmd_phase;
+  assign apply_freq     = pend_due ? pend_freq : cmd_freq;
+  assign apply_rate     = pend_due ? pend_rate : cmd_rate;
 
   // a command never meets a commit of its own aircraft, since it waits
   assign freq_command = (apply_kind == KIND_ADD) ? freq_ref[apply_aircraft] + apply_freq : apply_freq;

@@ -32,6 +32,7 @@ module track_unit (
     output logic         op_done,
     output logic [15:0]  active,
     output logic [159:0] offsets,
+    output logic [31:0]  epochs,
 
     output logic         cmd_valid,
     output logic [1:0]   cmd_kind,
@@ -388,22 +389,44 @@ module track_unit (
     logic [31:0] f_integ_new;
     logic [31:0] f_corr_new;
     logic [31:0] f_step;
-    logic [31:0] offset_sum;
+    logic [31:0] offset_rounded;
     logic [31:0] offset_scaled;
+    logic [32:0] offset_error;
+    logic        offset_moves;
     logic [9:0]  offset_next;
+    logic [9:0]  offset_now;
 
     assign t_integ_new   = loop_word[31:0] + 32'(gain_t_integ);
     assign t_corr_new    = t_integ_new + 32'(gain_t_prop);
     assign f_integ_new   = loop_word[31:0] + 32'(gain_f_integ);
     assign f_corr_new    = f_integ_new + 32'(gain_f_prop);
     assign f_step        = f_corr_new - loop_word[63:32];
-    assign offset_sum    = 32'($signed(offset_pred)) + loop_next[63:32] + 32'd32;
-    assign offset_scaled = 32'($signed(offset_sum) >>> 6);
+
+    // Offset in cycle 6 from the target x plus one half sample, registered
+    // in cycle 5. The offset moves only when x is 0.75 sample or more away,
+    // so that a delay between two samples does not move the window every
+    // symbol. With the half sample added the bounds become 80 and -16.
+    assign offset_scaled = 32'($signed(offset_rounded) >>> 6);
+    assign offset_error  = 33'($signed(offset_rounded)) - {17'd0, offset_now, 6'd0};
+    assign offset_moves  = run_config
+                         | ($signed(offset_error) >= 33'sd80)
+                         | ($signed(offset_error) <= -33'sd16);
+
+    always_comb begin
+        if (!offset_moves)
+            offset_next = offset_now;
+        else if (offset_scaled[31])
+            offset_next = 10'd0;
+        else if (offset_scaled > 32'd1023)
+            offset_next = 10'd1023;
+        else
+            offset_next = offset_scaled[9:0];
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             loop_next      <= '0;
-            offset_next    <= '0;
+            offset_rounded <= '0;
             cmd_valid      <= 1'b0;
             cmd_kind       <= '0;
             cmd_aircraft   <= '0;
@@ -425,12 +448,8 @@ module track_unit (
             if (op_step == 3'd5) begin
                 loop_next <= (run_update & run_inter) ? {f_corr_new, f_integ_new} : loop_word;
 
-                if (offset_scaled[31])
-                    offset_next <= 10'd0;
-                else if (offset_scaled > 32'd1023)
-                    offset_next <= 10'd1023;
-                else
-                    offset_next <= offset_scaled[9:0];
+                // offset_pred is zero-extended; a configuration has t_corr zero here
+                offset_rounded <= {16'd0, offset_pred} + loop_next[63:32] + 32'd32;
 
                 cmd_valid    <= ~run_update | run_inter;
                 cmd_aircraft <= run_aircraft;
@@ -462,6 +481,9 @@ module track_unit (
     // ========================================================================
 
     logic [9:0] offset [16];
+    logic [1:0] epoch  [16];
+
+    assign offset_now = offset[run_aircraft];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -477,9 +499,21 @@ module track_unit (
         end
     end
 
+    // configuration epochs
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int a = 0; a < 16; a++)
+                epoch[a] <= '0;
+        end else if ((op_step == 3'd6) && run_config) begin
+            epoch[run_aircraft] <= epoch[run_aircraft] + 2'd1;
+        end
+    end
+
     always_comb begin
-        for (int a = 0; a < 16; a++)
+        for (int a = 0; a < 16; a++) begin
             offsets[10*a +: 10] = offset[a];
+            epochs[2*a +: 2]    = epoch[a];
+        end
     end
 
     // ========================================================================

@@ -123,6 +123,7 @@ module ulfe #(
   logic         fft_pop;
   logic [15:0]  active;
   logic [159:0] offsets;
+  logic [31:0]  epochs;
 
   logic         cmd_valid;
   logic [1:0]   cmd_kind;
@@ -149,6 +150,7 @@ module ulfe #(
   logic [7:0]   wq_symbol;
   logic [9:0]   wq_offset;
   logic         wq_cut;
+  logic [1:0]   wq_epoch;
 
   logic [7:0]   symbol_number;
   logic         ev_window_cut;
@@ -166,6 +168,7 @@ module ulfe #(
     .fft_pop           (fft_pop),
     .active            (active),
     .offsets           (offsets),
+    .epochs            (epochs),
     .cmd_valid         (cmd_valid),
     .cmd_kind          (cmd_kind),
     .cmd_aircraft      (cmd_aircraft),
@@ -190,6 +193,7 @@ module ulfe #(
     .wq_symbol         (wq_symbol),
     .wq_offset         (wq_offset),
     .wq_cut            (wq_cut),
+    .wq_epoch          (wq_epoch),
     .symbol_number     (symbol_number),
     .query_phase       (query_phase),
     .query_freq        (query_freq),
@@ -301,6 +305,8 @@ module ulfe #(
     .wq_symbol         (wq_symbol),
     .wq_offset         (wq_offset),
     .wq_cut            (wq_cut),
+    .wq_epoch          (wq_epoch),
+    .epochs            (epochs),
     .cfg_apply         (cfg_apply),
     .cfg_aircraft      (cfg_aircraft),
     .cfg_seed          (cfg_seed),
@@ -385,6 +391,7 @@ module ulfe #(
     .op_done       (op_done),
     .active        (active),
     .offsets       (offsets),
+    .epochs        (epochs),
     .cmd_valid     (cmd_valid),
     .cmd_kind      (cmd_kind),
     .cmd_aircraft  (cmd_aircraft),

@@ -912,11 +912,13 @@ module ulfe_tb;
 
   longint core_release_edge;
   int     resets_done;
+  logic   resync_by_tail;
   localparam longint RESET_PS = 260400;
 
   initial begin
     core_release_edge = 0;
     resets_done       = 0;
+    resync_by_tail    = 1'b0;
   end
 
   // next sample edge at which the source presents a sample
@@ -968,7 +970,8 @@ module ulfe_tb;
     end
     #((release_time - start) / 1000.0);
     if (core) begin
-      send_resync();
+      if (!resync_by_tail)
+        send_resync();
       core_release_edge = first_core_edge_after(release_time);
       rst_core_n = 1'b1;
     end
@@ -1034,6 +1037,13 @@ module ulfe_tb;
              model.latency_count, model.readout_cut_words);
     $display("model: %0d deferred lane commands, %0d readout waits on a busy store, %0d queued readouts dropped",
              model.deferred_commands, model.store_waits, model.dropped_jobs);
+    $display("model: %0d stale groups (%0d in flight, %0d configured at the last pilot), %0d configures in a group, %0d update ties",
+             model.stale_groups, model.stale_in_flight, model.config_at_last, model.config_in_group, model.op_ties);
+    $display("model: %0d entries passed over, %0d pilots past 32, %0d loads after a skip (%0d commands deferred), %0d gaps before a request (%0d windows dropped)",
+             model.skipped_entries, model.late_pilots, model.loads_after_skip, model.skip_deferrals,
+             model.gap_unstarted, model.gap_windows);
+    $display("model: offsets %0d moved, %0d held by hysteresis, %0d predictions above 511",
+             model.offset_moved, model.offset_held, model.offset_high);
     $display("events: cut %0d skipped %0d gap %0d readout_cut %0d pilot_error %0d start_overflow %0d queue_overflow %0d",
              model.event_count[0], model.event_count[1], model.event_count[2], model.event_count[3],
              model.event_count[4], model.event_count[5], model.event_count[6]);
@@ -1120,7 +1130,7 @@ module ulfe_tb;
     est_ready_percent = 100;
     reply_ready_percent = 100;
     send_resync();
-    // eleven spread over the offsets that offset_pred reaches, one driven past them by its timing loop
+    // eleven spread over 0 to 510, one at 511 that its timing loop drives up to 1,023
     ramp = 7;
     for (int k = 0; k < 12; k++) begin
       int a;
@@ -1184,12 +1194,15 @@ module ulfe_tb;
   endtask
 
   // a configure packet cut by a core reset after its third word
+  // from the fourth step on, the host finishes the cut packet and its last word ends the resync
   task automatic reset_mid_packet(logic sample, int step);
     push_word(header(8'h01, 2, 5), 1'b0);
     push_word(32'h0000_0001, 1'b0);
     push_word(32'h1111_0000, 1'b0);
     wait (host_queue.size() == 0);
+    resync_by_tail = step >= 4;
     reset_pulse(1'b1, sample, step);
+    resync_by_tail = 1'b0;
     push_word(32'h2222_0000, 1'b0);
     push_word(32'h0, 1'b0);
     push_word(32'h0003_0100, 1'b1);
@@ -1233,7 +1246,37 @@ module ulfe_tb;
     if (sample && !core) begin
       check(model.event_count[2] > 1, "sample gaps reported");
       check(model.event_count[0] > 0, "a gap cut a window");
+      check(model.gap_unstarted > 0, "a gap dropped a batch before its first request");
     end
+  endtask
+
+  // a packet operation with every word but the last taken
+  task automatic packet_head(logic configure, int a, logic [15:0] prediction);
+    if (configure) begin
+      push_word(header(8'h01, a, 5), 1'b0);
+      push_word({8'h00, 16'h8484, 7'h00, 1'b1}, 1'b0);
+      push_word(random(RNG_DIRECTOR), 1'b0);
+      push_word(32'(random_range(RNG_DIRECTOR, -300000, 300000)), 1'b0);
+      push_word(32'(random_range(RNG_DIRECTOR, -9, 9)), 1'b0);
+    end else begin
+      push_word(header(8'h02, a, 3), 1'b0);
+      push_word({16'h0, prediction}, 1'b0);
+      push_word(32'(random_range(RNG_DIRECTOR, -300000, 300000)), 1'b0);
+    end
+    wait (host_queue.size() == 0);
+  endtask
+
+  // its last word taken in cycle last_cycle, so that the operation arrives in the next
+  task automatic packet_tail(logic configure, int a, logic [15:0] prediction, longint last_cycle);
+    while (core_cycle + 1 < last_cycle) begin
+      @(posedge clk_core);
+      #1;
+    end
+    if (configure)
+      push_word({1'b0, host_seed[a], prediction}, 1'b1);
+    else
+      push_word(32'(random_range(RNG_DIRECTOR, -20, 20)), 1'b1);
+    wait (host_queue.size() == 0);
   endtask
 
   // a packet operation whose sixth cycle falls at X+step of a load of its aircraft
@@ -1241,48 +1284,136 @@ module ulfe_tb;
     int     window;
     int     a;
     longint load;
-    longint last_cycle;
     wait (model.batch_active && model.batch_started && model.current_window + 2 < model.batch_windows &&
           model.current_sample < 300);
     window = model.current_window + 2;
     a      = model.window_aircraft[window];
     load   = model.batch_first_request + 512 * (window - 1);
-    last_cycle = load - 6 + step;
-    if (configure) begin
-      push_word(header(8'h01, a, 5), 1'b0);
-      push_word({8'h00, 16'h8484, 7'h00, 1'b1}, 1'b0);
-      push_word(random(RNG_DIRECTOR), 1'b0);
-      push_word(32'(random_range(RNG_DIRECTOR, -300000, 300000)), 1'b0);
-      push_word(32'(random_range(RNG_DIRECTOR, -9, 9)), 1'b0);
-      host_seed[a] = 15'(a + 3);
-    end else begin
-      push_word(header(8'h02, a, 3), 1'b0);
-      push_word({16'h0, 16'(host_offset[a] * 64)}, 1'b0);
-      push_word(32'(random_range(RNG_DIRECTOR, -300000, 300000)), 1'b0);
-    end
-    wait (host_queue.size() == 0);
-    while (core_cycle + 1 < last_cycle) begin
-      @(posedge clk_core);
-      #1;
-    end
     if (configure)
-      push_word({1'b0, 15'(a + 3), 16'(host_offset[a] * 64)}, 1'b1);
-    else
-      push_word(32'(random_range(RNG_DIRECTOR, -20, 20)), 1'b1);
-    wait (host_queue.size() == 0);
+      host_seed[a] = 15'(a + 3);
+    packet_head(configure, a, 16'(host_offset[a] * 64));
+    packet_tail(configure, a, 16'(host_offset[a] * 64), load - 6 + step);
     wait_cycles(600);
   endtask
 
+  // a configure whose sixth cycle falls at step cycles from the last pilot of a group of its aircraft
+  task automatic configure_at_pilot(int a, int step);
+    longint second;
+    pilot_spacing_max = 4;
+    packet_head(1'b1, a, 16'(host_offset[a] * 64));
+    wait (!(model.group_open && model.group_aircraft == a));
+    wait (model.group_open && model.group_entry && model.group_aircraft == a && model.group_count == 2);
+    second = last_pilot_cycle;
+    packet_tail(1'b1, a, 16'(host_offset[a] * 64), second + 30 * 4 + step - 6);
+    wait_cycles(400);
+  endtask
+
+  // a packet operation that arrives in the cycle of a track update
+  task automatic meet_update(logic configure, int a);
+    longint arrival;
+    packet_head(configure, a, 16'(host_offset[a] * 64));
+    arrival = 0;
+    while (arrival == 0) begin
+      @(posedge clk_core);
+      #1;
+      for (int i = 0; i < 16; i++)
+        if (model.update_valid[i] && model.update_arrival[i] > core_cycle + 3)
+          arrival = model.update_arrival[i];
+    end
+    packet_tail(configure, a, 16'(host_offset[a] * 64), arrival - 1);
+    wait_cycles(300);
+  endtask
+
+  // position reports just inside and just outside the hysteresis, then above 511, past 1023, below 0
+  // and back
+  task automatic offset_steps(int a);
+    int          distance [0:3];
+    int          start;
+    int          o;
+    int          correction;
+    logic [15:0] prediction;
+    longint      x;
+    int          expected;
+    distance = '{47, 48, -47, -48};
+    start    = int'(model.offset[a]);
+    for (int i = 0; i < 8; i++) begin
+      o          = int'(model.offset[a]);
+      correction = int'($signed(model.t_corr[a]));
+      case (i)
+        0, 1, 2, 3: prediction = 16'(o * 64 + distance[i] - correction);
+        4:          prediction = 16'(700 * 64 - correction);
+        5:          prediction = 16'hffff;
+        6:          prediction = 16'h0000;
+        default:    prediction = 16'(start * 64 - correction);
+      endcase
+      x = longint'(prediction) + correction;
+      if (i == 6)
+        check(x + 32 < 0, "a negative offset target");
+      if (x - o * 64 < 48 && o * 64 - x < 48)
+        expected = o;
+      else if (x + 32 < 0)
+        expected = 0;
+      else if ((x + 32) >>> 6 > 1023)
+        expected = 1023;
+      else
+        expected = int'((x + 32) >>> 6);
+      send_position(a, prediction, host_freq[a], 32'h0);
+      wait (host_queue.size() == 0);
+      wait_cycles(40);
+      check(int'(model.offset[a]) == expected,
+            $sformatf("offset %0d after a target %0d/64 samples from offset %0d", model.offset[a], x - o * 64, o));
+    end
+    host_offset[a] = start;
+  endtask
+
+  // a packet operation whose command meets the load that follows a skipped window
+  task automatic meet_skip();
+    longint formed;
+    int     k;
+    int     b;
+    logic   positioned;
+    logic   configured;
+    positioned        = 1'b0;
+    configured        = 1'b0;
+    fft_ready_percent = 100;
+    host_gap_percent  = 0;
+    fft_hold          = 1'b0;
+    formed            = model.batch_formed;
+    // stale windows at the head of a batch are skipped from cycle h+24 on, one per cycle,
+    // and each skip is the load cycle of the next window
+    for (int attempt = 0; attempt < 8 && !(positioned && configured); attempt++) begin
+      wait (model.batch_formed != formed);
+      formed = model.batch_formed;
+      k = 0;
+      while (k < model.batch_windows && 16'(model.sample_count - model.window_first[k]) >= 16'd2050)
+        k++;
+      if (!positioned && k == model.batch_windows && k >= 2) begin
+        b = model.window_aircraft[1];
+        packet_head(1'b0, b, model.offset_pred[b]);
+        packet_tail(1'b0, b, model.offset_pred[b], formed + 24 + 1 - 6);
+        positioned = 1'b1;
+      end else if (!configured && k >= 1 && k < model.batch_windows) begin
+        // a configure in the load cycle itself, so the window that requests keeps the old epoch
+        b = model.window_aircraft[k];
+        packet_head(1'b1, b, model.offset_pred[b]);
+        packet_tail(1'b1, b, model.offset_pred[b], formed + 24 + k - 1 - 6);
+        configured = 1'b1;
+      end
+    end
+    if (!(positioned && configured))
+      $display("meet_skip: position %0d configure %0d after the release", positioned, configured);
+  endtask
+
   task automatic run_reconfig();
-    limit_cycles = 70000;
+    limit_cycles = 150000;
     symbol_length = 200;
     fft_ready_percent = 95;
     send_resync();
     configure_fleet(5, 200, 16'h8484);
     start_samples();
     wait (windows_seen >= 15);
-    // add an aircraft mid-run
-    send_configure(9, 1'b1, 150, 32'h12345678, 32'h00010000, 32'h0, 15'h1234, 16'h8484);
+    // add an aircraft mid-run, past the offsets of a signed prediction
+    send_configure(9, 1'b1, 700, 32'h12345678, 32'h00010000, 32'h0, 15'h1234, 16'h8484);
     active_count = 6;
     wait_cycles(9000);
     // reconfigure one in place, deactivate another
@@ -1295,14 +1426,26 @@ module ulfe_tb;
     fft_ready_percent = 100;
     host_gap_percent  = 0;
     // a track update queued ahead can move the operation, so the steps inside the load are retried
-    for (int step = -1; step <= 4; step++) begin
+    for (int step = -2; step <= 4; step++) begin
       int deferred_before;
       deferred_before = model.deferred_commands;
-      meet_load(step, step % 2 == 0);
+      meet_load(step, step == -1 || (step >= 0 && step % 2 == 0));
       for (int attempt = 0; attempt < 3 && step >= 0 && step <= 3 && model.deferred_commands == deferred_before; attempt++)
         meet_load(step, step % 2 == 0);
     end
     check(model.deferred_commands >= 4, "lane commands met loads");
+    check(model.stale_in_flight > 0, "a window in flight across a configuration");
+    // configurations around the last pilot of a group, and in the cycle of a track update
+    configure_at_pilot(0, -1);
+    configure_at_pilot(1, 0);
+    configure_at_pilot(3, 1);
+    pilot_spacing_max = 6;
+    meet_update(1'b0, 0);
+    meet_update(1'b1, 1);
+    check(model.config_in_group >= 2, "configurations during a pilot group");
+    check(model.config_at_last > 0, "a configuration in the cycle of the last pilot");
+    check(model.stale_groups > model.stale_in_flight, "a group made stale by a configuration during it");
+    check(model.op_ties >= 2, "packet operations tied with track updates");
     fft_ready_percent = 95;
     host_gap_percent  = 10;
     // core reset mid-run, then the same fleet again
@@ -1354,12 +1497,16 @@ module ulfe_tb;
     wait_cycles(16000);
     fft_hold = 1'b1;
     wait_cycles(14000);
-    fft_hold = 1'b0;
+    meet_skip();
     fft_ready_percent = 100;
+    host_gap_percent  = 10;
     housekeeping(3);
     wait_cycles(12000);
     check(model.event_count[0] > 0, "a window was cut");
     check(model.event_count[1] > 0, "a window was skipped");
+    check(model.loads_after_skip > 0, "a window loaded in the cycle of a skip");
+    check(model.skip_deferrals >= 2, "lane commands met loads that followed a skip");
+    check(model.stale_in_flight > 0, "a window loaded before a configuration in the cycle of a skip");
     check(model.event_count[5] > 0, "a symbol start overflowed");
   endtask
 
@@ -1451,6 +1598,16 @@ module ulfe_tb;
     wait_cycles(1500);
     pilot_count = 33;
     wait_cycles(1500);
+    // a readout of the same store waits until the 32nd pilot of a long group, then runs at full
+    // rate beside the late pilots, which must not hold it up
+    est_hold = 1'b1;
+    wait (model.job_count != 0);
+    pilot_count = 40;
+    wait (model.group_open && model.group_count == 31);
+    est_hold = 1'b0;
+    est_ready_percent = 100;
+    wait_cycles(1500);
+    est_ready_percent = 90;
     pilot_wrong_at = 7;
     wait_cycles(1500);
     pilot_lose_last = 1'b1;
@@ -1470,9 +1627,15 @@ module ulfe_tb;
     wait_cycles(4000);
     send_position(3, (host_offset[3] + 4) * 64, 32'h0, 32'h0);
     wait_cycles(3000);
-    // hold the pilots back until the window queue overflows
+    // a steep delay ramp under the fastest timing gains drives t_corr of aircraft 1 negative
+    channel_slope[1] = 0.2;
+    send_configure(1, 1'b1, host_offset[1], host_phase[1], host_freq[1], 32'h0, host_seed[1], 16'h0084);
+    wait_cycles(6000);
+    // hold the pilots back until the window queue overflows, with t_corr still meanwhile
     pilots_on = 1'b0;
-    wait_cycles(9000);
+    wait_cycles(600);
+    offset_steps(1);
+    wait_cycles(8000);
     pilots_on = 1'b1;
     wait_cycles(4000);
     // a gap cuts a window, whose pilots still come back
@@ -1482,6 +1645,10 @@ module ulfe_tb;
     check(model.moved_groups > 0, "a moved offset skipped the frequency loop");
     check(model.event_count[6] > 0, "the window queue overflowed");
     check(model.cut_groups > 0, "a cut window's pilots returned");
+    check(model.skipped_entries > 0, "a lost group's entry was passed over");
+    check(model.late_pilots > 0, "a group ran past 32 pilots");
+    check(model.offset_held > 0 && model.offset_moved > 0, "offset hysteresis held and moved");
+    check(model.offset_high > 0, "a prediction above 511 samples");
   endtask
 
   task automatic run_random();
