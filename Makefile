@@ -4,6 +4,8 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
+.DEFAULT_GOAL := all
+
 THREADS   ?= 4
 DESIGN    ?= design.json
 BUILD_DIR ?= build/flow

@@ -13,7 +13,7 @@ Each case below was worked through the design step by step and fails as stated.
 The following table gives each case with its severity, the fix or the reason
 for none, and the testbench run or flow run that covers it. Section numbers
 refer to the interface specification unless the block specification is named.
-Rows marked open are not yet fixed in the interface specification.
+
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,8 @@ Rows marked open are not yet fixed in the interface specification.
        correlation read about 3.0 kHz of residual frequency.
      - medium
      - Ct is skipped for a symbol whose offset differs from that of the
-       previous symbol (7.4, 8.1). The timing dither case below stays open.
+       previous symbol (7.4, 8.1), and the offset hysteresis of 8.3 keeps such
+       moves to true drift.
      - pilots
    * - **Symbol timing after a sample reset.** After a sample reset around
        sample 200 the core took sample 202 as the symbol start, and every
@@ -156,7 +157,7 @@ Rows marked open are not yet fixed in the interface specification.
        600.0 (0x9600) gives (-27,136 + 32) >> 6 = -424, clamped to 0, so the
        window is read 600 samples early.
      - high
-     - Open. Zero-extend ``offset_pred`` in 8.3.
+     - ``offset_pred`` is zero-extended (8.3).
      - workload, with offsets above 511 set through ``offset_pred``
    * - **Timing dither starves the frequency loop.** At a true delay of
        100.5 samples with ``kp_t`` = 2 and ``ki_t`` = 4, the integral timing
@@ -164,8 +165,9 @@ Rows marked open are not yet fixed in the interface specification.
        every second symbol when the update lands after the next batch is
        formed. Ct is then skipped on every symbol or on half of them.
      - high
-     - Open. Remove the known rotation of each Ct product for the offset
-       step instead of skipping the correlation.
+     - The offset moves only when the target differs from it by 0.75
+       sample or more (8.3), so a delay between two samples no longer moves
+       the window. A true drift still skips Ct for one symbol per move.
      - pilots
    * - **Configuration during a pilot group.** A configuration whose sixth
        cycle falls between the first and last pilot of the same aircraft's
@@ -175,9 +177,9 @@ Rows marked open are not yet fixed in the interface specification.
        quarter-turn phase step gives E = 2^21, 3,750 Hz before the loop
        shifts.
      - medium
-     - Open. Carry a configuration count for each aircraft in the window
-       queue entry, and treat a group or update of an older count as not
-       good.
+     - A 2-bit configuration epoch travels with each window. A group of an
+       older epoch is read out but sets no ``prev_valid`` and makes no
+       update (7.4).
      - reconfig
    * - **Pilot group longer than 32.** 7.4 writes pilot i to word a*32 + i
        for every pilot of a group. A lost ``pilot_last`` merges two windows
@@ -186,8 +188,8 @@ Rows marked open are not yet fixed in the interface specification.
        group takes one queue entry for two windows, so every later group
        takes the wrong entry and fails until a core reset.
      - medium
-     - Open. Write only pilots 0 to 31, and realign the window queue after a
-       group of the wrong length.
+     - Only pilots 0 to 31 are written, and a head entry whose aircraft
+       differs while the second entry matches is dropped (7.2, 7.4).
      - pilots
    * - **Output frames cut by a core reset.** A track reply (0x83, four
        payload words) has its header and two words taken when ``rst_core_n``
@@ -196,9 +198,8 @@ Rows marked open are not yet fixed in the interface specification.
        0xFF000001 and phase 1. FFT windows and readouts are cut without
        ``fft_last`` or ``est_last`` in the same way.
      - medium
-     - Open. State in 3.1 that the FFT, the equalizer and the host's reply
-       parser are reset with ``rst_core_n``, or that each drops a partial
-       frame at a core reset.
+     - 3.1 states that the FFT, the equalizer and the host are reset with
+       the block or drop a frame that a reset cut.
      - reset_core
    * - **Stale rule aliasing.** 5.4 judges a sample by (W - j) mod 2^16, and
        only when a request is made. ``fft_ready`` low for 65,000 sample
@@ -206,8 +207,8 @@ Rows marked open are not yet fixed in the interface specification.
        66,000 mod 65,536 = 464. The next request reads a sample 65,536 newer
        with no cut and no event.
      - low
-     - Open. Evaluate the stale rule in every cycle for the next request and
-       hold it until the window ends.
+     - Not changed in the logic. 5.4 bounds ``fft_ready`` low to 60,000
+       sample times, which the 16-bit count covers.
      - backpressure
    * - **Update and packet operation in one cycle.** A request whose last
        word is taken in p_last+22 makes its operation arrive in p_last+23
@@ -215,7 +216,7 @@ Rows marked open are not yet fixed in the interface specification.
        order moves the configure or position reply by six cycles and the
        update latency between 19 and 25 cycles.
      - low
-     - Open. Give the track update priority on a tie.
+     - The update goes first on a tie (8.4).
      - packets
    * - **Load cycle after a skipped window.** 6.1 takes a window's load
        cycle from the first request of the previous window, which a skipped
@@ -223,8 +224,8 @@ Rows marked open are not yet fixed in the interface specification.
        before the load instead of on top of it moves the next window's phase
        by N times the command's frequency step.
      - low
-     - Open. Define the load cycle for these windows, for example as the
-       cycle in which the previous window ended, was skipped or was dropped.
+     - The load cycle after a skipped window is its skip cycle (6.1). A
+       sample gap drops the whole batch, so no later load follows it (4.4).
      - backpressure, reset_sample
    * - **Lane state outside the area estimate.** 6.1 keeps 113 bits of lane
        state for each of 16 aircraft, 1,808 scan flip-flops or 0.125 mm2,

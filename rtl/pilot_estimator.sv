@@ -53,10 +53,10 @@ module pilot_estimator (
 
     // The pilot port is registered first, so a pilot accepted in cycle p is
     // checked against the window queue and the readout jobs in cycle p+1.
-    // Every state that this work reads (window queue, prev_valid, seeds,
-    // readout jobs and credits) therefore runs one cycle behind the cycle
-    // numbers of the interface, and the events and the window queue count are
-    // corrected for that where they must show in the pilot's own cycle.
+    // The state that these checks read (prev_valid, seeds, readout jobs and
+    // credits) is kept one cycle behind the interface cycle numbers. The
+    // events and the window queue count are corrected where they must show
+    // in the pilot's own cycle.
 
     // ========================================================================
     // Pilot register
@@ -469,9 +469,9 @@ module pilot_estimator (
     end
 
     // queued jobs, oldest at entry 0; at most one per aircraft and store
-    logic [3:0] job_aircraft [JOB_DEPTH];
-    logic       job_store    [JOB_DEPTH];
-    logic [5:0] job_count;
+    logic [3:0]           job_aircraft [JOB_DEPTH];
+    logic                 job_store    [JOB_DEPTH];
+    logic [5:0]           job_count;
     logic [JOB_DEPTH-1:0] job_queued;
 
     // running job, made at least one request and not yet its last
