@@ -94,6 +94,26 @@ check_floorplan: $(BUILD_DIR)/place.done
 	CHECK_DB=$(BUILD_DIR)/4_place.odb $(OPENROAD) -log $(LOG)/check_floorplan.log scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Testbench and sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF_CFG = signoff/ulfe.toml
+
+.PHONY: bench signoff-function signoff-early ci
+bench:
+	BUILD=build/bench THREADS=$(THREADS) tb/run.sh
+
+# The sign-off command empties its output folder, so each run has its own.
+signoff-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+signoff-early: $(BUILD_DIR)/place.done
+	signoff run $(SIGNOFF_CFG) --early $(BUILD_DIR)/4_place.odb --out build/signoff-early
+
+# Landing checks: function, the flow through placement, the early sign-off
+# run on the placed database and the floorplan and scan check.
+ci: signoff-function place check_floorplan signoff-early
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \

@@ -38,7 +38,7 @@ Sample rate                 7.68 Msps, two antennas
 Aircraft                    at most 12 active, identifiers 0 to 15
 Symbol buffer               2,048 samples in four 512x64 banks
 Macros                      7, 0.99 mm2
-Cells                       about 39,000 (estimate)
+Cells                       71,164 (synthesis, run place-1)
 Core outline                3:1, 53% utilization at the floorplan
 Track update                within 26 cycles of finished correlations
 =========================== ================================================
@@ -438,8 +438,10 @@ flip-flops at scan size. The first estimate of 0.63 mm2 of such cells and
 0.99 mm2 of macros gives a core of about 1,010 by 3,030 um. The lane state of
 section 3 adds about 0.19 mm2 (estimate), which brings the cells to about
 0.82 mm2 and the core to about 1,070 by 3,200 um. The clock tree and repair add
-15 to 20% later. Trial synthesis fixes the figure, and the outline joins the
-limits at RTL freeze.
+15 to 20% later. Trial synthesis of the full RTL (run place-1) gave 1.12 mm2 of
+cells at scan size, and the floorplan script sized the core to 1,152.5 by
+3,458.7 um, 52.96% at the floorplan. The outline joins the limits at RTL
+freeze.
 
 7.2 Macro column and bands
 --------------------------

@@ -1,0 +1,30 @@
+.. ============================================================================
+.. README.rst  Run table of the block ulfe
+.. ============================================================================
+
+===================
+Spinebill-ULFE runs
+===================
+
+1 Run table
+===========
+
+Each row is one run that decided something. Slack is at the slow corner in
+mode ``func`` with 5% derates and setup uncertainty, before the clock tree
+(ideal clocks), so hold figures are not final. Areas are from the flow's
+reports. A dash means the stage was not reached.
+
+=========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
+Run         RTL       Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells        Record
+=========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
+synth-1     16:37 RTL synthesis  -         -         -         -        -     67,031       `synth-1 <synth-1.rst>`_
+place-0     first [1] placement  -2.399    -576.7    -0.490    -        -     -            `place-1 <place-1.rst>`_
+place-1     5e07732   placement  -0.786    -472.8    -0.375    -        -     71,164       `place-1 <place-1.rst>`_
+bench-1     5e07732   RTL bench  -         -         -         -        -     -            `bench-1 <bench-1.rst>`_
+=========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
+
+[1] The first RTL before the review deltas, never committed as such; its
+report is quoted in the place-1 record.
+
+Cell counts include the seven macros, buffers and tie cells of the
+synthesized netlist.

@@ -1,0 +1,92 @@
+<!-- ======================================================================== -->
+<!-- README.md  Spinebill-ULFE block: what it is and where it stands        -->
+<!-- ======================================================================== -->
+
+# Spinebill-ULFE
+
+Spinebill-ULFE (`ulfe`) is the per-aircraft Doppler-tracking uplink front end of
+one sector carrier of an air-to-ground base station, on IHP SG13G2 at 115 MHz.
+It buffers two antennas of 16-bit I/Q at 7.68 Msps in four 512x64 SRAM banks,
+cuts each tracked aircraft's 512-sample window at its timing offset, removes the
+aircraft's phase, frequency and frequency rate in two derotator lanes, and sends
+the window to the FFT. Returning pilot bins give least-squares channel
+estimates for the equalizer and the correlations that drive a frequency loop
+and a timing loop for each aircraft. The block is one flat level with seven
+SRAM macros and about 71,000 cells.
+
+<img src="runs/place_first.png" alt="placed ulfe" width="180">
+
+The block is **not signed off**. It has been synthesized and placed at full
+size on its floorplan. Clock tree, routing, GDS and a complete sign-off run are
+still open.
+
+## Targets and results
+
+The table gives each target of the specification against the latest measured
+figure, with the run and commit that made it. Runs are described in
+[runs/](runs/README.rst).
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,144 | bench workload, signoff `--only lock,design,bench`, 5e07732 |
+| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | same run |
+| Bench against the reference model | 12 runs pass | 12 of 12 pass | same run |
+| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.786 ns, TNS -472.8 ns (ideal clocks) | place-1, 5e07732 |
+| Bank read path, placed | met | +0.759 ns worst bank | place-1, 5e07732 |
+| Core clock | 115 MHz | not timed after routing | open |
+| Hold, slow and fast corners | 50 ps margin | not timed after the tree | open |
+| Utilization at the floorplan | 53% | 52.96% (core 1,152.5 x 3,458.7 um) | place-1, 5e07732 |
+| Outline | 3:1 | 3.00:1 (core) | place-1, 5e07732 |
+| Withdrawn 2048x64 macro | none | none (removed from the run-time views) | place-1, 5e07732 |
+| Layers | Metal1 to TopMetal1 | placement only; routing not run | open |
+| Static IR drop | 2% per rail | not run | open |
+| DRC, LVS | clean | not run | open |
+| Cells | 64,000 ceiling | 71,164 synthesized, over the ceiling | place-1, 5e07732 |
+| Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL) | `make signoff-early`, 5e07732 |
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off:
+only its SIGNOFF PASS signs the block off), Yosys with `read_slang`, OpenROAD,
+Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts'
+platform files in `$FLOW_HOME`, and `jq`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lock, design and bench checks, mutants, the flow through global placement, the early sign-off run on the placed database and the floorplan check |
+| `make bench` | builds the testbench in Verilator and runs its twelve runs |
+| `make place` | setup, synthesis, floorplan, power grid and placement, each stage saving a database under `build/flow` |
+| `make check_floorplan` | holds the placed database to the floorplan and scan targets |
+
+`build/` is a link to a folder under `/var/cache` on the development machine;
+on a fresh checkout `make` creates it as a plain folder.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | cycle-exact reference model with a single 2,048-word buffer |
+| `tb/` | self-checking testbench |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
+| `scripts/` | the project's own checks and generators |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `doc/` | specification, interface specification, design review |
+| `runs/` | run table and run records |
+
+## Open items
+
+- Clock tree, routing, GDS, and a complete sign-off run in both modes.
+- Placed setup slack is 0.36 ns short of the 5% target (run place-1): deep
+  logic in the scheduler's first load, the lane product stage and the pilot
+  estimator's readout job queue.
+- The synthesized netlist has 71,164 cells against the 64,000 ceiling and the
+  planned 32,000 (runs/synth-1.rst).
+- `LANES` = 1 is described in the specification but not built, so only the
+  two-lane cell count exists.
+- Scan chains are stitched by location in placement (8 chains), but no scan
+  shift simulation has run yet; `scan_out` is tied low in the RTL.
+- Coverage and mutant results are recorded in runs/ when they have run.
