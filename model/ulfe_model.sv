@@ -46,6 +46,7 @@ module ulfe_model (
   localparam int EST_DEPTH    = 4;
   localparam int START_DEPTH  = 4;
   localparam int WINDOW_DEPTH = 16;
+  localparam int JOB_SLOTS    = 64;
   localparam int MAX_ACTIVE   = 12;
 
   localparam logic [6:0] EV_WINDOW_CUT     = 7'h01;
@@ -434,9 +435,10 @@ module ulfe_model (
   logic [63:0] est_store [0:1][0:511];
 
   // readout
-  int          job_aircraft [0:31];
-  logic        job_store    [0:31];
-  longint      job_eligible [0:31];
+  // 32 queued jobs beside a running one whose cut word still waits for a credit
+  int          job_aircraft [0:JOB_SLOTS-1];
+  logic        job_store    [0:JOB_SLOTS-1];
+  longint      job_eligible [0:JOB_SLOTS-1];
   int          job_head;
   int          job_count;
   int          job_words;
@@ -511,6 +513,7 @@ module ulfe_model (
   int          config_at_last;
   int          skip_deferrals;
   int          op_ties;
+  int          job_peak;
   logic        observe_arrival;
   logic [15:0] observe_arrival_number;
   logic        observe_read;
@@ -651,6 +654,7 @@ module ulfe_model (
     config_at_last    = 0;
     skip_deferrals    = 0;
     op_ties           = 0;
+    job_peak          = 0;
     observe_arrival   = 1'b0;
     observe_read      = 1'b0;
     for (int i = 0; i < 7; i++)
@@ -1326,8 +1330,8 @@ module ulfe_model (
             int target;
             kept = 0;
             for (int i = 0; i < job_count; i++) begin
-              scan   = (job_head + i) % 32;
-              target = (job_head + kept) % 32;
+              scan   = (job_head + i) % JOB_SLOTS;
+              target = (job_head + kept) % JOB_SLOTS;
               if (job_aircraft[scan] == a && job_store[scan] == group_symbol[0]) begin
                 raised |= EV_READOUT_CUT;
                 if (i == 0 && job_words > 0) begin
@@ -1395,10 +1399,12 @@ module ulfe_model (
             enabled_groups++;
           else if (group_moved)
             moved_groups++;
-          job_aircraft[(job_head + job_count) % 32] = a;
-          job_store[(job_head + job_count) % 32]    = group_symbol[0];
-          job_eligible[(job_head + job_count) % 32] = c + 3;
+          job_aircraft[(job_head + job_count) % JOB_SLOTS] = a;
+          job_store[(job_head + job_count) % JOB_SLOTS]    = group_symbol[0];
+          job_eligible[(job_head + job_count) % JOB_SLOTS] = c + 3;
           job_count++;
+          if (job_count > job_peak)
+            job_peak = job_count;
           // derotated under an older configuration: read out only
           if (config_write && config_aircraft == a)
             config_at_last++;
@@ -1503,7 +1509,7 @@ module ulfe_model (
       if (job_cut_pending)
         readout_cut_words++;
       if (readout_last) begin
-        job_head        = (job_head + 1) % 32;
+        job_head        = (job_head + 1) % JOB_SLOTS;
         job_count       = job_count - 1;
         job_words       = 0;
         job_cut_pending = 1'b0;

@@ -56,9 +56,15 @@ module derotator_lane (
 
   logic signed [15:0] sine;
   logic signed [15:0] cosine;
+  logic        [2:0]  digit     [16];
+  logic        [15:0] single;
+  logic        [15:0] double;
+  logic        [15:0] negative;
   logic signed [15:0] table_sine;
   logic signed [15:0] table_cosine;
-  logic        [31:0] table_sample;
+  logic        [15:0] table_single;
+  logic        [15:0] table_double;
+  logic        [15:0] table_negative;
   logic               table_valid;
   logic               table_last;
   logic        [3:0]  table_aircraft;
@@ -69,18 +75,35 @@ module derotator_lane (
     .cosine (cosine)
   );
 
+  // Radix-4 Booth digits of I (0 to 7) and Q (8 to 15)
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      digit[k]     = {sample[2*k + 1], sample[2*k], (k == 0) ? 1'b0 : sample[2*k - 1]};
+      digit[k + 8] = {sample[2*k + 17], sample[2*k + 16], (k == 0) ? 1'b0 : sample[2*k + 15]};
+    end
+    for (int k = 0; k < 16; k++) begin
+      single[k]   = digit[k][1] ^ digit[k][0];
+      double[k]   = (digit[k] == 3'b011) | (digit[k] == 3'b100);
+      negative[k] = digit[k][2] & (digit[k] != 3'b111);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_sine     <= '0;
       table_cosine   <= '0;
-      table_sample   <= '0;
+      table_single   <= '0;
+      table_double   <= '0;
+      table_negative <= '0;
       table_valid    <= 1'b0;
       table_last     <= 1'b0;
       table_aircraft <= '0;
     end else begin
       table_sine     <= sine;
       table_cosine   <= cosine;
-      table_sample   <= sample;
+      table_single   <= single;
+      table_double   <= double;
+      table_negative <= negative;
       table_valid    <= lane_valid;
       table_last     <= lane_last;
       table_aircraft <= lane_aircraft;
@@ -92,90 +115,128 @@ module derotator_lane (
   // ==========================================================================
 
   // Radix-4 Booth rows of first_x first_y + second_x second_y + 2^14 for
-  // signed 16-bit operands, where flip negates the second product. Each row's sign bit is inverted
-  // and a single constant corrects all of them, so no row is sign-extended.
+  // signed 16-bit operands, with the digits of first_x and second_x decoded
+  // in the table stage. Each row's sign bit is inverted and a single constant
+  // corrects all of them, so no row is sign-extended. Flip negates the second
+  // product. The carry-propagate add is left to the saturation stage.
   function automatic logic [16:0] booth_row(
-    input logic [2:0]  digit,
-    input logic        flip,
+    input logic        one,
+    input logic        two,
+    input logic        invert,
     input logic [15:0] multiplicand
   );
     logic [16:0] magnitude;
 
-    case (digit)
-      3'b001, 3'b010, 3'b101, 3'b110: magnitude = {multiplicand[15], multiplicand};
-      3'b011, 3'b100:                 magnitude = {multiplicand, 1'b0};
-      default:                        magnitude = '0;
-    endcase
-    return booth_negative(digit, flip) ? ~magnitude : magnitude;
+    magnitude = ({17{one}}    & {multiplicand[15], multiplicand}) |
+                ({17{two}}    & {multiplicand, 1'b0});
+    return invert ? ~magnitude : magnitude;
   endfunction
 
-  function automatic logic booth_negative(
-    input logic [2:0] digit,
-    input logic       flip
-  );
-    return (digit[2] ^ flip) & (digit != 3'b000) & (digit != 3'b111);
-  endfunction
-
-  function automatic logic [32:0] rotate_sum(
-    input logic [15:0] first_x,
+  function automatic logic [65:0] rotate_tree(
+    input logic [7:0]  first_single,
+    input logic [7:0]  first_double,
+    input logic [7:0]  first_negative,
     input logic [15:0] first_y,
-    input logic [15:0] second_x,
-    input logic [15:0] second_y,
-    input logic        flip
+    input logic [7:0]  second_single,
+    input logic [7:0]  second_double,
+    input logic [7:0]  second_negative,
+    input logic [15:0] second_y
   );
-    logic [2:0]  first_digit;
-    logic [2:0]  second_digit;
     logic [16:0] first_row;
     logic [16:0] second_row;
     logic [32:0] first_carry;
     logic [32:0] second_carry;
     logic [32:0] bias;
-    logic [32:0] sum;
+    logic [32:0] operand [19];
+    logic [32:0] level   [19];
+    int          count;
+    int          next;
 
     first_carry  = '0;
     second_carry = '0;
     bias         = 33'd16384;
-    sum          = '0;
     for (int k = 0; k < 8; k++) begin
-      first_digit  = {first_x[2*k + 1], first_x[2*k], (k == 0) ? 1'b0 : first_x[2*k - 1]};
-      second_digit = {second_x[2*k + 1], second_x[2*k], (k == 0) ? 1'b0 : second_x[2*k - 1]};
-      first_row    = booth_row(first_digit, 1'b0, first_y);
-      second_row   = booth_row(second_digit, flip, second_y);
-      sum          = sum + ({16'd0, ~first_row[16], first_row[15:0]} << (2*k));
-      sum          = sum + ({16'd0, ~second_row[16], second_row[15:0]} << (2*k));
-      first_carry[2*k]  = booth_negative(first_digit, 1'b0);
-      second_carry[2*k] = booth_negative(second_digit, flip);
-      bias         = bias - (33'd2 << (16 + 2*k));
+      first_row         = booth_row(first_single[k], first_double[k], first_negative[k], first_y);
+      second_row        = booth_row(second_single[k], second_double[k], second_negative[k], second_y);
+      operand[2*k]      = {16'd0, ~first_row[16], first_row[15:0]} << (2*k);
+      operand[2*k + 1]  = {16'd0, ~second_row[16], second_row[15:0]} << (2*k);
+      first_carry[2*k]  = first_negative[k];
+      second_carry[2*k] = second_negative[k];
+      bias              = bias - (33'd2 << (16 + 2*k));
     end
-    return sum + first_carry + second_carry + bias;
+    operand[16] = first_carry;
+    operand[17] = second_carry;
+    operand[18] = bias;
+
+  // 3:2 compressor levels
+    count = 19;
+    while (count > 2) begin
+      next = 0;
+      for (int j = 0; j + 2 < count; j += 3) begin
+        level[next]     = operand[j] ^ operand[j + 1] ^ operand[j + 2];
+        level[next + 1] = ((operand[j] & operand[j + 1]) |
+                           (operand[j] & operand[j + 2]) |
+                           (operand[j + 1] & operand[j + 2])) << 1;
+        next += 2;
+      end
+      for (int j = count - count % 3; j < count; j++) begin
+        level[next] = operand[j];
+        next += 1;
+      end
+      for (int j = 0; j < next; j++)
+        operand[j] = level[j];
+      count = next;
+    end
+    return {operand[1], operand[0]};
   endfunction
 
-  logic [15:0] in_i;
-  logic [15:0] in_q;
-  logic [32:0] a_sum;
-  logic [32:0] b_sum;
-  logic signed [17:0] a_rounded;
-  logic signed [17:0] b_rounded;
-  logic               product_valid;
-  logic               product_last;
-  logic        [3:0]  product_aircraft;
+  logic [7:0]  i_single;
+  logic [7:0]  i_double;
+  logic [7:0]  i_negative;
+  logic [7:0]  i_flipped;
+  logic [7:0]  q_single;
+  logic [7:0]  q_double;
+  logic [7:0]  q_negative;
+  logic [65:0] a_tree;
+  logic [65:0] b_tree;
+  logic [32:0] a_save;
+  logic [32:0] a_carry;
+  logic [32:0] b_save;
+  logic [32:0] b_carry;
+  logic        product_valid;
+  logic        product_last;
+  logic [3:0]  product_aircraft;
 
-  // A = I C + Q S and B = Q C - I S, rounded by the 2^14 inside rotate_sum
-  assign in_i  = table_sample[15:0];
-  assign in_q  = table_sample[31:16];
-  assign a_sum = rotate_sum(in_i, table_cosine, in_q, table_sine, 1'b0);
-  assign b_sum = rotate_sum(in_q, table_cosine, in_i, table_sine, 1'b1);
+  // A = I C + Q S and B = Q C - I S, rounded by the 2^14 inside rotate_tree
+  assign i_single   = table_single[7:0];
+  assign i_double   = table_double[7:0];
+  assign i_negative = table_negative[7:0];
+  assign q_single   = table_single[15:8];
+  assign q_double   = table_double[15:8];
+  assign q_negative = table_negative[15:8];
+
+  // A zero digit stays positive when the I S product is negated
+  assign i_flipped = (i_single | i_double) & ~i_negative;
+
+  assign a_tree = rotate_tree(i_single, i_double, i_negative, table_cosine,
+                              q_single, q_double, q_negative, table_sine);
+  assign b_tree = rotate_tree(q_single, q_double, q_negative, table_cosine,
+                              i_single, i_double, i_flipped, table_sine);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_rounded        <= '0;
-      b_rounded        <= '0;
+      a_save           <= '0;
+      a_carry          <= '0;
+      b_save           <= '0;
+      b_carry          <= '0;
       product_valid    <= 1'b0;
       product_last     <= 1'b0;
       product_aircraft <= '0;
     end else begin
-      a_rounded        <= 18'(a_sum >> 15);
-      b_rounded        <= 18'(b_sum >> 15);
+      a_save           <= a_tree[32:0];
+      a_carry          <= a_tree[65:33];
+      b_save           <= b_tree[32:0];
+      b_carry          <= b_tree[65:33];
       product_valid    <= table_valid;
       product_last     <= table_last;
       product_aircraft <= table_aircraft;
@@ -183,11 +244,16 @@ module derotator_lane (
   end
 
   // ==========================================================================
-  // Saturation
+  // Final add and saturation
   // ==========================================================================
 
+  logic signed [17:0] a_rounded;
+  logic signed [17:0] b_rounded;
   logic signed [15:0] i_out;
   logic signed [15:0] q_out;
+
+  assign a_rounded = 18'((a_save + a_carry) >> 15);
+  assign b_rounded = 18'((b_save + b_carry) >> 15);
 
   always_comb begin
     if (a_rounded > 18'sd32767)

@@ -107,10 +107,8 @@ module pilot_estimator (
     logic [4:0] second_key;
 
     assign queue_second    = queue_head + 4'd1;
-    assign head_aircraft   = queue_aircraft[queue_head];
-    assign second_aircraft = queue_aircraft[queue_second];
-    assign head_key        = {head_aircraft, queue_symbol[queue_head][0]};
-    assign second_key      = {second_aircraft, queue_symbol[queue_second][0]};
+    assign head_aircraft   = head_key[4:1];
+    assign second_aircraft = second_key[4:1];
 
     // A push in the pilot's own cycle is already in the queue when the pilot
     // is checked a cycle later, and must stay out of its view.
@@ -151,6 +149,31 @@ module pilot_estimator (
                 queue_tail <= queue_tail + 4'd1;
             queue_head  <= queue_head + 4'(queue_pops);
             queue_count <= queue_count + 5'(queue_write) - 5'(queue_pops);
+        end
+    end
+
+    // The keys of the next head and second entry are read from the queue a
+    // cycle early, so that the cut check of a pilot starts from registers.
+    // An entry written in this cycle is taken from the push instead.
+    logic [4:0] ahead_key [4];
+    logic [3:0] ahead_index;
+
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            ahead_index  = queue_head + 4'(p);
+            ahead_key[p] = {queue_aircraft[ahead_index], queue_symbol[ahead_index][0]};
+            if (queue_write & (queue_tail == ahead_index))
+                ahead_key[p] = {wq_aircraft, wq_symbol[0]};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_key   <= '0;
+            second_key <= '0;
+        end else begin
+            head_key   <= ahead_key[queue_pops];
+            second_key <= ahead_key[queue_pops + 2'd1];
         end
     end
 

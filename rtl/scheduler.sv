@@ -778,13 +778,31 @@ module scheduler (
   // Lane-state commands
   // ==========================================================================
 
+  // The aircraft that the sort tree picks in cycle h is found again here by
+  // comparing its offset with every other one, because the tree is too deep
+  // for the command path. Ties go to the lower aircraft, as in the tree.
+  function automatic logic sort_winner(input logic [3:0] aircraft);
+    logic [9:0] offset;
+    logic       wins;
+
+    offset = tree_offset[aircraft];
+    wins   = tree_active[aircraft];
+    for (int other = 0; other < AIRCRAFT; other++) begin
+      if (4'(other) < aircraft)
+        wins = wins & (~tree_active[other] | (offset < tree_offset[other]));
+      else if (4'(other) > aircraft)
+        wins = wins & (~tree_active[other] | (offset <= tree_offset[other]));
+    end
+    return wins;
+  endfunction
+
   // A command for an aircraft whose load cycle X lies at most three cycles back
   // waits and is applied at the end of X+4, on top of the load. The stage of
   // the load pipeline that holds the aircraft gives the wait. A waiting command
   // whose cycle falls inside a newer load of the same aircraft waits again.
   // Commands come at least six cycles apart, so one waiting command is enough.
   function automatic logic [3:0] load_wait(input logic [3:0] aircraft);
-    if (load_now && load_aircraft_now == aircraft)
+    if (load_go ? (load_aircraft == aircraft) : (batch_form & sort_winner(aircraft)))
       return 4'b1000;
     else if (snap_valid && snap_aircraft == aircraft)
       return 4'b0100;

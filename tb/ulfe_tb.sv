@@ -1042,8 +1042,8 @@ module ulfe_tb;
     $display("model: %0d entries passed over, %0d pilots past 32, %0d loads after a skip (%0d commands deferred), %0d gaps before a request (%0d windows dropped)",
              model.skipped_entries, model.late_pilots, model.loads_after_skip, model.skip_deferrals,
              model.gap_unstarted, model.gap_windows);
-    $display("model: offsets %0d moved, %0d held by hysteresis, %0d predictions above 511",
-             model.offset_moved, model.offset_held, model.offset_high);
+    $display("model: offsets %0d moved, %0d held by hysteresis, %0d predictions above 511, at most %0d readout jobs",
+             model.offset_moved, model.offset_held, model.offset_high, model.job_peak);
     $display("events: cut %0d skipped %0d gap %0d readout_cut %0d pilot_error %0d start_overflow %0d queue_overflow %0d",
              model.event_count[0], model.event_count[1], model.event_count[2], model.event_count[3],
              model.event_count[4], model.event_count[5], model.event_count[6]);
@@ -1279,20 +1279,25 @@ module ulfe_tb;
     wait (host_queue.size() == 0);
   endtask
 
-  // a packet operation whose sixth cycle falls at X+step of a load of its aircraft
-  task automatic meet_load(int step, logic configure);
+  // a packet operation whose sixth cycle falls at X+step of a load of its aircraft, then a read
+  // of the track, whose state is taken in X+4 for step 0
+  task automatic meet_load(int step, logic configure, int prefer);
     int     window;
     int     a;
     longint load;
     wait (model.batch_active && model.batch_started && model.current_window + 2 < model.batch_windows &&
           model.current_sample < 300);
     window = model.current_window + 2;
-    a      = model.window_aircraft[window];
-    load   = model.batch_first_request + 512 * (window - 1);
+    for (int k = window; k < model.batch_windows; k++)
+      if (model.window_aircraft[k] == prefer)
+        window = k;
+    a    = model.window_aircraft[window];
+    load = model.batch_first_request + 512 * (window - 1);
     if (configure)
       host_seed[a] = 15'(a + 3);
     packet_head(configure, a, 16'(host_offset[a] * 64));
     packet_tail(configure, a, 16'(host_offset[a] * 64), load - 6 + step);
+    send_read_track(a);
     wait_cycles(600);
   endtask
 
@@ -1413,7 +1418,7 @@ module ulfe_tb;
     start_samples();
     wait (windows_seen >= 15);
     // add an aircraft mid-run, past the offsets of a signed prediction
-    send_configure(9, 1'b1, 700, 32'h12345678, 32'h00010000, 32'h0, 15'h1234, 16'h8484);
+    send_configure(9, 1'b1, 700, 32'h12345678, 32'h00010000, 32'h00000100, 15'h1234, 16'h8484);
     active_count = 6;
     wait_cycles(9000);
     // reconfigure one in place, deactivate another
@@ -1429,10 +1434,11 @@ module ulfe_tb;
     for (int step = -2; step <= 4; step++) begin
       int deferred_before;
       deferred_before = model.deferred_commands;
-      meet_load(step, step == -1 || (step >= 0 && step % 2 == 0));
+      meet_load(step, step == -1 || (step >= 0 && step % 2 == 0), -1);
       for (int attempt = 0; attempt < 3 && step >= 0 && step <= 3 && model.deferred_commands == deferred_before; attempt++)
-        meet_load(step, step % 2 == 0);
+        meet_load(step, step % 2 == 0, -1);
     end
+    meet_load(0, 1'b0, 9);
     check(model.deferred_commands >= 4, "lane commands met loads");
     check(model.stale_in_flight > 0, "a window in flight across a configuration");
     // configurations around the last pilot of a group, and in the cycle of a track update
@@ -1511,7 +1517,7 @@ module ulfe_tb;
   endtask
 
   task automatic run_est_stall();
-    limit_cycles = 60000;
+    limit_cycles = 200000;
     symbol_length = 160;
     fft_ready_percent = 100;
     est_ready_percent = 80;
@@ -1526,6 +1532,51 @@ module ulfe_tb;
     est_hold = 1'b1;
     wait_cycles(5000);
     est_hold = 1'b0;
+    wait_cycles(4000);
+    // a backlog over two symbols drains at full rate, so queued jobs of both stores move up and start
+    for (int i = 0; i < 2; i++) begin
+      est_hold = 1'b1;
+      wait_cycles(3600 + 1200 * i);
+      est_hold = 1'b0;
+      est_ready_percent = 100;
+      wait_cycles(2500);
+    end
+    // a slow equalizer cuts running jobs at many words
+    est_ready_percent = 35;
+    wait_cycles(6000);
+    // a slower one keeps a backlog, so the first word of a job often enters the last FIFO entry
+    est_ready_percent = 5;
+    wait_cycles(8000);
+    // three aircraft leave during a hold, so later groups drop older jobs from deeper in the queue,
+    // and the backlog then drains at half rate, which fills the output FIFO across job boundaries
+    for (int round = 0; round < 2; round++) begin
+      est_hold = 1'b1;
+      wait_cycles(2500 + 2400 * round);
+      for (int a = 0; a < 3; a++)
+        send_configure(a, 1'b0, host_offset[a], host_phase[a], host_freq[a], 32'h0, host_seed[a], gains_default);
+      wait_cycles(7000);
+      est_hold = 1'b0;
+      est_ready_percent = 50;
+      wait_cycles(4000);
+      for (int a = 0; a < 3; a++)
+        send_configure(a, 1'b1, host_offset[a], host_phase[a], host_freq[a], 32'h0, host_seed[a], gains_default);
+      est_ready_percent = 80;
+      wait_cycles(3000);
+    end
+    // the job queue fills towards its 32 jobs while the equalizer holds: twelve aircraft, then four of
+    // them swapped for the other four, whose jobs join those left behind
+    est_hold = 1'b1;
+    for (int a = 3; a < 12; a++)
+      send_configure(a, 1'b1, 8 * a, random(RNG_DIRECTOR), 32'h0, 32'h0, 15'(a + 1), gains_default);
+    wait_cycles(14000);
+    for (int a = 0; a < 4; a++)
+      send_configure(a, 1'b0, host_offset[a], host_phase[a], host_freq[a], 32'h0, host_seed[a], gains_default);
+    for (int a = 12; a < 16; a++)
+      send_configure(a, 1'b1, 8 * a, random(RNG_DIRECTOR), 32'h0, 32'h0, 15'(a + 1), gains_default);
+    wait_cycles(14000);
+    check(model.job_peak >= 32, $sformatf("%0d readout jobs at once", model.job_peak));
+    est_hold = 1'b0;
+    est_ready_percent = 50;
     wait_cycles(8000);
     check(model.event_count[3] > 0, "a readout was cut");
     check(model.readout_cut_words > 0, "a running readout ended with a cut word");
@@ -1583,7 +1634,8 @@ module ulfe_tb;
   endtask
 
   task automatic run_pilots();
-    limit_cycles = 70000;
+    int entries;
+    limit_cycles = 100000;
     symbol_length = 170;
     fft_ready_percent = 100;
     send_resync();
@@ -1614,8 +1666,16 @@ module ulfe_tb;
     wait_cycles(1500);
     pilot_extra_group = 1'b1;
     wait_cycles(1500);
+    // the group after a lost one takes the second entry while a readout is stopped part way
+    entries = model.skipped_entries;
+    est_hold = 1'b1;
+    wait (model.job_count != 0);
     pilot_drop_group = 1'b1;
-    wait_cycles(1500);
+    wait (model.skipped_entries != entries);
+    wait_cycles(200);
+    est_hold = 1'b0;
+    check(model.job_words > 0, "a readout ran while the second entry was taken");
+    wait_cycles(1300);
     pilot_extra_group = 1'b1;
     wait_cycles(2000);
     // full-scale pilots
