@@ -394,8 +394,8 @@ it is read out, but it neither sets ``prev_valid`` nor makes a track update.
 
 A good group queues a readout of its 32 estimates. The job can start in cycle
 p+3, where p is the cycle of the group's last pilot. Jobs are served in order,
-one at a time. The job queue holds 32 jobs, one for each aircraft and store, so
-it cannot overflow. A readout requests words 0 to 31 of the aircraft from its store,
+one at a time. The job queue holds 32 waiting jobs, one for each aircraft and
+store, besides the running job, so it cannot overflow. A readout requests words 0 to 31 of the aircraft from its store,
 one per cycle, in each cycle c in which
 
 * the ``est_`` credit count in cycle c-1 is above zero (it starts at 4, falls in

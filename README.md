@@ -12,9 +12,9 @@ aircraft's phase, frequency and frequency rate in two derotator lanes, and sends
 the window to the FFT. Returning pilot bins give least-squares channel
 estimates for the equalizer and the correlations that drive a frequency loop
 and a timing loop for each aircraft. The block is one flat level with seven
-SRAM macros and about 71,000 cells.
+SRAM macros and about 73,000 cells.
 
-<img src="runs/place_first.png" alt="placed ulfe" width="180">
+<img src="runs/place-2.png" alt="placed ulfe, run place-2" width="180">
 
 The block is **not signed off**. It has been synthesized and placed at full
 size on its floorplan. Clock tree, routing, GDS and a complete sign-off run are
@@ -31,17 +31,17 @@ figure, with the run and commit that made it. Runs are described in
 | Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,144 | bench workload, signoff `--only lock,design,bench`, 5e07732 |
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | same run |
 | Bench against the reference model | 12 runs pass | 12 of 12 pass | same run |
-| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.786 ns, TNS -472.8 ns (ideal clocks) | place-1, 5e07732 |
-| Bank read path, placed | met | +0.759 ns worst bank | place-1, 5e07732 |
+| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.154 ns, TNS -18.6 ns (ideal clocks) | place-2, 18d65b2 |
+| Bank read path, placed | met | +0.744 ns worst bank | place-2, 18d65b2 |
 | Core clock | 115 MHz | not timed after routing | open |
 | Hold, slow and fast corners | 50 ps margin | not timed after the tree | open |
-| Utilization at the floorplan | 53% | 52.96% (core 1,152.5 x 3,458.7 um) | place-1, 5e07732 |
-| Outline | 3:1 | 3.00:1 (core) | place-1, 5e07732 |
-| Withdrawn 2048x64 macro | none | none (removed from the run-time views) | place-1, 5e07732 |
+| Utilization at the floorplan | 53% | 52.92% (core 1,158.2 x 3,477.6 um) | place-2, 18d65b2 |
+| Outline | 3:1 | 3.00:1 (core) | place-2, 18d65b2 |
+| Withdrawn 2048x64 macro | none | none (removed from the run-time views) | place-2, 18d65b2 |
 | Layers | Metal1 to TopMetal1 | placement only; routing not run | open |
 | Static IR drop | 2% per rail | not run | open |
 | DRC, LVS | clean | not run | open |
-| Cells | 64,000 ceiling | 71,164 synthesized, over the ceiling | place-1, 5e07732 |
+| Cells | 64,000 ceiling | 72,797 synthesized, over the ceiling | place-2, 18d65b2 |
 | Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL) | `make signoff-early`, 5e07732 |
 
 ## Tools
@@ -80,10 +80,10 @@ on a fresh checkout `make` creates it as a plain folder.
 ## Open items
 
 - Clock tree, routing, GDS, and a complete sign-off run in both modes.
-- Placed setup slack is 0.36 ns short of the 5% target (run place-1): deep
-  logic in the scheduler's first load, the lane product stage and the pilot
-  estimator's readout job queue.
-- The synthesized netlist has 71,164 cells against the 64,000 ceiling and the
+- Placed setup slack meets the 5% target (-0.154 ns, run place-2) but is not
+  yet zero. The worst paths run from the estimate stores into the `est_`
+  FIFO; two SRAM address pins exceed the macro's slew limit.
+- The synthesized netlist has 72,797 cells against the 64,000 ceiling and the
   planned 32,000 (runs/synth-1.rst).
 - `LANES` = 1 is described in the specification but not built, so only the
   two-lane cell count exists.
