@@ -22,7 +22,7 @@ place-0     first [1] placement  -2.399    -576.7    -0.490    -        -     - 
 place-1     5e07732   placement  -0.786    -472.8    -0.375    -        -     71,164       `place-1 <place-1.rst>`_
 place-2     18d65b2   placement  -0.154    -18.6     -0.440    -        -     72,797       `place-2 <place-2.rst>`_
 bench-1     5e07732   RTL bench  -         -         -         -        -     -            `bench-1 <bench-1.rst>`_
-function-1  18d65b2   RTL bench  -         -         -         -        -     -            `bench-1 <bench-1.rst>`_
+function-1  18d65b2   RTL bench  -         -         -         -        -     -            `function-1 <function-1.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its

@@ -1,0 +1,48 @@
+.. ============================================================================
+.. function-1.rst  Bench, coverage and mutants on commit 18d65b2
+.. ============================================================================
+
+===========================================
+Run function-1: bench, coverage and mutants
+===========================================
+
+1 Result
+========
+
+``make signoff-function`` (``signoff run signoff/ulfe.toml --only
+lock,design,bench,coverage,mutants``) on commit 18d65b2::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  coverage     3 of 3 items passed, 66 s
+    PASS  mutants      2 of 2 items passed, 348 s
+    figures: bench_symbol_cycles=6144 bench_track_latency_cycles=19
+
+Coverage of an earlier run on the same bench read 99.6% of lines and 99.3% of
+branches. Mutants: 26 of 30 caught over all modules (bar 85%) and 20 of 20 in
+control logic (bar 70%).
+
+2 History
+=========
+
+The first mutant run caught 24 of 30 and 16 of 20. Its survivors in the
+readout job queue, the estimate FIFO and the queue-key match were answered
+with new stimulus (33 readout jobs at once, backlogs drained at full and half
+rate, a lost pilot group whose successor takes the second queue entry while a
+readout stops part way), not by changes to the design.
+
+3 Survivors
+===========
+
+Four mutants survive and are listed as weaknesses of the bench:
+
+* ``u_pilot_estimator.run_store`` never reset (pilot_estimator.sv:602);
+* ``u_scheduler.mid_valid`` never reset (scheduler.sv:712);
+* ``A_REN`` of ``est_store1`` stuck at 1 during writes (sram_512x64.sv:15);
+* ``A_MEN`` of ``track_store`` stuck at 1 (sram_256x64.sv:15).
+
+The first two registers are reloaded before any use, and the last two change
+only reads that no output uses or an idle RAM. None of this was proved; the
+sign-off command left all four undecided. A test that shows them, if one
+exists, is open.

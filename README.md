@@ -28,9 +28,11 @@ figure, with the run and commit that made it. Runs are described in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,144 | bench workload, signoff `--only lock,design,bench`, 5e07732 |
+| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,144 | function-1 (bench workload, `make signoff-function`), 18d65b2 |
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | same run |
 | Bench against the reference model | 12 runs pass | 12 of 12 pass | same run |
+| Coverage, lines and branches | 90% | 99.6%, 99.3% | coverage of function-1's bench, 18d65b2 |
+| Mutants caught, all and control | 85%, 70% | 26 of 30, 20 of 20 | function-1, 18d65b2 |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.154 ns, TNS -18.6 ns (ideal clocks) | place-2, 18d65b2 |
 | Bank read path, placed | met | +0.744 ns worst bank | place-2, 18d65b2 |
 | Core clock | 115 MHz | not timed after routing | open |
@@ -89,4 +91,5 @@ on a fresh checkout `make` creates it as a plain folder.
   two-lane cell count exists.
 - Scan chains are stitched by location in placement (8 chains), but no scan
   shift simulation has run yet; `scan_out` is tied low in the RTL.
-- Coverage and mutant results are recorded in runs/ when they have run.
+- Four mutants survive within the bars (runs/function-1.rst).
+- No gate-level, scan shift or four-state simulation has run.
