@@ -19,8 +19,8 @@ lock,design,bench,coverage,mutants``) on commit 18d65b2::
     PASS  mutants      2 of 2 items passed, 348 s
     figures: bench_symbol_cycles=6144 bench_track_latency_cycles=19
 
-Coverage of an earlier run on the same bench read 99.6% of lines and 99.3% of
-branches. Mutants: 26 of 30 caught over all modules (bar 85%) and 20 of 20 in
+Coverage: 99.573% of lines (1,398 of 1,404) and 99.255% of branches (533 of
+537). Mutants: 26 of 30 caught over all modules (bar 85%) and 20 of 20 in
 control logic (bar 70%).
 
 2 History

@@ -31,7 +31,7 @@ figure, with the run and commit that made it. Runs are described in
 | Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,144 | function-1 (bench workload, `make signoff-function`), 18d65b2 |
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | same run |
 | Bench against the reference model | 12 runs pass | 12 of 12 pass | same run |
-| Coverage, lines and branches | 90% | 99.6%, 99.3% | coverage of function-1's bench, 18d65b2 |
+| Coverage, lines and branches | 90% | 99.6%, 99.3% | function-1, 18d65b2 |
 | Mutants caught, all and control | 85%, 70% | 26 of 30, 20 of 20 | function-1, 18d65b2 |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.154 ns, TNS -18.6 ns (ideal clocks) | place-2, 18d65b2 |
 | Bank read path, placed | met | +0.744 ns worst bank | place-2, 18d65b2 |
