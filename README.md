@@ -29,22 +29,22 @@ figure, with the run and commit that made it. Runs are described in
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,144 | function-1 (bench workload, `make signoff-function`), 18d65b2 |
-| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | same run |
-| Bench against the reference model | 12 runs pass | 12 of 12 pass | same run |
-| Coverage, lines and branches | 90% | 99.6%, 99.3% | function-1, 18d65b2 |
+| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | function-1, 18d65b2 |
+| Bench against the reference model | 12 runs pass | 12 of 12 pass | function-1, 18d65b2 |
+| Coverage, lines and branches | 90% | 99.57%, 99.26% | function-1, 18d65b2 |
 | Mutants caught, all and control | 85%, 70% | 26 of 30, 20 of 20 | function-1, 18d65b2 |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.154 ns, TNS -18.6 ns (ideal clocks) | place-2, 18d65b2 |
 | Bank read path, placed | met | +0.744 ns worst bank | place-2, 18d65b2 |
-| Core clock | 115 MHz | not timed after routing | open |
-| Hold, slow and fast corners | 50 ps margin | not timed after the tree | open |
+| Core clock | 115 MHz | not timed after routing (no tree, no routing) | open, no run |
+| Hold, slow and fast corners | 50 ps margin | -0.440 ns before the tree, no hold repair | place-2, 18d65b2; open |
 | Utilization at the floorplan | 53% | 52.92% (core 1,158.2 x 3,477.6 um) | place-2, 18d65b2 |
 | Outline | 3:1 | 3.00:1 (core) | place-2, 18d65b2 |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | place-2, 18d65b2 |
-| Layers | Metal1 to TopMetal1 | placement only; routing not run | open |
-| Static IR drop | 2% per rail | not run | open |
-| DRC, LVS | clean | not run | open |
+| Layers | Metal1 to TopMetal1 | placement only; routing not run | open, no run |
+| Static IR drop | 2% per rail | not run | open, no run |
+| DRC, LVS | clean | not run | open, no run |
 | Cells | 64,000 ceiling | 72,797 synthesized, over the ceiling | place-2, 18d65b2 |
-| Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL) | `make signoff-early`, 5e07732 |
+| Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL) | `make signoff-early` on place-1's database, 5e07732 |
 
 ## Tools
 
