@@ -21,6 +21,22 @@ export DESIGN_DEFINES := $(shell jq -r '(.defines // []) | if type == "object" t
 export SDC_FUNC       := constraints/ulfe_func.sdc
 export SDC_SHIFT      := constraints/ulfe_shift.sdc
 
+# Hand-off views at each corner, with the kit's extraction rules of that
+# corner: maximum RC at slow, minimum at fast.
+RCX_DIR               = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+VIEW_CORNERS          = slow typ fast
+export LIB_TYP        = sg13g2_stdcell_typ_1p20V_25C.lib
+export MACRO_LIB_TYP  = typ_1p20V_25C.lib
+export RCX_RULES_SLOW = $(RCX_DIR)/ihp-sg13g2.max.magic.rules
+export RCX_RULES_TYP  = $(RCX_DIR)/ihp-sg13g2.nom.magic.rules
+export RCX_RULES_FAST = $(RCX_DIR)/ihp-sg13g2.min.magic.rules
+
+# Final layout from the platform copy's LEF and the kit's GDS
+GDS_LEFS      = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+                RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+GDS_LIBRARIES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                $(addprefix $(SRAM_VIEWS)/gds/,RM_IHPSG13_1P_512x64_c2_bm_bist.gds RM_IHPSG13_1P_256x64_c2_bm_bist.gds)
+
 OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 LOG      = $(BUILD_DIR)/logs
 
@@ -30,7 +46,7 @@ LOG      = $(BUILD_DIR)/logs
 # A stage runs again when the hash of its scripts, its settings or its
 # sources changes. Dates of checked-out files are never compared.
 setup_files     = $(FLOW_DIR)/setup.sh
-setup_vars      = PLATFORM_DIR WITHDRAWN_MACRO SRAM_VIEWS LIB_SLOW LIB_FAST MACRO_LIB_SLOW MACRO_LIB_FAST
+setup_vars      = WITHDRAWN_MACRO SRAM_VIEWS LIB_SLOW LIB_FAST MACRO_LIB_SLOW MACRO_LIB_FAST
 setup_kit       = find $(FLOW_HOME)/platforms/ihp-sg13g2 $(FLOW_HOME)/platforms/common $(SRAM_VIEWS) -type f | sort | xargs sha256sum
 
 synth_files     = $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(DESIGN) $(DESIGN_FILES)
@@ -45,7 +61,25 @@ pdn_vars        = RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STR
 place_files     = $(FLOW_DIR)/place.tcl $(FLOW_DIR)/load.tcl $(SDC_FUNC) $(SDC_SHIFT)
 place_vars      = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE SCAN_CHAINS
 
-STAGES = setup synth floorplan pdn place
+cts_files       = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load.tcl $(SDC_FUNC)
+cts_vars        = DONT_USE MACRO_HALO CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN
+
+grt_files       = $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/load.tcl $(SDC_FUNC)
+grt_vars        = DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
+
+route_files     = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/load.tcl $(SDC_FUNC)
+route_vars      = DROUTE_END_ITER ANTENNA_DIODE ANTENNA_ROUNDS FILL_CELLS
+
+finish_files    = $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/load.tcl
+finish_vars     = CORNERS
+
+gds_files       = scripts/stream_gds.py $(GDS_LIBRARIES)
+gds_vars        = DESIGN_TOP GDS_LEFS GDS_LIBRARIES
+
+views_files     = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(SDC_FUNC) $(SDC_SHIFT) $(RCX_RULES_SLOW) $(RCX_RULES_TYP) $(RCX_RULES_FAST)
+views_vars      = CORNERS VIEW_CORNERS LIB_SLOW LIB_TYP LIB_FAST MACRO_LIB_SLOW MACRO_LIB_TYP MACRO_LIB_FAST
+
+STAGES = setup synth floorplan pdn place cts grt route finish gds views
 
 define stage_hash
 $(BUILD_DIR)/$(1).hash: FORCE
@@ -58,7 +92,7 @@ $(foreach stage,$(STAGES),$(eval $(call stage_hash,$(stage))))
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: all $(STAGES) check_floorplan picture clean FORCE
+.PHONY: all $(STAGES) check_floorplan check_layout picture clean FORCE
 all: place check_floorplan
 
 setup: $(BUILD_DIR)/setup.done
@@ -87,18 +121,63 @@ $(BUILD_DIR)/place.done: $(BUILD_DIR)/place.hash $(BUILD_DIR)/pdn.done
 	$(OPENROAD) -log $(LOG)/4_place.log $(FLOW_DIR)/place.tcl
 	touch $@
 
+cts: $(BUILD_DIR)/cts.done
+$(BUILD_DIR)/cts.done: $(BUILD_DIR)/cts.hash $(BUILD_DIR)/place.done
+	$(OPENROAD) -log $(LOG)/5_cts.log $(FLOW_DIR)/cts.tcl
+	touch $@
+
+grt: $(BUILD_DIR)/grt.done
+$(BUILD_DIR)/grt.done: $(BUILD_DIR)/grt.hash $(BUILD_DIR)/cts.done
+	$(OPENROAD) -log $(LOG)/5_grt.log $(FLOW_DIR)/grt.tcl
+	touch $@
+
+route: $(BUILD_DIR)/route.done
+$(BUILD_DIR)/route.done: $(BUILD_DIR)/route.hash $(BUILD_DIR)/grt.done
+	$(OPENROAD) -log $(LOG)/5_route.log $(FLOW_DIR)/route.tcl
+	touch $@
+
+finish: $(BUILD_DIR)/finish.done
+$(BUILD_DIR)/finish.done: $(BUILD_DIR)/finish.hash $(BUILD_DIR)/route.done
+	$(OPENROAD) -log $(LOG)/6_finish.log $(FLOW_DIR)/finish.tcl
+	touch $@
+
+gds: $(BUILD_DIR)/gds.done
+$(BUILD_DIR)/gds.done: $(BUILD_DIR)/gds.hash $(BUILD_DIR)/finish.done
+	klayout -zz -r scripts/stream_gds.py -rd def_path=$(BUILD_DIR)/6_final.def -rd top=$(DESIGN_TOP) \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_LIBRARIES)" \
+	  -rd out=$(BUILD_DIR)/6_final.gds 2>&1 | tee $(LOG)/6_gds.log
+	touch $@
+
+# Every timing model has a session of its own, and the constraints of each
+# mode read the parasitics that those sessions extracted.
+views: $(BUILD_DIR)/views.done
+$(BUILD_DIR)/views.done: $(BUILD_DIR)/views.hash $(BUILD_DIR)/finish.done
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW=timing CORNERS=$$corner $(OPENROAD) -log $(LOG)/6_views_$$corner.log $(FLOW_DIR)/views.tcl; \
+	done
+	for mode in func shift; do \
+	  VIEW=constraints MODE=$$mode $(OPENROAD) -log $(LOG)/6_views_$$mode.log $(FLOW_DIR)/views.tcl; \
+	done
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check_floorplan: $(BUILD_DIR)/place.done
 	CHECK_DB=$(BUILD_DIR)/4_place.odb $(OPENROAD) -log $(LOG)/check_floorplan.log scripts/check_floorplan.tcl
 
+# The check reads the final database as it stands and fails when there is none.
+check_layout:
+	@mkdir -p $(LOG)
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) -log $(LOG)/check_layout.log scripts/check_layout.tcl
+
 # ----------------------------------------------------------------------------
 # Testbench and sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF_CFG = signoff/ulfe.toml
+OWN_CHECKS  = check_floorplan
 
-.PHONY: bench signoff-function signoff-early ci
+.PHONY: bench signoff-function signoff-early ci signoff
 bench:
 	BUILD=build/bench THREADS=$(THREADS) tb/run.sh
 
@@ -112,6 +191,43 @@ signoff-early: $(BUILD_DIR)/place.done
 # Landing checks: function, the flow through placement, the early sign-off
 # run on the placed database and the floorplan and scan check.
 ci: signoff-function place check_floorplan signoff-early
+
+# Full sign-off: the block is rebuilt from nothing, so the checkout must
+# hold no uncommitted change, and the configuration reads build/flow. The
+# project's own checks run even when the sign-off command fails. No line
+# holds both the command and $(MAKE), since make -n runs such lines.
+signoff:
+	@if [ -n "$$(git status --porcelain)" ]; then git status --short; echo "signoff: commit or remove these changes first"; exit 1; fi
+	@if [ "$(BUILD_DIR)" != build/flow ]; then echo "signoff: $(SIGNOFF_CFG) reads build/flow, not $(BUILD_DIR)"; exit 1; fi
+	rm -rf $(BUILD_DIR) build/signoff-full.failed
+	$(MAKE) finish gds views
+	signoff run $(SIGNOFF_CFG) --out build/signoff-full || touch build/signoff-full.failed
+	$(MAKE) -k $(OWN_CHECKS)
+	test ! -e build/signoff-full.failed
+
+# ----------------------------------------------------------------------------
+# Scan and unknown-state checks
+# ----------------------------------------------------------------------------
+NETLIST ?= $(BUILD_DIR)/views/ulfe.v
+
+.PHONY: scan-shift scan-shift-broken four-state four-state-broken four-state-netlist
+scan-shift:
+	scripts/scan_shift.sh --netlist $(NETLIST) --build $(BUILD_DIR)/scan_shift
+
+# Each broken copy of the netlist must fail the check above.
+scan-shift-broken:
+	for kind in cut swap enable; do \
+	  scripts/scan_shift.sh --netlist $(NETLIST) --build $(BUILD_DIR)/scan_shift_$$kind --broken $$kind; \
+	done
+
+four-state:
+	scripts/four_state.sh --build $(BUILD_DIR)/four_state
+
+four-state-broken:
+	scripts/four_state.sh --build $(BUILD_DIR)/four_state_broken --broken
+
+four-state-netlist:
+	scripts/four_state.sh --build $(BUILD_DIR)/four_state_netlist --netlist $(NETLIST)
 
 # ----------------------------------------------------------------------------
 # Layout picture

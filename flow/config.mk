@@ -52,3 +52,30 @@ export MACRO_STRAP_PITCH = 20.0
 export PLACE_DENSITY     = 0.62
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_TRUNK_BUFFER  = sg13g2_buf_16
+export CTS_TRUNK_STEP    = 400.0
+export CTS_ROOT_BUFFER   = sg13g2_buf_16
+export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE  = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE  = 100
+export HOLD_MARGIN       = 0.05
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export GRT_ADJUSTMENTS   = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export SETUP_MARGIN      = 0.0
+export ANTENNA_DIODE     = sg13g2_antennanp
+export ANTENNA_MARGIN    = 30
+export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+export DROUTE_END_ITER   = 64
+export ANTENNA_ROUNDS    = 3

@@ -1,0 +1,86 @@
+# ============================================================================
+# grt.tcl  Global route, repair, antenna diodes and filler
+# ============================================================================
+source $::env(FLOW_DIR)/load.tcl
+
+load_stage 5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+load_parasitics
+set_dont_use $::env(DONT_USE)
+
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Routing resources
+# ----------------------------------------------------------------------------
+# Metal2 carries the pin access of every cell, so the global router leaves
+# most of it to the detailed router. TopMetal1 keeps the straps' share free.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair with routed parasitics
+# ----------------------------------------------------------------------------
+set_placement_padding -global -left 1 -right 1
+estimate_parasitics -global_routing
+puts "grt: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Setup in functional mode, hold with the test controls free, as in cts.tcl
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $reports/5_grt_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Filler
+# ----------------------------------------------------------------------------
+# Plain filler only: the decap cells break Metal1 spacing (M1.b) beside
+# some neighbours. Filler placed before detailed routing routes clean.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+save_stage 5_grt.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+estimate_parasitics -global_routing
+set timing $reports/5_grt_timing.rpt
+report_worst_slack -max -digits 3 > $timing
+report_tns -max -digits 3 >> $timing
+report_worst_slack -min -digits 3 >> $timing
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 >> $timing
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_design_area >> $timing
+puts [exec cat $timing]

@@ -1,0 +1,94 @@
+# ============================================================================
+# route.tcl  Detailed route and antenna repair
+# ============================================================================
+source $::env(FLOW_DIR)/load.tcl
+
+load_stage 5_grt.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+load_parasitics
+
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+if {![grt::have_routes]} {
+  utl::error FLW 30 "route: the database holds no global routes"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 \
+  -droute_end_iter $::env(DROUTE_END_ITER) -or_seed 1 -verbose 1]
+detailed_route {*}$route_args
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Each repair round inserts diodes beside the failing gates and routes
+# again; the filler gives way where a diode lands.
+set rounds 0
+while {[check_antennas -report_file $reports/5_route_antennas.rpt] && $rounds < $::env(ANTENNA_ROUNDS)} {
+  remove_fillers
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+save_stage 5_route.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Layer of every read data net of the outer banks, which must cross the
+# inner banks on TopMetal1.
+set layers_rpt $reports/5_route_bank_layers.rpt
+set out [open $layers_rpt w]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![string match {*sym_bank0*} [$inst getName]] && ![string match {*sym_bank3*} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set lengths [dict create]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      set layer ""
+      set last {}
+      while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+          set layer [[$decoder getLayer] getName]
+          set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+          set point [$decoder getPoint]
+          if {[llength $last]} {
+            set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            dict incr lengths $layer $length
+          }
+          set last $point
+        } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+          set layer [[$decoder getLayer] getName]
+        }
+      }
+    }
+    set units [$block getDbUnitsPerMicron]
+    set line "[$inst getName]/[[$iterm getMTerm] getName] [$net getName]"
+    dict for {layer length} $lengths {
+      append line [format " %s=%.1f" $layer [expr {$length / double($units)}]]
+    }
+    puts $out $line
+  }
+}
+close $out
+
+report_design_area
+puts [exec head -20 $layers_rpt]
