@@ -44,5 +44,33 @@ Four mutants survive and are listed as weaknesses of the bench:
 
 The first two registers are reloaded before any use, and the last two change
 only reads that no output uses or an idle RAM. None of this was proved; the
-sign-off command left all four undecided. A test that shows them, if one
-exists, is open.
+sign-off command left all four undecided.
+
+4 Survivor analysis
+===================
+
+Each survivor was later applied by hand to a copy of the RTL and the twelve
+bench runs were repeated from a zero start and from an all-ones start (the
+two lost resets also from a random start). All runs passed, and counters in
+the copies showed where the mutant's state differs and that no reader
+consumes it then. The arguments follow, with line numbers of the RTL at
+18d65b2. None is a formal proof, so the four stay listed as survivors.
+
+* ``run_store``: it is read only together with ``run_valid`` (lines 532 to
+  534, 552, 667 to 670). ``run_valid`` is reset and is set only by the
+  ``job_start`` branch, on the same edge that loads ``run_store`` (617 to
+  620). The unreset register differed for up to 72,804 cycles per run, never
+  while ``run_valid`` was set.
+* ``mid_valid``: the unreset register loads ``snap_valid`` (724), which is
+  reset, so it is cleared at the first edge inside every reset, and every
+  reader is held in reset by the same synchronized reset until then (749 to
+  760, 772 to 774, 809, 839 to 842). One differing edge per run was seen.
+* ``A_REN`` of ``est_store1``: the store's read data is consumed only in the
+  cycle after a read of that store, by the readout FIFO (759 to 762, 776,
+  790) and the correlator operand (729), never after a write. In
+  ``workload`` 6,528 writes were followed by 6,324 idle cycles with changed
+  read data and no read of it.
+* ``A_MEN`` of ``track_store``: the extra accesses are writes in operation
+  steps 5 and 6 while the enable is low (``track_unit.sv`` 280 to 291), whose
+  data is the word just read from the same address (318, 447, 449). 385 extra
+  writes in the twelve runs changed no stored word.
