@@ -23,6 +23,15 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The tree builder gives clock nets double spacing. In the crowded ingress
+# the global router gave that up net by net in round after round of 30
+# iterations, so clock nets route at normal spacing from the start.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Global routing of this floorplan has not yet removed every overflow, so it
 # ends after a bounded number of rounds and leaves the rest to the detailed
 # router. The congestion reports show where.
