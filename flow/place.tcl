@@ -7,10 +7,9 @@ load_stage 3_pdn.odb
 read_sdc $::env(SDC_FUNC)
 load_parasitics
 
-# The test controls are left free while the flow repairs, so that their
-# nets get buffer trees and shift paths are timed too. The reports below
-# hold them at their functional values again.
-unset_case_analysis [get_ports {test_mode scan_en}]
+# Placement and setup repair see functional mode, with the test controls at
+# 0 as the constraints hold them. The controls are freed only for the design
+# repair, so that their nets get buffer trees.
 set_dont_use $::env(DONT_USE)
 
 set block   [ord::get_db_block]
@@ -192,8 +191,9 @@ dict for {chain members} $chains {
     }
   }
 
-  # Last flip-flop to the scan output. The tie cell that held the output
-  # low is removed.
+  # Last flip-flop to the scan output. The output stays 0 outside shift, as
+  # the RTL's tie cell held it, so the chain ends in an AND gate with
+  # scan_en. The tie cell is removed.
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set out_driver ""
   foreach iterm [$out_net getITerms] {
@@ -202,6 +202,13 @@ dict for {chain members} $chains {
     }
   }
   set out_inst [$out_driver getInst]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+  $gate setLocation {*}[$out_inst getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [$block findNet scan_en]
+  set previous [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $previous
   set tie_net $out_net
   if {[[$out_inst getMaster] getName] eq "sg13g2_buf_1"} {
     set tie_net [[$out_inst findITerm A] getNet]
@@ -223,6 +230,8 @@ dict for {chain members} $chains {
   puts "place: scan chain $chain, [llength $ordered] flip-flops"
 }
 
+global_connect
+
 # ----------------------------------------------------------------------------
 # Port buffers and repair
 # ----------------------------------------------------------------------------
@@ -234,7 +243,12 @@ foreach port {test_mode scan_en} {
 }
 
 estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+
+# With scan_en free, its fan-out tree and the gated scan outputs form paths
+# that exist in no mode, and setup repair stalled on them.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -skip_last_gasp
 
 # ----------------------------------------------------------------------------

@@ -409,7 +409,25 @@ proc is_buffer {inst} {
   return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
 }
 
-# Scan inputs reached from a net, through buffers
+# Input port that drives a net, through buffers
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Scan inputs reached from a net, through buffers and the AND gate with
+# scan_en that ends each chain
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -421,6 +439,12 @@ proc scan_loads {net} {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found $inst
       } elseif {[is_buffer $inst]} {
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[string match {sg13g2_and2_*} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"
+                && [driving_port [[$inst findITerm B] getNet]] eq "scan_en"} {
         set output [$inst findITerm X]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]

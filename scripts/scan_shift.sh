@@ -204,7 +204,23 @@ def clock_root(name):
     return "too deep"
 
 
-# Scan loads of a net through buffers and inverters: (kind, name, parity)
+# Input port that drives a net, through buffers and inverters
+def driving_port(net):
+    for _ in range(200):
+        source = driver.get(net)
+        if source is None:
+            return None
+        if source[0] == "port":
+            return source[1]
+        cell, pins = instances[source[0]]
+        if cell not in single_input:
+            return None
+        net = resolve(pins[single_input[cell][0]][0])
+    return None
+
+
+# Scan loads of a net through buffers, inverters and the AND gate with
+# scan_en that ends each chain: (kind, name, parity)
 def scan_loads(net, parity=0, depth=0):
     found = []
     for name, pin in loads[net]:
@@ -217,6 +233,9 @@ def scan_loads(net, parity=0, depth=0):
             found.append(("flop", name, parity))
         elif cell in single_input and depth < 64 and single_input[cell][1] in pins:
             found += scan_loads(resolve(pins[single_input[cell][1]][0]), parity ^ single_input[cell][2], depth + 1)
+        elif (cell.startswith("sg13g2_and2_") and pin == "A" and "X" in pins and "B" in pins
+              and driving_port(resolve(pins["B"][0])) == "scan_en"):
+            found += scan_loads(resolve(pins["X"][0]), parity, depth + 1)
     return found
 
 
