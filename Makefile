@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  Build of the block ulfe from RTL to placed layout
+# Makefile  Build of the block ulfe from RTL to GDS and views
 # ============================================================================
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -65,7 +65,7 @@ cts_files       = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load.tcl $(SDC_FUNC)
 cts_vars        = DONT_USE MACRO_HALO CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN
 
 grt_files       = $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/load.tcl $(SDC_FUNC)
-grt_vars        = DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
+grt_vars        = DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS GRT_REPAIR SETUP_MARGIN HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
 
 route_files     = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/load.tcl $(SDC_FUNC)
 route_vars      = DROUTE_END_ITER ANTENNA_DIODE ANTENNA_ROUNDS FILL_CELLS

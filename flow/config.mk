@@ -69,6 +69,7 @@ export HOLD_MARGIN       = 0.05
 # Global route
 # ----------------------------------------------------------------------------
 export GRT_ADJUSTMENTS   = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.1
+export GRT_REPAIR        = none
 export SETUP_MARGIN      = 0.0
 export ANTENNA_DIODE     = sg13g2_antennanp
 export ANTENNA_MARGIN    = 30

@@ -47,22 +47,34 @@ puts "grt: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Setup in functional mode, hold with the test controls free, as in cts.tcl
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_grt_congestion_design.rpt
+# Setup in functional mode, hold with the test controls free, as in cts.tcl.
+# GRT_REPAIR selects full, hold or none: repair at this stage takes hours
+# while the tree is unbalanced (cts-1), and can be left to a later stage.
+set repair $::env(GRT_REPAIR)
+if {$repair ni {full hold none}} {
+  utl::error FLW 31 "grt: GRT_REPAIR is '$repair', not full, hold or none"
+}
+if {$repair eq "full"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_grt_congestion_design.rpt
+}
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_grt_congestion_timing.rpt
+if {$repair eq "full"} {
+  repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+}
+if {$repair ne "none"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_grt_congestion_timing.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
