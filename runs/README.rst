@@ -10,8 +10,8 @@ Spinebill-ULFE runs
 ===========
 
 Each row is one run that decided something. Slack is at the slow corner in
-mode ``func`` with 5% derates and setup uncertainty, before the clock tree
-(ideal clocks), so hold figures are not final. Areas are from the flow's
+mode ``func`` with 5% derates and setup uncertainty, with ideal clocks up to
+placement and propagated clocks from the clock tree on. Areas are from the flow's
 reports. A dash means the stage was not reached.
 
 =========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
@@ -23,6 +23,7 @@ place-1     5e07732   placement  -0.786    -472.8    -0.375    -        -     71
 place-2     18d65b2   placement  -0.154    -18.6     -0.440    -        -     72,797       `place-2 <place-2.rst>`_
 bench-1     5e07732   RTL bench  -         -         -         -        -     -            `bench-1 <bench-1.rst>`_
 function-1  18d65b2   RTL bench  -         -         -         -        -     -            `function-1 <function-1.rst>`_
+cts-1       880cf25   clock tree -1.305    -605.5    +0.002    -        -     -            `cts-1 <cts-1.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
@@ -30,3 +31,23 @@ report is quoted in the place-1 record.
 
 Cell counts include the seven macros, buffers and tie cells of the
 synthesized netlist.
+
+2 RTL freeze
+============
+
+The RTL is frozen at commit 18d65b2, the RTL of runs place-2, cts-1 and the
+routed passes. From here an RTL change needs a reason from a report, a
+review or a failing test, given in its commit message.
+
+The following table gives the outline that 53% utilization at the floorplan
+gives with that RTL (runs place-2 and cts-1).
+
+=================== ====================
+Figure              Value
+=================== ====================
+Die width           1,178.40 um
+Die height          3,500.28 um
+Die area            4,124,730 um2
+Core                1,158.24 x 3,477.60 um
+Core area           4,027,895 um2
+=================== ====================
