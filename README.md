@@ -16,9 +16,10 @@ SRAM macros and about 73,000 cells.
 
 <img src="runs/place-2.png" alt="placed ulfe, run place-2" width="180">
 
-The block is **not signed off**. It has been synthesized and placed at full
-size on its floorplan. Clock tree, routing, GDS and a complete sign-off run are
-still open.
+The block is **not signed off**. It has been synthesized, placed and given
+its clock tree at full size on its floorplan (runs place-2 and cts-1), and
+the first routed pass is under way. The RTL is frozen at 18d65b2
+([runs/](runs/README.rst), section 2): die 1,178.40 x 3,500.28 um.
 
 ## Targets and results
 
@@ -35,8 +36,11 @@ figure, with the run and commit that made it. Runs are described in
 | Mutants caught, all and control | 85%, 70% | 26 of 30, 20 of 20 | function-1, 18d65b2 |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.154 ns, TNS -18.6 ns (ideal clocks) | place-2, 18d65b2 |
 | Bank read path, placed | met | +0.744 ns worst bank | place-2, 18d65b2 |
-| Core clock | 115 MHz | not timed after routing (no tree, no routing) | open, no run |
-| Hold, slow and fast corners | 50 ps margin | -0.440 ns before the tree, no hold repair | place-2, 18d65b2; open |
+| Core clock | 115 MHz | setup -1.305 ns after the tree and its repair (placement parasitics) | cts-1, 880cf25 |
+| Hold, slow and fast corners | 50 ps margin | +0.002 ns after the tree and hold repair (placement parasitics) | cts-1, 880cf25 |
+| Clock tree | clk_core trunk in the east column, fanout 8 | built; 3.94 to 4.53 ns insertion, gates up to 2 ns early | cts-1, 880cf25 |
+| Scan shift through every chain | all bits | 8 chains, 8,579 flops, 0 mismatches (placed netlist) | own check `make scan-shift`, 80df023 |
+| Four-state run after reset | no X on control outputs | none on the RTL and the placed netlist | own check `make four-state`, 80df023 |
 | Utilization at the floorplan | 53% | 52.92% (core 1,158.2 x 3,477.6 um) | place-2, 18d65b2 |
 | Outline | 3:1 | 3.00:1 (core) | place-2, 18d65b2 |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | place-2, 18d65b2 |
@@ -61,6 +65,10 @@ platform files in `$FLOW_HOME`, and `jq`.
 | `make bench` | builds the testbench in Verilator and runs its twelve runs |
 | `make place` | setup, synthesis, floorplan, power grid and placement, each stage saving a database under `build/flow` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
+| `make route finish gds views` | clock tree, global and detailed route, final database, GDS and hand-off views |
+| `make check_layout` | holds the final database to the floorplan and routing targets |
+| `make scan-shift`, `make four-state` | own scan shift and four-state simulations (`scan-shift-broken` and `four-state-broken` must fail) |
+| `make signoff` | rebuilds the block from a clean checkout to GDS and runs the sign-off command and the own checks (outside CI) |
 
 `build/` is a link to a folder under `/var/cache` on the development machine;
 on a fresh checkout `make` creates it as a plain folder.
@@ -81,15 +89,17 @@ on a fresh checkout `make` creates it as a plain folder.
 
 ## Open items
 
-- Clock tree, routing, GDS, and a complete sign-off run in both modes.
-- Placed setup slack meets the 5% target (-0.154 ns, run place-2) but is not
-  yet zero. The worst paths run from the estimate stores into the `est_`
-  FIFO; two SRAM address pins exceed the macro's slew limit.
+- The clock tree clocks the gates up to 2 ns ahead of their registers and
+  waits 1.35 ns in delay buffers for deep gated subtrees (runs/cts-1.rst);
+  setup misses by 1.3 ns after the tree. Gate splitting with buffered enables
+  and placement that keeps a gate's registers together are the next steps.
+- Global routing ends with a small overflow (161 edges, run route-1) that is
+  left to the detailed router, and no timing repair runs at global route.
 - The synthesized netlist has 72,797 cells against the 64,000 ceiling and the
   planned 32,000 (runs/synth-1.rst).
 - `LANES` = 1 is described in the specification but not built, so only the
   two-lane cell count exists.
-- Scan chains are stitched by location in placement (8 chains), but no scan
-  shift simulation has run yet; `scan_out` is tied low in the RTL.
-- Four mutants survive within the bars (runs/function-1.rst).
-- No gate-level, scan shift or four-state simulation has run.
+- Four mutants survive within the bars; the argument for each is in
+  runs/function-1.rst, none is proved.
+- The clock slew script is not needed: the constraints set no clock-path
+  slew limit.
