@@ -41,7 +41,6 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # ----------------------------------------------------------------------------
 # Repair with routed parasitics
 # ----------------------------------------------------------------------------
-set_placement_padding -global -left 1 -right 1
 estimate_parasitics -global_routing
 puts "grt: before repair"
 report_worst_slack -max -digits 3
@@ -53,6 +52,9 @@ report_worst_slack -min -digits 3
 set repair $::env(GRT_REPAIR)
 if {$repair ni {full hold none}} {
   utl::error FLW 31 "grt: GRT_REPAIR is '$repair', not full, hold or none"
+}
+if {$repair ne "none"} {
+  set_placement_padding -global -left 1 -right 1
 }
 if {$repair eq "full"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
