@@ -89,19 +89,9 @@ check_placement -verbose
 check_antennas -report_file $reports/5_grt_antennas.rpt
 
 # ----------------------------------------------------------------------------
-# Filler
-# ----------------------------------------------------------------------------
-# Plain filler only: the decap cells break Metal1 spacing (M1.b) beside
-# some neighbours. Filler placed before detailed routing routes clean.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-save_stage 5_grt.odb
-
-# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# Read before the filler, which ends the global router's parasitics.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -global_routing
 set timing $reports/5_grt_timing.rpt
@@ -113,3 +103,15 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $tim
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 report_design_area >> $timing
 puts [exec cat $timing]
+
+# ----------------------------------------------------------------------------
+# Filler
+# ----------------------------------------------------------------------------
+# Plain filler only: the decap cells break Metal1 spacing (M1.b) beside
+# some neighbours. Filler placed before detailed routing routes clean.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+save_stage 5_grt.odb
+

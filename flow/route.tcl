@@ -12,9 +12,39 @@ set block   [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
-if {![grt::have_routes]} {
-  utl::error FLW 30 "route: the database holds no global routes"
+# The global routes come as guides in the database
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
 }
+if {$guided == 0} {
+  utl::error FLW 30 "route: the database holds no global route guides"
+}
+puts "route: $guided nets with global route guides"
+
+# Guides that the antenna jumper pass rerouted carry the congested flag,
+# although global routing was allowed to end with congestion, and the
+# detailed router then refuses the whole design (DRT-0352). Such guides are
+# written again without the flag.
+set renewed 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {![$guide isCongested]} continue
+    set layer  [$guide getLayer]
+    set via    [$guide getViaLayer]
+    set box    [$guide getBox]
+    set jumper [$guide isJumper]
+    set term   [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+    set copy [odb::dbGuide_create $net $layer $via $box 0]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $term
+    incr renewed
+  }
+}
+puts "route: $renewed congested guides taken as they are"
 
 # ----------------------------------------------------------------------------
 # Detailed route
