@@ -78,14 +78,15 @@ cells. The following table gives their pins and periods.
 ================== =========== ========== ========== ===========================
 Pin                x (um)      ``func``   ``shift``  Insertion delay
 ================== =========== ========== ========== ===========================
-``clk_core``       829.92      8.695 ns   40 ns      not yet measured
-``clk_sample``     827.04      32.55 ns   40 ns      not yet measured
+``clk_core``       829.92      8.695 ns   40 ns      3.94 to 4.53 ns (slow)
+``clk_sample``     827.04      32.55 ns   40 ns      2.05 to 2.98 ns (slow)
 ``rst_core_n``     828.00      async      async
 ``rst_sample_n``   828.96      async      async
 ================== =========== ========== ========== ===========================
 
-The insertion delays are filled in from the clock tree run, at the slow and
-fast corners, as the earliest, mean and latest arrival at the registers. The
+The insertion delays are the earliest and latest arrival at the registers at
+the slow corner with placement parasitics, from run cts-1. They will change
+with the tree rework that run records as open. The
 port budgets of the constraints are referenced to the clock pin of the register
 nearest the mean arrival, so the chip adds the mean insertion delay to its own
 clock arrival at the block's pin when it times an interface. The two clocks are
