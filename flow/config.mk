@@ -78,5 +78,5 @@ export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-export DROUTE_END_ITER   = 40
-export ANTENNA_ROUNDS    = 1
+export DROUTE_END_ITER   = 5
+export ANTENNA_ROUNDS    = 0
