@@ -11,7 +11,9 @@ Spinebill-ULFE runs
 
 Each row is one run that decided something. Slack is at the slow corner in
 mode ``func`` with 5% derates and setup uncertainty, with ideal clocks up to
-placement and propagated clocks from the clock tree on. Areas are from the flow's
+placement and propagated clocks from the clock tree on. The route-1 slack is
+read with global-route parasitics before detailed routing; DRC counts the
+detailed router's own violations. Areas are from the flow's
 reports. A dash means the stage was not reached.
 
 =========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
@@ -24,6 +26,7 @@ place-2     18d65b2   placement  -0.154    -18.6     -0.440    -        -     72
 bench-1     5e07732   RTL bench  -         -         -         -        -     -            `bench-1 <bench-1.rst>`_
 function-1  18d65b2   RTL bench  -         -         -         -        -     -            `function-1 <function-1.rst>`_
 cts-1       880cf25   clock tree -1.305    -605.5    +0.002    -        -     -            `cts-1 <cts-1.rst>`_
+route-1     a667e7a   route      -5.392    -         -2.183    161      3,175 -            `route-1 <route-1.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its

@@ -2,9 +2,9 @@
 .. route-1.rst  First routed pass and its GDS
 .. ============================================================================
 
-============================
+==============================
 Run route-1: first routed pass
-============================
+==============================
 
 1 What was run
 ==============
@@ -47,3 +47,61 @@ parasitics had not ended after 30 and 20 minutes. No timing repair ran at
 this stage. Setup read -5.392 ns and hold -2.183 ns with global-route
 parasitics, before detailed routing. Antenna jumpers cut the violations from
 244 to 94.
+
+3 Detailed route
+================
+
+Detailed routing stopped after its five bounded iterations with 3,175
+violations, and no antenna round ran. The longer try of the same database
+was stopped after eleven iterations at 2,109 violations, losing 5 to 15% an
+iteration at 3 to 7 minutes each. The following table gives the violations
+left.
+
+=============== ======= ======= ======= ======= =========
+Kind            Metal4  Via4    Metal5  Other   Total
+=============== ======= ======= ======= ======= =========
+Short           1,462   0       742     58      2,262
+Metal spacing   317     0       357     69      743
+Cut spacing     0       161     0       2       163
+Other           0       0       0       7       7
+=============== ======= ======= ======= ======= =========
+
+The signal wiring is 6.05 m long (Metal2 1.99 m, Metal3 2.06 m, Metal4
+1.30 m, Metal5 0.63 m, TopMetal1 0.07 m, TopMetal2 none) with 712,052 vias.
+check_antennas finds 123 nets with 141 pin violations.
+
+4 Read data of the outer banks
+==============================
+
+The plan needs the read data of banks 0 and 3 to cross the inner banks on
+TopMetal1 (review R1). ``5_route_bank_layers.rpt`` gives the wire length of
+each ``A_DOUT`` net by layer. The following table summarizes it.
+
+=========== ====== ==================== ================== ===============
+Bank        Nets   With no TopMetal1    TopMetal1, mean    Metal5, longest
+=========== ====== ==================== ================== ===============
+sym_bank0   64     16                   133.6 um           872.4 um
+sym_bank3   64     33                   74.8 um            1,075.8 um
+=========== ====== ==================== ================== ===============
+
+Half of bank 3's and a quarter of bank 0's read data bits go round the
+inner bank on Metal5 instead, up to 1.08 mm, so R1 is not met by this pass.
+The global router had these nets in the congested corner at the macro
+column's east edge. Their guides must be fixed to TopMetal1 before global
+routing.
+
+5 Final database and own checks
+===============================
+
+``finish`` and the GDS stream ran on the routed database. ``make
+check_layout`` passed its 32 checks: utilization 60.57% against the
+floorplan's 52.92% (limit 63.6%), outline, macro column, pin edges, no
+signal wire below Metal2 on 94,698 routed nets, nothing on TopMetal2, no
+2048x64 macro.
+
+6 Not run
+=========
+
+Timing was not repaired after the tree: no setup or hold repair ran at
+global route, and no ECO followed. The hand-off views (``make views``) were
+not built. The layout picture shows the filler outlines over the cell area.
