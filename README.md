@@ -14,12 +14,14 @@ estimates for the equalizer and the correlations that drive a frequency loop
 and a timing loop for each aircraft. The block is one flat level with seven
 SRAM macros and about 73,000 cells.
 
-<img src="runs/place-2.png" alt="placed ulfe, run place-2" width="180">
+<img src="runs/route-1.png" alt="routed ulfe, run route-1" width="180">
 
-The block is **not signed off**. It has been synthesized, placed and given
-its clock tree at full size on its floorplan (runs place-2 and cts-1), and
-the first routed pass is under way. The RTL is frozen at 18d65b2
-([runs/](runs/README.rst), section 2): die 1,178.40 x 3,500.28 um.
+The block is **not signed off**. It has been synthesized, placed, given its
+clock tree and routed at full size on its floorplan, and a GDS has been
+streamed (runs place-2, cts-1 and route-1), but the routed pass is dirty:
+3,175 router violations, 123 antenna nets and untimed repair. The RTL is
+frozen at 18d65b2 ([runs/](runs/README.rst), section 2): die 1,178.40 x
+3,500.28 um.
 
 ## Targets and results
 
@@ -44,7 +46,9 @@ figure, with the run and commit that made it. Runs are described in
 | Utilization at the floorplan | 53% | 52.92% (core 1,158.2 x 3,477.6 um) | place-2, 18d65b2 |
 | Outline | 3:1 | 3.00:1 (core) | place-2, 18d65b2 |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | place-2, 18d65b2 |
-| Layers | Metal1 to TopMetal1 | placement only; routing not run | open, no run |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal wires Metal2 to TopMetal1, none on TopMetal2 (`make check_layout`, 32 checks pass) | route-1, a667e7a |
+| Routing | no overflow, clean | global overflow on 161 edges, 3,175 detailed router violations, 123 antenna nets | route-1, a667e7a |
+| Outer banks' read data on TopMetal1 (R1) | every bit | 48 of 64 (bank 0), 31 of 64 (bank 3) | route-1, a667e7a |
 | Static IR drop | 2% per rail | not run | open, no run |
 | DRC, LVS | clean | not run | open, no run |
 | Cells | 64,000 ceiling | 72,797 synthesized, over the ceiling | place-2, 18d65b2 |
@@ -93,8 +97,10 @@ on a fresh checkout `make` creates it as a plain folder.
   waits 1.35 ns in delay buffers for deep gated subtrees (runs/cts-1.rst);
   setup misses by 1.3 ns after the tree. Gate splitting with buffered enables
   and placement that keeps a gate's registers together are the next steps.
-- Global routing ends with a small overflow (161 edges, run route-1) that is
-  left to the detailed router, and no timing repair runs at global route.
+- Routing is dirty (run route-1): global overflow at the macro column's east
+  edge, 3,175 detailed router violations after five iterations, 123 antenna
+  nets, and no timing repair after the tree. The outer banks' read data
+  partly avoid TopMetal1 (R1 not met).
 - The synthesized netlist has 72,797 cells against the 64,000 ceiling and the
   planned 32,000 (runs/synth-1.rst).
 - `LANES` = 1 is described in the specification but not built, so only the
