@@ -27,6 +27,7 @@ bench-1     5e07732   RTL bench  -         -         -         -        -     - 
 function-1  18d65b2   RTL bench  -         -         -         -        -     -            `function-1 <function-1.rst>`_
 cts-1       880cf25   clock tree -1.305    -605.5    +0.002    -        -     -            `cts-1 <cts-1.rst>`_
 route-1     a667e7a   route      -5.392    -         -2.183    161      3,175 -            `route-1 <route-1.rst>`_
+signoff-1   route-1   sign-off   -5.477    -1,420    -3.284    -        -     72,790       `signoff-1 <signoff-1.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
