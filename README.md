@@ -19,7 +19,10 @@ SRAM macros and about 73,000 cells.
 The block is **not signed off**. It has been synthesized, placed, given its
 clock tree and routed at full size on its floorplan, and a GDS has been
 streamed (runs place-2, cts-1 and route-1), but the routed pass is dirty:
-3,175 router violations, 123 antenna nets and untimed repair. The RTL is
+3,175 router violations, 123 antenna nets and no repair after the tree. The
+first complete sign-off run (run signoff-1) passes the function, logic,
+power and IR checks and lists the timing, routing, antenna and LVS misses
+in `signoff/pending`. The RTL is
 frozen at 18d65b2 ([runs/](runs/README.rst), section 2): die 1,178.40 x
 3,500.28 um.
 
@@ -38,8 +41,11 @@ figure, with the run and commit that made it. Runs are described in
 | Mutants caught, all and control | 85%, 70% | 26 of 30, 20 of 20 | function-1, 18d65b2 |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.154 ns, TNS -18.6 ns (ideal clocks) | place-2, 18d65b2 |
 | Bank read path, placed | met | +0.744 ns worst bank | place-2, 18d65b2 |
-| Core clock | 115 MHz | setup -1.305 ns after the tree and its repair (placement parasitics) | cts-1, 880cf25 |
-| Hold, slow and fast corners | 50 ps margin | +0.002 ns after the tree and hold repair (placement parasitics) | cts-1, 880cf25 |
+| Core clock | 115 MHz, setup met at every corner | setup -5.477 ns (func, slow), 2,093 endpoints | signoff-1 on route-1 |
+| Hold, slow and fast corners | met | -3.284 ns (slow) to -1.839 ns (fast) | signoff-1 on route-1 |
+| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | signoff-1 on route-1 |
+| Equivalence to synthesis and to the RTL | proved | pass (187 of 27,963 points on random cycles) | signoff-1 on route-1 |
+| Crossings, structure | listed schemes | pass | signoff-1 on route-1 |
 | Clock tree | clk_core trunk in the east column, fanout 8 | built; 3.94 to 4.53 ns insertion, gates up to 2 ns early | cts-1, 880cf25 |
 | Scan shift through every chain | all bits | 8 chains, 8,579 flops, 0 mismatches (placed netlist) | own check `make scan-shift`, 80df023 |
 | Four-state run after reset | no X on control outputs | none on the RTL and the placed netlist | own check `make four-state`, 80df023 |
@@ -49,10 +55,13 @@ figure, with the run and commit that made it. Runs are described in
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal wires Metal2 to TopMetal1, none on TopMetal2 (`make check_layout`, 32 checks pass) | route-1, a667e7a |
 | Routing | no overflow, clean | global overflow on 161 edges, 3,175 detailed router violations, 123 antenna nets | route-1, a667e7a |
 | Outer banks' read data on TopMetal1 (R1) | every bit | 48 of 64 (bank 0), 31 of 64 (bank 3) | route-1, a667e7a |
-| Static IR drop | 2% per rail | not run | open, no run |
-| DRC, LVS | clean | not run | open, no run |
+| Static IR drop | 2% per rail | 0.05% (VDD), feed points at a 120 um chip strap pitch | signoff-1 on route-1 |
+| Antenna | none | 123 nets | signoff-1 on route-1 |
+| LVS | clean | 4 shorts, one VDD to VSS | signoff-1 on route-1 |
+| DRC | clean | see runs/signoff-1.rst | signoff-1 on route-1 |
 | Cells | 64,000 ceiling | 72,797 synthesized, over the ceiling | place-2, 18d65b2 |
-| Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL) | `make signoff-early` on place-1's database, 5e07732 |
+| Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL) | `signoff --early` on a placement of 80df023 |
+| Complete sign-off run | SIGNOFF PASS | not signed off; misses in `signoff/pending` | signoff-1 on route-1 |
 
 ## Tools
 
