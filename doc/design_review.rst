@@ -237,3 +237,26 @@ refer to the interface specification unless the block specification is named.
      - The estimates in the block specification (3, 7.1) are raised. Trial
        synthesis fixes the outline.
      - trial synthesis and floorplan
+   * - **Scan outputs outside shift.** The interface holds ``scan_out`` at
+       0 outside shift, but after stitching each output carried the last
+       flip-flop of its chain, unknown after reset in the four-state run of
+       the placed netlist, and every gate-level bench run failed on it.
+     - medium
+     - Each chain ends in an AND gate with ``scan_en`` (placement).
+     - four-state run on the netlist, scan shift run, gate-level bench
+   * - **Clock gates far from their registers.** Placement leaves 159 of
+       195 gates more than 200 um from their registers, so gated subtrees
+       are deep, the register tree waits 1.35 ns in delay buffers and the
+       gates are clocked up to 2 ns before their registers.
+     - high
+     - Open. Gates are to be split by register group with buffered
+       enables, and placement is to keep a gate's registers together.
+     - runs cts-1 and signoff-1
+   * - **Outer banks' read data off TopMetal1.** In the first routed pass
+       16 of bank 0's and 33 of bank 3's ``A_DOUT`` nets went round the
+       inner bank on Metal5, up to 1.08 mm, in the congested corner at the
+       macro column's east edge.
+     - high
+     - Open. The guides of these nets are to be fixed to TopMetal1 before
+       global routing.
+     - run route-1 (layer of every ``A_DOUT`` net)
