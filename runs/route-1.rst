@@ -103,5 +103,11 @@ signal wire below Metal2 on 94,698 routed nets, nothing on TopMetal2, no
 =========
 
 Timing was not repaired after the tree: no setup or hold repair ran at
-global route, and no ECO followed. The hand-off views (``make views``) were
-not built. The layout picture shows the filler outlines over the cell area.
+global route, and no ECO followed. The layout picture shows the filler
+outlines over the cell area.
+
+The hand-off views were built from the final database with ``views.tcl``,
+one session per corner and mode: SPEF and Liberty models at the slow,
+typical and fast corners (each SPEF about 130 MB), the SDC of ``func`` and
+``shift``, the netlist and the abstract LEF. Their contents were not
+checked beyond being written.
