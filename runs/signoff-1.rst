@@ -14,7 +14,8 @@ Run signoff-1: first complete sign-off
 of run route-1, with the configuration and sources of the commit that
 records this run. Every group ran, in modes ``func`` and ``shift`` at the
 slow, typical and fast corners. The failures stand in ``signoff/pending``
-with their figures, and ``runs/signoff.csv`` holds the run's figures.
+with their figures. The run was started with ``--record``, but it had not
+ended when the session did, so no ``runs/signoff.csv`` was written.
 
 2 Results
 =========
@@ -41,8 +42,9 @@ grid         PASS     7 of 7
 power        PASS     4 of 4
 ir           PASS     2 of 2; 0.05% worst drop on VDD at the 754 VDD and
                       725 VSS feed points
-drc          -        still running (extra rules) when this table was
-                      written
+drc          -        no verdict: the kit's deck with its extra rules, in
+                      tiles, was still running after 75 minutes when the
+                      session ended
 corners      PASS     12 of 12
 parasitics   PASS     3 of 3
 sdc          PASS     21 of 21

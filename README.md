@@ -58,7 +58,7 @@ figure, with the run and commit that made it. Runs are described in
 | Static IR drop | 2% per rail | 0.05% (VDD), feed points at a 120 um chip strap pitch | signoff-1 on route-1 |
 | Antenna | none | 123 nets | signoff-1 on route-1 |
 | LVS | clean | 4 shorts, one VDD to VSS | signoff-1 on route-1 |
-| DRC | clean | see runs/signoff-1.rst | signoff-1 on route-1 |
+| DRC | clean | no verdict: the deck had not ended after 75 minutes | signoff-1 on route-1 |
 | Cells | 64,000 ceiling | 72,797 synthesized, over the ceiling | place-2, 18d65b2 |
 | Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL) | `signoff --early` on a placement of 80df023 |
 | Complete sign-off run | SIGNOFF PASS | not signed off; misses in `signoff/pending` | signoff-1 on route-1 |
