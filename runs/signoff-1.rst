@@ -14,8 +14,10 @@ Run signoff-1: first complete sign-off
 of run route-1, with the configuration and sources of the commit that
 records this run. Every group ran, in modes ``func`` and ``shift`` at the
 slow, typical and fast corners. The failures stand in ``signoff/pending``
-with their figures. The run was started with ``--record``, but it had not
-ended when the session did, so no ``runs/signoff.csv`` was written.
+with their figures, and ``runs/signoff.csv`` (written by the run's
+``--record``) holds its figures. The run took 83 minutes (DRC with the extra
+rules 5,003 s). Its verdict was SIGNOFF FAIL, 22 checks passed, since the
+pending list was written while it ran. Power on the workload is 41.96 mW.
 
 2 Results
 =========
@@ -42,9 +44,10 @@ grid         PASS     7 of 7
 power        PASS     4 of 4
 ir           PASS     2 of 2; 0.05% worst drop on VDD at the 754 VDD and
                       725 VSS feed points
-drc          -        no verdict: the kit's deck with its extra rules, in
-                      tiles, was still running after 75 minutes when the
-                      session ended
+drc          FAIL     3 of 11; 534 markers of 8 rules (Metal4, Metal5,
+                      Via4, TopVia1, TopMetal1 spacing and width), all at
+                      y 2,940 to 3,190 um over banks 0 and 1
+goals        PASS     2 of 2
 corners      PASS     12 of 12
 parasitics   PASS     3 of 3
 sdc          PASS     21 of 21

@@ -21,8 +21,8 @@ clock tree and routed at full size on its floorplan, and a GDS has been
 streamed (runs place-2, cts-1 and route-1), but the routed pass is dirty:
 3,175 router violations, 123 antenna nets and no repair after the tree. The
 first complete sign-off run (run signoff-1) passes the function, logic,
-power and IR checks and lists the timing, routing, antenna and LVS misses
-in `signoff/pending`. The RTL is
+power and IR checks and lists the timing, routing, antenna, DRC and LVS
+misses in `signoff/pending`. The RTL is
 frozen at 18d65b2 ([runs/](runs/README.rst), section 2): die 1,178.40 x
 3,500.28 um.
 
@@ -58,7 +58,8 @@ figure, with the run and commit that made it. Runs are described in
 | Static IR drop | 2% per rail | 0.05% (VDD), feed points at a 120 um chip strap pitch | signoff-1 on route-1 |
 | Antenna | none | 123 nets | signoff-1 on route-1 |
 | LVS | clean | 4 shorts, one VDD to VSS | signoff-1 on route-1 |
-| DRC | clean | no verdict: the deck had not ended after 75 minutes | signoff-1 on route-1 |
+| DRC | clean | 534 markers of 8 rules over banks 0 and 1 | signoff-1 on route-1 |
+| Power on the bench workload | reported | 41.96 mW | signoff-1 on route-1 |
 | Cells | 64,000 ceiling | 72,797 synthesized, over the ceiling | place-2, 18d65b2 |
 | Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL) | `signoff --early` on a placement of 80df023 |
 | Complete sign-off run | SIGNOFF PASS | not signed off; misses in `signoff/pending` | signoff-1 on route-1 |
