@@ -10,7 +10,8 @@ Run route-1: first routed pass
 ==============
 
 The clock tree database of run cts-1 (scripts of 880cf25) was taken through
-global route, detailed route, finish and GDS with the scripts of a667e7a,
+global route, detailed route, finish and GDS with the scripts of a667e7a
+and the settings of 0f31277,
 in a build folder of its own with direct OpenROAD calls in the order of the
 make stages. Two steps differ from a clean ``make``:
 
