@@ -74,3 +74,8 @@ max = 6150
 [[goal]]
 figure = "bench_track_latency_cycles"
 max = 26
+
+# Outline at RTL freeze: 1,145.76 x 3,402.00 um, 53% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 3897876
