@@ -50,6 +50,7 @@ export MACRO_STRAP_PITCH = 20.0
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY     = 0.62
+export MACRO_TIE_PINS    = 16
 export REPAIR_SLEW_MARGIN = 20
 export REPAIR_CAP_MARGIN  = 20
 export MIN_ROUTING_LAYER = Metal2
@@ -66,12 +67,17 @@ export CTS_CLUSTER_SIZE  = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE  = 100
 export CTS_REPAIR_TNS    = 20
+export CTS_GATE_SPAN     = 400.0
+export CTS_ADVANCED_MACROS = *sym_bank*
+export CTS_BANK_BUFFER   = sg13g2_buf_8
+export CTS_BANK_DELAY    = 8
 export HOLD_MARGIN       = 0.05
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 export GRT_ADJUSTMENTS   = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.1
+export GRT_CLOSED_MACROS = *sym_bank*
 export GRT_REPAIR        = design
 export GRT_REPAIR_TNS    = 20
 export SETUP_MARGIN      = 0.0

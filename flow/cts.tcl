@@ -21,6 +21,89 @@ proc dbu {value} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates beside their registers
+# ----------------------------------------------------------------------------
+# Placement leaves a gate where its enable logic pulls it, up to 950 um from
+# its registers, and the gate is then clocked ahead of them by its whole
+# subtree, which its enable path loses. Each gate moves to the centre of its
+# registers. Where they spread wider than CTS_GATE_SPAN, they are split in
+# halves across their longer side until each group fits, and every group
+# beyond the first gets a copy of the gate on the same clock, enable and
+# test enable. Copies for groups of 120 um (1,103 of them) stretched the
+# enable nets and cost those paths 2.2 ns more than the moves alone (run
+# cts-3), so only the widest spreads are split.
+proc sink_groups {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span || [llength $sinks] < 4} {
+    return [list $sinks]
+  }
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [sink_groups [lrange $sorted $half end] $span]]
+}
+
+proc centre {sinks} {
+  set count [llength $sinks]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]
+  return [list $x $y]
+}
+
+set gate_moves  0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+    continue
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                 [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set groups [sink_groups $sinks $::env(CTS_GATE_SPAN)]
+  lassign [centre [lindex $groups 0]] x y
+  $gate setLocation [dbu $x] [dbu $y]
+  incr gate_moves
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    incr copy
+    set name  "[$gate getName]_copy$copy"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [centre $group] x y
+    $clone setLocation [dbu $x] [dbu $y]
+    $clone setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts "cts: $gate_moves clock gates moved to their registers, $gate_copies copies added"
+
+# ----------------------------------------------------------------------------
 # Clock trunks
 # ----------------------------------------------------------------------------
 # Both clocks enter on the north edge above the east column. A chain of
@@ -74,10 +157,30 @@ proc build_trunk {clock trunk_x top_y} {
     $iterm connect $input
   }
   puts "cts: [llength $sinks] $clock sinks moved to the end of its trunk"
+  return [list $input $trunk_x $sink_y]
+}
+
+# ----------------------------------------------------------------------------
+# Bank clock pins apart
+# ----------------------------------------------------------------------------
+# The banks need about 1.0 ns of hold on A_DIN and 1.4 ns on A_ADDR at the
+# slow corner, and the delay cells for it would land across the macros from
+# the pins of banks 0 and 3, which face channels without rows. The banks are
+# clocked early instead, from a branch of their own (below), so their clock
+# pins stay off the register tree.
+set bank_clocks {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match $::env(CTS_ADVANCED_MACROS) [$macro getName]]} continue
+  set iterm [$macro findITerm A_CLK]
+  if {[[$iterm getNet] getName] ne "clk_core"} {
+    utl::error FLW 40 "cts: [$macro getName] is clocked by [[$iterm getNet] getName], not clk_core"
+  }
+  lappend bank_clocks [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
 }
 
 set top_y [expr {[um [$core yMax]] - 10.0}]
-build_trunk clk_core   $column_x $top_y
+set core_root [build_trunk clk_core $column_x $top_y]
 build_trunk clk_sample [expr {$column_x + 30.0}] [expr {$top_y - 20.0}]
 global_connect
 
@@ -91,6 +194,131 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Advanced bank branch
+# ----------------------------------------------------------------------------
+# A chain of trunk buffers runs from the trunk's end up the east column, and
+# each bank's clock pin gets a buffer beside the macro, fed from the chain
+# buffer nearest its height. The banks are then clocked about 1.5 ns ahead
+# of the registers at the slow corner, which covers their input hold and
+# adds to the read path's margin. Their address and write paths keep over
+# 3.4 ns of setup slack at placement (run place-3).
+lassign $core_root root_net root_x root_y
+set units  [$block getDbUnitsPerMicron]
+set offset [expr {$::env(MACRO_HALO) + 2.0}]
+set targets {}
+foreach entry $bank_clocks {
+  lassign $entry iterm net_name
+  set macro [$iterm getInst]
+  set box   [$macro getBBox]
+  set pin   [$iterm getBBox]
+  set south [expr {[$pin yMin] < ([$box yMin] + [$box yMax]) / 2}]
+  set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set y [expr {$south ? [um [$box yMin]] - $offset : [um [$box yMax]] + $offset}]
+  foreach other [$block getInsts] {
+    if {$other eq $macro || ![[$other getMaster] isBlock]} continue
+    set other_box [$other getBBox]
+    set gap [um [expr {$south ? [$box yMin] - [$other_box yMax] : [$other_box yMin] - [$box yMax]}]]
+    if {$gap >= 0 && $gap < 2 * $offset + 4.0} {
+      set x [expr {[um [$box xMax]] + $offset}]
+      set y [expr {$south ? [um [$box yMin]] - $gap / 2 : [um [$box yMax]] + $gap / 2}]
+    }
+  }
+  lappend targets [list $iterm $x $y]
+}
+set spine_top [tcl::mathfunc::max {*}[lmap target $targets {lindex $target 2}]]
+set stages [expr {max(1, int(ceil(($spine_top - $root_y) / $::env(CTS_TRUNK_STEP))))}]
+set step   [expr {($spine_top - $root_y) / $stages}]
+set spine  [list $root_net]
+
+# The tree's trunk end lies about 3 ns ahead of the registers at the slow
+# corner (run cts-3), twice the lead that the banks need, and their address
+# paths can't give up that much. A chain of CTS_BANK_DELAY trunk buffers,
+# about 0.1 ns each, starts the branch.
+for {set delay 1} {$delay <= $::env(CTS_BANK_DELAY)} {incr delay} {
+  set buffer [odb::dbInst_create $block $trunk_master "bank_clock_delay_$delay"]
+  $buffer setLocation [dbu [expr {$root_x - 30.0}]] [dbu [expr {$root_y - 4.0 * $delay}]]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $spine end]
+  set net [odb::dbNet_create $block "bank_clock_delay_$delay"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  set spine [lreplace $spine end end $net]
+}
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set buffer [odb::dbInst_create $block $trunk_master "bank_clock_spine_$stage"]
+  $buffer setLocation [dbu [expr {$root_x - 30.0}]] [dbu [expr {$root_y + $stage * $step}]]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $spine end]
+  set net [odb::dbNet_create $block "bank_clock_spine_$stage"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  lappend spine $net
+}
+set bank_master [[ord::get_db] findMaster $::env(CTS_BANK_BUFFER)]
+set bank 0
+foreach target $targets {
+  lassign $target iterm x y
+  set stage  [expr {min($stages, max(0, int(round(($y - $root_y) / $step))))}]
+  set buffer [odb::dbInst_create $block $bank_master "bank_clock_$bank"]
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $spine $stage]
+  set net [odb::dbNet_create $block "bank_clock_$bank"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  puts [format "cts: %s clocked from spine stage %d through a buffer at %.1f, %.1f um" [[$iterm getInst] getName] $stage $x $y]
+  incr bank
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Sinks on branch nets
+# ----------------------------------------------------------------------------
+# The tree builder hangs some registers, gates and macros directly on its
+# branch nets, which run up to 1.2 mm between branch points (859 ps of slew
+# at typical in run signoff-2). Each such sink gets a leaf buffer of its own
+# beside it, so it sees the same single buffer stage as its neighbours.
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set leaf_count  0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set sinks   {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if {[string match clkbuf* $name]} {
+      incr buffers
+    } elseif {![string match clkload* $name] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  foreach iterm $sinks {
+    incr leaf_count
+    set buffer [odb::dbInst_create $block $leaf_master "clkleaf_$leaf_count"]
+    set box    [[$iterm getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set leaf [odb::dbNet_create $block "clkleaf_$leaf_count"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm X] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+}
+puts "cts: $leaf_count sinks on branch nets moved behind leaf buffers"
+global_connect
 
 # ----------------------------------------------------------------------------
 # Port budgets from the built tree

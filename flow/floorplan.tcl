@@ -271,6 +271,27 @@ foreach cell $mux_cells {
 }
 puts "floorplan: mux band holds [llength $mux_cells] cells, $read_register of them read register bits"
 
+# The cells that drive the banks' inputs join the band too, so that the nets
+# to banks 0 and 3 cross one bank on TopMetal1 from there. Left free, some
+# sat in the lane band and reached the pins of bank 3 around the east end of
+# the macros, where global routing overflowed (run route-2).
+set drivers 0
+foreach bank {sym_bank0 sym_bank1 sym_bank2 sym_bank3} {
+  foreach iterm [$sram($bank) getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+      set cell [$driver getInst]
+      if {![$driver isOutputSignal] || [info exists in_mux($cell)]} continue
+      if {[[$cell getMaster] isBlock] || [string match sg13g2_tie* [[$cell getMaster] getName]]} continue
+      set in_mux($cell) 1
+      $region addInst $cell
+      incr drivers
+    }
+  }
+}
+puts "floorplan: mux band holds $drivers cells that drive bank inputs"
+
 # The ingress and the sample reset synchronizer share the band, which runs
 # on across the east column. Left free, placement spread them over banks 0
 # and 1 and the north edge, and the clk_sample tree then crossed both banks

@@ -23,6 +23,20 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The read data of banks 0 and 3 must cross banks 1 and 2 on TopMetal1 to
+# the mux band (R1). With Metal5 open over the banks, the global router ran
+# them east over the banks between the macro straps and down the east
+# column instead, which overflowed at the banks' east ends (run route-2).
+# Metal5 over the four banks is therefore closed to the global router.
+set units [$block getDbUnitsPerMicron]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match $::env(GRT_CLOSED_MACROS) [$macro getName]]} continue
+  set box [$macro getBBox]
+  set_global_routing_region_adjustment [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+    [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]] -layer Metal5 -adjustment 1.0
+  puts "grt: Metal5 closed over [$macro getName]"
+}
+
 # The tree builder gives clock nets double spacing. In the crowded ingress
 # the global router gave that up net by net in round after round of 30
 # iterations, so clock nets route at normal spacing from the start.
@@ -134,6 +148,47 @@ puts "grt: [expr {$diodes - $removed}] diodes at macro pins and at the gates tha
 # router. The congestion reports show where.
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+
+# Layers of each bank's read data in the routing guides (R1)
+proc report_read_data_layers {guide_file} {
+  set bank_of [dict create]
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![regexp {sym_bank([0-3])} [$macro getName] -> bank] || ![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+      if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        dict set bank_of [[$iterm getNet] getName] $bank
+      }
+    }
+  }
+  write_guides $guide_file
+  set stream [open $guide_file]
+  set net ""
+  array set layers {}
+  while {[gets $stream line] >= 0} {
+    if {$line eq "("} continue
+    if {$line eq ")"} {
+      set net ""
+    } elseif {[llength $line] == 1} {
+      set net $line
+    } elseif {$net ne "" && [dict exists $bank_of $net]} {
+      lappend layers($net) [lindex $line 4]
+    }
+  }
+  close $stream
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set total 0
+    set top 0
+    dict for {net owner} $bank_of {
+      if {$owner != $bank} continue
+      incr total
+      if {[info exists layers($net)] && "TopMetal1" in $layers($net)} {
+        incr top
+      }
+    }
+    puts [format "grt: bank %d read data on TopMetal1 in %d of %d nets" $bank $top $total]
+  }
+}
+report_read_data_layers $reports/5_grt.guide
 
 # ----------------------------------------------------------------------------
 # Repair with routed parasitics

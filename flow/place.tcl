@@ -21,10 +21,108 @@ proc um {value} {
 }
 
 # ----------------------------------------------------------------------------
+# Tie cells of each macro
+# ----------------------------------------------------------------------------
+# The floorplan gives every tied macro input a tie cell of its own, and
+# placement put those of bank 3 across bank 2 and bank 3, so their nets
+# crossed the macros on TopMetal1 and broke the antenna rule (run
+# signoff-2). Each macro's tied inputs share one tie cell for every
+# MACRO_TIE_PINS neighbouring pins instead, placed beside them after global
+# placement.
+set tie_count 0
+set macro_ties {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set tied [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      set master [[$driver getInst] getMaster]
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
+        set box [$iterm getBBox]
+        dict lappend tied [$master getName] [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [$driver getInst]]
+      }
+    }
+  }
+  dict for {master_name pins} $tied {
+    set master [[ord::get_db] findMaster $master_name]
+    set output [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}] 0]
+    set pins   [lsort -integer -index 1 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $::env(MACRO_TIE_PINS)} {
+      incr tie_count
+      set tie [odb::dbInst_create $block $master "macro_tie_$tie_count"]
+      set net [odb::dbNet_create $block "macro_tie_$tie_count"]
+      [$tie findITerm $output] connect $net
+      set group [lrange $pins $first [expr {$first + $::env(MACRO_TIE_PINS) - 1}]]
+      foreach pin $group {
+        lassign $pin iterm x old
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        # A tie cell left without a load goes, with its net.
+        if {[llength [$old_net getITerms]] == 1} {
+          odb::dbInst_destroy $old
+          odb::dbNet_destroy $old_net
+        }
+      }
+      set mean_x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
+      lappend macro_ties [list $tie $macro $mean_x [lindex $group 0 0]]
+    }
+  }
+}
+global_connect
+puts "place: $tie_count tie cells at the macros' tied inputs"
+
+# ----------------------------------------------------------------------------
+# Bank read data
+# ----------------------------------------------------------------------------
+# Repair with its capacitance margin buffered the read data of banks 0 and
+# 3, and the buffers, legalized beside the east column, drew the nets around
+# the inner banks instead of across them on TopMetal1 (run route-2, R1).
+# The read data nets keep no buffer: each runs from its pin to the mux band.
+set read_nets 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match *sym_bank* [$macro getName]]} continue
+  foreach iterm [$macro getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr read_nets
+    }
+  }
+}
+puts "place: $read_nets bank read data nets kept unbuffered"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+
+# A tie cell goes just outside the halo on its pins' side of the macro. Where
+# another macro faces that side across a channel without rows, it goes to
+# the channel's east end, so that its net stays in the channel.
+set units   [$block getDbUnitsPerMicron]
+set halo    [expr {round($::env(MACRO_HALO) * $units)}]
+set offset  [expr {$halo + round(2.0 * $units)}]
+foreach entry $macro_ties {
+  lassign $entry tie macro x iterm
+  set box   [$macro getBBox]
+  set pin_y [[$iterm getBBox] yMin]
+  set south [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2}]
+  set y     [expr {$south ? [$box yMin] - $offset : [$box yMax] + $offset}]
+  foreach other [$block getInsts] {
+    if {$other eq $macro || ![[$other getMaster] isBlock]} continue
+    set other_box [$other getBBox]
+    set gap [expr {$south ? [$box yMin] - [$other_box yMax] : [$other_box yMin] - [$box yMax]}]
+    if {$gap >= 0 && $gap < 2 * $offset + round(4.0 * $units)} {
+      set x [expr {[$box xMax] + $offset}]
+      set y [expr {$south ? [$box yMin] - $gap / 2 : [$box yMax] + $gap / 2}]
+    }
+  }
+  $tie setLocation [expr {round($x)}] [expr {round($y)}]
+  $tie setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Bank mux under its pins
