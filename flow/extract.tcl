@@ -14,6 +14,8 @@ set spef   $::env(EXTRACT_SPEF)
 load_stage $::env(EXTRACT_DB)
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES_[string toupper $corner])
+set scale $::env(RCX_SCALE_[string toupper $corner])
+adjust_rc -cc_factor $scale -gndc_factor $scale
 write_spef $spef
 
 # The extractor only warns when it finds no wires, and then writes nothing.
