@@ -98,7 +98,7 @@ $(foreach stage,$(STAGES),$(eval $(call stage_hash,$(stage))))
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: all $(STAGES) check_floorplan check_layout picture clean FORCE
+.PHONY: all $(STAGES) check_floorplan check_layout check_clocks picture clean FORCE
 all: place check_floorplan
 
 setup: $(BUILD_DIR)/setup.done
@@ -187,11 +187,28 @@ check_layout:
 	@mkdir -p $(LOG)
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) -log $(LOG)/check_layout.log scripts/check_layout.tcl
 
+# One session for each mode and corner, since latencies mix when several
+# corners are loaded. Every corner reads the SPEF of the hand-off views; an
+# empty CLOCKS_SPEF estimates the parasitics instead, and the log says so.
+CLOCKS_DB   ?= $(BUILD_DIR)/6_final.odb
+CLOCKS_SPEF ?= $(BUILD_DIR)/views/ulfe_CORNER.spef
+
+check_clocks:
+	@mkdir -p $(LOG)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in $(VIEW_CORNERS); do \
+	    CHECK_DB=$(CLOCKS_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$(subst CORNER,$$corner,$(CLOCKS_SPEF)) \
+	      $(OPENROAD) -log $(LOG)/check_clocks_$${mode}_$$corner.log scripts/check_clocks.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Testbench and sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF_CFG = signoff/ulfe.toml
-OWN_CHECKS  = check_floorplan
+OWN_CHECKS  = check_floorplan check_clocks
 
 .PHONY: bench bench-lanes2 signoff-function signoff-early ci signoff
 bench:
