@@ -457,9 +457,12 @@ Interface                 Clock          Input       Output      Left inside
 ``scan_``, ``test_mode``  both, shift    10 ns       10 ns       28.8 ns
 ========================= ============== =========== =========== ==============
 
-The minimum input delay is zero, so the inputs meet hold at the port registers
-against the clock insertion delay. The east port registers sit in the east
-column, close to their pins and near the mean arrival of the tree.
+The minimum input delay is zero and counts from the mean clock arrival at the
+registers, as the maximum does. An input therefore meets hold at its port
+register when its path is longer than the register's clock arrival less that
+mean, plus the register's hold time and the 50 ps hold uncertainty. The east
+port registers sit in the east column, close to their pins and near the mean
+arrival of the tree.
 
 7 Floorplan
 ===========
@@ -561,21 +564,95 @@ the chip's grid is the chip's share.
 8 Clock tree
 ============
 
+8.1 Structure
+-------------
+
 ``clk_core`` enters on the north edge and runs down a trunk in the east column
 for the whole height, with branches west into each band. Leaf buffers drive at
 most eight sinks, the fanout that Liberty allows. The port registers of the
 east edge sit near the trunk, close to the mean insertion delay. The clock gates
 are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, one for each aircraft's lane
-state among them, and ``test_mode`` holds them open.
+state among them, and ``test_mode`` holds them open. Each gate is placed beside
+its registers and drives one leaf buffer. Registers behind one enable that need
+more than one leaf buffer get a copy of the gate for each, because the gate cell
+keeps its output slew within the slow limit of section 8.2 only up to about
+34 fF.
 
 ``clk_sample`` reaches only the ingress in the mux band, through its own
 tree down the east column. It clocks the capture register, the FIFO storage and
 write pointer, the synchronizers of the sample side and its reset synchronizer.
 
 The branch to the banks is advanced only if placed timing of the bank read path
-needs it (section 6.1). In ``shift`` both clock pins run at 25 MHz. Where the
-constraints limit the slew on clock paths, the project measures it at every pin
-of the tree on the final layout, at each corner and mode.
+needs it (section 6.1). Such an advance is intended skew, and its value is then
+given here and taken out of the skew figure for the banks. The tree is the same
+in both modes, and in ``shift`` both clock pins run at 25 MHz.
+
+8.2 Budget
+----------
+
+The following table gives the budget of the clock distribution. Delays are late
+arrivals of the rising clock edge with the constraints' 5% derates, counted from
+the clock pin, and skew is taken between any two register or macro clock pins
+of one clock. The gate lead is the latest arrival among the registers that a
+clock gate drives less the arrival at the gate's clock pin.
+
+================ ============== ======= ========= ===========================================
+Figure           Clock          Corner  Limit     Source
+================ ============== ======= ========= ===========================================
+Insertion delay  ``clk_core``   slow    2.5 ns    bank read path (6.1), longest route (7.1)
+Insertion delay  ``clk_sample`` slow    5.0 ns    OCV on the ``dfe_`` inputs (6.2)
+Global skew      each           slow    0.25 ns   bank read path (6.1), hold repair
+Gate lead        each           slow    0.6 ns    enable path, one leaf level under the gate
+Clock slew       each           typ     150 ps    sign-off command, at every tree pin
+Clock slew       each           slow    230 ps    typical limit at slow drive strength
+Clock slew       each           fast    150 ps    typical limit
+================ ============== ======= ========= ===========================================
+
+The bank read path keeps 0.83 ns for wire, clock skew and clock-path OCV. The
+5% late and early derates take 10% of the clock path that a bank and the read
+register do not share, at most 0.25 ns for 2.5 ns of insertion delay. With
+0.25 ns of skew, 0.33 ns is left for the wire across one bank. The longest clock
+route of the floorplan runs about 4,000 um from the north pin down the core to
+the clock pin of ``est_store1``. A ``sg13g2_buf_16`` every 400 um takes about
+0.19 ns a stage at slow with the flow's clock wire RC, ten stages in all, and a
+clock gate with its leaf buffer takes 0.51 ns more, so the route needs about
+2.4 ns (estimate from the kit's slow Liberty).
+
+The ``clk_sample`` route is about 1,900 um, to the west end of the mux band,
+and needs about 1.5 ns (estimate). Its timing allows far more. The crossings are
+bounded without clock latency, and the ``dfe_`` inputs, its tightest paths,
+keep 18.57 ns inside the block, of which 5.0 ns of insertion delay takes at most
+0.5 ns as OCV.
+
+With 0.25 ns of skew, a hold repair between two registers needs at most 0.35 ns,
+counting the 50 ps hold uncertainty and the flow's 50 ps hold margin. Every
+port register then lies within 0.25 ns of the mean arrival that the port
+budgets count from.
+
+A register that launches an enable is clocked near the mean arrival, so a gate
+that is ahead of its registers takes that lead from the enable path, which has
+8.434 ns (the period less setup uncertainty). The 0.6 ns covers the gate's own
+delay into one leaf buffer (0.26 ns at slow) and that buffer's delay into eight
+flip-flops (0.25 ns), with 0.09 ns for wire.
+
+The sign-off command holds clock slew to 150 ps at typical, and the same limit
+applies here at every pin of the tree (buffers, gates, register and macro clock
+pins). The kit's clock buffers have 1.54 times their typical output transition
+at slow for the same load (``sg13g2_buf_4`` to ``sg13g2_buf_16``, 0.1 to
+0.3 pF), so a tree that meets 150 ps at typical has about 230 ps at slow. The
+constraints set no clock-path limit (``set_max_transition -clock_path``). One
+set later binds at every corner where it is tighter.
+
+8.3 Measurement
+---------------
+
+The project's clock check (``make check_clocks``) reads the final database with
+the SPEF of the hand-off views, one corner in each OpenROAD session, in both
+modes. It walks each clock from its pin through buffers, inverters and clock
+gates to every register and macro clock pin. Insertion delay, skew and gate lead
+are judged at slow and reported at typical and fast. Slew is judged at every
+corner. A missing database, SPEF or clock, a tree net missing from the SPEF, or
+a clock without buffers or sinks fails the check.
 
 9 Verification and sign-off
 ===========================
@@ -656,7 +733,7 @@ The project's own scripts cover what the command does not measure:
   keep-outs, pin sides, macro orientation, chains and routing layers)
 * the absence of TopMetal2 shapes, which also settles the kit's TM2.bR spacing
   for the block, and of the withdrawn macro
-* the clock slew at every tree pin, where the constraints limit it
+* the clock budget of section 8.2, with the slew at every tree pin
 
 The block is one flat level, so no flat timing across a hierarchy is needed. A
 target that is not met yet stands in ``signoff/pending`` with its figure.
