@@ -91,7 +91,7 @@ info_line "[file tail $database], corner $corner, mode $mode, parasitics $parasi
 # written.
 set slew_limit {}
 foreach clock [get_clocks *] {
-  dict set slew_limit [get_name $clock] [list [dict get $slew_limits $corner] specification]
+  dict set slew_limit [get_name $clock] [list [dict get $slew_limits $corner] "the specification's"]
 }
 set channel [file tempfile written]
 close $channel
@@ -108,7 +108,7 @@ foreach line $lines {
   }
   foreach clock $clocks {
     if {[dict exists $slew_limit $clock] && $value < [lindex [dict get $slew_limit $clock] 0]} {
-      dict set slew_limit $clock [list $value constraints]
+      dict set slew_limit $clock [list $value "the constraints'"]
     }
   }
 }
@@ -215,6 +215,19 @@ foreach {name insertion_budget skew_budget lead_budget} $budgets {
   if {![dict get $walk buffers]} {
     fail "$name has no clock tree: its port drives the sinks and gates directly"
   }
+  set reached {}
+  foreach sink $sinks {
+    dict set reached [lindex $sink 0] 1
+  }
+  set unreached {}
+  foreach pin [all_registers -clock $name -clock_pins] {
+    if {![dict exists $reached $pin]} {
+      lappend unreached $pin
+    }
+  }
+  if {[llength $unreached]} {
+    fail "$name: [llength $unreached] register clock pins off the walked tree: [pin_list $unreached]"
+  }
   if {[llength [dict get $walk others]]} {
     info_line "$name also reaches [llength [dict get $walk others]] other pins: [pin_list [dict get $walk others]]"
   }
@@ -230,6 +243,8 @@ foreach {name insertion_budget skew_budget lead_budget} $budgets {
   }
   if {[llength $bare]} {
     fail "$name: [llength $bare] tree nets missing from the SPEF, driven by [pin_list $bare]"
+  } elseif {$spef ne "none"} {
+    pass [format "%-10s every loaded tree net in the SPEF" $name]
   }
 
   # Insertion delay and global skew
@@ -339,9 +354,9 @@ foreach {name insertion_budget skew_budget lead_budget} $budgets {
     foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 4] {
       lappend names [format "%s %.3f" [get_full_name [lindex $item 1]] [lindex $item 0]]
     }
-    fail "$line, [llength $over] pins over the $limit_source's $limit ns: [join $names {, }]"
+    fail "$line, [llength $over] pins over $limit_source [format %.3f $limit] ns: [join $names {, }]"
   } else {
-    pass "$line, within the $limit_source's $limit ns"
+    pass "$line, within $limit_source [format %.3f $limit] ns"
   }
 }
 
