@@ -167,12 +167,15 @@ $(BUILD_DIR)/gds.done: $(BUILD_DIR)/gds.hash $(BUILD_DIR)/finish.done
 # Every timing model has a session of its own, and the constraints of each
 # mode read the parasitics that those sessions extracted.
 views: $(BUILD_DIR)/views.done
-$(BUILD_DIR)/views.done: $(BUILD_DIR)/views.hash $(BUILD_DIR)/finish.done
+$(BUILD_DIR)/views.done: $(BUILD_DIR)/views.hash $(BUILD_DIR)/finish.done $(BUILD_DIR)/gds.done
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW=timing CORNERS=$$corner $(OPENROAD) -log $(LOG)/6_views_$$corner.log $(FLOW_DIR)/views.tcl; \
 	done
 	for mode in func shift; do \
 	  VIEW=constraints MODE=$$mode $(OPENROAD) -log $(LOG)/6_views_$$mode.log $(FLOW_DIR)/views.tcl; \
+	done
+	for view in netlist abstract; do \
+	  VIEW=$$view $(OPENROAD) -log $(LOG)/6_views_$$view.log $(FLOW_DIR)/views.tcl; \
 	done
 	touch $@
 
