@@ -98,7 +98,7 @@ $(foreach stage,$(STAGES),$(eval $(call stage_hash,$(stage))))
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: all $(STAGES) check_floorplan check_layout picture clean FORCE
+.PHONY: all $(STAGES) check_floorplan check_layout check_views check_views_broken picture clean FORCE
 all: place check_floorplan
 
 setup: $(BUILD_DIR)/setup.done
@@ -190,11 +190,42 @@ check_layout:
 	@mkdir -p $(LOG)
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) -log $(LOG)/check_layout.log scripts/check_layout.tcl
 
+# The views as they stand against the final layout, one corner per session.
+# A missing view fails the check.
+check_views:
+	@mkdir -p $(LOG) $(BUILD_DIR)/reports
+	for corner in $(VIEW_CORNERS); do \
+	  CORNERS=$$corner CHECK_TABLE=$(BUILD_DIR)/reports/check_views_$$corner.txt \
+	    $(OPENROAD) -log $(LOG)/check_views_$$corner.log scripts/check_views.tcl; \
+	done
+	python3 scripts/check_views.py --views $(BUILD_DIR)/views --reports $(BUILD_DIR)/reports \
+	  --def $(BUILD_DIR)/6_final.def --gds $(BUILD_DIR)/6_final.gds \
+	  --cells $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --corners "$(VIEW_CORNERS)" \
+	  | tee $(BUILD_DIR)/reports/check_views.txt
+
+# A fast model written with the slow corner loaded too and an abstract with
+# one pin moved must both fail the check above.
+check_views_broken:
+	rm -rf $(BUILD_DIR)/views_broken
+	mkdir -p $(LOG) $(BUILD_DIR)/views_broken
+	for view in $(BUILD_DIR)/views/*; do ln -s $$(realpath $$view) $(BUILD_DIR)/views_broken/; done
+	rm $(BUILD_DIR)/views_broken/ulfe_fast.lib $(BUILD_DIR)/views_broken/ulfe.lef
+	CORNERS="slow fast" BROKEN_DIR=$(BUILD_DIR)/views_broken \
+	  $(OPENROAD) -log $(LOG)/check_views_broken.log scripts/check_views_broken.tcl
+	if python3 scripts/check_views.py --views $(BUILD_DIR)/views_broken --reports $(BUILD_DIR)/reports \
+	  --def $(BUILD_DIR)/6_final.def --gds $(BUILD_DIR)/6_final.gds \
+	  --cells $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --corners "$(VIEW_CORNERS)" \
+	  > $(BUILD_DIR)/reports/check_views_broken.txt; then \
+	  echo "check_views_broken: the faulty views passed"; exit 1; fi
+	grep FAIL $(BUILD_DIR)/reports/check_views_broken.txt
+	grep -q 'FAIL fast: clock_to_output' $(BUILD_DIR)/reports/check_views_broken.txt
+	grep -q 'FAIL pin fft_valid' $(BUILD_DIR)/reports/check_views_broken.txt
+
 # ----------------------------------------------------------------------------
 # Testbench and sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF_CFG = signoff/ulfe.toml
-OWN_CHECKS  = check_floorplan
+OWN_CHECKS  = check_floorplan check_views
 
 .PHONY: bench bench-lanes2 signoff-function signoff-early ci signoff
 bench:
