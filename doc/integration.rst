@@ -15,191 +15,283 @@ all three use the same views. The block routes on Metal1 to TopMetal1 and draws
 nothing on TopVia2 or TopMetal2, which belong to the chip. Its supply pins are
 TopMetal1 straps that the chip feeds from its own TopMetal2 straps.
 
-Figures marked with a run come from that run's database or reports. The block
-is placed but not yet routed, so figures of the clock tree, the routed layout
-and the sign-off are marked as not yet measured. Port behaviour is given in the
-Spinebill-ULFE interface specification and timing budgets in the Spinebill-ULFE
-block specification, section 6.
+The block is routed but not signed off. Figures of the layout in these notes
+are measured on the final database of run route-2, and the views and their
+figures come from run views-1 on that database. Route-2 is not the final
+layout: it misses setup and hold and carries router violations (section 10),
+so every layout figure here will be replaced by the figures of the closing
+run. Port behaviour is given in the Spinebill-ULFE interface specification and
+timing budgets in the Spinebill-ULFE block specification, section 6.2.
 
 2 Outline
 =========
 
 The outline is a 3:1 rectangle with its long edges west and east, between the
 digital front end on the west and the FFT and equalizer on the east. The
-following table gives its size, read from the placed database of run place-2.
-The floorplan fixes the die and core, and no later stage changes them.
+following table gives its size from the final database of run route-2. The
+floorplan fixes the die and core, and no later stage changes them.
 
 ============================== ===============================================
-Item                           Value (run place-2)
+Item                           Value (run route-2)
 ============================== ===============================================
-Die (LEF outline)              1,178.40 x 3,500.28 um, 4.125 mm2, origin (0, 0)
-Core                           1,158.24 x 3,477.60 um from (10.08, 11.34)
-Aspect ratio                   core 3.00:1, die 2.97:1
-Utilization at the floorplan   52.92% (target 53%)
+Die (abstract size)            1,145.76 x 3,402.00 um, 3.898 mm2, origin (0, 0)
+Core                           1,125.60 x 3,379.32 um from (10.08, 11.34)
 Macro column                   x 10.08 to 794.56 um, seven SRAMs, west side
 ============================== ===============================================
-
-The die leaves a margin of 10.08 um west and east of the core and 11.34 um
-north and south of it, so its aspect ratio is slightly below 3:1.
-``scripts/check_layout.tcl`` holds the final database to 3:1 within 0.01 for
-the core and within 2% for the die.
 
 3 Pins
 ======
 
-Every signal pin is a rectangle of 0.20 by 1.00 um on the die edge, on Metal3
-on the west and east edges and on Metal2 on the north edge. The south edge has
-no pins. Each interface sits beside the band of the block that holds its logic.
-The following table gives the pins of each interface as placed in run place-2.
-The LEF abstract is the reference for exact positions.
+Every signal pin is a rectangle of 0.20 by 1.00 um that touches the die edge,
+on Metal3 on the west and east edges and on Metal2 on the north edge. The
+south edge has no pins. The following table gives the pins of each interface
+from the final database of run route-2. The abstract holds the exact
+positions, and ``make check_views`` compares them with the final DEF.
 
-======================== ======= ======= ====== ====================================
-Interface                Edge    Layer   Pins   Pin centres along the edge (um)
-======================== ======= ======= ====== ====================================
-``dfe_``                 west    Metal3  66     y 2,759.82 to 2,814.42
-``fft_``                 east    Metal3  71     y 1,729.14 to 1,787.94
-``pilot_``               east    Metal3  70     y 486.78 to 544.74
-``est_``                 east    Metal3  71     y 485.94 to 603.54
-``pkt_``                 north   Metal2  70     x 517.92 to 592.80
-``scan_``, ``test_mode`` north   Metal2  18     x 523.68 to 785.76
-clocks and resets        north   Metal2  4      x 827.04 to 829.92
-======================== ======= ======= ====== ====================================
+====== ======= ========================================== ====== ===========================
+Edge   Layer   Ports                                      Pins   Pin centres (um)
+====== ======= ========================================== ====== ===========================
+North  Metal2  ``clk_core``, ``clk_sample``, resets       4      x 827.04 to 829.92
+North  Metal2  ``pkt_in_``, ``pkt_out_``                  70     x 876.96 to 952.80
+North  Metal2  ``scan_in``, ``scan_out``, ``scan_en``,    18     x 943.20 to 1,115.04
+               ``test_mode``
+West   Metal3  ``dfe_``                                   66     y 2,680.86 to 2,735.46
+East   Metal3  ``pilot_``                                 70     y 467.46 to 585.06
+East   Metal3  ``est_``                                   71     y 480.90 to 539.70
+East   Metal3  ``fft_``                                   71     y 1,650.18 to 1,708.98
+====== ======= ========================================== ====== ===========================
 
-The north edge carries 92 pins, the west edge 66 and the east edge 212.
-``scripts/check_layout.tcl`` checks the edge, layer and band of every pin and
-these counts on the final database.
+The north edge carries 92 pins, the west edge 66 and the east edge 212. The
+clock and reset pins sit at the west end of the north pins, above the east
+column where both clock trunks start: ``clk_sample`` at x 827.04 um,
+``rst_core_n`` at 828.00, ``rst_sample_n`` at 828.96 and ``clk_core`` at
+829.92.
 
-4 Clocks and resets
-===================
+4 Clocks
+========
 
-Both clocks and both resets enter on the north edge above the east column of
-cells. The following table gives their pins and periods.
+4.1 Periods and insertion delay
+-------------------------------
 
-================== =========== ========== ========== ===========================
-Pin                x (um)      ``func``   ``shift``  Insertion delay
-================== =========== ========== ========== ===========================
-``clk_core``       829.92      8.695 ns   40 ns      3.94 to 4.53 ns (slow)
-``clk_sample``     827.04      32.55 ns   40 ns      2.05 to 2.98 ns (slow)
-``rst_core_n``     828.00      async      async
-``rst_sample_n``   828.96      async      async
-================== =========== ========== ========== ===========================
+The two clocks are asynchronous. The following table gives their periods in
+each mode.
 
-The insertion delays are the earliest and latest arrival at the registers at
-the slow corner with placement parasitics, from run cts-1. They will change
-with the tree rework that run records as open. The
-port budgets of the constraints are referenced to the clock pin of the register
-nearest the mean arrival, so the chip adds the mean insertion delay to its own
-clock arrival at the block's pin when it times an interface. The two clocks are
-asynchronous, and the minimum reset length is given in the interface
-specification, section 1.
+================ ============ ============ =======================================
+Clock            ``func``     ``shift``    Registers
+================ ============ ============ =======================================
+``clk_core``     8.695 ns     40 ns        all processing, 7,443 flip-flops, macros
+``clk_sample``   32.55 ns     40 ns        capture register, ingress FIFO write,
+                                           596 flip-flops
+================ ============ ============ =======================================
 
-5 Power
+The Liberty models carry the insertion delay in every arc, because they are
+written with propagated clocks on the extracted parasitics. The clock pins
+also carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for a
+chip tree that balances to the block. The following table gives the earliest
+and latest arrival of the rising edge at the clock pins of the registers and
+macros, and the mean arrival that the port budgets count from, at each corner
+of run views-1.
+
+================ ========== ======================== ===================
+Clock            Corner     Insertion delay (ns)     Mean arrival (ns)
+================ ========== ======================== ===================
+``clk_core``     slow       4.511 to 8.867           5.396
+``clk_core``     typical    2.853 to 5.664           3.375
+``clk_core``     fast       1.920 to 3.792           2.225
+``clk_sample``   slow       2.338 to 4.730           4.131
+``clk_sample``   typical    1.478 to 2.846           2.499
+``clk_sample``   fast       1.007 to 1.786           1.566
+================ ========== ======================== ===================
+
+The spread is wide because the gated subtrees of route-2 are slow (clock pin
+slew up to 858 ps at typical in run signoff-2), which the closing run must
+fix. The mean arrival is taken with the sign-off's 5% derates, the insertion
+delay without them, as in the models.
+
+4.2 Port budgets
+----------------
+
+Every port delay in the constraints counts from the clock pin of the register
+nearest the mean arrival of its clock at every corner (``-reference_pin`` in
+``ulfe.sdc``). Let t be the time at which a clock edge reaches the block's
+clock pin, M the mean arrival of the table above and B a port's budget from
+the block specification, section 6.2. An input must then be stable at its pin
+by t + M + B, and an output is stable at its pin by t + M + T - B for the
+capture edge one period T later. At the slow corner of run views-1, for
+example, a ``pilot_`` bin (B = 3.5 ns) launched at a ``clk_core`` edge must be
+stable at its pin 8.90 ns after that edge reaches the block's clock pin, and
+the block presents an ``fft_`` word (B = 3.5 ns) at its pin by 10.59 ns after
+its launching edge reached the clock pin.
+
+When the chip times the block through its Liberty model, the setup, hold and
+clock to output arcs already count from the block's clock pin and hold the
+block's own paths, so the budgets only state what the block was closed
+against. The reference registers named in ``ulfe.sdc`` are instances of the
+block, and a flat run at the chip prefixes them with the instance path.
+
+5 Resets
+========
+
+Each domain has its own active-low reset. Both are asserted asynchronously and
+released through a two-stage synchronizer of their own domain. A reset of one
+domain reaches the other only as data through a two-stage synchronizer, never
+as an asynchronous clear. The following table gives what a reset of one
+domain alone does, from the Spinebill-ULFE interface specification, sections
+3.1 and 4.4.
+
+==================== ==========================================================
+Reset                Effect when asserted alone
+==================== ==========================================================
+``rst_core_n``       Clears all ``clk_core`` logic: configuration, track state
+                     flags, queues, counters and FIFOs. An ``fft_``, ``est_``
+                     or ``pkt_out`` frame in progress ends without its last
+                     word, every output valid and ``pkt_in_ready`` are low,
+                     and the sample side stops writing the ingress FIFO and
+                     empties it. ``pkt_in_ready`` is first high in the
+                     cycle that begins at edge E+2, where E is the first
+                     ``clk_core`` edge that samples the reset released.
+``rst_sample_n``     Clears the capture register and empties the ingress FIFO
+                     on both sides. The core sees a sample gap: no sample
+                     arrives, the window in progress is cut, the rest of its
+                     batch is dropped, the start queue is emptied and the
+                     event ``SAMPLE_GAP`` is raised. Symbol timing restarts
+                     at the first ``dfe_start`` sample after the release.
+==================== ==========================================================
+
+Each reset must last at least eight ``clk_sample`` periods (260.4 ns) with
+both clocks running, alone or together with the other, so that the other
+domain sees it and empties its side of the FIFO (Spinebill-ULFE block
+specification, section 2.2). Samples presented during either reset are
+dropped. The FFT, the equalizer and the host must be reset with the block or
+drop a frame that a core reset cut.
+
+The reset pins are timed as asynchronous inputs. In ``func`` the constraints
+bound ``rst_core_n`` to 10.869 ns and ``rst_sample_n`` to 16.833 ns from the
+pin to the first synchronizer stage and set no removal check, so the models
+give each reset pin a setup arc against its clock, which holds the recovery
+check of the first synchronizer stage, and no hold arc. In
+``shift`` both reset pins reach every flip-flop and must be held released
+while the chains shift.
+
+6 Power
 =======
 
-5.1 Supply pins
+6.1 Supply pins
 ---------------
 
 The block has one supply, VDD, and one ground, VSS. Their pins are the
-block's TopMetal1 straps, which run north to south over the whole core
-height. The following table describes them, from run place-2.
+block's TopMetal1 straps, which run north to south over the whole core height.
+The following table describes them from the final database of run route-2.
 
 ====================== ============================================
-Item                   Value (run place-2)
+Item                   Value (run route-2)
 ====================== ============================================
 Layer                  TopMetal1, north to south
 Width                  3.2 um
 Pitch of each net      44.96 um, VSS 22.48 um east of VDD
-VDD                    26 straps, centres x 26.45 to 1,150.45 um
-VSS                    25 straps, centres x 48.93 to 1,127.97 um
-Length                 core height, about y 11 to 3,489 um
+VDD                    25 straps, centres x 26.45 to 1,105.49 um,
+                       y 11.12 to 3,390.88 um
+VSS                    25 straps, centres x 48.93 to 1,127.97 um,
+                       y 10.71 to 3,391.29 um
 ====================== ============================================
 
 The straps sit in every second gap between the read-data tracks over banks 1
-and 2, VDD and VSS in turn, so the pitch of each net is four pitches of the
-SRAM's data pins (11.24 um). The Metal1 rails of the standard cells and the
+and 2, VDD and VSS in turn. The Metal1 rails of the standard cells and the
 Metal5 straps over each macro join them.
 
-5.2 Chip straps and feed points
+6.2 Chip straps and feed points
 -------------------------------
 
-The chip's TopMetal2 straps run east to west over the block and feed it
-through TopVia2 where they cross its TopMetal1 supply straps of the same net.
-For the IR-drop analysis the chip straps are assumed at a pitch of 120 um for
-each net, VDD and VSS alternating every 60 um. The first VDD strap lies 30 um
-and the first VSS strap 90 um north of the die's south edge. The feed point is
-the centre of each crossing.
+The static IR-drop figure assumes that the chip's TopMetal2 straps run east to
+west over the block at a pitch of 120 um for each net, VDD and VSS alternating
+every 60 um, and feed the block through TopVia2 where they cross its
+TopMetal1 strap of the same net. The first VDD strap lies 30 um and the first
+VSS strap 90 um north of the die's south edge. The feed point is the centre of
+each crossing. The following table gives the crossings that result, which
+``scripts/feed_points.tcl`` writes as ``sources.VDD`` and ``sources.VSS`` in
+``signoff/ulfe.toml``.
 
-The pitch follows from the block's own grid. Between two chip straps, a
+====== ============== ======================== ============
+Net    Block straps   Chip straps              Crossings
+====== ============== ======================== ============
+VDD    25             29, y 30 to 3,390 um     725
+VSS    25             28, y 90 to 3,330 um     700
+====== ============== ======================== ============
+
+The pitch follows from the block's own grid. Between two chip straps a
 TopMetal1 strap (3.2 um wide, 0.021 ohm per square) carries the current of a
-column 44.96 um wide. Between two block straps, a Metal1 rail (0.44 um wide,
+column 44.96 um wide, and between two block straps a Metal1 rail (0.44 um,
 0.135 ohm per square) carries that of 7.56 um of rows. For a line fed at both
-ends and loaded evenly, the drop is ``r q L^2 / 8``, with r the resistance and
-q the current per unit length. At equal current density the drop along the
-strap equals the drop along the rail when::
+ends and loaded evenly the drop is ``r q L^2 / 8``. The two drops are equal at
+a chip pitch of::
 
     P = 44.96 um x sqrt( (0.135 / 0.44) x 7.56 / ((0.021 / 3.2) x 44.96) ) = 126 um
 
-The chip pitch is set at 120 um, the next round figure below, at which the
-strap between two feed points adds about 0.9 of the rail's drop. A coarser chip
-grid moves drop into the block's budget, and a finer one gains little.
+The chip pitch is set at 120 um, the next round figure below. A TopVia2 is
+0.90 um square with 1.06 um space and 0.50 um enclosure in TopMetal1, so one
+column of vias fits across a 3.2 um strap, one via for every 1.96 um of chip
+strap width. A chip grid at another pitch or offset changes the two figures
+at the head of ``scripts/feed_points.tcl``, and the drop must then be measured
+again.
 
-The following table gives the feed points that result. They are generated by
-``scripts/feed_points.tcl`` from the database's own special wires and stand as
-``sources.VDD`` and ``sources.VSS`` in ``signoff/ulfe.toml``.
-
-====== ============== ================= ================
-Net    Block straps   Chip straps       Feed points
-====== ============== ================= ================
-VDD    26             29, y 30 to 3,390 754
-VSS    25             29, y 90 to 3,450 725
-====== ============== ================= ================
-
-A chip grid at another pitch or offset changes the two figures at the head of
-the script, which is then run on the final database, for example
-``FEED_DB=build/flow/6_final.odb openroad -exit scripts/feed_points.tcl``, and
-the drop is measured again.
-
-5.3 IR-drop budget
+6.3 IR-drop budget
 ------------------
 
-The static drop on each rail inside the block must stay within 2% of the
-supply, measured from the feed points above. That is 24 mV at the typical
-1.20 V at which the sign-off computes it. The drop in the chip's own grid up
-to the feed points is the chip's share and comes on top. The block's drop is
-not yet measured, because no routed database and no power run exist yet.
+The static drop on each rail must stay within 2% of the supply. The limit
+holds from the chip's supply pads to the cells, so the chip and the block
+share it. The block takes 0.5% of it (6 mV at the 1.20 V at which the sign-off
+computes the drop) from its feed points to its cells, and the chip keeps 1.5%
+(18 mV) from its pads to the crossings over the block. The following table
+gives the block's drop from the feed points above, measured by the sign-off
+command on the final database of run route-2 with the power of the bench's
+workload (34.69 mW).
 
-6 Layers over the block
+====== ================== ==================== ===============
+Rail   Drop (signoff-2)   Block share          Chip share
+====== ================== ==================== ===============
+VDD    0.058% (0.692 mV)  0.5% (6 mV)          1.5% (18 mV)
+VSS    0.066% (0.791 mV)  0.5% (6 mV)          1.5% (18 mV)
+====== ================== ==================== ===============
+
+The sign-off command holds the block alone to the whole 2%, so the split is
+held by these notes and the chip's own analysis.
+
+7 Layers over the block
 =======================
 
-The block's layers and the chip's layers do not overlap. The following table
-gives what the chip may draw inside the die outline.
+The chip may draw only TopMetal2 inside the die outline, and TopVia2 only at
+the crossings of its supply straps with the block's supply pins of the same
+net. The abstract obstructs Metal1 to TopMetal1 over the whole die, which
+``make check_views`` checks, and ``scripts/check_layout.tcl`` checks that the
+final database draws nothing of its own on TopVia2 or TopMetal2.
 
-============================ =====================================================
-Layer                        Chip use over the block
-============================ =====================================================
-Metal1 to TopMetal1          none, these are the block's
-TopVia2                      only on the block's TopMetal1 supply straps, same net
-TopMetal2                    supply straps, signal wires and fill, except as below
-============================ =====================================================
+The kit's rule TM2.bR asks for 5 um between two TopMetal2 lines where one of
+them is wider than 5 um and they run side by side for more than 50 um. Over
+the block the chip's straps run east to west across the whole 1,145.76 um
+width, so the rule binds every pair of neighbouring TopMetal2 lines there in
+which one is a strap wider than 5 um. At the 60 um spacing of VDD and VSS
+above, straps up to 55 um wide keep 5 um between them. A signal wire or fill
+shape of the chip beside such a strap must keep 5 um from it, not the 2 um of
+rule TM2.b. The block has no TopMetal2 shape, so the rule concerns the chip's
+shapes alone.
 
 Over banks 1 and 2 and the channels beside them, from x 10.08 to 794.56 um and
-from y 2,532.60 to 3,126.06 um, the TopMetal1 tracks between the supply straps
-carry the read data of banks 0 and 3, 128 nets on the critical bank read path.
-The block's timing is extracted without any wire above them. The chip must
-draw only its supply straps on TopMetal2 over that area, with no signal wire
-and no fill, to avoid coupling that the block's budget does not contain.
+from y 2,453.22 to 3,039.12 um (run route-2), the TopMetal1 tracks between the
+supply straps are reserved for the read data of banks 0 and 3. The block's
+timing is extracted without any wire above them. The chip must draw only its
+supply straps on TopMetal2 over that area, with no signal wire and no fill, to
+avoid coupling that the block's budget does not contain. Route-2 carries only
+4 of bank 0's and 13 of bank 3's 64 read-data nets on TopMetal1 there, so the
+area matters fully only from the closing run on.
 
-``scripts/check_layout.tcl`` checks that the final database has no wire, via,
-pin, special wire, obstruction or fill of its own on TopVia2 or TopMetal2.
-
-7 Test interface
+8 Test interface
 ================
 
 The block has full scan in eight chains, stitched in the placement stage.
 Chain 0 holds the flip-flops of ``clk_sample`` and chains 1 to 7 those of
-``clk_core``, so no chain crosses between the clocks. Scan input ``scan_in[n]``
-and output ``scan_out[n]`` belong to chain n, all on the north edge. The
-following table gives the static inputs of the two modes.
+``clk_core``, so no chain crosses between the clocks. Scan input
+``scan_in[n]`` and output ``scan_out[n]`` belong to chain n, all on the north
+edge. The following table gives the static inputs of the two modes.
 
 =========== ============== ============ ===================================================
 Mode        ``test_mode``  ``scan_en``  Clocks
@@ -209,39 +301,205 @@ Mode        ``test_mode``  ``scan_en``  Clocks
 =========== ============== ============ ===================================================
 
 In ``shift`` every clock gate is open and the reset pins reach the flip-flops
-directly, so both resets must be held released while the chains shift. The
-following table gives the chain lengths of run place-2.
+directly. The following table gives the chain lengths of the final netlist of
+run route-2, traced and shifted by ``scripts/scan_shift.sh``.
 
 ============= ============== ================
 Chain         Clock          Flip-flops
 ============= ============== ================
 0             ``clk_sample`` 596
-1 to 6        ``clk_core``   1,141 each
-7             ``clk_core``   1,137
-Total                        8,579
+1 to 6        ``clk_core``   1,064 each
+7             ``clk_core``   1,059
+Total                        8,039
 ============= ============== ================
 
-The longest chain needs 1,141 shift cycles, 45.64 us at 25 MHz, for one load.
+The longest chain needs 1,064 shift cycles, 42.56 us at 25 MHz, for one load.
+The Liberty models are written in ``func``, where ``scan_en`` and
+``test_mode`` are held at 0, so ``scan_in``, ``scan_en`` and ``test_mode``
+have no arcs in them. Shift timing at the ports is given by ``ulfe_shift.sdc``
+with a 10 ns budget on every port.
 
-8 Hand-off views
+9 Hand-off views
 ================
 
-``make views`` writes the views for the chip from the final database into the
-build folder (``build/flow`` by default), the GDS in the folder itself and the
-others in ``views/``. The following table lists them. None has been produced
-yet, because the block is not yet routed.
+9.1 Files
+---------
+
+``make views`` writes the views from the final database (``6_final.odb``
+after ``flow/finish.tcl``) into ``views/`` of the build folder (``build/flow``
+by default), and ``make gds``, on which it depends, writes ``6_final.gds``.
+``make signoff`` builds them from a clean checkout. None is committed. The
+following table lists them.
 
 ======================== ==============================================================
 File                     Content
 ======================== ==============================================================
-``6_final.gds``          full layout of the block
-``ulfe.lef``             abstract with outline, pins and obstructions over every layer
-                         from Metal1 to TopMetal1 that the block uses
-``ulfe_slow.lib``        timing model at the slow corner (1.08 V, 125 C)
-``ulfe_fast.lib``        timing model at the fast corner (1.32 V, -40 C)
-``ulfe.v``               Verilog netlist of the final database, without fill and decap
-``ulfe_slow.spef``       parasitics extracted at the slow corner
-``ulfe_fast.spef``       parasitics extracted at the fast corner
+``6_final.gds``          full layout, the kit's cell and SRAM layouts included
+``ulfe.lef``             abstract: size, signal pins on their edges, TopMetal1 supply
+                         pins, Metal1 to TopMetal1 obstructed over the die
+``ulfe_slow.lib``        timing model, mode ``func``, slow corner
+``ulfe_typ.lib``         timing model, mode ``func``, typical corner
+``ulfe_fast.lib``        timing model, mode ``func``, fast corner
+``ulfe.v``               netlist without filler, decap, antenna diodes and tie cells,
+                         which become constant assignments
+``ulfe_physical.v``      netlist of every instance, with supply connections
+``ulfe_slow.spef``       parasitics at the slow corner
+``ulfe_typ.spef``        parasitics at the typical corner
+``ulfe_fast.spef``       parasitics at the fast corner
 ``ulfe.sdc``             constraints of mode ``func``
 ``ulfe_shift.sdc``       constraints of mode ``shift``
 ======================== ==============================================================
+
+9.2 Corners
+-----------
+
+Each timing model is written in an OpenROAD session with only its own corner
+loaded, from the parasitics that the same session extracts with the kit's
+OpenRCX rules of that corner. The following table gives the conditions.
+
+======== ================ ================== ===================== =============================
+Corner   Cells            SRAM macros        Extraction rules      Files
+======== ================ ================== ===================== =============================
+slow     1.08 V, 125 C    1.08 V, 125 C      ``ihp-sg13g2.max``    ``ulfe_slow.lib``, ``.spef``
+typical  1.20 V, 25 C     1.20 V, 25 C       ``ihp-sg13g2.nom``    ``ulfe_typ.lib``, ``.spef``
+fast     1.32 V, -40 C    1.32 V, -55 C      ``ihp-sg13g2.min``    ``ulfe_fast.lib``, ``.spef``
+======== ================ ================== ===================== =============================
+
+The models are read as follows.
+
+* Clocks are propagated, so every arc holds the clock insertion delay.
+* The constraints are read without the ports' driving cells, which
+  ``write_timing_model`` would add to every arc, and the model is written
+  without the port delays, the output loads and the 5% derates. The chip adds
+  its own drivers, loads and derates.
+* Inputs have scalar setup and hold arcs against their clock. Each output has
+  one clock to output table over the load, the latest arrival at its pin. The
+  model gives each output pin a capacitance, which holds the block's own wire
+  to the pin, and the table is read at the chip's load plus that capacitance,
+  as OpenSTA does when it sums the pin capacitances on a net. Read at the
+  chip's load alone, the table comes out up to 185 ps early at slow (run
+  views-1).
+* Because the model keeps only the latest arrival, hold at the chip from a
+  block output is optimistic by the spread between the earliest and latest
+  arrival. Every output comes from one register, and in run views-1 the two
+  lie within 1 ps of each other at each corner.
+* VDD and VSS appear as pins without timing.
+
+``ulfe.sdc`` and ``ulfe_shift.sdc`` are the constraints of each mode as
+OpenROAD reads them after the clock tree, written with the slow and fast
+parasitics loaded. The reference registers of the port delays are resolved
+and the clocks are propagated, so the chip reads them without any script of
+the project.
+
+9.3 Rebuilding
+--------------
+
+``make views`` runs ``flow/views.tcl`` in seven OpenROAD sessions: one per
+corner for the parasitics and timing model, one per mode for the constraints,
+one for the netlists and one for the abstract. It reruns when the script, the
+constraints, the extraction rules or the corner settings change. The following
+table gives the run times of run views-1 with two threads, on a machine shared
+with other layout runs. The GDS was streamed in run route-2 and not again.
+
+============================== =============
+Session                        Time
+============================== =============
+``timing``, slow               2 min 29 s
+``timing``, typical            2 min 30 s
+``timing``, fast               2 min 16 s
+``constraints``, ``func``      2 min 09 s
+``constraints``, ``shift``     1 min 55 s
+``netlist``                    8 s
+``abstract``                   13 s
+``make views`` in all          11 min 41 s
+``make check_views``           10 min 54 s
+``make check_views_broken``    2 min 19 s
+============================== =============
+
+9.4 Own check of the views
+--------------------------
+
+``make check_views`` holds the views to the final layout. At each corner, in a
+session with only that corner loaded, ``scripts/check_views.tcl`` reads the
+final database and the same SPEF and times every port of the block itself:
+setup and hold from each input to the registers of its clock, the arrival at
+each output from each clock edge, and the earliest and latest clock arrival
+at the register clock pins. Like the models, it leaves out the port delays,
+the drivers and the derates, and it reads the outputs at the constraints'
+20 fF. ``scripts/check_views.py`` then compares every arc of each Liberty
+model with these figures, and the pins of the abstract with those of the
+final DEF by name, direction, edge, layer and position. It also checks the
+conditions of each model, the abstract's size and obstructions, the instances
+of both netlists against the DEF, the order of the SPEF capacitance over the
+corners, the clocks of both SDC files and the GDS header. A missing file, an
+arc or pin found on one side only, and an unparsed line fail it.
+
+The following table gives the tolerances.
+
+=========================== ===================================== ===========================
+Arc                         Tolerance                             Reason
+=========================== ===================================== ===========================
+setup, hold                 5 ps                                  stored as found, rounding
+clock tree path             5 ps                                  stored as found, rounding
+clock to output             2% of the arc or 50 ps, the larger    table built from the
+                                                                  output driver's own table
+=========================== ===================================== ===========================
+
+The following table gives the result of run views-1, with the largest
+difference between model and layout for each kind of arc.
+
+======== ============ ============ ============ ===================================
+Corner   Setup (364)  Hold (362)   Clock tree   Clock to output (350)
+                                   paths (8)
+======== ============ ============ ============ ===================================
+slow     below 0.1 ps below 0.1 ps below 0.1 ps +64.0 ps (``fft_data[32]``, rise)
+typical  below 0.1 ps below 0.1 ps below 0.1 ps +39.8 ps (``fft_data[32]``, rise)
+fast     below 0.1 ps below 0.1 ps below 0.1 ps +24.8 ps (``fft_data[32]``, rise)
+======== ============ ============ ============ ===================================
+
+Every clock to output arc of the models is later than the layout's arrival,
+by 24.8 to 64.0 ps at most. The 372 pins of the abstract match the final DEF
+(212 on the east edge and 66 on the west edge on Metal3, 92 on the north edge
+on Metal2, VDD and VSS on TopMetal1). The conditions of the models, the
+abstract's size and obstructions, the netlists, the parasitics, the
+constraints and the GDS pass too, 29 items in all, and none failed.
+
+``make check_views_broken`` must fail the check. It writes the fast model in
+a session with both the slow and fast corners loaded and moves ``fft_valid``
+5.04 um north in a copy of the abstract. On run views-1 the check failed 352
+items: all 350 clock to output arcs of the fast model, off by up to +6.48 ns
+(``pkt_out_data[17]``) because they carry the slow corner's arrivals, the
+model's conditions (1.08 V and 125 C), and the position of ``fft_valid``. The
+setup, hold and clock tree arcs of that model matched the fast layout, so
+only the output arcs and the conditions give such a model away.
+
+10 Not signed off
+=================
+
+The block is not signed off, and the views are those of a layout that misses
+its targets. The following items are open.
+
+* Route-2 misses setup by 2.167 ns and hold by 1.012 ns (run signoff-2), and
+  the models carry its paths as they are. With the views' parasitics the
+  latest ``pkt_out_`` output at slow arrives 10.337 ns after the clock edge
+  at the pin (``pkt_out_data[17]``), about 1.0 ns later than its 4.8 ns
+  budget allows (run views-1).
+* Route-2 carries 84 router violations and 17 antenna nets, and DRC and LVS
+  were not run on it.
+* The views' parasitics come from the kit's OpenRCX rules for each corner
+  (``ihp-sg13g2.max``, ``.nom`` and ``.min``), which the flow's routed repair
+  uses too. The sign-off command extracts once with the kit's
+  ``IHP_rcx_patterns.rules`` and scales the corners from it. On route-2 the
+  total net capacitance is 2,947.5 pF with the slow rules (run views-1)
+  against 933.0 pF in the sign-off's extraction (run signoff-2). The ground
+  capacitance is nearly the same (532.9 against 530.9 pF), while the coupling
+  capacitance is six times as large (2,414.7 against 402.0 pF). The mean
+  ``clk_core`` arrival at slow is 5.396 ns against 3.961 ns. The models are therefore slower than the layout that the sign-off
+  times. The cause of the difference between the rule files has not been
+  found.
+* Only mode ``func`` has a timing model. Shift timing at the ports rests on
+  ``ulfe_shift.sdc``.
+* Each timing session reports 345 drivers without parasitics. They are the
+  outputs of the clock tree's load cells (``clkload``), which drive no net.
+* The check compares the models with the block's own timing in the same
+  tool. It does not time the block at the chip level through the model.
