@@ -52,6 +52,7 @@ figure, with the run and commit that made it. Runs are described in
 | Clock tree | trunks in the east column, fanout 8 | built; gates still up to about 2 ns ahead of their registers | cts-2, e3fb466 with the flow of 1c5a328 |
 | Scan shift through every chain | all bits | 8 chains, 8,039 flops, every bit matched on route-2's final netlist | own check `scripts/scan_shift.sh --netlist`, e3fb466 with the flow of 9219c86 |
 | Four-state run after reset | no X on control outputs | none on the one-lane RTL and on route-2's final netlist | own checks `make four-state` and `scripts/four_state.sh --netlist`, e3fb466 |
+| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at slow, typical and fast: setup, hold and clock tree arcs within 0.1 ps, clock to output within +64 ps, 372 pins exact; faulty views fail (`make check_views_broken`) | own check `make check_views`, views-1 (flow of d75080e, check of 001ec64) on route-2 |
 | Utilization at the floorplan | 53% | 52.96% (core 1,125.6 x 3,379.3 um) | place-3, e3fb466 |
 | Outline | 3:1 | 3.00:1 (core) | place-3, e3fb466 |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | place-3, e3fb466 |
@@ -83,8 +84,9 @@ platform files in `$FLOW_HOME`, and `jq`.
 | `make bench` | builds the testbench in Verilator and runs its twelve runs |
 | `make place` | setup, synthesis, floorplan, power grid and placement, each stage saving a database under `build/flow` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
-| `make route eco finish gds views` | clock tree, global and detailed route, routed repair, final database, GDS and hand-off views |
+| `make route eco finish gds views` | clock tree, global and detailed route, routed repair, final database, GDS and hand-off views (abstract, Liberty and SPEF at three corners, netlists, SDC; doc/integration.rst, section 9) |
 | `make check_layout` | holds the final database to the floorplan and routing targets |
+| `make check_views` | holds the views to the final layout, one corner per session (`check_views_broken` must fail) |
 | `make scan-shift`, `make four-state` | own scan shift and four-state simulations (`scan-shift-broken` and `four-state-broken` must fail) |
 | `make signoff` | rebuilds the block from a clean checkout to GDS and runs the sign-off command and the own checks (outside CI) |
 
@@ -133,7 +135,12 @@ on a fresh checkout `make` creates it as a plain folder.
 - `LANES` = 2 is verified by the bench only (`make bench-lanes2`, 32.5 s of
   run time against the script's 40 s budget), not laid out. The scheduler's
   equivalence between the old and new two-lane RTL rests on simulation.
+- The hand-off views take their parasitics from the kit's OpenRCX rules of
+  each corner, the sign-off command from `IHP_rcx_patterns.rules`. On
+  route-2 the views' slow SPEF holds six times the sign-off's coupling
+  capacitance, and the mean `clk_core` arrival at slow is 5.40 ns against
+  3.96 ns (runs/views-1.rst). The cause is not known.
 - Not run yet: `make ci` end to end on the final commit (its parts ran
-  separately), `make signoff` from a clean checkout, a complete sign-off
-  run, and the hand-off views of the one-lane layout. `check_layout`, scan
-  shift and the four-state run of the one-lane final netlist pass.
+  separately), `make signoff` from a clean checkout and a complete sign-off
+  run. `check_layout`, `check_views`, scan shift and the four-state run of
+  the one-lane final netlist pass.
