@@ -391,6 +391,14 @@ parasitics loaded. The reference registers of the port delays are resolved
 and the clocks are propagated, so the chip reads them without any script of
 the project.
 
+``ulfe.v`` serves simulation and equivalence, and ``ulfe_physical.v`` a flat
+timing run with the SPEF and LVS. In run views-1 OpenSTA linked
+``ulfe_physical.v`` and annotated it from ``ulfe_typ.spef`` with 347 drivers
+left without parasitics, 345 of them the clock tree's load cells. It warns
+once for each supply connection, because the kit's cell Liberty has no supply
+pins. Read with ``ulfe.v``, the SPEF names 3,572 antenna diode pins that the
+netlist leaves out, and 92 drivers are only partly annotated.
+
 9.3 Rebuilding
 --------------
 

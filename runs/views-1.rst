@@ -77,5 +77,9 @@ which 2,414.7 pF is coupling. The sign-off's extraction of the same database
 same ground capacitance (530.9 pF) and 402.0 pF of coupling. The mean
 ``clk_core`` arrival at slow is 5.396 ns in the views against 3.961 ns in
 signoff-2. Which rule set is right was not examined. The chip was not timed
-through the models, ``ulfe_physical.v`` was not read by any tool but the
-check, and the four-state run was not repeated on the new ``ulfe.v``.
+through the models, and the four-state run was not repeated on the new
+``ulfe.v``. OpenSTA (``sta``) linked both netlists with the typical SPEF:
+``ulfe_physical.v`` left 347 drivers unannotated, 345 of them clock-load
+cells, with 509,135 warnings for supply pins that the cell Liberty lacks, and
+``ulfe.v`` left 92 drivers partly annotated with 3,572 warnings for antenna
+diode pins named in the SPEF.
