@@ -204,7 +204,8 @@ check_views:
 	  | tee $(BUILD_DIR)/reports/check_views.txt
 
 # A fast model written with the slow corner loaded too and an abstract with
-# one pin moved must both fail the check above.
+# one pin moved must both fail the check above, which reads the port timing
+# that check_views wrote last.
 check_views_broken:
 	rm -rf $(BUILD_DIR)/views_broken
 	mkdir -p $(LOG) $(BUILD_DIR)/views_broken
