@@ -89,7 +89,7 @@ gds_files       = scripts/stream_gds.py $(GDS_LIBRARIES)
 gds_vars        = DESIGN_TOP GDS_LEFS GDS_LIBRARIES
 
 views_files     = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(SDC_FUNC) $(SDC_SHIFT) $(RCX_RULES_SLOW) $(RCX_RULES_TYP) $(RCX_RULES_FAST)
-views_vars      = CORNERS VIEW_CORNERS LIB_SLOW LIB_TYP LIB_FAST MACRO_LIB_SLOW MACRO_LIB_TYP MACRO_LIB_FAST
+views_vars      = RCX_SCALE_SLOW RCX_SCALE_TYP RCX_SCALE_FAST CORNERS VIEW_CORNERS LIB_SLOW LIB_TYP LIB_FAST MACRO_LIB_SLOW MACRO_LIB_TYP MACRO_LIB_FAST
 
 STAGES = setup synth floorplan pdn place cts grt route eco finish gds views
 
@@ -104,7 +104,7 @@ $(foreach stage,$(STAGES),$(eval $(call stage_hash,$(stage))))
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: all $(STAGES) check_floorplan check_layout check_clocks picture clean FORCE
+.PHONY: all $(STAGES) check_floorplan check_layout check_clocks check_views check_views_broken picture clean FORCE
 all: place check_floorplan
 
 setup: $(BUILD_DIR)/setup.done
@@ -173,12 +173,15 @@ $(BUILD_DIR)/gds.done: $(BUILD_DIR)/gds.hash $(BUILD_DIR)/finish.done
 # Every timing model has a session of its own, and the constraints of each
 # mode read the parasitics that those sessions extracted.
 views: $(BUILD_DIR)/views.done
-$(BUILD_DIR)/views.done: $(BUILD_DIR)/views.hash $(BUILD_DIR)/finish.done
+$(BUILD_DIR)/views.done: $(BUILD_DIR)/views.hash $(BUILD_DIR)/finish.done $(BUILD_DIR)/gds.done
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW=timing CORNERS=$$corner $(OPENROAD) -log $(LOG)/6_views_$$corner.log $(FLOW_DIR)/views.tcl; \
 	done
 	for mode in func shift; do \
 	  VIEW=constraints MODE=$$mode $(OPENROAD) -log $(LOG)/6_views_$$mode.log $(FLOW_DIR)/views.tcl; \
+	done
+	for view in netlist abstract; do \
+	  VIEW=$$view $(OPENROAD) -log $(LOG)/6_views_$$view.log $(FLOW_DIR)/views.tcl; \
 	done
 	touch $@
 
@@ -210,11 +213,43 @@ check_clocks:
 	done; \
 	exit $$status
 
+# The views as they stand against the final layout, one corner per session.
+# A missing view fails the check.
+check_views:
+	@mkdir -p $(LOG) $(BUILD_DIR)/reports
+	for corner in $(VIEW_CORNERS); do \
+	  CORNERS=$$corner CHECK_TABLE=$(BUILD_DIR)/reports/check_views_$$corner.txt \
+	    $(OPENROAD) -log $(LOG)/check_views_$$corner.log scripts/check_views.tcl; \
+	done
+	python3 scripts/check_views.py --views $(BUILD_DIR)/views --reports $(BUILD_DIR)/reports \
+	  --def $(BUILD_DIR)/6_final.def --gds $(BUILD_DIR)/6_final.gds \
+	  --cells $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --corners "$(VIEW_CORNERS)" \
+	  | tee $(BUILD_DIR)/reports/check_views.txt
+
+# A fast model written with the slow corner loaded too and an abstract with
+# one pin moved must both fail the check above, which reads the port timing
+# that check_views wrote last.
+check_views_broken:
+	rm -rf $(BUILD_DIR)/views_broken
+	mkdir -p $(LOG) $(BUILD_DIR)/views_broken
+	for view in $(BUILD_DIR)/views/*; do ln -s $$(realpath $$view) $(BUILD_DIR)/views_broken/; done
+	rm $(BUILD_DIR)/views_broken/ulfe_fast.lib $(BUILD_DIR)/views_broken/ulfe.lef
+	CORNERS="slow fast" BROKEN_DIR=$(BUILD_DIR)/views_broken \
+	  $(OPENROAD) -log $(LOG)/check_views_broken.log scripts/check_views_broken.tcl
+	if python3 scripts/check_views.py --views $(BUILD_DIR)/views_broken --reports $(BUILD_DIR)/reports \
+	  --def $(BUILD_DIR)/6_final.def --gds $(BUILD_DIR)/6_final.gds \
+	  --cells $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --corners "$(VIEW_CORNERS)" \
+	  > $(BUILD_DIR)/reports/check_views_broken.txt; then \
+	  echo "check_views_broken: the faulty views passed"; exit 1; fi
+	grep FAIL $(BUILD_DIR)/reports/check_views_broken.txt
+	grep -q 'FAIL fast: clock_to_output' $(BUILD_DIR)/reports/check_views_broken.txt
+	grep -q 'FAIL pin fft_valid' $(BUILD_DIR)/reports/check_views_broken.txt
+
 # ----------------------------------------------------------------------------
 # Testbench and sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF_CFG = signoff/ulfe.toml
-OWN_CHECKS  = check_floorplan check_clocks
+OWN_CHECKS  = check_floorplan check_layout check_clocks check_views scan-shift four-state-netlist
 
 .PHONY: bench bench-lanes2 signoff-function signoff-early ci signoff
 bench:
