@@ -37,6 +37,11 @@ set budgets {
   clk_sample   5.000      0.250  0.600
 }
 
+# The banks' clock pins lead the registers on a branch of their own, by a
+# lead within this window at slow (ns)
+set advanced_macros [setting CTS_ADVANCED_MACROS *sym_bank*]
+set bank_lead {0.800 2.200}
+
 # Clock slew at every pin of a tree (ns)
 set slew_limits {slow 0.230 typ 0.150 fast 0.150}
 
@@ -247,14 +252,17 @@ foreach {name insertion_budget skew_budget lead_budget} $budgets {
     pass [format "%-10s every loaded tree net in the SPEF" $name]
   }
 
-  # Insertion delay and global skew
+  # Insertion delay and global skew, the advanced banks apart
   set times {}
+  set bank_times {}
   set missing {}
   foreach sink $sinks {
     lassign $sink pin inverted gate
     set time [arrival $pin $inverted]
     if {$time eq ""} {
       lappend missing $pin
+    } elseif {[string match $advanced_macros [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend bank_times [list $time $pin]
     } else {
       lappend times [list $time $pin]
       set at($pin) $time
@@ -277,6 +285,22 @@ foreach {name insertion_budget skew_budget lead_budget} $budgets {
     fail "$line, over $insertion_budget ns"
   } else {
     pass "$line, at most $insertion_budget ns"
+  }
+  if {[llength $bank_times]} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $times {lindex $item 0}]] / [llength $times]}]
+    lassign $bank_lead lead_min lead_max
+    foreach item $bank_times {
+      lassign $item time pin
+      set lead [expr {$mean - $time}]
+      set line [format "%-10s %s leads the mean register arrival %.3f ns by %.3f ns" $name [get_full_name $pin] $mean $lead]
+      if {!$judged} {
+        info_line $line
+      } elseif {$lead < $lead_min || $lead > $lead_max} {
+        fail "$line, outside $lead_min to $lead_max ns"
+      } else {
+        pass "$line, within $lead_min to $lead_max ns"
+      }
+    }
   }
   set line [format "%-10s global skew %.3f ns" $name $skew]
   if {!$judged} {
