@@ -311,6 +311,7 @@ module ulfe_model #(
   logic [9:0]  window_offset   [0:15];
   logic [15:0] window_first    [0:15];
   logic [1:0]  window_epoch    [0:15];
+  int          window_configures [0:15];
   logic [31:0] window_phase    [0:15];
   logic [31:0] window_freq     [0:15];
   logic [31:0] window_rate     [0:15];
@@ -344,6 +345,7 @@ module ulfe_model #(
   logic [7:0]  queue_symbol   [0:WINDOW_DEPTH-1];
   logic [9:0]  queue_offset   [0:WINDOW_DEPTH-1];
   logic [1:0]  queue_epoch    [0:WINDOW_DEPTH-1];
+  int          queue_configures [0:WINDOW_DEPTH-1];
   logic        queue_cut      [0:WINDOW_DEPTH-1];
   int          queue_head;
   int          queue_count;
@@ -386,6 +388,7 @@ module ulfe_model #(
   logic [3:0]  ki_t         [0:15];
   logic [14:0] pilot_seed   [0:15];
   logic [1:0]  epoch        [0:15];
+  int          configures   [0:15];
 
   // track operations
   logic        op_valid    [0:15];
@@ -415,6 +418,7 @@ module ulfe_model #(
   logic [7:0]  group_symbol;
   logic [9:0]  group_offset;
   logic [1:0]  group_epoch;
+  int          group_configures;
   logic        group_stale_first;
   logic        group_cut;
   logic        group_wrong_aircraft;
@@ -519,6 +523,7 @@ module ulfe_model #(
   int          stale_in_flight;
   int          config_at_last;
   int          skip_deferrals;
+  int          wrapped_groups;
   int          op_ties;
   int          job_peak;
   logic        observe_arrival;
@@ -664,6 +669,9 @@ module ulfe_model #(
     stale_in_flight   = 0;
     config_at_last    = 0;
     skip_deferrals    = 0;
+    wrapped_groups    = 0;
+    for (int a = 0; a < 16; a++)
+      configures[a] = 0;
     op_ties           = 0;
     job_peak           = 0;
     observe_arrival    = 1'b0;
@@ -704,6 +712,7 @@ module ulfe_model #(
     window_freq[window]  = f;
     window_rate[window]  = rate[a];
     window_epoch[window] = epoch[a];
+    window_configures[window] = configures[a];
     load_cycle[a]        = c;
     load_skip[a]         = after_skip;
     for (int i = 0; i < 8; i++)
@@ -864,6 +873,7 @@ module ulfe_model #(
     logic [7:0]  push_symbol;
     logic [9:0]  push_offset;
     logic [1:0]  push_epoch;
+    int          push_configures;
     logic        push_cut;
     logic        offset_write;
     int          offset_aircraft;
@@ -904,6 +914,7 @@ module ulfe_model #(
     push_symbol  = 8'h0;
     push_offset  = 10'h0;
     push_epoch   = 2'h0;
+    push_configures = 0;
     push_cut     = 1'b0;
     offset_aircraft = 0;
     offset_value = 10'h0;
@@ -1167,6 +1178,7 @@ module ulfe_model #(
               push_symbol   = batch_symbol;
               push_offset   = window_offset[w];
               push_epoch    = window_epoch[w];
+              push_configures = window_configures[w];
               push_cut      = request_cut;
             end
           end
@@ -1334,6 +1346,7 @@ module ulfe_model #(
           group_symbol   = queue_symbol[taken];
           group_offset   = queue_offset[taken];
           group_epoch    = queue_epoch[taken];
+          group_configures = queue_configures[taken];
           group_cut      = queue_cut[taken];
           a = group_aircraft;
           group_stale_first = (group_epoch != epoch[a]);
@@ -1374,6 +1387,7 @@ module ulfe_model #(
           group_symbol   = 8'h0;
           group_offset   = 10'h0;
           group_epoch    = 2'h0;
+          group_configures = 0;
           group_cut      = 1'b0;
         end
         group_lfsr = (pilot_seed[group_aircraft] == 15'h0) ? 15'h1 : pilot_seed[group_aircraft];
@@ -1434,6 +1448,9 @@ module ulfe_model #(
               stale_in_flight++;
           end else begin
             logic signed [63:0] ct_re, ct_im, cf_re, cf_im;
+            // four configures since the load bring the epoch round to the window's again
+            if (group_configures != configures[a])
+              wrapped_groups++;
             prev_valid[a]  = 1'b1;
             prev_symbol[a] = group_symbol;
             prev_offset[a] = group_offset;
@@ -1650,6 +1667,7 @@ module ulfe_model #(
       active[config_aircraft]     = config_active;
       pilot_seed[config_aircraft] = config_seed;
       epoch[config_aircraft]      = epoch[config_aircraft] + 2'd1;
+      configures[config_aircraft]++;
     end
     if (prev_clear)
       prev_valid[prev_clear_aircraft] = 1'b0;
@@ -1695,6 +1713,7 @@ module ulfe_model #(
       queue_symbol[tail]   = push_symbol;
       queue_offset[tail]   = push_offset;
       queue_epoch[tail]    = push_epoch;
+      queue_configures[tail] = push_configures;
       queue_cut[tail]      = push_cut;
       queue_count = queue_count + 1;
     end

@@ -322,7 +322,7 @@ module ulfe_tb;
   real         channel_amplitude [0:15];
   int          groups_sent       [0:15];
 
-  initial
+  task automatic host_defaults();
     for (int a = 0; a < 16; a++) begin
       host_active[a]       = 1'b0;
       host_offset[a]       = 0;
@@ -335,6 +335,10 @@ module ulfe_tb;
       channel_amplitude[a] = 6000.0 + 500.0 * a;
       groups_sent[a]       = 0;
     end
+  endtask
+
+  initial
+    host_defaults();
 
   // ==========================================================================
   // Host: request packets
@@ -346,6 +350,10 @@ module ulfe_tb;
   logic        reply_hold;
   int          replies_seen [0:255];
   int          error_codes  [0:7];
+  int          event_flags  [0:6];
+  logic [31:0] track_reply  [0:4];
+  int          track_replies;
+  longint      configured_cycle;
   int          reply_word;
   logic [7:0]  reply_type;
 
@@ -359,6 +367,10 @@ module ulfe_tb;
       replies_seen[i] = 0;
     for (int i = 0; i < 8; i++)
       error_codes[i] = 0;
+    for (int i = 0; i < 7; i++)
+      event_flags[i] = 0;
+    track_replies    = 0;
+    configured_cycle = 0;
     pkt_in_valid  = 1'b0;
     pkt_in_data   = 32'h0;
     pkt_in_last   = 1'b0;
@@ -431,6 +443,15 @@ module ulfe_tb;
       end else if (reply_word == 1 && reply_type == 8'hFF && dut_pkt_out_data < 8) begin
         error_codes[dut_pkt_out_data[2:0]]++;
       end
+      if (reply_word == 1 && reply_type == 8'h90)
+        for (int i = 0; i < 7; i++)
+          event_flags[i] += dut_pkt_out_data[i];
+      if (reply_type == 8'h83 && reply_word < 5)
+        track_reply[reply_word] = dut_pkt_out_data;
+      if (reply_type == 8'h83 && dut_pkt_out_last)
+        track_replies++;
+      if (reply_type == 8'h81)
+        configured_cycle = core_cycle;
       reply_word = dut_pkt_out_last ? 0 : reply_word + 1;
     end
     if (!rst_core_n)
@@ -574,8 +595,14 @@ module ulfe_tb;
   longint      batch_last_word;
   int          symbol_cycles;
   int          active_count;
+  int          windows_by_aircraft [0:15];
+  int          window_length       [0:15];
 
   initial begin
+    for (int a = 0; a < 16; a++) begin
+      windows_by_aircraft[a] = 0;
+      window_length[a]       = 0;
+    end
     fft_ready_percent = 100;
     fft_hold          = 1'b0;
     word_index        = 0;
@@ -603,6 +630,8 @@ module ulfe_tb;
         window_aircraft_queue.push_back(dut_fft_aircraft);
         window_done_queue.push_back(core_cycle);
         windows_seen++;
+        windows_by_aircraft[dut_fft_aircraft]++;
+        window_length[dut_fft_aircraft] = word_index;
         word_index = 0;
         if (windows_seen % active_count == 0) begin
           batch_last_word = core_cycle;
@@ -620,6 +649,7 @@ module ulfe_tb;
   localparam int PILOTS_CORNERS = 2;
   int          pilot_mode;
   logic        pilots_on;
+  logic        pilot_pause;
   int          pilot_delay;
   int          pilot_spacing_max;
   int          pilot_index;
@@ -639,6 +669,7 @@ module ulfe_tb;
   initial begin
     pilot_mode         = PILOTS_CHANNEL;
     pilots_on          = 1'b1;
+    pilot_pause        = 1'b0;
     pilot_delay        = 40;
     pilot_spacing_max  = 6;
     pilot_index        = -1;
@@ -710,7 +741,7 @@ module ulfe_tb;
         pilot_lfsr = (host_seed[a] == 15'h0) ? 15'h1 : host_seed[a];
       end
     end
-    if (pilot_index >= 0 && core_cycle + 1 >= pilot_next) begin
+    if (pilot_index >= 0 && !pilot_pause && core_cycle + 1 >= pilot_next) begin
       a = int'(pilot_group_aircraft);
       s0 = pilot_lfsr[14];
       pilot_lfsr = {pilot_lfsr[13:0], pilot_lfsr[14] ^ pilot_lfsr[13]};
@@ -858,6 +889,35 @@ module ulfe_tb;
       if (read_last[3] && read_first[1] && read_bank[1] == bank ||
           read_first[3] && read_last[5] && read_bank[5] == bank)
         boundary_wait[bank]++;
+    end
+  end
+
+  // ==========================================================================
+  // First request after a skipped window
+  // ==========================================================================
+
+  int     skips_watched;
+  longint skip_cycle;
+  int     skip_gap;
+  int     fresh_after_skip;
+  initial begin
+    skips_watched    = 0;
+    skip_cycle       = 0;
+    skip_gap         = 0;
+    fresh_after_skip = 0;
+  end
+
+  // a gap of one cycle is the slot after the skip, in the load of the skip cycle
+  always @(negedge clk_core) begin
+    if (model.event_count[1] != skips_watched) begin
+      skips_watched = model.event_count[1];
+      skip_cycle    = model.cycle;
+    end
+    if (model.observe_read && model.observe_read_first && skip_cycle != 0) begin
+      skip_gap = int'(model.cycle - skip_cycle);
+      if (skip_gap == 1)
+        fresh_after_skip++;
+      skip_cycle = 0;
     end
   end
 
@@ -1096,9 +1156,13 @@ module ulfe_tb;
              model.gap_unstarted, model.gap_windows);
     $display("model: offsets %0d moved, %0d held by hysteresis, %0d predictions above 511, at most %0d readout jobs",
              model.offset_moved, model.offset_held, model.offset_high, model.job_peak);
+    $display("model: %0d groups current again after an epoch wrap; bench: %0d windows requested in the slot after a skip",
+             model.wrapped_groups, fresh_after_skip);
     $display("events: cut %0d skipped %0d gap %0d readout_cut %0d pilot_error %0d start_overflow %0d queue_overflow %0d",
              model.event_count[0], model.event_count[1], model.event_count[2], model.event_count[3],
              model.event_count[4], model.event_count[5], model.event_count[6]);
+    $display("event replies: cut %0d skipped %0d gap %0d readout_cut %0d pilot_error %0d start_overflow %0d queue_overflow %0d",
+             event_flags[0], event_flags[1], event_flags[2], event_flags[3], event_flags[4], event_flags[5], event_flags[6]);
     $display("replies: configured %0d position %0d track %0d status %0d event %0d error %0d (resync %0d unknown %0d length %0d too_many %0d)",
              replies_seen[8'h81], replies_seen[8'h82], replies_seen[8'h83], replies_seen[8'h84],
              replies_seen[8'h90], replies_seen[8'hFF], error_codes[1], error_codes[2], error_codes[3], error_codes[4]);
@@ -1906,23 +1970,274 @@ module ulfe_tb;
   endtask
 
   // ==========================================================================
+  // Windows after a skip and configuration epochs
+  // ==========================================================================
+
+  localparam int FAR_AIRCRAFT = 9;
+
+  // five aircraft at offset 0 and one at 1,023
+  task automatic configure_edge_fleet(logic [31:0] far_rate, logic [15:0] far_gains);
+    for (int a = 1; a <= 5; a++)
+      send_configure(a, 1'b1, 0, random(RNG_DIRECTOR), 32'(random_range(RNG_DIRECTOR, -300000, 300000)),
+                     32'(random_range(RNG_DIRECTOR, -20, 20)), 15'(random(RNG_DIRECTOR)), gains_default);
+    send_configure(FAR_AIRCRAFT, 1'b1, 1023, random(RNG_DIRECTOR), 32'(random_range(RNG_DIRECTOR, -300000, 300000)),
+                   far_rate, 15'(random(RNG_DIRECTOR)), far_gains);
+    active_count = 6;
+  endtask
+
+  // fft_ready low from a word of one window of the batch until the batch's first sample is age
+  // samples old, then the batch to its end
+  task automatic hold_in_window(int window, int word, int age, output int held);
+    longint start;
+    wait (model.batch_started && model.current_window == window && model.current_sample >= word);
+    fft_hold = 1'b1;
+    start    = core_cycle;
+    wait (16'(model.sample_count - model.batch_start_sample) >= 16'(age));
+    fft_hold = 1'b0;
+    held     = int'(core_cycle - start);
+    wait (!model.batch_active);
+    wait_cycles(100);
+  endtask
+
+  // Every window at offset 0 starts at the batch's first sample, so a hold that ages it past
+  // 2,048 samples leaves the windows still to come at offset 0 stale, while the window at
+  // 1,023 is 1,023 samples younger.
+  task automatic skip_round(int window, int word, int age, int skipped, int cut);
+    int skips;
+    int cuts;
+    int fresh;
+    int far;
+    int flags;
+    int held;
+    longint formed;
+    // batches follow each other without a gap, so the counts start at a first request, once the
+    // previous batch has left the port
+    formed = model.batch_formed;
+    wait (model.batch_formed != formed);
+    wait (model.batch_started);
+    skips = model.event_count[1];
+    cuts  = model.event_count[0];
+    fresh = fresh_after_skip;
+    far   = windows_by_aircraft[FAR_AIRCRAFT];
+    flags = event_flags[1];
+    hold_in_window(window, word, age, held);
+    $display("after_skip: fft_ready low %0d cycles from word %0d of window %0d, %0d skipped, %0d cut, next request %0d cycles after the skip, %0d words",
+             held, word, window, model.event_count[1] - skips, model.event_count[0] - cuts, skip_gap,
+             window_length[FAR_AIRCRAFT]);
+    check(model.event_count[1] - skips == skipped, $sformatf("%0d of %0d windows skipped", model.event_count[1] - skips, skipped));
+    check(model.event_count[0] - cuts == cut, $sformatf("%0d of %0d windows cut", model.event_count[0] - cuts, cut));
+    check(fresh_after_skip - fresh == 1, "the window after the skip requested in the slot after it");
+    check(windows_by_aircraft[FAR_AIRCRAFT] - far == 1 && window_length[FAR_AIRCRAFT] == 512,
+          "the window after the skip sent all 512 words");
+    check(event_flags[1] > flags, "WINDOW_SKIPPED in an event reply");
+  endtask
+
+  task automatic run_after_skip();
+    int skips;
+    limit_cycles = core_cycle + 100000;
+    symbol_length = 548;
+    fft_ready_percent = 100;
+    est_ready_percent = 100;
+    send_resync();
+    configure_edge_fleet(32'(random_range(RNG_DIRECTOR, -20, 20)), gains_default);
+    start_samples();
+    wait_batches(1);
+    skips = model.event_count[1];
+    // window 4 skipped after a whole window 3
+    skip_round(3, 256, 2052, 1, 0);
+    // windows 3 and 4 skipped in consecutive cycles, so two loads are under way at the next request
+    skip_round(2, 256, 2052, 2, 0);
+    // window 3 cut, then window 4 skipped
+    skip_round(3, 16, 2100, 1, 1);
+    wait_cycles(1500);
+    check(model.event_count[1] - skips == 4, "no skip outside the holds");
+  endtask
+
+  // count configures of the far aircraft between its window's load and the last pilot of the
+  // window's group, either before the first pilot or inside a group whose Ct is enabled
+  task automatic wrap_round(int count, logic in_group);
+    int          a;
+    longint      formed;
+    longint      load;
+    longint      sent;
+    longint      last_pilot;
+    int          earlier;
+    int          stale;
+    int          wrapped;
+    int          updates;
+    int          replies;
+    logic        update;
+    logic        enabled;
+    logic [31:0] freq;
+    a       = FAR_AIRCRAFT;
+    update  = count % 4 == 0;
+    enabled = 1'b0;
+    if (in_group) begin
+      // the group's Ct needs a good group of the symbol before at the same offset and epoch
+      for (int attempt = 0; attempt < 6 && !enabled; attempt++) begin
+        wait (!(model.group_open && model.group_aircraft == a));
+        wait (model.group_open && model.group_entry && model.group_aircraft == a && model.group_count == 2);
+        enabled = model.group_enabled;
+      end
+      check(enabled, "a group with Ct enabled for the configures");
+      pilot_pause = 1'b1;
+    end else begin
+      formed = model.batch_formed;
+      wait (model.batch_formed != formed);
+      pilots_on = 1'b0;
+      earlier = windows_by_aircraft[a];
+      wait (windows_by_aircraft[a] != earlier);
+    end
+    load    = model.load_cycle[a];
+    stale   = model.stale_groups;
+    wrapped = model.wrapped_groups;
+    updates = model.latency_count;
+    earlier  = groups_sent[a];
+    replies = replies_seen[8'h81];
+    sent    = core_cycle;
+    for (int i = 0; i < count; i++)
+      send_configure(a, 1'b1, 1023, host_phase[a], host_freq[a], 32'h0, host_seed[a], 16'hf084);
+    wait (replies_seen[8'h81] == replies + count);
+    wait_cycles(2);
+    pilots_on   = 1'b1;
+    pilot_pause = 1'b0;
+    wait (groups_sent[a] != earlier);
+    wait_cycles(2);
+    last_pilot = last_pilot_cycle;
+    wait_cycles(40);
+    replies = track_replies;
+    send_read_track(a);
+    wait (track_replies != replies);
+    freq = track_reply[2];
+    $display("epoch_wrap: %0d configures %s, load in cycle %0d, configures %0d to %0d, last pilot %0d, offset %0d, freq_ref %h (configured %h)",
+             count, in_group ? "inside the group" : "before the group", load, sent, configured_cycle, last_pilot,
+             track_reply[1], freq, host_freq[a]);
+    check(load < sent && configured_cycle < last_pilot, "every configure between the load and the last pilot");
+    if (update) begin
+      check(model.wrapped_groups == wrapped + 1 && model.stale_groups == stale, "the group after a wrap is taken as current");
+      check(model.latency_count > updates, "the group after a wrap made a track update");
+      check(track_reply[1] == 32'd1022, "the timing loop moved the offset from the configured 1,023");
+      if (enabled)
+        check(freq != host_freq[a], "the frequency loop moved freq_ref");
+      else
+        check(freq == host_freq[a], "no frequency loop without Ct");
+    end else begin
+      check(model.stale_groups == stale + 1 && model.wrapped_groups == wrapped, "the group is read out only");
+      check(track_reply[1] == 32'd1023 && freq == host_freq[a], "no track update from the group");
+    end
+  endtask
+
+  task automatic run_epoch_wrap();
+    int wrapped;
+    limit_cycles = core_cycle + 130000;
+    symbol_length = 548;
+    fft_ready_percent = 100;
+    est_ready_percent = 100;
+    reply_ready_percent = 100;
+    send_resync();
+    // a steep delay slope under kp_t = 0 moves the far window by one sample after each configure
+    configure_edge_fleet(32'h0, 16'hf084);
+    channel_slope[FAR_AIRCRAFT] = 0.2;
+    start_samples();
+    wait_batches(1);
+    wrapped = model.wrapped_groups;
+    wrap_round(3, 1'b0);
+    wrap_round(4, 1'b0);
+    wrap_round(4, 1'b1);
+    wrap_round(3, 1'b1);
+    wrap_round(5, 1'b0);
+    wait_cycles(1500);
+    check(model.wrapped_groups - wrapped == 2, $sformatf("%0d groups after a wrap", model.wrapped_groups - wrapped));
+  endtask
+
+  // ==========================================================================
+  // Stages
+  // ==========================================================================
+
+  task automatic seed_streams(int value);
+    for (int i = 0; i < 6; i++)
+      rng_state[i] = 64'h9e3779b97f4a7c15 * longint'(value * 8 + i + 1) + 64'h2545f4914f6cdd1d;
+    for (int i = 0; i < 6; i++)
+      for (int k = 0; k < 4; k++)
+        void'(random(i));
+  endtask
+
+  task automatic run_stage(string name);
+    case (name)
+      "workload":     run_workload();
+      "collision":    run_collision();
+      "reset_core":   run_resets(1'b1, 1'b0);
+      "reset_sample": run_resets(1'b0, 1'b1);
+      "reset_both":   run_resets(1'b1, 1'b1);
+      "reconfig":     run_reconfig();
+      "saturation":   run_saturation();
+      "backpressure": run_backpressure();
+      "est_stall":    run_est_stall();
+      "packets":      run_packets();
+      "pilots":       run_pilots();
+      "random":       run_random();
+      "after_skip":   run_after_skip();
+      "epoch_wrap":   run_epoch_wrap();
+      default: begin
+        $display("unknown test %s", name);
+        checks_failed++;
+      end
+    endcase
+  endtask
+
+  // A second stage in the same run starts from quiet ports, both resets and its own seed. The
+  // stage sends its own resync.
+  task automatic restart(int next_seed);
+    samples_on          = 1'b0;
+    collision_plan      = 1'b0;
+    saturation_check    = 1'b0;
+    fft_hold            = 1'b0;
+    est_hold            = 1'b0;
+    reply_hold          = 1'b0;
+    pilot_pause         = 1'b0;
+    pilots_on           = 1'b1;
+    fft_ready_percent   = 100;
+    est_ready_percent   = 90;
+    reply_ready_percent = 100;
+    host_gap_percent    = 10;
+    wait (host_queue.size() == 0);
+    wait_cycles(200);
+
+    seed_streams(next_seed);
+    symbol_length     = 548;
+    sample_jitter     = 0;
+    sample_mode       = SAMPLES_RANDOM;
+    pilot_mode        = PILOTS_CHANNEL;
+    pilot_spacing_max = 6;
+    pilot_count       = 32;
+    pilot_wrong_at    = -1;
+    pilot_lose_last   = 1'b0;
+    pilot_extra_group = 1'b0;
+    pilot_drop_group  = 1'b0;
+    host_defaults();
+    active_count      = 1;
+    resync_by_tail    = 1'b1;
+    reset_pulse(1'b1, 1'b1, 0);
+    resync_by_tail    = 1'b0;
+    wait_cycles(20);
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
   initial begin : director
     longint difference;
     longint divisor;
+    string  then_test;
+    int     then_seed;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.695;
-    for (int i = 0; i < 6; i++)
-      rng_state[i] = 64'h9e3779b97f4a7c15 * longint'(seed * 8 + i + 1) + 64'h2545f4914f6cdd1d;
-    for (int i = 0; i < 6; i++)
-      for (int k = 0; k < 4; k++)
-        void'(random(i));
+    seed_streams(seed);
 
     core_period_ps   = longint'(period_ns * 1000.0);
     sample_period_ps = 32550;
@@ -1952,24 +2267,16 @@ module ulfe_tb;
     rst_core_n   = 1'b1;
     wait_cycles(20);
 
-    case (test)
-      "workload":     run_workload();
-      "collision":    run_collision();
-      "reset_core":   run_resets(1'b1, 1'b0);
-      "reset_sample": run_resets(1'b0, 1'b1);
-      "reset_both":   run_resets(1'b1, 1'b1);
-      "reconfig":     run_reconfig();
-      "saturation":   run_saturation();
-      "backpressure": run_backpressure();
-      "est_stall":    run_est_stall();
-      "packets":      run_packets();
-      "pilots":       run_pilots();
-      "random":       run_random();
-      default: begin
-        $display("unknown test %s", test);
-        checks_failed++;
-      end
-    endcase
+    run_stage(test);
+
+    // sign-off takes twelve runs at most, so a directed stage can follow another in one run
+    if ($value$plusargs("then=%s", then_test)) begin
+      if (!$value$plusargs("then_seed=%d", then_seed))
+        then_seed = seed;
+      $display("stage %s seed %0d from core cycle %0d", then_test, then_seed, core_cycle);
+      restart(then_seed);
+      run_stage(then_test);
+    end
     finish_run();
   end
 
