@@ -417,6 +417,26 @@ through the window queue, to its group. A group whose epoch differs from the
 aircraft's epoch at its last pilot was derotated under an older configuration:
 it is read out, but it neither sets ``prev_valid`` nor makes a track update.
 
+The host must send at most three configures of one aircraft whose sixth cycles
+fall in the span of one of its windows, which runs from the window's load cycle
+X to the cycle before its group's last pilot. The span holds at least the
+window's own 512 requests and the 32 pilots of its group. It grows with the
+requests of the window before it, with the FFT's latency and with any hold of
+``fft_ready``.
+
+A fourth configure in the span brings the epoch back to the window's value, and
+the block cannot tell the group from a current one. The outcome depends only on
+the number of configures in the span, modulo 4. With a multiple of four, a good
+group sets ``prev_valid`` with its symbol number, offset and epoch, and makes a
+track update at its last pilot. The timing loop starts from the loop state that
+the last configure cleared, and it can move o(a) away from the configured
+offset. The frequency loop runs only if Ct was enabled at the group's first
+pilot (section 8.1), which needs every configure of the span to come after
+that pilot. With any other number the group is read out only. Note that the
+aircraft's next window, loaded after the configures, carries the same epoch, so
+its Ct can be taken against estimates that were derotated under the older
+configuration.
+
 7.5 Readout on ``est_``
 -----------------------
 
