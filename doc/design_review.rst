@@ -282,17 +282,24 @@ refer to the interface specification unless the block specification is named.
        its four-cycle load has ended (case: offsets 0 five times and 1,023
        once, ``fft_ready`` low for 3,600 cycles during window 3).
      - medium
-     - Open. The model and the RTL agree in every bench run, but no run
-       holds ``fft_ready`` low long enough to skip a window that is followed
-       by one that is not stale.
-     - none yet
+     - Not changed. The load of skip cycle X puts P and F in the load
+       register at the end of X+2, and a window that requests in X+1 brings
+       its first word to the lane in X+3, so the load is in time with no
+       cycle to spare (block specification 3). The RTL matches the model
+       with one window, two windows in consecutive cycles, and a cut and a
+       skipped window ahead of the window at 1,023, at both lane counts.
+     - after_skip
    * - **Epoch wrap.** Four configures of one aircraft within the 2,171
        cycles between a window's load and its last pilot bring the two-bit
        epoch back to its value, and the old window's group then updates the
        loop.
      - low
-     - Open. No host sends four configures of one aircraft in 20 us.
-     - none
+     - Not changed in the logic. The host sends at most three configures of
+       an aircraft in a window's span, and 7.4 gives the outcome of a fourth:
+       the group counts as current, sets ``prev_valid`` and updates the
+       timing loop, and the frequency loop as well when Ct was enabled at its
+       first pilot.
+     - epoch_wrap
    * - **Sample side over the north banks.** The ingress registers and their
        gated ``clk_sample`` subtrees spread over banks 0 and 1, where their
        clock nets crossed the supply straps and carried most of the

@@ -183,7 +183,10 @@ several times their estimates.
 Each window's load advances the aircraft's phase and frequency from the
 previous window's first sample to this window's first sample, so the phase is
 continuous in sample time. The load is computed in four pipelined cycles while
-the previous window runs.
+the previous window runs. After a skipped window none runs, and the next window
+can request in the cycle after the skip cycle X (interface specification 5.4).
+P and F enter the load register at the end of X+2, and the first word of that
+window reaches its lane in X+3, so the load is in time with no cycle to spare.
 
 Each lane steps phase by frequency and frequency by rate once a sample, in
 32-bit two's complement that wraps and never saturates. A second-order
@@ -588,10 +591,13 @@ model of the interface specification, with one 2,048-word sample buffer and no
 banks. The self-checking testbench (``tb/ulfe_tb.sv``) drives the ports, runs the
 model beside the RTL, and compares every output in every cycle. It is written
 from the two specifications and never from the RTL. The following table lists
-its runs, which together stay under 40 seconds.
+its stages. Sign-off takes at most twelve runs, so ``epoch_wrap`` and
+``after_skip`` follow ``reconfig`` and ``backpressure`` in their runs, each after
+a reset of both domains and with a seed of its own (``+then``, ``+then_seed``).
+The runs together stay under 40 seconds.
 
 ================ ===========================================================================
-Run              Covers
+Stage            Covers
 ================ ===========================================================================
 ``workload``     6 aircraft (12 with two lanes) over the whole offset range, five (eleven)
                  at 0 and one at 1,023, with ``fft_ready`` and ``est_ready`` high. Prints
@@ -612,6 +618,12 @@ Run              Covers
 ``saturation``   samples beyond the inscribed circle in every phase octant
 ``backpressure`` ``fft_ready`` low past the overwrite limit, cut words, skipped windows and
                  their events
+``after_skip``   five aircraft at offset 0 and one at 1,023, with ``fft_ready`` held until
+                 one or two windows are skipped, once after a cut window, and the window at
+                 1,023 requests in the slot after the skip
+``epoch_wrap``   three, four and five configures of one aircraft between a window's load and
+                 its last pilot, before the group and inside a group with Ct enabled, and the
+                 track state that follows
 ``est_stall``    ``est_ready`` low across two pilot symbols, readout cut and ``READOUT_CUT``
 ``packets``      truncated, overlong, unknown and bad-length requests, ``TOO_MANY``, reply and
                  event order
