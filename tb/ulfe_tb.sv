@@ -1985,17 +1985,23 @@ module ulfe_tb;
     active_count = 6;
   endtask
 
+  // These stages poll at the falling edge instead of waiting on expressions, because every
+  // wait expression of the bench costs simulation time in every run, even while not waited on.
+
   // fft_ready low from a word of one window of the batch until the batch's first sample is age
   // samples old, then the batch to its end
   task automatic hold_in_window(int window, int word, int age, output int held);
     longint start;
-    wait (model.batch_started && model.current_window == window && model.current_sample >= word);
+    while (!(model.batch_started && model.current_window == window && model.current_sample >= word))
+      @(negedge clk_core);
     fft_hold = 1'b1;
     start    = core_cycle;
-    wait (16'(model.sample_count - model.batch_start_sample) >= 16'(age));
+    while (16'(model.sample_count - model.batch_start_sample) < 16'(age))
+      @(negedge clk_core);
     fft_hold = 1'b0;
     held     = int'(core_cycle - start);
-    wait (!model.batch_active);
+    while (model.batch_active)
+      @(negedge clk_core);
     wait_cycles(100);
   endtask
 
@@ -2013,8 +2019,10 @@ module ulfe_tb;
     // batches follow each other without a gap, so the counts start at a first request, once the
     // previous batch has left the port
     formed = model.batch_formed;
-    wait (model.batch_formed != formed);
-    wait (model.batch_started);
+    while (model.batch_formed == formed)
+      @(negedge clk_core);
+    while (!model.batch_started)
+      @(negedge clk_core);
     skips = model.event_count[1];
     cuts  = model.event_count[0];
     fresh = fresh_after_skip;
@@ -2075,18 +2083,22 @@ module ulfe_tb;
     if (in_group) begin
       // the group's Ct needs a good group of the symbol before at the same offset and epoch
       for (int attempt = 0; attempt < 6 && !enabled; attempt++) begin
-        wait (!(model.group_open && model.group_aircraft == a));
-        wait (model.group_open && model.group_entry && model.group_aircraft == a && model.group_count == 2);
+        while (model.group_open && model.group_aircraft == a)
+          @(negedge clk_core);
+        while (!(model.group_open && model.group_entry && model.group_aircraft == a && model.group_count == 2))
+          @(negedge clk_core);
         enabled = model.group_enabled;
       end
       check(enabled, "a group with Ct enabled for the configures");
       pilot_pause = 1'b1;
     end else begin
       formed = model.batch_formed;
-      wait (model.batch_formed != formed);
+      while (model.batch_formed == formed)
+        @(negedge clk_core);
       pilots_on = 1'b0;
       earlier = windows_by_aircraft[a];
-      wait (windows_by_aircraft[a] != earlier);
+      while (windows_by_aircraft[a] == earlier)
+        @(negedge clk_core);
     end
     load    = model.load_cycle[a];
     stale   = model.stale_groups;
@@ -2097,17 +2109,20 @@ module ulfe_tb;
     sent    = core_cycle;
     for (int i = 0; i < count; i++)
       send_configure(a, 1'b1, 1023, host_phase[a], host_freq[a], 32'h0, host_seed[a], 16'hf084);
-    wait (replies_seen[8'h81] == replies + count);
+    while (replies_seen[8'h81] != replies + count)
+      @(negedge clk_core);
     wait_cycles(2);
     pilots_on   = 1'b1;
     pilot_pause = 1'b0;
-    wait (groups_sent[a] != earlier);
+    while (groups_sent[a] == earlier)
+      @(negedge clk_core);
     wait_cycles(2);
     last_pilot = last_pilot_cycle;
     wait_cycles(40);
     replies = track_replies;
     send_read_track(a);
-    wait (track_replies != replies);
+    while (track_replies == replies)
+      @(negedge clk_core);
     freq = track_reply[2];
     $display("epoch_wrap: %0d configures %s, load in cycle %0d, configures %0d to %0d, last pilot %0d, offset %0d, freq_ref %h (configured %h)",
              count, in_group ? "inside the group" : "before the group", load, sent, configured_cycle, last_pilot,
