@@ -7,7 +7,10 @@ module scheduler #(
   parameter int CREDITS = 10
 ) (
   input  logic         clk,
+  // the assertions also sample the reset
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         test_mode,
 
   input  logic         arr_valid,
@@ -196,6 +199,8 @@ module scheduler #(
   logic [15:0] key_remaining;
   logic [3:0]  sort_left;
   logic        sorting;
+  logic        sorting_next;
+  logic [15:0] sort_select;
   logic [9:0]  tree_offset [AIRCRAFT];
   logic [15:0] tree_active;
   logic [3:0]  group_pick [4];
@@ -204,17 +209,26 @@ module scheduler #(
   logic [15:0] group_ref [4];
   logic [1:0]  group_member [4];
   logic [15:0] group_count [4];
+  logic [31:0] group_phase [4];
+  logic [31:0] group_freq [4];
+  logic [31:0] group_rate [4];
+  logic [3:0]  group_ref_valid;
   logic [3:0]  top_pick;
   logic [15:0] pick;
   logic        pick_valid;
   logic [9:0]  pick_offset;
   logic [3:0]  pick_aircraft;
   logic [15:0] pick_count;
+  logic [31:0] pick_phase;
+  logic [31:0] pick_freq;
+  logic [31:0] pick_rate;
+  logic        pick_ref_valid;
 
   always_comb begin
-    for (int aircraft = 0; aircraft < AIRCRAFT; aircraft++)
-      tree_offset[aircraft] = sorting ? key_offset[aircraft] : offsets[10*aircraft +: 10];
-    tree_active = sorting ? key_remaining : active;
+    for (int aircraft = 0; aircraft < AIRCRAFT; aircraft++) begin
+      tree_offset[aircraft] = sort_select[aircraft] ? key_offset[aircraft] : offsets[10*aircraft +: 10];
+      tree_active[aircraft] = sort_select[aircraft] ? key_remaining[aircraft] : active[aircraft];
+    end
   end
 
   // group winners
@@ -246,11 +260,24 @@ module scheduler #(
     end
   end
 
-  // Each group forms N for its winner beside the final compare. The result is
-  // used only in cycle h.
+  // Each group forms N and reads the lane state for its winner beside the
+  // final compare. The results are used only in cycle h.
   always_comb begin
-    for (int group = 0; group < 4; group++)
-      group_count[group] = start_sample[0] + 16'(group_offset[group]) - group_ref[group];
+    for (int group = 0; group < 4; group++) begin
+      group_count[group]     = start_sample[0] + 16'(group_offset[group]) - group_ref[group];
+      group_phase[group]     = '0;
+      group_freq[group]      = '0;
+      group_rate[group]      = '0;
+      group_ref_valid[group] = 1'b0;
+      for (int member = 0; member < 4; member++) begin
+        if (group_pick[group][member]) begin
+          group_phase[group]     = group_phase[group] | phase_ref[4*group + member];
+          group_freq[group]      = group_freq[group] | freq_ref[4*group + member];
+          group_rate[group]      = group_rate[group] | rate[4*group + member];
+          group_ref_valid[group] = group_ref_valid[group] | ref_valid[4*group + member];
+        end
+      end
+    end
   end
 
   // winner of the winners
@@ -265,16 +292,24 @@ module scheduler #(
       end
     end
 
-    pick_valid    = |group_valid;
-    pick_offset   = '0;
-    pick_aircraft = '0;
-    pick_count    = '0;
+    pick_valid     = |group_valid;
+    pick_offset    = '0;
+    pick_aircraft  = '0;
+    pick_count     = '0;
+    pick_phase     = '0;
+    pick_freq      = '0;
+    pick_rate      = '0;
+    pick_ref_valid = 1'b0;
     for (int group = 0; group < 4; group++) begin
       pick[4*group +: 4] = top_pick[group] ? group_pick[group] : 4'd0;
       if (top_pick[group]) begin
-        pick_offset   = pick_offset | group_offset[group];
-        pick_aircraft = pick_aircraft | {2'(group), group_member[group]};
-        pick_count    = pick_count | group_count[group];
+        pick_offset    = pick_offset | group_offset[group];
+        pick_aircraft  = pick_aircraft | {2'(group), group_member[group]};
+        pick_count     = pick_count | group_count[group];
+        pick_phase     = pick_phase | group_phase[group];
+        pick_freq      = pick_freq | group_freq[group];
+        pick_rate      = pick_rate | group_rate[group];
+        pick_ref_valid = pick_ref_valid | group_ref_valid[group];
       end
     end
   end
@@ -325,7 +360,6 @@ module scheduler #(
       cut_pending     <= 1'b0;
       key_remaining   <= '0;
       sort_left       <= '0;
-      sorting         <= 1'b0;
     end else begin
       batch_closing <= batch_end;
 
@@ -345,15 +379,36 @@ module scheduler #(
       if (batch_form) begin
         key_remaining <= active & ~pick;
         sort_left     <= 4'd14;
-        sorting       <= pick_valid;
       end else if (sorting) begin
         key_remaining <= key_remaining & ~pick;
         sort_left     <= sort_left - 4'd1;
-        sorting       <= (sort_left != 4'd0) & ~gap_drop;
       end
 
       if ((batch_form || sorting) && pick_valid)
         ready_threshold <= 11'(pick_offset) + WINDOW;
+    end
+  end
+
+  assign sorting_next = batch_form ? pick_valid : sorting & (sort_left != 4'd0) & ~gap_drop;
+
+  // The tree's input muxes take one copy of the sort flag per aircraft,
+  // because a single flag needs a deep buffer tree in front of the sort.
+  // Flat synthesis merges equal registers, so every copy is kept.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sorting <= 1'b0;
+    else
+      sorting <= sorting_next;
+  end
+
+  for (genvar aircraft = 0; aircraft < AIRCRAFT; aircraft++) begin : g_sort_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        sort_select[aircraft] <= 1'b0;
+      else
+        sort_select[aircraft] <= sorting_next;
     end
   end
 
@@ -606,7 +661,6 @@ module scheduler #(
   logic [15:0] load_count;
   logic        load_now;
   logic [3:0]  load_aircraft_now;
-  logic [15:0] read_select;
   logic [31:0] read_phase;
   logic [31:0] read_freq;
   logic [31:0] read_rate;
@@ -614,15 +668,16 @@ module scheduler #(
 
   assign load_now          = (batch_form & pick_valid) | load_go;
   assign load_aircraft_now = load_go ? load_aircraft : pick_aircraft;
-  assign read_select       = (batch_form ? pick : 16'd0) | (load_go ? load_select : 16'd0);
 
+  // The first load of a batch takes the state that the sort tree read, and
+  // a later load reads its own aircraft.
   always_comb begin
-    read_phase     = '0;
-    read_freq      = '0;
-    read_rate      = '0;
-    read_ref_valid = 1'b0;
+    read_phase     = batch_form ? pick_phase : '0;
+    read_freq      = batch_form ? pick_freq : '0;
+    read_rate      = batch_form ? pick_rate : '0;
+    read_ref_valid = batch_form & pick_ref_valid;
     for (int aircraft = 0; aircraft < AIRCRAFT; aircraft++) begin
-      if (read_select[aircraft]) begin
+      if (load_go && load_select[aircraft]) begin
         read_phase     = read_phase | phase_ref[aircraft];
         read_freq      = read_freq | freq_ref[aircraft];
         read_rate      = read_rate | rate[aircraft];
@@ -700,6 +755,7 @@ module scheduler #(
   logic [15:0] count_used;
   logic        odd_used;
   logic [15:0] outer;
+  logic [32:0] rate_used;
   logic [32:0] partial;
   logic        mid_valid;
   logic [3:0]  mid_aircraft;
@@ -714,8 +770,13 @@ module scheduler #(
   assign count_used = snap_ref_valid ? snap_count : 16'd0;
   assign odd_used   = count_used[0];
   assign outer      = odd_used ? count_used : count_used >> 1;
-  // 2 freq_ref - rate enters as 2 freq_ref + 1 and the complement of rate
-  assign partial    = product_sum(count_used, {1'b0, snap_rate}, {snap_freq, 1'b1}, ~{1'b0, snap_rate});
+  assign rate_used  = snap_ref_valid ? {1'b0, snap_rate} : 33'd0;
+
+  // 2 freq_ref - rate enters as 2 freq_ref + 1 and the complement of rate.
+  // The product is cleared through the rate operand, which enters the
+  // multiplier after the Booth digits, to keep the valid flag off the
+  // digit path.
+  assign partial    = product_sum(snap_count, rate_used, {snap_freq, 1'b1}, ~{1'b0, snap_rate});
 
   // the first load of a batch gets its sample number here, see first_sample
   always_ff @(posedge clk or negedge rst_n) begin
@@ -790,17 +851,19 @@ module scheduler #(
   // The aircraft that the sort tree picks in cycle h is found again here by
   // comparing its offset with every other one, because the tree is too deep
   // for the command path. Ties go to the lower aircraft, as in the tree.
+  // The tree reads the live offsets and flags in cycle h, so these are
+  // compared directly, without the tree's input muxes.
   function automatic logic sort_winner(input logic [3:0] aircraft);
     logic [9:0] offset;
     logic       wins;
 
-    offset = tree_offset[aircraft];
-    wins   = tree_active[aircraft];
+    offset = offsets[10*aircraft +: 10];
+    wins   = active[aircraft];
     for (int other = 0; other < AIRCRAFT; other++) begin
       if (4'(other) < aircraft)
-        wins = wins & (~tree_active[other] | (offset < tree_offset[other]));
+        wins = wins & (~active[other] | (offset < offsets[10*other +: 10]));
       else if (4'(other) > aircraft)
-        wins = wins & (~tree_active[other] | (offset <= tree_offset[other]));
+        wins = wins & (~active[other] | (offset <= offsets[10*other +: 10]));
     end
     return wins;
   endfunction
@@ -983,5 +1046,15 @@ module scheduler #(
     assign ref_sample[aircraft] = sample_value;
     assign ref_valid[aircraft]  = valid_value;
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // the command path finds the sort winner from the live offsets
+  sort_idle_at_batch : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(batch_form & sorting)
+  );
 
 endmodule
