@@ -96,11 +96,12 @@ module pilot_estimator (
     logic [3:0] queue_second;
     logic [3:0] queue_tail;
     logic [4:0] queue_count;
-    logic       queue_written;
+    logic       seen_head;
+    logic       seen_second;
 
     logic       queue_write;
     logic [1:0] queue_pops;
-    logic [4:0] queue_seen;
+    logic [4:0] queue_left;
     logic [3:0] head_aircraft;
     logic [3:0] second_aircraft;
     logic [4:0] head_key;
@@ -110,13 +111,10 @@ module pilot_estimator (
     assign head_aircraft   = head_key[4:1];
     assign second_aircraft = second_key[4:1];
 
-    // A push in the pilot's own cycle is already in the queue when the pilot
-    // is checked a cycle later, and must stay out of its view.
-    assign queue_seen = queue_count - 5'(queue_written);
-
     // The pops of a pilot land a cycle late, so they are taken off the count
     // that a push of this cycle finds.
-    assign queue_write       = wq_push & ((queue_count - 5'(queue_pops)) != 5'(QUEUE_DEPTH));
+    assign queue_left        = queue_count - 5'(queue_pops);
+    assign queue_write       = wq_push & (queue_count != 5'(QUEUE_DEPTH) + 5'(queue_pops));
     assign ev_queue_overflow = wq_push & ~queue_write;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -137,14 +135,20 @@ module pilot_estimator (
         end
     end
 
+    // A push in the pilot's own cycle is already in the queue when the pilot
+    // is checked a cycle later, and must stay out of its view. The entries
+    // that the pilot sees are those left after the pops of the cycle before,
+    // so their two flags are registered.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_head    <= '0;
             queue_tail    <= '0;
             queue_count   <= '0;
-            queue_written <= 1'b0;
+            seen_head     <= 1'b0;
+            seen_second   <= 1'b0;
         end else begin
-            queue_written <= queue_write;
+            seen_head     <= queue_left != 5'd0;
+            seen_second   <= queue_left >= 5'd2;
             if (queue_write)
                 queue_tail <= queue_tail + 4'd1;
             queue_head  <= queue_head + 4'(queue_pops);
@@ -167,6 +171,7 @@ module pilot_estimator (
         end
     end
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_key   <= '0;
@@ -174,6 +179,23 @@ module pilot_estimator (
         end else begin
             head_key   <= ahead_key[queue_pops];
             second_key <= ahead_key[queue_pops + 2'd1];
+        end
+    end
+
+    // Copies of the two aircraft numbers address the per-aircraft state,
+    // several hundred loads, and leave the compares to the keys. Flat
+    // synthesis merges equal registers, so the keys and copies are kept.
+    logic [3:0] head_lookup;
+    logic [3:0] second_lookup;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_lookup   <= '0;
+            second_lookup <= '0;
+        end else begin
+            head_lookup   <= ahead_key[queue_pops][4:1];
+            second_lookup <= ahead_key[queue_pops + 2'd1][4:1];
         end
     end
 
@@ -239,19 +261,19 @@ module pilot_estimator (
 
     // Both candidate entries are checked at once, and the aircraft of the
     // registered pilot picks one late.
-    assign head_inter   = prev_valid[head_aircraft]
-                        & (prev_symbol[head_aircraft] == queue_symbol[queue_head] - 8'd1)
-                        & (prev_offset[head_aircraft] == queue_offset[queue_head])
-                        & (prev_epoch[head_aircraft] == queue_epoch[queue_head]);
-    assign second_inter = prev_valid[second_aircraft]
-                        & (prev_symbol[second_aircraft] == queue_symbol[queue_second] - 8'd1)
-                        & (prev_offset[second_aircraft] == queue_offset[queue_second])
-                        & (prev_epoch[second_aircraft] == queue_epoch[queue_second]);
+    assign head_inter   = prev_valid[head_lookup]
+                        & (prev_symbol[head_lookup] == queue_symbol[queue_head] - 8'd1)
+                        & (prev_offset[head_lookup] == queue_offset[queue_head])
+                        & (prev_epoch[head_lookup] == queue_epoch[queue_head]);
+    assign second_inter = prev_valid[second_lookup]
+                        & (prev_symbol[second_lookup] == queue_symbol[queue_second] - 8'd1)
+                        & (prev_offset[second_lookup] == queue_offset[queue_second])
+                        & (prev_epoch[second_lookup] == queue_epoch[queue_second]);
 
     // first pilot: the head entry, or the second when only that one matches
     assign first_pilot    = bin_valid & ~in_group;
-    assign found          = queue_seen != 5'd0;
-    assign take_second    = (queue_seen >= 5'd2)
+    assign found          = seen_head;
+    assign take_second    = seen_second
                           & (bin_aircraft != head_aircraft)
                           & (bin_aircraft == second_aircraft);
     assign queue_pops     = (first_pilot & found) ? 2'd1 + 2'(take_second) : 2'd0;
@@ -261,7 +283,7 @@ module pilot_estimator (
     assign entry_epoch    = take_second ? queue_epoch[queue_second]    : queue_epoch[queue_head];
     assign entry_cut      = take_second ? queue_cut[queue_second]      : queue_cut[queue_head];
     assign entry_inter    = found & (take_second ? second_inter : head_inter);
-    assign entry_seed     = take_second ? seed[second_aircraft] : seed[head_aircraft];
+    assign entry_seed     = take_second ? seed[second_lookup] : seed[head_lookup];
 
     logic        entry_now;
     logic        cut_now;
@@ -525,7 +547,14 @@ module pilot_estimator (
     logic [3:0]           request_aircraft;
     logic [4:0]           request_word;
     logic [1:0]           removed_before [JOB_DEPTH];
+    logic [1:0]           removed;
     logic [5:0]           job_remaining;
+    logic [JOB_DEPTH-1:0] head_match;
+    logic [JOB_DEPTH-1:0] second_match;
+    logic [JOB_DEPTH-1:0] head_below;
+    logic [JOB_DEPTH-1:0] second_below;
+    logic                 request_kept;
+    logic                 request_dropped;
 
     // a first pilot cuts the readout of its aircraft from the store it will overwrite
     assign cut_check = first_pilot & found;
@@ -533,12 +562,21 @@ module pilot_estimator (
                      & (take_second ? ({run_aircraft, run_store} == second_key)
                                     : ({run_aircraft, run_store} == head_key));
 
+    // Every job is matched against both keys from registers, and the
+    // aircraft of the pilot picks one of the results late.
     always_comb begin
-        for (int i = 0; i < JOB_DEPTH; i++)
-            job_hit[i] = cut_check & (6'(i) < job_count)
-                       & (take_second ? ({job_aircraft[i], job_store[i]} == second_key)
-                                      : ({job_aircraft[i], job_store[i]} == head_key));
+        for (int i = 0; i < JOB_DEPTH; i++) begin
+            head_match[i]   = (6'(i) < job_count) & ({job_aircraft[i], job_store[i]} == head_key);
+            second_match[i] = (6'(i) < job_count) & ({job_aircraft[i], job_store[i]} == second_key);
+        end
+
+        for (int i = 0; i < JOB_DEPTH; i++) begin
+            head_below[i]   = |(head_match & JOB_DEPTH'((64'd2 << i) - 64'd1));
+            second_below[i] = |(second_match & JOB_DEPTH'((64'd2 << i) - 64'd1));
+        end
     end
+
+    assign job_hit = cut_check ? (take_second ? second_match : head_match) : '0;
 
     // stores taken by a pilot write or inter-pilot read in this cycle
     assign pilot_busy[0] = (store_write & ~store_select) | (store_read &  store_select);
@@ -550,7 +588,14 @@ module pilot_estimator (
     assign next_aircraft    = head_dropped ? job_aircraft[1] : job_aircraft[0];
     assign next_store       = head_dropped ? job_store[1]    : job_store[0];
     assign want_store       = run_valid ? run_store : next_store;
-    assign request          = (run_valid | next_present) & (credit != 3'd0) & ~pilot_busy[want_store];
+
+    // The request is formed for both outcomes of the cut of the head job,
+    // which comes late.
+    assign request_kept     = (run_valid | (job_count > 6'd0)) & (credit != 3'd0)
+                            & ~pilot_busy[run_valid ? run_store : job_store[0]];
+    assign request_dropped  = (run_valid | (job_count > 6'd1)) & (credit != 3'd0)
+                            & ~pilot_busy[run_valid ? run_store : job_store[1]];
+    assign request          = head_dropped ? request_dropped : request_kept;
     assign job_start        = request & ~run_valid;
     assign cut_pending      = run_cut | run_hit;
     assign request_cut      = run_valid & cut_pending;
@@ -564,12 +609,13 @@ module pilot_estimator (
             logic start_below;
             logic hit_below;
             start_below       = job_start & ((i > 0) | ~head_dropped);
-            hit_below         = |(job_hit & JOB_DEPTH'((64'd2 << i) - 64'd1));
+            hit_below         = cut_check & (take_second ? second_below[i] : head_below[i]);
             removed_before[i] = 2'(start_below) + 2'(hit_below);
         end
     end
 
-    assign job_remaining = job_count - 6'(removed_before[JOB_DEPTH-1]);
+    assign removed       = removed_before[JOB_DEPTH-1];
+    assign job_remaining = job_count - 6'(removed);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -579,8 +625,12 @@ module pilot_estimator (
             end
             job_count <= '0;
         end else begin
+            // The new job's place is decoded from the count register for
+            // each number of removed jobs, which is known late.
             for (int i = 0; i < JOB_DEPTH; i++) begin
-                if (job_new & (6'(i) == job_remaining)) begin
+                if (job_new & ((removed == 2'd0) ? (job_count == 6'(i))
+                             : (removed == 2'd1) ? (job_count == 6'(i + 1))
+                                                 : (job_count == 6'(i + 2)))) begin
                     job_aircraft[i] <= job_new_aircraft;
                     job_store[i]    <= job_new_store;
                 end else if (removed_before[i] == 2'd0) begin
@@ -594,7 +644,11 @@ module pilot_estimator (
                     job_store[i]    <= job_store[(i+2) % JOB_DEPTH];
                 end
             end
-            job_count <= job_remaining + 6'(job_new);
+            case (removed)
+                2'd0:    job_count <= job_count + 6'(job_new);
+                2'd1:    job_count <= job_count + 6'(job_new) - 6'd1;
+                default: job_count <= job_count + 6'(job_new) - 6'd2;
+            endcase
         end
     end
 
@@ -756,11 +810,7 @@ module pilot_estimator (
         end
     end
 
-    logic [63:0] fill_data;
-
-    assign fill_data = fill_cut   ? 64'd0
-                     : fill_store ? mem_rdata[1] : mem_rdata[0];
-    assign taken     = est_valid & est_ready;
+    assign taken = est_valid & est_ready;
 
     // shifting FIFO so that the port is driven by entry 0, which keeps the
     // last word shown while the FIFO is empty
@@ -771,10 +821,26 @@ module pilot_estimator (
     logic [FIFO_DEPTH-1:0] fifo_kept;
     logic [FIFO_DEPTH-1:0] fifo_slot;
     logic [FIFO_DEPTH-1:0] fifo_shift;
+    logic [FIFO_DEPTH-1:0] fill_from0;
+    logic [FIFO_DEPTH-1:0] fill_from1;
+    logic [63:0]           fifo_next     [FIFO_DEPTH];
 
     assign fifo_kept  = taken ? (fifo_full >> 1) : fifo_full;
     assign fifo_slot  = fill_valid ? (~fifo_kept & (fifo_kept << 1 | FIFO_DEPTH'(1))) : '0;
     assign fifo_shift = taken ? (fifo_full >> 1) : '0;
+
+    // Each entry takes a read word straight from its store under a select of
+    // its own, with the cut folded in, which leaves a single AND-OR level
+    // after the macro outputs.
+    assign fill_from0 = fifo_slot & {FIFO_DEPTH{~fill_cut & ~fill_store}};
+    assign fill_from1 = fifo_slot & {FIFO_DEPTH{~fill_cut & fill_store}};
+
+    always_comb begin
+        for (int i = 0; i < FIFO_DEPTH; i++)
+            fifo_next[i] = (mem_rdata[0] & {64{fill_from0[i]}})
+                         | (mem_rdata[1] & {64{fill_from1[i]}})
+                         | (fifo_data[(i+1) % FIFO_DEPTH] & {64{~fifo_slot[i]}});
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -786,12 +852,12 @@ module pilot_estimator (
             fifo_full <= '0;
         end else begin
             for (int i = 0; i < FIFO_DEPTH; i++) begin
+                if (fifo_slot[i] | fifo_shift[i])
+                    fifo_data[i] <= fifo_next[i];
                 if (fifo_slot[i]) begin
-                    fifo_data[i]     <= fill_data;
                     fifo_aircraft[i] <= fill_aircraft;
                     fifo_last[i]     <= fill_last;
                 end else if (fifo_shift[i]) begin
-                    fifo_data[i]     <= fifo_data[(i+1) % FIFO_DEPTH];
                     fifo_aircraft[i] <= fifo_aircraft[(i+1) % FIFO_DEPTH];
                     fifo_last[i]     <= fifo_last[(i+1) % FIFO_DEPTH];
                 end
