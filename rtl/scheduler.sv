@@ -206,8 +206,8 @@ module scheduler #(
   logic [3:0]  group_pick [4];
   logic [3:0]  group_valid;
   logic [9:0]  group_offset [4];
-  logic [15:0] group_ref [4];
   logic [1:0]  group_member [4];
+  logic [15:0] aircraft_count [AIRCRAFT];
   logic [15:0] group_count [4];
   logic [31:0] group_phase [4];
   logic [31:0] group_freq [4];
@@ -248,29 +248,35 @@ module scheduler #(
 
       group_valid[group]  = |tree_active[4*group +: 4];
       group_offset[group] = '0;
-      group_ref[group]    = '0;
       group_member[group] = '0;
       for (int member = 0; member < 4; member++) begin
         if (group_pick[group][member]) begin
           group_offset[group] = group_offset[group] | tree_offset[4*group + member];
-          group_ref[group]    = group_ref[group] | ref_sample[4*group + member];
           group_member[group] = group_member[group] | 2'(member);
         end
       end
     end
   end
 
-  // Each group forms N and reads the lane state for its winner beside the
-  // final compare. The results are used only in cycle h.
+  // N is formed for every aircraft beside the tree, from the live offsets
+  // that the tree reads in cycle h. Each group then takes N and the lane
+  // state of its winner beside the final compare. The results are used only
+  // in cycle h.
+  always_comb begin
+    for (int aircraft = 0; aircraft < AIRCRAFT; aircraft++)
+      aircraft_count[aircraft] = start_sample[0] + 16'(offsets[10*aircraft +: 10]) - ref_sample[aircraft];
+  end
+
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      group_count[group]     = start_sample[0] + 16'(group_offset[group]) - group_ref[group];
+      group_count[group]     = '0;
       group_phase[group]     = '0;
       group_freq[group]      = '0;
       group_rate[group]      = '0;
       group_ref_valid[group] = 1'b0;
       for (int member = 0; member < 4; member++) begin
         if (group_pick[group][member]) begin
+          group_count[group]     = group_count[group] | aircraft_count[4*group + member];
           group_phase[group]     = group_phase[group] | phase_ref[4*group + member];
           group_freq[group]      = group_freq[group] | freq_ref[4*group + member];
           group_rate[group]      = group_rate[group] | rate[4*group + member];
