@@ -182,20 +182,33 @@ module pilot_estimator (
         end
     end
 
-    // Copies of the two aircraft numbers address the per-aircraft state,
-    // several hundred loads, and leave the compares to the keys. Flat
-    // synthesis merges equal registers, so the keys and copies are kept.
-    logic [3:0] head_lookup;
-    logic [3:0] second_lookup;
+    // Copies of the two aircraft numbers address the previous groups and
+    // the seeds, several hundred loads, and leave the compares to the keys.
+    // Flat synthesis merges equal registers, so the keys and copies are kept.
+    logic [3:0] head_prev_select;
+    logic [3:0] second_prev_select;
+    logic [3:0] head_seed_select;
+    logic [3:0] second_seed_select;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head_lookup   <= '0;
-            second_lookup <= '0;
+            head_prev_select   <= '0;
+            second_prev_select <= '0;
         end else begin
-            head_lookup   <= ahead_key[queue_pops][4:1];
-            second_lookup <= ahead_key[queue_pops + 2'd1][4:1];
+            head_prev_select   <= ahead_key[queue_pops][4:1];
+            second_prev_select <= ahead_key[queue_pops + 2'd1][4:1];
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_seed_select   <= '0;
+            second_seed_select <= '0;
+        end else begin
+            head_seed_select   <= ahead_key[queue_pops][4:1];
+            second_seed_select <= ahead_key[queue_pops + 2'd1][4:1];
         end
     end
 
@@ -261,14 +274,14 @@ module pilot_estimator (
 
     // Both candidate entries are checked at once, and the aircraft of the
     // registered pilot picks one late.
-    assign head_inter   = prev_valid[head_lookup]
-                        & (prev_symbol[head_lookup] == queue_symbol[queue_head] - 8'd1)
-                        & (prev_offset[head_lookup] == queue_offset[queue_head])
-                        & (prev_epoch[head_lookup] == queue_epoch[queue_head]);
-    assign second_inter = prev_valid[second_lookup]
-                        & (prev_symbol[second_lookup] == queue_symbol[queue_second] - 8'd1)
-                        & (prev_offset[second_lookup] == queue_offset[queue_second])
-                        & (prev_epoch[second_lookup] == queue_epoch[queue_second]);
+    assign head_inter   = prev_valid[head_prev_select]
+                        & (prev_symbol[head_prev_select] == queue_symbol[queue_head] - 8'd1)
+                        & (prev_offset[head_prev_select] == queue_offset[queue_head])
+                        & (prev_epoch[head_prev_select] == queue_epoch[queue_head]);
+    assign second_inter = prev_valid[second_prev_select]
+                        & (prev_symbol[second_prev_select] == queue_symbol[queue_second] - 8'd1)
+                        & (prev_offset[second_prev_select] == queue_offset[queue_second])
+                        & (prev_epoch[second_prev_select] == queue_epoch[queue_second]);
 
     // first pilot: the head entry, or the second when only that one matches
     assign first_pilot    = bin_valid & ~in_group;
@@ -283,7 +296,7 @@ module pilot_estimator (
     assign entry_epoch    = take_second ? queue_epoch[queue_second]    : queue_epoch[queue_head];
     assign entry_cut      = take_second ? queue_cut[queue_second]      : queue_cut[queue_head];
     assign entry_inter    = found & (take_second ? second_inter : head_inter);
-    assign entry_seed     = take_second ? seed[second_lookup] : seed[head_lookup];
+    assign entry_seed     = take_second ? seed[second_seed_select] : seed[head_seed_select];
 
     logic        entry_now;
     logic        cut_now;
