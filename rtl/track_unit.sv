@@ -384,17 +384,19 @@ module track_unit (
 
     // timing loop in cycle 4 and frequency loop in cycle 5, each written back
     // one cycle later through loop_next
-    logic [31:0] t_integ_new;
-    logic [31:0] t_corr_new;
-    logic [31:0] f_integ_new;
-    logic [31:0] f_corr_new;
-    logic [31:0] f_step;
-    logic [31:0] offset_rounded;
-    logic [31:0] offset_scaled;
-    logic [32:0] offset_error;
-    logic        offset_moves;
-    logic [9:0]  offset_next;
-    logic [9:0]  offset_now;
+    logic [31:0]        t_integ_new;
+    logic [31:0]        t_corr_new;
+    logic [31:0]        f_integ_new;
+    logic [31:0]        f_corr_new;
+    logic [31:0]        f_step;
+    logic [31:0]        offset_rounded;
+    logic [31:0]        offset_scaled;
+    logic               offset_moves;
+    logic [9:0]         offset_next;
+    logic [9:0]         offset_now;
+    logic [9:0]         offset_held;
+    logic signed [17:0] offset_upper;
+    logic signed [17:0] offset_lower;
 
     assign t_integ_new   = loop_word[31:0] + 32'(gain_t_integ);
     assign t_corr_new    = t_integ_new + 32'(gain_t_prop);
@@ -405,16 +407,17 @@ module track_unit (
     // Offset in cycle 6 from the target x plus one half sample, registered
     // in cycle 5. The offset moves only when x is 0.75 sample or more away,
     // so that a delay between two samples does not move the window every
-    // symbol. With the half sample added the bounds become 80 and -16.
+    // symbol. With the half sample added the bounds become 80 and -16 around
+    // the present offset. The present offset and both bounds are registered
+    // in cycle 5 as well, which keeps the aircraft select off the compare.
     assign offset_scaled = 32'($signed(offset_rounded) >>> 6);
-    assign offset_error  = 33'($signed(offset_rounded)) - {17'd0, offset_now, 6'd0};
     assign offset_moves  = run_config
-                         | ($signed(offset_error) >= 33'sd80)
-                         | ($signed(offset_error) <= -33'sd16);
+                         | ($signed(offset_rounded) >= offset_upper)
+                         | ($signed(offset_rounded) <= offset_lower);
 
     always_comb begin
         if (!offset_moves)
-            offset_next = offset_now;
+            offset_next = offset_held;
         else if (offset_scaled[31])
             offset_next = 10'd0;
         else if (offset_scaled > 32'd1023)
@@ -427,6 +430,9 @@ module track_unit (
         if (!rst_n) begin
             loop_next      <= '0;
             offset_rounded <= '0;
+            offset_held    <= '0;
+            offset_upper   <= '0;
+            offset_lower   <= '0;
             cmd_valid      <= 1'b0;
             cmd_kind       <= '0;
             cmd_aircraft   <= '0;
@@ -450,6 +456,9 @@ module track_unit (
 
                 // offset_pred is zero-extended; a configuration has t_corr zero here
                 offset_rounded <= {16'd0, offset_pred} + loop_next[63:32] + 32'd32;
+                offset_held    <= offset_now;
+                offset_upper   <= $signed({2'd0, offset_now, 6'd0}) + 18'sd80;
+                offset_lower   <= $signed({2'd0, offset_now, 6'd0}) - 18'sd16;
 
                 cmd_valid    <= ~run_update | run_inter;
                 cmd_aircraft <= run_aircraft;
