@@ -104,55 +104,140 @@ module correlator (
     // Partial products
     // ========================================================================
 
-    // Each 16x16 product is split on the low byte of its second operand and
-    // summed in the next stage, so that no stage holds a full multiplier
-    // and an adder.
+    // Radix-4 Booth rows of first_y first_x + second_y second_x for signed
+    // 16-bit operands, with the digits of first_y and second_y taken from
+    // operand_y. Each row's sign bit is inverted and a single constant
+    // corrects all of them, so no row is sign-extended. The sum leaves in
+    // carry-save form and the carry-propagate add is done in the next stage.
+    function automatic logic [16:0] booth_row(
+        input logic        one,
+        input logic        two,
+        input logic        invert,
+        input logic [15:0] multiplicand
+    );
+        logic [16:0] magnitude;
+
+        magnitude = ({17{one}} & {multiplicand[15], multiplicand}) |
+                    ({17{two}} & {multiplicand, 1'b0});
+        return invert ? ~magnitude : magnitude;
+    endfunction
+
+    function automatic logic [65:0] product_tree(
+        input logic [7:0]  first_single,
+        input logic [7:0]  first_double,
+        input logic [7:0]  first_negative,
+        input logic [15:0] first_x,
+        input logic [7:0]  second_single,
+        input logic [7:0]  second_double,
+        input logic [7:0]  second_negative,
+        input logic [15:0] second_x
+    );
+        logic [16:0] first_row;
+        logic [16:0] second_row;
+        logic [32:0] first_carry;
+        logic [32:0] second_carry;
+        logic [32:0] bias;
+        logic [32:0] operand [19];
+        logic [32:0] level   [19];
+        int          count;
+        int          next;
+
+        first_carry  = '0;
+        second_carry = '0;
+        bias         = '0;
+        for (int k = 0; k < 8; k++) begin
+            first_row         = booth_row(first_single[k], first_double[k], first_negative[k], first_x);
+            second_row        = booth_row(second_single[k], second_double[k], second_negative[k], second_x);
+            operand[2*k]      = {16'd0, ~first_row[16], first_row[15:0]} << (2*k);
+            operand[2*k + 1]  = {16'd0, ~second_row[16], second_row[15:0]} << (2*k);
+            first_carry[2*k]  = first_negative[k];
+            second_carry[2*k] = second_negative[k];
+            bias              = bias - (33'd2 << (16 + 2*k));
+        end
+        operand[16] = first_carry;
+        operand[17] = second_carry;
+        operand[18] = bias;
+
+        // 3:2 compressor levels
+        count = 19;
+        while (count > 2) begin
+            next = 0;
+            for (int j = 0; j + 2 < count; j += 3) begin
+                level[next]     = operand[j] ^ operand[j + 1] ^ operand[j + 2];
+                level[next + 1] = ((operand[j] & operand[j + 1]) |
+                                   (operand[j] & operand[j + 2]) |
+                                   (operand[j + 1] & operand[j + 2])) << 1;
+                next += 2;
+            end
+            for (int j = count - count % 3; j < count; j++) begin
+                level[next] = operand[j];
+                next += 1;
+            end
+            for (int j = 0; j < next; j++)
+                operand[j] = level[j];
+            count = next;
+        end
+        return {operand[1], operand[0]};
+    endfunction
+
     logic               antenna;
     logic               frequency;
     logic               operation;
-    logic signed [15:0] x_i;
-    logic signed [15:0] x_q;
-    logic signed [7:0]  y_i_high;
-    logic signed [8:0]  y_i_low;
-    logic signed [7:0]  y_q_high;
-    logic signed [8:0]  y_q_low;
+    logic        [15:0] x_i;
+    logic        [15:0] x_q;
+    logic        [2:0]  digit [16];
+    logic        [15:0] single;
+    logic        [15:0] double;
+    logic        [15:0] negative;
+    logic        [7:0]  flipped;
+    logic        [65:0] re_tree;
+    logic        [65:0] im_tree;
 
     assign antenna   = phase[0];
     assign frequency = phase[1];
     assign operation = busy & (frequency ? ~record_first : record_inter);
     assign x_i       = operand_x[15:0];
     assign x_q       = operand_x[31:16];
-    assign y_i_high  = operand_y[15:8];
-    assign y_i_low   = {1'b0, operand_y[7:0]};
-    assign y_q_high  = operand_y[31:24];
-    assign y_q_low   = {1'b0, operand_y[23:16]};
+
+    // Booth digits of c (0 to 7) and d (8 to 15)
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            digit[k]     = {operand_y[2*k + 1], operand_y[2*k], (k == 0) ? 1'b0 : operand_y[2*k - 1]};
+            digit[k + 8] = {operand_y[2*k + 17], operand_y[2*k + 16], (k == 0) ? 1'b0 : operand_y[2*k + 15]};
+        end
+        for (int k = 0; k < 16; k++) begin
+            single[k]   = digit[k][1] ^ digit[k][0];
+            double[k]   = (digit[k] == 3'b011) | (digit[k] == 3'b100);
+            negative[k] = digit[k][2] & (digit[k] != 3'b111);
+        end
+    end
+
+    // A zero digit stays positive when the a d product is negated
+    assign flipped = (single[15:8] | double[15:8]) & ~negative[15:8];
 
     // (a + jb)(c - jd) with a, b from h and c, d from the conjugated operand
-    logic signed [23:0] part_ac_high;
-    logic signed [24:0] part_ac_low;
-    logic signed [23:0] part_bd_high;
-    logic signed [24:0] part_bd_low;
-    logic signed [23:0] part_bc_high;
-    logic signed [24:0] part_bc_low;
-    logic signed [23:0] part_ad_high;
-    logic signed [24:0] part_ad_low;
-    logic               part_valid;
-    logic               part_frequency;
-    logic               part_load;
-    logic               part_final;
-    logic               part_inter;
-    logic [3:0]         part_aircraft;
+    assign re_tree = product_tree(single[7:0], double[7:0], negative[7:0], x_i,
+                                  single[15:8], double[15:8], negative[15:8], x_q);
+    assign im_tree = product_tree(single[7:0], double[7:0], negative[7:0], x_q,
+                                  single[15:8], double[15:8], flipped, x_i);
+
+    logic [32:0] part_re_save;
+    logic [32:0] part_re_carry;
+    logic [32:0] part_im_save;
+    logic [32:0] part_im_carry;
+    logic        part_valid;
+    logic        part_frequency;
+    logic        part_load;
+    logic        part_final;
+    logic        part_inter;
+    logic [3:0]  part_aircraft;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            part_ac_high   <= '0;
-            part_ac_low    <= '0;
-            part_bd_high   <= '0;
-            part_bd_low    <= '0;
-            part_bc_high   <= '0;
-            part_bc_low    <= '0;
-            part_ad_high   <= '0;
-            part_ad_low    <= '0;
+            part_re_save   <= '0;
+            part_re_carry  <= '0;
+            part_im_save   <= '0;
+            part_im_carry  <= '0;
             part_valid     <= 1'b0;
             part_frequency <= 1'b0;
             part_load      <= 1'b0;
@@ -163,14 +248,10 @@ module correlator (
             part_valid <= operation;
             part_final <= busy & (phase == 2'd3) & record_end;
             if (operation) begin
-                part_ac_high   <= x_i * y_i_high;
-                part_ac_low    <= x_i * y_i_low;
-                part_bd_high   <= x_q * y_q_high;
-                part_bd_low    <= x_q * y_q_low;
-                part_bc_high   <= x_q * y_i_high;
-                part_bc_low    <= x_q * y_i_low;
-                part_ad_high   <= x_i * y_q_high;
-                part_ad_low    <= x_i * y_q_low;
+                part_re_save   <= re_tree[32:0];
+                part_re_carry  <= re_tree[65:33];
+                part_im_save   <= im_tree[32:0];
+                part_im_carry  <= im_tree[65:33];
                 part_frequency <= frequency;
                 part_load      <= ~antenna & (frequency ? record_second : record_first);
             end
@@ -185,10 +266,6 @@ module correlator (
     // Product sums
     // ========================================================================
 
-    logic signed [24:0] high_re;
-    logic signed [25:0] low_re;
-    logic signed [24:0] high_im;
-    logic signed [25:0] low_im;
     logic signed [32:0] term_re;
     logic signed [32:0] term_im;
     logic               term_valid;
@@ -197,11 +274,6 @@ module correlator (
     logic               term_final;
     logic               term_inter;
     logic [3:0]         term_aircraft;
-
-    assign high_re = 25'(part_ac_high) + 25'(part_bd_high);
-    assign low_re  = 26'(part_ac_low)  + 26'(part_bd_low);
-    assign high_im = 25'(part_bc_high) - 25'(part_ad_high);
-    assign low_im  = 26'(part_bc_low)  - 26'(part_ad_low);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -217,8 +289,8 @@ module correlator (
             term_valid <= part_valid;
             term_final <= part_final;
             if (part_valid) begin
-                term_re        <= (33'(high_re) <<< 8) + 33'(low_re);
-                term_im        <= (33'(high_im) <<< 8) + 33'(low_im);
+                term_re        <= part_re_save + part_re_carry;
+                term_im        <= part_im_save + part_im_carry;
                 term_frequency <= part_frequency;
                 term_load      <= part_load;
             end
