@@ -182,7 +182,7 @@ module derotator_lane #(
   // signed 16-bit operands, with the digits of first_x and second_x decoded
   // in the table stage. Each row's sign bit is inverted and a single constant
   // corrects all of them, so no row is sign-extended. Flip negates the second
-  // product. The carry-propagate add is left to the saturation stage.
+  // product. The carry-propagate add is left to the next stages.
   function automatic logic [16:0] booth_row(
     input logic        one,
     input logic        two,
@@ -263,10 +263,14 @@ module derotator_lane #(
   logic [7:0]  q_negative;
   logic [65:0] a_tree;
   logic [65:0] b_tree;
-  logic [32:0] a_save;
-  logic [32:0] a_carry;
-  logic [32:0] b_save;
-  logic [32:0] b_carry;
+  logic [15:0] a_low;
+  logic [15:0] b_low;
+  logic [17:0] a_save;
+  logic [17:0] a_carry;
+  logic        a_round;
+  logic [17:0] b_save;
+  logic [17:0] b_carry;
+  logic        b_round;
   logic        product_valid;
   logic        product_last;
   logic [3:0]  product_aircraft;
@@ -287,20 +291,29 @@ module derotator_lane #(
   assign b_tree = rotate_tree(q_single, q_double, q_negative, table_cosine,
                               i_single, i_double, i_flipped, table_sine);
 
+  // Only the carry out of the 15 bits below the rounding point is kept. It is
+  // resolved here, which leaves an 18-bit add ahead of the saturation.
+  assign a_low = {1'b0, a_tree[14:0]} + {1'b0, a_tree[47:33]};
+  assign b_low = {1'b0, b_tree[14:0]} + {1'b0, b_tree[47:33]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_save           <= '0;
       a_carry          <= '0;
+      a_round          <= 1'b0;
       b_save           <= '0;
       b_carry          <= '0;
+      b_round          <= 1'b0;
       product_valid    <= 1'b0;
       product_last     <= 1'b0;
       product_aircraft <= '0;
     end else begin
-      a_save           <= a_tree[32:0];
-      a_carry          <= a_tree[65:33];
-      b_save           <= b_tree[32:0];
-      b_carry          <= b_tree[65:33];
+      a_save           <= a_tree[32:15];
+      a_carry          <= a_tree[65:48];
+      a_round          <= a_low[15];
+      b_save           <= b_tree[32:15];
+      b_carry          <= b_tree[65:48];
+      b_round          <= b_low[15];
       product_valid    <= table_valid;
       product_last     <= table_last;
       product_aircraft <= table_aircraft;
@@ -317,8 +330,8 @@ module derotator_lane #(
   logic signed [15:0] q_out;
   logic        [32*ANTENNAS-1:0] out_next;
 
-  assign a_rounded = 18'((a_save + a_carry) >> 15);
-  assign b_rounded = 18'((b_save + b_carry) >> 15);
+  assign a_rounded = a_save + a_carry + 18'(a_round);
+  assign b_rounded = b_save + b_carry + 18'(b_round);
 
   always_comb begin
     if (a_rounded > 18'sd32767)
