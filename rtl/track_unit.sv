@@ -378,13 +378,14 @@ module track_unit (
             offset_pred = word2[15:0];
     end
 
-    // loop gains, cycle 3
+    // loop gains in cycle 3, frequency gain sum in cycle 4
     logic signed [31:0] error_f;
     logic signed [31:0] error_t;
     logic signed [22:0] gain_f_integ;
     logic signed [22:0] gain_f_prop;
     logic signed [11:0] gain_t_integ;
     logic signed [11:0] gain_t_prop;
+    logic [31:0]        gain_f_sum;
 
     assign error_f = 32'($signed(angle_ct)) <<< 7;
     assign error_t = -(32'($signed(angle_cf)) >>> 5);
@@ -395,11 +396,16 @@ module track_unit (
             gain_f_prop  <= '0;
             gain_t_integ <= '0;
             gain_t_prop  <= '0;
-        end else if (op_step == 3'd3) begin
-            gain_f_integ <= 23'(error_f >>> ki_f);
-            gain_f_prop  <= 23'(error_f >>> kp_f);
-            gain_t_integ <= 12'(error_t >>> ki_t);
-            gain_t_prop  <= 12'(error_t >>> kp_t);
+            gain_f_sum   <= '0;
+        end else begin
+            if (op_step == 3'd3) begin
+                gain_f_integ <= 23'(error_f >>> ki_f);
+                gain_f_prop  <= 23'(error_f >>> kp_f);
+                gain_t_integ <= 12'(error_t >>> ki_t);
+                gain_t_prop  <= 12'(error_t >>> kp_t);
+            end
+            if (op_step == 3'd4)
+                gain_f_sum <= 32'(gain_f_integ) + 32'(gain_f_prop);
         end
     end
 
@@ -432,8 +438,8 @@ module track_unit (
     assign t_integ_new   = loop_word[31:0] + 32'(gain_t_integ);
     assign t_corr_new    = t_integ_new + 32'(gain_t_prop);
     assign f_integ_new   = loop_word[31:0] + 32'(gain_f_integ);
-    assign f_corr_new    = f_integ_new + 32'(gain_f_prop);
-    assign f_step        = f_corr_new - loop_word[63:32];
+    assign f_corr_new    = loop_word[31:0] + gain_f_sum;
+    assign f_step        = loop_word[31:0] + gain_f_sum - loop_word[63:32];
 
     // Offset in cycle 6 from the target x plus one half sample, registered
     // in cycle 5. The offset moves only when x is 0.75 sample or more away,
