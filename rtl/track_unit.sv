@@ -84,7 +84,6 @@ module track_unit (
     logic signed [17:0] angle_x [2];
     logic signed [17:0] angle_y [2];
     logic [15:0]        angle_z [2];
-    logic               angle_turned [2];
     logic [3:0]         angle_step;
     logic [3:0]         iteration;
     logic               update_arrive;
@@ -119,9 +118,6 @@ module track_unit (
     logic signed [17:0] start_y [2];
     logic signed [17:0] step_x  [2];
     logic signed [17:0] step_y  [2];
-    logic               first_below [2];
-    logic signed [17:0] first_x [2];
-    logic signed [17:0] first_y [2];
 
     // normalization and iteration shifts
     always_comb begin
@@ -135,47 +131,20 @@ module track_unit (
         end
     end
 
-    // The half turn of a start value with negative x is folded into the
-    // first iteration, which has no shift. Each term of that step is negated
-    // by inversion and a carry, so the normalization path carries no negation.
-    always_comb begin
-        for (int u = 0; u < 2; u++) begin
-            logic turn;
-            logic below;
-            logic opposite;
-            turn           = angle_turned[u];
-            below          = turn ? (~angle_y[u][17] & (angle_y[u] != 18'sd0)) : angle_y[u][17];
-            opposite       = turn ^ below;
-            first_below[u] = below;
-            first_x[u]     = (turn ? ~angle_x[u] : angle_x[u])
-                           + (opposite ? ~angle_y[u] : angle_y[u])
-                           + 18'(turn) + 18'(opposite);
-            first_y[u]     = (turn ? ~angle_y[u] : angle_y[u])
-                           + (opposite ? angle_x[u] : ~angle_x[u])
-                           + 18'(turn) + 18'(!opposite);
-        end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int u = 0; u < 2; u++) begin
-                angle_x[u]      <= '0;
-                angle_y[u]      <= '0;
-                angle_z[u]      <= '0;
-                angle_turned[u] <= 1'b0;
+                angle_x[u] <= '0;
+                angle_y[u] <= '0;
+                angle_z[u] <= '0;
             end
         end else begin
             for (int u = 0; u < 2; u++) begin
                 if (corr_done) begin
-                    // half turn into the right half plane follows in step 1
-                    angle_x[u]      <= start_x[u];
-                    angle_y[u]      <= start_y[u];
-                    angle_z[u]      <= corr_x[u][39] ? 16'h8000 : 16'h0000;
-                    angle_turned[u] <= corr_x[u][39];
-                end else if (angle_step == 4'd1) begin
-                    angle_x[u] <= first_x[u];
-                    angle_y[u] <= first_y[u];
-                    angle_z[u] <= first_below[u] ? angle_z[u] - arctangent(4'd0) : angle_z[u] + arctangent(4'd0);
+                    // pre-rotation by a half turn into the right half plane
+                    angle_x[u] <= corr_x[u][39] ? -start_x[u] : start_x[u];
+                    angle_y[u] <= corr_x[u][39] ? -start_y[u] : start_y[u];
+                    angle_z[u] <= corr_x[u][39] ? 16'h8000 : 16'h0000;
                 end else if ((angle_step != 4'd0) && (angle_step <= 4'd12)) begin
                     if (!angle_y[u][17]) begin
                         angle_x[u] <= angle_x[u] + step_y[u];
