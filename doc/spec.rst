@@ -428,18 +428,19 @@ one-hot mux (a22oi and nand2) and scan flop setup   0.7
 left for wire, clock skew and clock-path OCV        0.83
 =================================================== ========
 
-The farthest bank's data crosses one macro, about 240 um, and must stay on
+The farthest bank's data crosses one macro, about 190 um, and must stay on
 TopMetal1. A detour through the east column would load ``A_DOUT`` with about
-0.3 pF against the macro's 64 fF limit. If placed timing shows the budget short,
-the clock branch of the banks is advanced, since the address and write paths of
-the macros have several nanoseconds to spare. The tree script builds and records
-that skew, and no timing exception stands in for it.
+0.3 pF against the macro's 64 fF limit, so the read data nets keep no buffer
+and the global router has no Metal5 over the banks (7.3).
 
 The macros need about 1.0 ns of hold on ``A_DIN`` and up to 1.4 ns on
-``A_ADDR`` at the slow corner, so about 530 macro inputs get delay cells, or
-fewer where the bank branch is advanced. Placed timing at the slow corner, with
-scan flip-flops, clock gates, OCV and uncertainty, must come within 5% of the
-period before the RTL is frozen.
+``A_ADDR`` at the slow corner. Delay cells for about 530 macro inputs would land
+across a macro from the pins of banks 0 and 3, so the banks are clocked about
+1.5 ns ahead of the registers instead (8.1). The lead also adds to the read
+path's margin above, and the address and write paths, which had over 3.4 ns to
+spare at placement, give it up. Placed timing at the slow corner, with scan
+flip-flops, clock gates, OCV and uncertainty, must come within 5% of the period
+before the RTL is frozen.
 
 6.2 Port budgets
 ----------------
@@ -520,12 +521,17 @@ a north-south net can cross a macro only on TopMetal1. With 1.64 um width and
 spacing on the 2.28 um track grid, about 170 tracks cross a bank, fewer with
 supply straps. The tracks over banks 1 and 2 are reserved for the ``A_DOUT`` of
 banks 0 and 3, 64 nets each, and the supply straps are placed around them.
+The cells that drive the banks' inputs are kept in the mux band (7.2), so the
+address and write nets of banks 0 and 3 cross bank 1 or bank 2 the same way.
+Each macro's tied inputs have tie cells of their own beside it, at the east end
+of the channel for banks 0 and 3. The global router gets no Metal5 over the four
+banks, so that no net runs east over a bank between the macro straps.
 
 Every other north-south net past the stack runs in the east column. Counted
 from the unit ports, about 460 nets join the north band to the units south of the stack (operation words,
 offsets, lane-state queries and events). Past bank 2 they are joined by the
-read data to the lanes, the read and write requests, the arrival flags and the
-inputs of bank 3, about 630 in all (estimate). A 200 um column holds about 950
+read data to the lanes, the read and write requests and the arrival flags,
+about 560 in all (estimate). A 200 um column holds about 950
 vertical tracks on Metal2 and Metal4 at the flow's 0.42 um pitch, so the cells
 beside the stack are kept sparse. The wider core of section 7.1 gives the column
 about 285 um.
@@ -570,25 +576,44 @@ the chip's grid is the chip's share.
 8.1 Structure
 -------------
 
-``clk_core`` enters on the north edge and runs down a trunk in the east column
-for the whole height, with branches west into each band. Leaf buffers drive at
-most eight sinks, the fanout that Liberty allows. The port registers of the
-east edge sit near the trunk, close to the mean insertion delay. The clock gates
-are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, one for each aircraft's lane
-state among them, and ``test_mode`` holds them open. Each gate is placed beside
-its registers and drives one leaf buffer. Registers behind one enable that need
-more than one leaf buffer get a copy of the gate for each, because the gate cell
-keeps its output slew within the slow limit of section 8.2 only up to about
-34 fF.
+``clk_core`` enters on the north edge above the east column. A trunk of
+``sg13g2_buf_16``, one about every 350 um, carries it down the column to the
+mean height of its sinks, about y 1,650 um, near the middle of the core. There
+the kit's tree builder starts one balanced tree over every register, clock gate
+and the three stores, with leaf clusters of at most eight sinks within 50 um,
+the fanout that Liberty allows, and a buffer at least every 100 um. Because the
+trunk ends at mid-height, the branches to the north band and to the estimator
+band are about equally long. A register that the tree builder leaves on one of
+its branch nets gets a leaf buffer of its own beside it, so that it sees the
+slew and the single buffer stage of its neighbours.
 
-``clk_sample`` reaches only the ingress in the mux band, through its own
-tree down the east column. It clocks the capture register, the FIFO storage and
-write pointer, the synchronizers of the sample side and its reset synchronizer.
+The clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, one for
+each field of each aircraft's lane state among them, and ``test_mode`` holds
+them open. Before the tree is built, each gate moves to the centre of its
+registers. Registers of one gate that spread over more than 400 um are split in
+halves across their longer side until each group fits, and each group beyond
+the first gets a copy of the gate on the same clock, enable and test enable.
+Groups of 120 um would keep the gates closer to their registers, but the 1,103
+copies stretched the enable nets and cost those paths 2.2 ns (run cts-3).
 
-The branch to the banks is advanced only if placed timing of the bank read path
-needs it (section 6.1). Such an advance is intended skew, and its value is then
-given here and taken out of the skew figure for the banks. The tree is the same
-in both modes, and in ``shift`` both clock pins run at 25 MHz.
+The four banks are clocked from a branch of their own, ahead of the registers.
+The banks need about 1.0 ns of hold on ``A_DIN`` and 1.4 ns on ``A_ADDR`` at
+the slow corner (6.1), and the delay cells for it would land across a macro from
+the pins of banks 0 and 3, which face channels without rows. The branch starts
+at the trunk's end with eight ``sg13g2_buf_16`` in a row (about 1.1 ns at
+slow), climbs the east column with a trunk buffer every 400 um, and ends in one
+``sg13g2_buf_8`` beside each bank's clock pin, at the east end of its channel
+for banks 0 and 3. The banks then lead the registers by about 1.5 ns at slow,
+which covers their input hold and adds to the read path's margin. Their address
+and write paths keep over 3.4 ns of setup slack at placement (run place-3), so
+they can give up the lead. The three stores stay on the register tree, since the
+track store's memory enable has only 0.36 ns to spare.
+
+``clk_sample`` reaches only the ingress in the mux band, through a trunk of its
+own down the east column to the band. It clocks the capture register, the FIFO
+storage and write pointer, the synchronizers of the sample side and its reset
+synchronizer. The tree is the same in both modes, and in ``shift`` both clock
+pins run at 25 MHz.
 
 8.2 Budget
 ----------
