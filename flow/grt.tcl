@@ -91,7 +91,11 @@ proc add_diode {net x y} {
   set diode [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
   $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
   $diode setPlacementStatus PLACED
+  # The banks' read data nets are kept from repair, not from their diodes.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   set ::diode_site($diode) [list $x $y]
   incr diodes
 }
