@@ -131,7 +131,7 @@ detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(DROUTE
 
 set rounds 0
 while {[check_antennas -report_file $reports/5_eco_antennas.rpt] && $rounds < $::env(ANTENNA_ROUNDS)} {
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 1
+  repair_antennas_on_kept_nets $::env(ANTENNA_DIODE) -iterations 1
   detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -or_seed 1 -verbose 1
   incr rounds
 }

@@ -269,7 +269,7 @@ puts [exec cat $timing]
 # Diodes added here made the global router reroute their nets for over 25
 # minutes in the remaining overflow, so this stage only moves wires up by
 # jumpers. Diodes follow after detailed routing.
-repair_antennas $::env(ANTENNA_DIODE) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+repair_antennas_on_kept_nets $::env(ANTENNA_DIODE) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas -report_file $reports/5_grt_antennas.rpt
 

@@ -42,3 +42,19 @@ proc save_stage {checkpoint} {
   global build_dir
   write_db $build_dir/$checkpoint
 }
+
+# Nets kept from repair (the banks' read data) take antenna diodes all the
+# same, so the mark is lifted around each antenna repair.
+proc repair_antennas_on_kept_nets {args} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend kept $net
+    }
+  }
+  repair_antennas {*}$args
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+}

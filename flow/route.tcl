@@ -61,7 +61,7 @@ detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas -report_file $reports/5_route_antennas.rpt] && $rounds < $::env(ANTENNA_ROUNDS)} {
   remove_fillers
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 1
+  repair_antennas_on_kept_nets $::env(ANTENNA_DIODE) -iterations 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   detailed_route {*}$route_args
