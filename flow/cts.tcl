@@ -346,11 +346,11 @@ report_worst_slack -min -digits 3
 # updates the required times of the whole design, and a pass over all 1,517
 # endpoints had not ended after 40 minutes.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+timed "cts: design repair" {repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -skip_last_gasp -repair_tns $::env(CTS_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
+timed "cts: setup repair" {repair_timing -setup -skip_last_gasp -repair_tns $::env(CTS_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)}
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+timed "cts: hold repair" {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

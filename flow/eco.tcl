@@ -79,15 +79,15 @@ foreach step $repairs {
 }
 if {"design" in $repairs} {
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+  timed "eco: design repair" {repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)}
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 if {"setup" in $repairs} {
-  repair_timing -setup -skip_last_gasp -repair_tns $::env(ECO_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
+  timed "eco: setup repair" {repair_timing -setup -skip_last_gasp -repair_tns $::env(ECO_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)}
 }
 if {"hold" in $repairs} {
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  timed "eco: hold repair" {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)}
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 

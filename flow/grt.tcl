@@ -221,7 +221,7 @@ if {[llength $repairs]} {
 }
 if {"design" in $repairs} {
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+  timed "grt: design repair" {repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)}
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   global_route -start_incremental
   detailed_placement
@@ -230,15 +230,15 @@ if {"design" in $repairs} {
 
 estimate_parasitics -global_routing
 if {"setup" in $repairs} {
-  repair_timing -setup -skip_last_gasp -repair_tns $::env(GRT_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
+  timed "grt: setup repair" {repair_timing -setup -skip_last_gasp -repair_tns $::env(GRT_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)}
   remove_rebuffer_chains
   estimate_parasitics -global_routing
-  repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns $::env(GRT_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
+  timed "grt: setup repair" {repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns $::env(GRT_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)}
 }
 if {"setup" in $repairs || "hold" in $repairs} {
   if {"hold" in $repairs} {
     unset_case_analysis [get_ports {test_mode scan_en}]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    timed "grt: hold repair" {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)}
     set_case_analysis 0 [get_ports {test_mode scan_en}]
   }
   global_route -start_incremental

@@ -58,3 +58,10 @@ proc repair_antennas_on_kept_nets {args} {
     $net setDoNotTouch 1
   }
 }
+
+# Run time of a repair step, for the run records
+proc timed {label body} {
+  set start [clock seconds]
+  uplevel 1 $body
+  puts [format "%s took %d s" $label [expr {[clock seconds] - $start}]]
+}
