@@ -84,6 +84,15 @@ remove_rebuffer_chains
 # macro, or leaves it for a gate, can break the ratio in the layout while
 # the router's own check passes. Each such pin and each gate that a macro
 # drives gets a diode beside it. Constant and clock nets are left out.
+# The banks' read data nets are kept from repair, not from their diodes, so
+# their mark is lifted for this section.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets $net
+  }
+}
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
 set diodes 0
 proc add_diode {net x y} {
@@ -91,11 +100,7 @@ proc add_diode {net x y} {
   set diode [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
   $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
   $diode setPlacementStatus PLACED
-  # The banks' read data nets are kept from repair, not from their diodes.
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
-  $net setDoNotTouch $kept
   set ::diode_site($diode) [list $x $y]
   incr diodes
 }
@@ -143,6 +148,9 @@ foreach diode [array names diode_site] {
   }
 }
 puts "grt: [expr {$diodes - $removed}] diodes at macro pins and at the gates that macros drive, $removed too far from their pins left out"
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Global route
