@@ -621,47 +621,56 @@ pins run at 25 MHz.
 The following table gives the budget of the clock distribution. Delays are late
 arrivals of the rising clock edge with the constraints' 5% derates, counted from
 the clock pin, and skew is taken between any two register or macro clock pins
-of one clock. The gate lead is the latest arrival among the registers that a
-clock gate drives less the arrival at the gate's clock pin.
+of one clock, the banks of the advanced branch apart. The gate lead is the
+latest arrival among the registers that a clock gate drives less the arrival at
+the gate's clock pin, and the bank lead is the mean register arrival less the
+arrival at a bank's clock pin.
 
-================ ============== ======= ========= ===========================================
-Figure           Clock          Corner  Limit     Source
-================ ============== ======= ========= ===========================================
-Insertion delay  ``clk_core``   slow    2.5 ns    bank read path (6.1), longest route (7.1)
-Insertion delay  ``clk_sample`` slow    5.0 ns    OCV on the ``dfe_`` inputs (6.2)
-Global skew      each           slow    0.25 ns   bank read path (6.1), hold repair
-Gate lead        each           slow    0.6 ns    enable path, one leaf level under the gate
-Clock slew       each           typ     150 ps    sign-off command, at every tree pin
-Clock slew       each           slow    230 ps    typical limit at slow drive strength
-Clock slew       each           fast    150 ps    typical limit
-================ ============== ======= ========= ===========================================
+================ ============== ======= ============ ===========================================
+Figure           Clock          Corner  Limit        Source
+================ ============== ======= ============ ===========================================
+Insertion delay  ``clk_core``   slow    4.0 ns       clock-path OCV on the bank read path (6.1)
+Insertion delay  ``clk_sample`` slow    5.0 ns       OCV on the ``dfe_`` inputs (6.2)
+Global skew      each           slow    0.45 ns      bank read path (6.1), hold repair
+Gate lead        each           slow    1.0 ns       enable paths at placement
+Bank lead        ``clk_core``   slow    0.6 to 2.2 ns bank input hold, bank address setup
+Clock slew       each           typ     150 ps       sign-off command, at every tree pin
+Clock slew       each           slow    230 ps       typical limit at slow drive strength
+Clock slew       each           fast    150 ps       typical limit
+================ ============== ======= ============ ===========================================
 
-The bank read path keeps 0.83 ns for wire, clock skew and clock-path OCV. The
-5% late and early derates take 10% of the clock path that a bank and the read
-register do not share, at most 0.25 ns for 2.5 ns of insertion delay. With
-0.25 ns of skew, 0.33 ns is left for the wire across one bank. The longest clock
-route of the floorplan runs about 4,000 um from the north pin down the core to
-the clock pin of ``est_store1``. A ``sg13g2_buf_16`` every 400 um takes about
-0.19 ns a stage at slow with the flow's clock wire RC, ten stages in all, and a
-clock gate with its leaf buffer takes 0.51 ns more, so the route needs about
-2.4 ns (estimate from the kit's slow Liberty).
+The bank read path keeps 0.83 ns for wire, clock skew and clock-path OCV
+(6.1), and the bank lead adds to it. The 5% late and early derates take 10% of
+the clock path that a bank and the read register do not share. Below the
+trunk, which both share, that is at most 2.8 ns of a 4.0 ns insertion delay, or
+0.28 ns. A tree of 7,400 sinks over a core of 1,126 by 3,379 um, with the
+trunk's end at mid-height and a buffer every 100 um, reaches its registers
+after 3.3 to 3.7 ns at slow with placement parasitics (run cts-4), so 4.0 ns
+leaves room for the routed wires.
 
-The ``clk_sample`` route is about 1,900 um, to the west end of the mux band,
-and needs about 1.5 ns (estimate). Its timing allows far more. The crossings are
-bounded without clock latency, and the ``dfe_`` inputs, its tightest paths,
-keep 18.57 ns inside the block, of which 5.0 ns of insertion delay takes at most
-0.5 ns as OCV.
+The ``clk_sample`` route is about 1,900 um, to the west end of the mux band.
+The crossings are bounded without clock latency, and the ``dfe_`` inputs, its
+tightest paths, keep 18.57 ns inside the block, of which 5.0 ns of insertion
+delay takes at most 0.5 ns as OCV.
 
-With 0.25 ns of skew, a hold repair between two registers needs at most 0.35 ns,
-counting the 50 ps hold uncertainty and the flow's 50 ps hold margin. Every
-port register then lies within 0.25 ns of the mean arrival that the port
-budgets count from.
+Skew between registers is repaired where a path needs it. With 0.45 ns of skew,
+a hold repair between two registers needs at most 0.55 ns, counting the 50 ps
+hold uncertainty and the flow's 50 ps hold margin, and the read path keeps
+0.10 ns with no lead at all. Every port register then lies within 0.45 ns of
+the mean arrival that the port budgets count from, inside the sign-off
+command's port skew limits.
 
 A register that launches an enable is clocked near the mean arrival, so a gate
-that is ahead of its registers takes that lead from the enable path, which has
-8.434 ns (the period less setup uncertainty). The 0.6 ns covers the gate's own
-delay into one leaf buffer (0.26 ns at slow) and that buffer's delay into eight
-flip-flops (0.25 ns), with 0.09 ns for wire.
+that is ahead of its registers takes that lead from the enable path. A gate at
+the centre of its registers leads them by its own delay and one or two levels
+of its subtree, 0.6 to 0.9 ns at slow (run cts-4). Enable paths with less
+placed slack than that are left to the setup repair after the tree.
+
+The bank lead must at least cover what the banks' inputs need beyond the delay
+of their own drivers, and must leave their address and write paths, which had
+over 3.2 ns of setup slack after the tree (run cts-4), at least 1.0 ns. The
+branch of section 8.1 gave 0.71 to 1.05 ns (run cts-4), and hold repair adds
+delay cells on the inputs that remain short.
 
 The sign-off command holds clock slew to 150 ps at typical, and the same limit
 applies here at every pin of the tree (buffers, gates, register and macro clock

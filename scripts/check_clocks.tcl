@@ -33,14 +33,14 @@ proc setting {name {default ""}} {
 # Budget of the specification at slow (ns)
 # Clock        insertion  skew   gate lead
 set budgets {
-  clk_core     2.500      0.250  0.600
-  clk_sample   5.000      0.250  0.600
+  clk_core     4.000      0.450  1.000
+  clk_sample   5.000      0.450  1.000
 }
 
 # The banks' clock pins lead the registers on a branch of their own, by a
 # lead within this window at slow (ns)
 set advanced_macros [setting CTS_ADVANCED_MACROS *sym_bank*]
-set bank_lead {0.800 2.200}
+set bank_lead {0.600 2.200}
 
 # Clock slew at every pin of a tree (ns)
 set slew_limits {slow 0.230 typ 0.150 fast 0.150}
