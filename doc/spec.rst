@@ -600,11 +600,13 @@ The four banks are clocked from a branch of their own, ahead of the registers.
 The banks need about 1.0 ns of hold on ``A_DIN`` and 1.4 ns on ``A_ADDR`` at
 the slow corner (6.1), and the delay cells for it would land across a macro from
 the pins of banks 0 and 3, which face channels without rows. The branch starts
-at the trunk's end with eight ``sg13g2_buf_16`` in a row (about 1.1 ns at
+at the trunk's end with five ``sg13g2_buf_16`` in a row (about 0.7 ns at
 slow), climbs the east column with a trunk buffer every 400 um, and ends in one
 ``sg13g2_buf_8`` beside each bank's clock pin, at the east end of its channel
-for banks 0 and 3. The banks then lead the registers by about 1.5 ns at slow,
-which covers their input hold and adds to the read path's margin. Their address
+for banks 0 and 3. With eight buffers in the row the banks led the registers
+by 0.71 to 1.05 ns (run cts-4), and hold repair still delayed their inputs, so
+five are used for a lead of about 1.1 to 1.5 ns at slow. The lead covers most
+of the input hold and adds to the read path's margin. Their address
 and write paths keep over 3.4 ns of setup slack at placement (run place-3), so
 they can give up the lead. The three stores stay on the register tree, since the
 track store's memory enable has only 0.36 ns to spare.

@@ -70,7 +70,7 @@ export CTS_REPAIR_TNS    = 20
 export CTS_GATE_SPAN     = 400.0
 export CTS_ADVANCED_MACROS = *sym_bank*
 export CTS_BANK_BUFFER   = sg13g2_buf_8
-export CTS_BANK_DELAY    = 8
+export CTS_BANK_DELAY    = 5
 export HOLD_MARGIN       = 0.05
 
 # ----------------------------------------------------------------------------

@@ -232,10 +232,10 @@ set stages [expr {max(1, int(ceil(($spine_top - $root_y) / $::env(CTS_TRUNK_STEP
 set step   [expr {($spine_top - $root_y) / $stages}]
 set spine  [list $root_net]
 
-# The tree's trunk end lies about 3 ns ahead of the registers at the slow
-# corner (run cts-3), twice the lead that the banks need, and their address
-# paths can't give up that much. A chain of CTS_BANK_DELAY trunk buffers,
-# about 0.1 ns each, starts the branch.
+# The tree's trunk end lies about 2.5 ns ahead of the registers at the slow
+# corner (run cts-3), more than the lead that the banks need, and their
+# address paths can't give up that much. A chain of CTS_BANK_DELAY trunk
+# buffers, about 0.135 ns each, starts the branch.
 for {set delay 1} {$delay <= $::env(CTS_BANK_DELAY)} {incr delay} {
   set buffer [odb::dbInst_create $block $trunk_master "bank_clock_delay_$delay"]
   $buffer setLocation [dbu [expr {$root_x - 30.0}]] [dbu [expr {$root_y - 4.0 * $delay}]]

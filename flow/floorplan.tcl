@@ -152,8 +152,11 @@ set stack {
 # Cell bands share the free height by their planned cell counts:
 # packet_if (north); ingress and symbol_buffer (mux); scheduler, two
 # derotator lanes, fft_output and track_unit (lane); pilot_estimator and
-# correlator (estimator).
-set band_cells [dict create north 2500 mux 2200 lane 21300 estimator 5000]
+# correlator (estimator). The mux band also takes the bank mux, the drivers
+# of the bank inputs and their repair. At 2,200 cells it overflowed once the
+# tree's legalization padded its cells, and bank mux gates were pushed into
+# channel A (run route-3), while the north band stayed nearly empty.
+set band_cells [dict create north 1200 mux 3500 lane 21300 estimator 5000]
 set gap_height [dict create channel_a $channel channel_b $channel back_to_back [expr {2 * $halo}]]
 
 set fixed 0.0
@@ -222,6 +225,16 @@ foreach {kind name master pattern orient} $stack {
   create_blockage -region [list $core_x0 $y0 $x1 $y1]
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The halos of two facing macros leave one row in the middle of each channel,
+# where placement put the first bank mux gate of bank 0's read data, whose
+# nets then went round the east end of bank 1 (run route-3). The whole
+# channel is kept free of cells.
+foreach {kind name master pattern orient} $stack {
+  if {$kind ne "gap"} continue
+  lassign $span($name) y0 y1
+  create_blockage -region [list $core_x0 $y0 [expr {$core_x0 + $macro_width + $halo}] $y1]
+}
 
 # ----------------------------------------------------------------------------
 # Bank mux region
