@@ -27,13 +27,17 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 # the mux band (R1). With Metal5 open over the banks, the global router ran
 # them east over the banks between the macro straps and down the east
 # column instead, which overflowed at the banks' east ends (run route-2).
-# Metal5 over the four banks is therefore closed to the global router.
+# Metal5 over the four banks is therefore closed to the global router. The
+# closed box stays one global routing cell inside each macro, since a cell
+# that the box touches loses all its Metal5, and the channels' cells, which
+# straddle the macros' edges, need theirs (run route-4).
 set units [$block getDbUnitsPerMicron]
+set inset 8.0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock] || ![string match $::env(GRT_CLOSED_MACROS) [$macro getName]]} continue
   set box [$macro getBBox]
-  set_global_routing_region_adjustment [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
-    [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]] -layer Metal5 -adjustment 1.0
+  set_global_routing_region_adjustment [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units) + $inset}] \
+    [expr {[$box xMax] / double($units) - $inset}] [expr {[$box yMax] / double($units) - $inset}]] -layer Metal5 -adjustment 1.0
   puts "grt: Metal5 closed over [$macro getName]"
 }
 
