@@ -484,7 +484,10 @@ section 3 adds about 0.19 mm2 (estimate), which brings the cells to about
 cells at scan size, and the floorplan script sized the core to 1,152.5 by
 3,458.7 um, 52.96% at the floorplan. With one lane (run place-3) the cells
 take 1.02 mm2 at scan size, and the core is 1,125.6 by 3,379.3 um, 52.96% at
-the floorplan. The outline joins the limits at RTL freeze.
+the floorplan. The outline joins the limits at RTL freeze, as a die of
+1,145.76 by 3,402.00 um, and the floorplan script keeps that die once it is
+frozen. The re-timed RTL has 1.03 mm2 of cells at scan size, 53.2% of the same
+core (the project's floorplan check allows 0.5% around 53%).
 
 7.2 Macro column and bands
 --------------------------

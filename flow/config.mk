@@ -28,6 +28,7 @@ export DONT_USE          = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_df
 # Floorplan
 # ----------------------------------------------------------------------------
 export CORE_UTILIZATION  = 0.53
+export DIE_SIZE          = 1145.76 3402.00
 export CORE_ASPECT       = 3.0
 export CORE_MARGIN       = 10.0
 export MACRO_HALO        = 12.0

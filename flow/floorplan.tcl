@@ -95,6 +95,15 @@ set core_height [snap [expr {$aspect * $core_width}] $row_height]
 set margin_x    [snap $::env(CORE_MARGIN) $site_width]
 set margin_y    [snap $::env(CORE_MARGIN) $row_height]
 
+# The outline is frozen with the RTL. Sized from the re-timed RTL's cells,
+# the die grew to 1,148.64 x 3,409.56 um, over the frozen area (run route-5),
+# so DIE_SIZE, when set, fixes the die and the core follows from it.
+if {[llength $::env(DIE_SIZE)] == 2} {
+  lassign $::env(DIE_SIZE) die_width die_height
+  set core_width  [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+}
+
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

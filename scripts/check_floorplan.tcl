@@ -30,6 +30,9 @@ proc setting {name} {
 
 # Targets of the specification
 set target_utilization 53.0
+# The outline is frozen with the RTL, so later RTL changes move the starting
+# utilization by a few tenths of a percent.
+set utilization_tolerance 0.5
 set target_aspect      3.0
 set utilization_growth 12.0
 set top_layer          TopMetal1
@@ -110,10 +113,10 @@ if {![file exists $floorplan]} {
   if {[$start_core dx] != [$core dx] || [$start_core dy] != [$core dy]} {
     fail "the core changed after the floorplan"
   }
-  if {abs($start - $target_utilization) > 0.1} {
-    fail [format "utilization %.2f%% at the floorplan, target %.1f%%" $start $target_utilization]
+  if {abs($start - $target_utilization) > $utilization_tolerance} {
+    fail [format "utilization %.2f%% at the floorplan, target %.1f%% within %.1f" $start $target_utilization $utilization_tolerance]
   } else {
-    pass [format "utilization %.2f%% at the floorplan, target %.1f%%" $start $target_utilization]
+    pass [format "utilization %.2f%% at the floorplan, target %.1f%% within %.1f" $start $target_utilization $utilization_tolerance]
   }
 }
 
