@@ -115,7 +115,7 @@ done
 # ----------------------------------------------------------------------------
 mkdir -p "$build"
 echo "bench_lanes: LANES $lanes, build in $build"
-verilator --binary --timing -j "$threads" --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j "$threads" --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL "${defines[@]}" --top-module "$top" -Mdir "$build" -o "$top" \
   "${sources[@]}" > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; fail "build failed, see $build/build.log"; }

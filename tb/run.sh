@@ -24,7 +24,7 @@ mapfile -t runs < <(python3 -c 'import json,sys; print("\n".join(json.load(open(
 
 # Build
 mkdir -p "$build"
-verilator --binary --timing -j "$threads" --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j "$threads" --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL --top-module ulfe_tb -Mdir "$build" -o ulfe_tb \
   "${dut[@]}" "$root/model/ulfe_model.sv" "$root/tb/ulfe_tb.sv" > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; exit 1; }
@@ -42,10 +42,11 @@ for args in "${runs[@]}"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator's own report lines start with '- '
   verdict=$(grep -v '^- ' "$log" | tail -1)
-  first=$(grep -m1 -E "MISMATCH|CHECK FAILED|watchdog|SATURATION" "$log" || true)
+  first=$(grep -m1 -E "MISMATCH|CHECK FAILED|watchdog|SATURATION|%Error|Assertion failed" "$log" || true)
   printf '%-22s %6.1f s  %-11s %s\n' "$name" "$seconds" "$verdict" "$first"
   grep -h "^FIGURE" "$log" || true
   [ "$verdict" = "BENCH PASS" ] || status=1
+  if grep -q -E "BENCH FAIL|%Error|Assertion failed" "$log"; then status=1; fi
 done
 printf 'all runs %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 exit $status
