@@ -38,7 +38,7 @@
       "+test=reset_sample +seed=4",
       "+test=reset_both +seed=5",
       "+test=reconfig +seed=6 +then=epoch_wrap +then_seed=14",
-      "+test=saturation +seed=7",
+      "+test=saturation +seed=7 +then=half_turn +then_seed=15",
       "+test=backpressure +seed=8 +then=after_skip +then_seed=13",
       "+test=est_stall +seed=9",
       "+test=packets +seed=10",

@@ -693,9 +693,10 @@ model of the interface specification, with one 2,048-word sample buffer and no
 banks. The self-checking testbench (``tb/ulfe_tb.sv``) drives the ports, runs the
 model beside the RTL, and compares every output in every cycle. It is written
 from the two specifications and never from the RTL. The following table lists
-its stages. Sign-off takes at most twelve runs, so ``epoch_wrap`` and
-``after_skip`` follow ``reconfig`` and ``backpressure`` in their runs, each after
-a reset of both domains and with a seed of its own (``+then``, ``+then_seed``).
+its stages. Sign-off takes at most twelve runs, so ``epoch_wrap``,
+``after_skip`` and ``half_turn`` follow ``reconfig``, ``backpressure`` and
+``saturation`` in their runs, each after a reset of both domains and with a seed
+of its own (``+then``, ``+then_seed``).
 The runs together stay under 40 seconds.
 
 ================ ===========================================================================
@@ -726,6 +727,9 @@ Stage            Covers
 ``epoch_wrap``   three, four and five configures of one aircraft between a window's load and
                  its last pilot, before the group and inside a group with Ct enabled, and the
                  track state that follows
+``half_turn``    Ct and Cf with a negative real part and an imaginary part of zero at full
+                 loop gains, the angle 0x7ffd that follows, checked through ``freq_ref`` and
+                 the offset
 ``est_stall``    ``est_ready`` low across two pilot symbols, readout cut and ``READOUT_CUT``
 ``packets``      truncated, overlong, unknown and bad-length requests, ``TOO_MANY``, reply and
                  event order

@@ -148,19 +148,34 @@ module ulfe_model #(
     return {sat16((q_in * m0 - i_in * m1) >>> 1), sat16((i_in * m0 + q_in * m1) >>> 1)};
   endfunction
 
-  function automatic logic [15:0] angle_of(logic [39:0] re, logic [39:0] im);
-    longint          x_wide, y_wide;
-    logic signed [17:0] x, y, x_next, y_next;
-    logic [15:0]     z;
-    int              k;
+  // smallest shift that brings both parts into 16 bits
+  function automatic int angle_shift(logic [39:0] re, logic [39:0] im);
+    longint x_wide, y_wide;
+    int     k;
     k = 0;
     x_wide = longint'($signed(re));
     y_wide = longint'($signed(im));
     while (k < 24 && ((x_wide >>> k) > 32767 || (x_wide >>> k) < -32768 ||
                       (y_wide >>> k) > 32767 || (y_wide >>> k) < -32768))
       k++;
-    x_wide = x_wide >>> k;
-    y_wide = y_wide >>> k;
+    return k;
+  endfunction
+
+  // negative real part and a shifted imaginary part of exactly zero
+  function automatic logic half_turn(logic [39:0] re, logic [39:0] im);
+    int k;
+    k = angle_shift(re, im);
+    return re[39] && (longint'($signed(im)) >>> k) == 0;
+  endfunction
+
+  function automatic logic [15:0] angle_of(logic [39:0] re, logic [39:0] im);
+    longint          x_wide, y_wide;
+    logic signed [17:0] x, y, x_next, y_next;
+    logic [15:0]     z;
+    int              k;
+    k = angle_shift(re, im);
+    x_wide = longint'($signed(re)) >>> k;
+    y_wide = longint'($signed(im)) >>> k;
     if (x_wide < 0) begin
       x = 18'(-x_wide);
       y = 18'(-y_wide);
@@ -524,6 +539,8 @@ module ulfe_model #(
   int          config_at_last;
   int          skip_deferrals;
   int          wrapped_groups;
+  int          half_turn_ct;
+  int          half_turn_cf;
   int          op_ties;
   int          job_peak;
   logic        observe_arrival;
@@ -670,6 +687,8 @@ module ulfe_model #(
     config_at_last    = 0;
     skip_deferrals    = 0;
     wrapped_groups    = 0;
+    half_turn_ct      = 0;
+    half_turn_cf      = 0;
     for (int a = 0; a < 16; a++)
       configures[a] = 0;
     op_ties           = 0;
@@ -1486,6 +1505,10 @@ module ulfe_model #(
                 update_enabled[i]  = group_enabled;
                 update_angle_t[i]  = angle_of(ct_re[39:0], ct_im[39:0]);
                 update_angle_f[i]  = angle_of(cf_re[39:0], cf_im[39:0]);
+                if (half_turn(ct_re[39:0], ct_im[39:0]))
+                  half_turn_ct++;
+                if (half_turn(cf_re[39:0], cf_im[39:0]))
+                  half_turn_cf++;
                 break;
               end
           end

@@ -320,6 +320,7 @@ module ulfe_tb;
   real         channel_step      [0:15];
   real         channel_slope     [0:15];
   real         channel_amplitude [0:15];
+  logic        channel_alternate [0:15];
   int          groups_sent       [0:15];
 
   task automatic host_defaults();
@@ -333,6 +334,7 @@ module ulfe_tb;
       channel_step[a]      = 0.02 + 0.01 * a;
       channel_slope[a]     = 0.004 * (a % 5);
       channel_amplitude[a] = 6000.0 + 500.0 * a;
+      channel_alternate[a] = 1'b0;
       groups_sent[a]       = 0;
     end
   endtask
@@ -753,6 +755,14 @@ module ulfe_tb;
         // the estimate saturates only from -32768 inputs
         for (int i = 0; i < 4; i++)
           word[i*16 +: 16] = (random(RNG_PILOT) % 3 == 0) ? 16'h7fff : 16'h8000;
+      end else if (channel_alternate[a]) begin
+        // Each pilot is the exact negative of its neighbour and of itself a symbol earlier, so
+        // Ct and Cf have a negative real part and an imaginary part of zero. $rtoi truncates
+        // towards zero, so a negated amplitude negates every part exactly.
+        real amplitude;
+        amplitude = ((groups_sent[a] + pilot_index) % 2 == 0) ? channel_amplitude[a] : -channel_amplitude[a];
+        word = {scrambled_antenna(amplitude * 0.8, channel_phase[a] + 1.0, s0, s1),
+                scrambled_antenna(amplitude, channel_phase[a], s0, s1)};
       end else begin
         real angle;
         angle = channel_phase[a] + channel_step[a] * groups_sent[a] + channel_slope[a] * pilot_index;
@@ -1158,6 +1168,8 @@ module ulfe_tb;
              model.offset_moved, model.offset_held, model.offset_high, model.job_peak);
     $display("model: %0d groups current again after an epoch wrap; bench: %0d windows requested in the slot after a skip",
              model.wrapped_groups, fresh_after_skip);
+    $display("model: %0d updates with Ct and %0d with Cf on the negative real axis",
+             model.half_turn_ct, model.half_turn_cf);
     $display("events: cut %0d skipped %0d gap %0d readout_cut %0d pilot_error %0d start_overflow %0d queue_overflow %0d",
              model.event_count[0], model.event_count[1], model.event_count[2], model.event_count[3],
              model.event_count[4], model.event_count[5], model.event_count[6]);
@@ -2166,6 +2178,67 @@ module ulfe_tb;
   endtask
 
   // ==========================================================================
+  // Correlations on the negative real axis
+  // ==========================================================================
+
+  // Both angles start from a half turn with y = 0 and come to 0x7ffd, just short of it. A
+  // first step taken the other way ends at 0x8003, which flips the sign of both loop errors.
+  localparam logic [31:0] HALF_TURN_ERROR = 32'h7ffd << 7;
+
+  task automatic run_half_turn();
+    int          aircraft [0:1];
+    int          ct_before;
+    int          cf_before;
+    int          replies;
+    int          groups;
+    int          errors;
+    logic [31:0] freq;
+    limit_cycles = core_cycle + 60000;
+    symbol_length = 200;
+    fft_ready_percent = 100;
+    est_ready_percent = 100;
+    reply_ready_percent = 100;
+    send_resync();
+    // full gain on both loops, so that every bit of both angles reaches freq_ref and the offset
+    aircraft[0] = 3;
+    aircraft[1] = 10;
+    channel_amplitude[aircraft[1]] = 9000.0;
+    foreach (aircraft[i]) begin
+      channel_alternate[aircraft[i]] = 1'b1;
+      send_configure(aircraft[i], 1'b1, 0, random(RNG_DIRECTOR), 32'(random_range(RNG_DIRECTOR, -300000, 300000)),
+                     32'h0, 15'(random(RNG_DIRECTOR)), 16'h0000);
+    end
+    active_count = 2;
+    ct_before = model.half_turn_ct;
+    cf_before = model.half_turn_cf;
+    start_samples();
+    // The first group has no Ct. From the second on, group n leaves f_integ at n - 1 errors and
+    // freq_ref moved by n. The timing error holds the offset at 0.
+    for (int round = 0; round < 8; round++) begin
+      int a;
+      a = aircraft[round % 2];
+      groups = groups_sent[a];
+      while (groups_sent[a] == groups)
+        @(negedge clk_core);
+      wait_cycles(40);
+      replies = track_replies;
+      send_read_track(a);
+      while (track_replies == replies)
+        @(negedge clk_core);
+      groups = groups_sent[a];
+      freq   = track_reply[2];
+      $display("half_turn: aircraft %0d after %0d groups, offset %0d, freq_ref %h (configured %h)",
+               a, groups, track_reply[1], freq, host_freq[a]);
+      check(track_reply[1] == 32'd0, $sformatf("aircraft %0d held at offset 0 by the timing loop", a));
+      errors = (groups > 1) ? groups : 0;
+      check(freq - host_freq[a] == 32'(errors) * HALF_TURN_ERROR,
+            $sformatf("aircraft %0d freq_ref moved by %0d Ct errors of 0x7ffd", a, errors));
+    end
+    check(model.half_turn_ct - ct_before >= 6, "Ct on the negative real axis");
+    check(model.half_turn_cf - cf_before >= 8, "Cf on the negative real axis");
+  endtask
+
+  // ==========================================================================
   // Stages
   // ==========================================================================
 
@@ -2193,6 +2266,7 @@ module ulfe_tb;
       "random":       run_random();
       "after_skip":   run_after_skip();
       "epoch_wrap":   run_epoch_wrap();
+      "half_turn":    run_half_turn();
       default: begin
         $display("unknown test %s", name);
         checks_failed++;
