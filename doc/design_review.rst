@@ -309,3 +309,72 @@ refer to the interface specification unless the block specification is named.
        core width, ``clk_sample`` has its own trunk down the east column,
        and every north pin lies above the east column.
      - runs place-3 and route-2
+   * - **Clock structure.** One balanced tree hung from the trunk's end with
+       1,376 sinks on its root net, and clock gates stayed where placement
+       left them, so gates were clocked up to 2 ns ahead of their registers,
+       59 register pins saw up to 858 ps of slew and the worst hold path
+       (``u_scheduler.sample_count`` to ``u_symbol_buffer.pending_addr``)
+       missed by 1.0 ns at slow (runs cts-2, signoff-2).
+     - high
+     - Each gate moves to the centre of its registers and a gate whose
+       registers spread over 400 um is copied, registers left on branch nets
+       get leaf buffers, and the banks have an advanced branch. The budget is
+       derived in block specification 8.2 and held by the project's clock
+       check (``make check_clocks``). The gate lead fell to 0.83 ns and the
+       slew at slow to 269 ps with placement parasitics (run cts-4).
+     - runs cts-3, cts-4, route-5; ``make check_clocks``
+   * - **Detailed routing started with overflow.** Runs route-1 and route-2
+       took 161 and 132 overflowing edges into the detailed router, at the
+       east ends of banks 2 and 3 and of the mux band, and it ended with
+       shorts there.
+     - high
+     - The cause was repair buffers on the banks' nets, legalized across a
+       macro from their pins, and then cells in the rows left inside the
+       channels. The bank input drivers stay in the mux band, the read data
+       keep no buffer, the channels are blocked and Metal5 is closed one
+       routing cell inside each bank. Global routing then ends without
+       overflow (run route-5), and detailed routing starts only then.
+     - runs route-3, route-4, route-5
+   * - **Outer banks' read data (R1).** Only 4 of bank 0's and 13 of bank
+       3's 64 ``A_DOUT`` nets used TopMetal1, and bank 3 ``A_DOUT[24]``
+       drove 356.8 fF against the macro's 64 fF (run signoff-2).
+     - high
+     - The read data nets keep no buffer and end in the mux band, and the
+       global router has no Metal5 over the banks. The guides still take
+       20 and 22 of the 64 nets over TopMetal1 in run route-5, the others
+       up the core's west margin or round the east end. Not met.
+     - runs route-3, route-5 (``grt: bank N read data`` lines)
+   * - **Repair limited by run time.** Setup repair after the tree covered
+       only the worst 20% of failing endpoints, and none ran after global
+       route, since passes took over 20 minutes.
+     - medium
+     - Repair after the tree keeps its 20% bound and reports its run time
+       (577 s of setup repair in run cts-4). The routed repair stage repairs
+       design, setup and hold on extracted parasitics, with the same bound,
+       and its log gives the time of each step.
+     - runs cts-4, route-5
+   * - **Logic depth.** The worst placed path had 8.43 ns of logic
+       (``u_track_unit.run_aircraft[1]`` to ``offsets[109]``, run place-3),
+       and the correlator's multiplier was the worst routed path.
+     - medium
+     - The track unit, correlator, derotator lane, scheduler and pilot
+       estimator were re-timed (9035865). Placed timing went from -0.387 to
+       -0.087 ns (run place-4); the scheduler's sort and snap paths stay the
+       deepest (about 9.5 ns of logic at global route).
+     - runs function-4, function-5, place-4
+   * - **Shorts to straps.** The router's shorts and the DRC markers sat where
+       signal wires met the straps in channel B, around the estimate stores
+       and over banks 0 and 1.
+     - medium
+     - The macro grid's Metal5 straps stay within the macros (x 14.3 to
+       792.4 um over banks of 10.1 to 794.6 um). The shorts followed the
+       overflow and the detours over the macros' east ends, whose causes are
+       removed above. DRC and LVS found no other marker (run signoff-3).
+     - runs signoff-3, route-5
+   * - **Tied macro inputs.** The worst antenna nets were tied BIST inputs of
+       bank 3, whose tie cells placement had put across bank 2 and bank 3.
+     - low
+     - Each macro's tied inputs share one tie cell for every 16 neighbouring
+       pins, placed beside them, at the east end of the channel for banks 0
+       and 3.
+     - run route-5 (antenna check)
