@@ -355,14 +355,16 @@ File                     Content
 
 Each timing model is written in an OpenROAD session with only its own corner
 loaded, from the parasitics that the same session extracts with the kit's
-OpenRCX rules of that corner. The following table gives the conditions.
+OpenRCX pattern rules (``IHP_rcx_patterns.rules``), which are nominal. Slow
+and fast scale every capacitance by 1.12 and 0.88. The following table gives
+the conditions.
 
 ======== ================ ================== ===================== =============================
-Corner   Cells            SRAM macros        Extraction rules      Files
+Corner   Cells            SRAM macros        Capacitance scale     Files
 ======== ================ ================== ===================== =============================
-slow     1.08 V, 125 C    1.08 V, 125 C      ``ihp-sg13g2.max``    ``ulfe_slow.lib``, ``.spef``
-typical  1.20 V, 25 C     1.20 V, 25 C       ``ihp-sg13g2.nom``    ``ulfe_typ.lib``, ``.spef``
-fast     1.32 V, -40 C    1.32 V, -55 C      ``ihp-sg13g2.min``    ``ulfe_fast.lib``, ``.spef``
+slow     1.08 V, 125 C    1.08 V, 125 C      1.12                  ``ulfe_slow.lib``, ``.spef``
+typical  1.20 V, 25 C     1.20 V, 25 C       1.00                  ``ulfe_typ.lib``, ``.spef``
+fast     1.32 V, -40 C    1.32 V, -55 C      0.88                  ``ulfe_fast.lib``, ``.spef``
 ======== ================ ================== ===================== =============================
 
 The models are read as follows.
@@ -494,17 +496,13 @@ its targets. The following items are open.
   budget allows (run views-1).
 * Route-2 carries 84 router violations and 17 antenna nets, and DRC and LVS
   were not run on it.
-* The views' parasitics come from the kit's OpenRCX rules for each corner
-  (``ihp-sg13g2.max``, ``.nom`` and ``.min``), which the flow's routed repair
-  uses too. The sign-off command extracts once with the kit's
-  ``IHP_rcx_patterns.rules`` and scales the corners from it. On route-2 the
-  total net capacitance is 2,947.5 pF with the slow rules (run views-1)
-  against 933.0 pF in the sign-off's extraction (run signoff-2). The ground
-  capacitance is nearly the same (532.9 against 530.9 pF), while the coupling
-  capacitance is six times as large (2,414.7 against 402.0 pF). The mean
-  ``clk_core`` arrival at slow is 5.396 ns against 3.961 ns. The models are therefore slower than the layout that the sign-off
-  times. The cause of the difference between the rule files has not been
-  found.
+* The views of run views-1 took their parasitics from the kit's
+  magic-derived OpenRCX rules (``ihp-sg13g2.max``, ``.nom`` and ``.min``),
+  which gave 2,947.5 pF of net capacitance at slow on route-2 against
+  933.0 pF with the pattern rules (run signoff-2), six times the coupling
+  capacitance, and a mean ``clk_core`` arrival of 5.396 against 3.961 ns.
+  The views and the routed repair now use the pattern rules, as the sign-off
+  command does. No views were written with them yet.
 * Only mode ``func`` has a timing model. Shift timing at the ports rests on
   ``ulfe_shift.sdc``.
 * Each timing session reports 345 drivers without parasitics. They are the
