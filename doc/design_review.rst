@@ -378,3 +378,12 @@ refer to the interface specification unless the block specification is named.
        pins, placed beside them, at the east end of the channel for banks 0
        and 3.
      - run route-5 (antenna check)
+   * - **Pending command lost.** A pending command that must wait again can
+       fall due up to 8 cycles after it arrived, against a command spacing
+       of 6. A new command that arrives in that cycle is dropped when it
+       needs no wait, and replaces the pending command, which is lost, when
+       it must wait too (found by reasoning on the scheduler, not seen in the
+       bench).
+     - medium
+     - Open. Neither the model's agreement nor a bench run covers the case.
+     - none yet

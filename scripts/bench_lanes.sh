@@ -84,6 +84,13 @@ top=$(read_design bench_top) || fail "design.json has no bench top"
 plusargs=$(read_design plusargs) || fail "design.json has no bench plusargs"
 period=$(read_design period) || fail "design.json has no clock period"
 budget=$(read_design seconds) || fail "design.json has no bench seconds"
+
+# The bench's budget is for the one-lane build, whose runs gate-level
+# simulation and mutants repeat. The two-lane build simulates a second lane
+# over the same cycles and is run here alone, so it gets half as much again.
+if [ "$lanes" != 1 ]; then
+  budget=$(python3 -c "import sys; print(1.5 * float(sys.argv[1]))" "$budget")
+fi
 mapfile -t rtl_files <<< "$rtl"
 mapfile -t bench_files <<< "$bench"
 mapfile -t runs <<< "$plusargs"

@@ -13,21 +13,21 @@ alternates the antennas (a second lane is a build option), and sends the window
 to the FFT. Returning pilot bins give least-squares channel
 estimates for the equalizer and the correlations that drive a frequency loop
 and a timing loop for each aircraft. The block is one flat level with seven
-SRAM macros and 62,832 synthesized cells.
+SRAM macros and 63,905 synthesized cells (re-timed RTL of 9035865).
 
-<img src="runs/route-2.png" alt="routed one-lane ulfe, run route-2" width="180">
+<img src="runs/route-5.png" alt="routed one-lane ulfe, run route-5" width="180">
 
-The block is **not signed off**. The one-lane build (`LANES` = 1, the
-default since e3fb466) is the one laid out: it has been synthesized, placed,
-given its clock trees, routed and streamed to GDS at full size on the
-reworked floorplan (runs synth-2, place-3, cts-2 and route-2), with 84 router
-violations left. Placed setup is
-within 5% of the period, but setup after the tree and after routing still
-misses, and no complete sign-off run was made on this build (the partial run
-signoff-2 left out DRC, LVS and the function groups). The last
-complete sign-off run (signoff-1) was on the older two-lane layout and lists
-its misses in `signoff/pending`. The RTL is frozen at e3fb466
-([runs/](runs/README.rst), section 2): die 1,145.76 x 3,402.00 um.
+The block is **not signed off**. The one-lane build (`LANES` = 1) is the one
+laid out. After the re-timing of its five deepest units (9035865) it places
+within 5% of the period (-0.102 ns, run route-5), its clock tree keeps each
+clock gate beside its registers and clocks the symbol buffer's banks from an
+advanced branch, and global routing ends without overflow (run route-5), so
+detailed routing ran on it. The RTL freeze moves to 9035865 and the die stays
+at the frozen 1,145.76 x 3,402.00 um from the next build on; route-5 itself
+was floorplanned from the cell area and came out at 1,148.64 x 3,409.56 um.
+The last complete sign-off run (signoff-3, on route-2 of the previous RTL)
+found DRC and LVS errors only at the router's shorts against the straps, and
+its misses stand in `signoff/pending`.
 
 ## Targets and results
 
