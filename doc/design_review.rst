@@ -385,5 +385,6 @@ refer to the interface specification unless the block specification is named.
        it must wait too (found by reasoning on the scheduler, not seen in the
        bench).
      - medium
-     - Open. Neither the model's agreement nor a bench run covers the case.
+     - Open. No bench run reaches the case, and whether the model loses
+       the command the same way was not checked.
      - none yet
