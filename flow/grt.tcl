@@ -39,6 +39,17 @@ foreach macro [$block getInsts] {
   set_global_routing_region_adjustment [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units) + $inset}] \
     [expr {[$box xMax] / double($units) - $inset}] [expr {[$box yMax] / double($units) - $inset}]] -layer Metal5 -adjustment 1.0
   puts "grt: Metal5 closed over [$macro getName]"
+
+  # The die's margin west of a bank is no way round it either: the global
+  # router sent read data up the 10 um margin, where the detailed router
+  # left most of its violations (run route-5). A region adjustment there
+  # changed nothing, so the margin beside each bank gets routing
+  # obstructions below TopMetal1.
+  if {[$box xMin] < [[$block getCoreArea] xMin] + $units} {
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 [$box yMin] [$box xMin] [$box yMax]
+    }
+  }
 }
 
 # The tree builder gives clock nets double spacing. In the crowded ingress
