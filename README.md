@@ -37,36 +37,37 @@ figure, with the run and commit that made it. Runs are described in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | function-2 (`signoff run --only lock,design,bench,coverage,mutants`), e3fb466 |
-| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | function-2, e3fb466 |
-| Bench against the reference model | 12 runs pass | 12 of 12 pass at one lane (sign-off bench) and at two lanes (`make bench-lanes2`) | function-2 and `scripts/bench_lanes.sh 2`, e3fb466 |
-| Coverage, lines and branches | 90% | pass (3 of 3) | function-3, bench of 9219c86 |
-| Mutants caught, all and control | 85%, 70% | 26 of 30 (86.7%), 20 of 20 | function-3 (runs/function-2.rst, section 4), bench of 9219c86 |
-| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.387 ns, TNS -57.6 ns (ideal clocks) | place-3, e3fb466 with the flow of 1c5a328 |
-| Bank read path, placed | met | +0.797 ns worst bank (bank 3) | place-3, e3fb466 |
-| Core clock | 115 MHz, setup met at every corner | setup -2.167 ns (func, slow), 1,735 endpoints | signoff-2 (partial run, configuration of 0e9c4d1) on route-2 |
-| Hold, slow and fast corners | met | -1.012 ns (slow) to -0.561 ns (fast) | signoff-2 (configuration of 0e9c4d1) on route-2 |
-| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass on the two-lane design; not run on the one-lane layout | signoff-1 (configuration and RTL of f687f40) on route-1 |
-| Equivalence to synthesis and to the RTL | proved | pass on the two-lane design (187 of 27,963 points on random cycles); not run on the one-lane layout | signoff-1 (configuration and RTL of f687f40) on route-1 |
-| Crossings, structure | listed schemes | pass | signoff-2 (configuration of 0e9c4d1) on route-2 |
-| Clock tree | trunks in the east column, fanout 8 | built; gates still up to about 2 ns ahead of their registers | cts-2, e3fb466 with the flow of 1c5a328 |
-| Scan shift through every chain | all bits | 8 chains, 8,039 flops, every bit matched on route-2's final netlist | own check `scripts/scan_shift.sh --netlist`, e3fb466 with the flow of 9219c86 |
-| Four-state run after reset | no X on control outputs | none on the one-lane RTL and on route-2's final netlist | own checks `make four-state` and `scripts/four_state.sh --netlist`, e3fb466 |
-| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at slow, typical and fast: setup, hold and clock tree arcs within 0.1 ps, clock to output within +64 ps, 372 pins exact; faulty views fail (`make check_views_broken`) | own check `make check_views`, views-1 (flow of d75080e, check of 001ec64) on route-2 |
-| Utilization at the floorplan | 53% | 52.96% (core 1,125.6 x 3,379.3 um) | place-3, e3fb466 |
-| Outline | 3:1 | 3.00:1 (core) | place-3, e3fb466 |
-| Withdrawn 2048x64 macro | none | none (removed from the run-time views) | place-3, e3fb466 |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | signal wires Metal2 to TopMetal1, none on TopMetal2 (`scripts/check_layout.tcl` of 1e448f8, 32 checks pass) | route-2, e3fb466 with the flow of 9219c86 |
-| Routing | no overflow, clean | global overflow on 132 edges; 84 detailed router violations and 17 antenna nets after the antenna round | route-2, e3fb466 with the flow of 9219c86 |
-| Outer banks' read data on TopMetal1 (R1) | every bit | 4 of 64 (bank 0), 13 of 64 (bank 3); not met | route-2, e3fb466 with the flow of 9219c86 |
-| Static IR drop | 2% per rail | 0.06% (VDD), 725 VDD and 700 VSS feed points at a 120 um chip strap pitch | signoff-2 (configuration of 0e9c4d1) on route-2 |
-| Antenna | none | 17 nets (worst ratio 336.5, a tied BIST input of bank 3) | signoff-2 (configuration of 0e9c4d1) on route-2 |
-| LVS | clean | not run on route-2; 4 shorts on the two-lane route-1 | signoff-1 (configuration and RTL of f687f40) on route-1 |
-| DRC | clean | not run on route-2; 534 markers on the two-lane route-1 | signoff-1 (configuration and RTL of f687f40) on route-1 |
-| Power on the bench workload | reported | 34.69 mW (one lane) | signoff-2 (configuration of 0e9c4d1) on route-2 |
-| Cells | 64,000 ceiling | 62,832 synthesized with one lane (72,407 with two) | synth-2, e3fb466 |
-| Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks) | `signoff --early` on place-3's database, configuration of a9db848 |
-| Complete sign-off run | SIGNOFF PASS | none on the one-lane layout; the partial run signoff-2 fails slack, clocks, electrical, antenna and routing (`signoff/pending`) | signoff-2 (configuration of 0e9c4d1) on route-2 |
+| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | function-5, RTL of 9035865 with the bench of a5949e0 |
+| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | function-5, 9035865 |
+| Bench against the reference model | 12 runs pass | 12 of 12 at one lane (sign-off bench, assertions on) and at two lanes (`make bench-lanes2`, 31.3 s of processor time) | function-5 and `scripts/bench_lanes.sh 2`, 9035865 |
+| Coverage, lines and branches | 90% | 99.5% and 99.1% | function-5, 9035865 |
+| Mutants caught, all and control | 85%, 70% | 26 of 30 (86.7%), 20 of 20; one survivor argued equivalent | function-5, 9035865 |
+| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.102 ns, TNS -0.6 ns (ideal clocks) | route-5 (placement), 9035865 with the flow of 0c266af |
+| Bank read path | met | +1.82 ns worst bank after the tree, with the advanced bank branch | route-5 (clock tree), 0c266af |
+| Core clock | 115 MHz, setup met at every corner | -1.474 ns with global-route parasitics before the routed repair; -2.167 ns in the last sign-off run (route-2, older RTL) | route-5 (global route), 0c266af; signoff-3 on route-2 |
+| Hold, slow and fast corners | met | +0.002 ns after the tree (placement parasitics); -1.012 ns (slow) in the last sign-off run | route-5 (clock tree); signoff-3 on route-2 |
+| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | signoff-3 on route-2, e3fb466 |
+| Equivalence to synthesis | proved | pass (6 of 6) | signoff-3 on route-2, e3fb466 |
+| Equivalence to the RTL | proved | not valid in signoff-3 (the RTL changed during the run); passed on the two-lane route-1 | signoff-3, signoff-1 |
+| Crossings, structure | listed schemes | pass | signoff-3 on route-2 |
+| Clock tree | specification 8.2 at slow | insertion 3.51 to 4.07 ns, skew 0.565 ns, gate lead 0.87 ns, bank lead 1.25 to 1.60 ns, slew 516 ps on 27 pins (placement parasitics) | `make check_clocks` on route-5's tree, 0c266af |
+| Scan shift through every chain | all bits | 8 chains, 8,039 flops, every bit matched | own check `scripts/scan_shift.sh` on route-2's netlist (views-1) |
+| Four-state run after reset | no X on control outputs | none on the RTL and on route-2's final netlist | own checks `make four-state`, `scripts/four_state.sh --netlist`, e3fb466 |
+| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass on route-2 (views with the magic-derived extraction rules, since replaced) | own check `make check_views`, views-1 |
+| Utilization at the floorplan | 53% | 52.97% (core 1,128.5 x 3,386.9 um); 53.2% in the frozen die from the next build | route-5, 0c266af |
+| Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,148.64 x 3,409.56 um in route-5 (sized before the die was frozen in the flow) | route-5, 0c266af; `DIE_SIZE` from 2ed4f85 |
+| Withdrawn 2048x64 macro | none | none (removed from the run-time views) | every run |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 on route-2 (32 checks of `scripts/check_layout.tcl` pass) | route-2 |
+| Routing | no overflow, clean | no global overflow; 56 detailed router violations after 21 iterations, before the antenna round | route-5, 0c266af |
+| Outer banks' read data on TopMetal1 (R1) | every bit | 20 and 22 of 64 in the guides of route-5; 42 and 43 of 64 with the margin obstructions of the next commit (global route only) | route-5; trial on route-5's tree |
+| Static IR drop | 2% per rail | 0.06% (VDD) | signoff-3 on route-2 |
+| Antenna | none | 81 nets before route-5's antenna round; 17 in signoff-3 | route-5; signoff-3 |
+| LVS | clean | 3 shorts, all from router shorts | signoff-3 on route-2 |
+| DRC | clean | 9 markers, all at router shorts | signoff-3 on route-2 |
+| Power on the bench workload | reported | 34.69 mW (one lane) | signoff-3 on route-2 |
+| Cells | 64,000 ceiling | 63,905 synthesized (re-timed RTL) | route-4 and route-5 synthesis, 9035865 |
+| Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 3 checks) | `make ci` trial on 985fc54 |
+| Complete sign-off run | SIGNOFF PASS | signoff-3 on route-2: SIGNOFF FAIL (rtl not valid, record), open slack, clocks, electrical, antenna, routing, DRC, LVS | signoff-3 |
 
 ## Tools
 
@@ -87,8 +88,9 @@ platform files in `$FLOW_HOME`, and `jq`.
 | `make route eco finish gds views` | clock tree, global and detailed route, routed repair, final database, GDS and hand-off views (abstract, Liberty and SPEF at three corners, netlists, SDC; doc/integration.rst, section 9) |
 | `make check_layout` | holds the final database to the floorplan and routing targets |
 | `make check_views` | holds the views to the final layout, one corner per session (`check_views_broken` must fail) |
+| `make check_clocks` | holds the clock trees of the final database to the budget of the block specification, section 8.2, one corner and mode per session |
 | `make scan-shift`, `make four-state` | own scan shift and four-state simulations (`scan-shift-broken` and `four-state-broken` must fail) |
-| `make signoff` | rebuilds the block from a clean checkout to GDS and runs the sign-off command and the own checks (outside CI) |
+| `make signoff` | rebuilds the block from a clean checkout to GDS and views, runs the sign-off command and the own checks (floorplan, layout, clocks, views, scan shift, four-state netlist), outside CI |
 
 `build/` is a link to a folder under `/var/cache` on the development machine;
 on a fresh checkout `make` creates it as a plain folder.
@@ -109,38 +111,32 @@ on a fresh checkout `make` creates it as a plain folder.
 
 ## Open items
 
-- The block is not signed off. The partial run signoff-2 on the one-lane
-  layout (no DRC, LVS or function groups) fails slack (setup -2.167 ns, hold
-  -1.012 to -0.561 ns), clocks (858 ps slew on 59 pins), electrical (85 slew
-  and 51 capacitance pins), antenna (17 nets) and routing (38 markers, 11
-  shorts to the straps); each stands in `signoff/pending` with its figure.
-  DRC and LVS figures are still those of the two-lane signoff-1.
-- No setup or hold repair ran after global route: with global-route
-  parasitics each pass ran over 20 minutes and was stopped. The routed
-  repair stage (`flow/eco.tcl`) is meant for them, but on route-2 it ran
-  with no repair listed, so its repairs are not exercised end to end.
-- R1 is not met: only 4 and 13 of the outer banks' 64 read data nets use
-  TopMetal1 (48 and 31 in route-1), and route-2 leaves 84 router violations
-  in channel B and around the estimate stores (runs/route-2.rst).
-- Global routing overflows on 132 edges at the east end of banks 2 and 3
-  and of the mux band.
-- Clock gates still arrive up to about 2 ns ahead of their registers
-  (runs/cts-2.rst). Gate splitting with buffered enables and placement that
-  keeps a gate's registers together are the next steps.
-- Four mutants survive within the bars (26 of 30 caught at one lane after
-  two one-lane bench stages were added, runs/function-2.rst); the argument
-  for each is in runs/function-1.rst, none is proved.
-- Review rows that stay open: a window after a skipped window, the epoch
-  wrap (doc/design_review.rst).
-- `LANES` = 2 is verified by the bench only (`make bench-lanes2`, 32.5 s of
-  run time against the script's 40 s budget), not laid out. The scheduler's
-  equivalence between the old and new two-lane RTL rests on simulation.
-- The hand-off views take their parasitics from the kit's OpenRCX rules of
-  each corner, the sign-off command from `IHP_rcx_patterns.rules`. On
-  route-2 the views' slow SPEF holds six times the sign-off's coupling
-  capacitance, and the mean `clk_core` arrival at slow is 5.40 ns against
-  3.96 ns (runs/views-1.rst). The cause is not known.
-- Not run yet: `make ci` end to end on the final commit (its parts ran
-  separately), `make signoff` from a clean checkout and a complete sign-off
-  run. `check_layout`, `check_views`, scan shift and the four-state run of
-  the one-lane final netlist pass.
+- The block is not signed off. The last complete sign-off run (signoff-3)
+  is on route-2, whose RTL is older; each of its misses stands in
+  `signoff/pending` with its figure.
+- Route-5 is the first layout of the re-timed RTL and the reworked clock
+  tree and bank routing. Its global route has no overflow; detailed routing
+  ended with 56 violations, mostly on Metal4 and Metal5 beside the west end
+  of bank 1, where the global router had sent read data up the die's margin.
+  The margin is closed by obstructions from the next commit on.
+- R1 is not met: in route-5's guides 20 and 22 of the outer banks' 64 read
+  data nets cross on TopMetal1 (42 and 43 with the margin closed).
+- Setup still misses with global-route parasitics (-1.474 ns, route-5); the
+  scheduler's sort and snap paths and the enables of its clock gates are the
+  deepest. A second re-timing pass (run retime-2) took the cells over the
+  64,000 ceiling and was not merged. Synthesis maps for area (no delay target
+  in the ABC script).
+- The clock tree misses its own budget at slow with placement parasitics:
+  global skew 0.565 ns against 0.45 ns, insertion up to 4.07 ns against
+  4.0 ns, 27 tree pins over 230 ps (route-5).
+- Route-5 was floorplanned from its cell area before the die was frozen, so
+  its die (1,148.64 x 3,409.56 um) is 0.5% over the frozen area. The flow
+  now fixes the die (`DIE_SIZE`).
+- The hand-off views were last built on route-2 with the magic-derived
+  extraction rules, which the flow no longer uses.
+- Four mutants survive within the bars (26 of 30); one is equivalent, the
+  other three are argued in runs/function-1.rst.
+- Review rows without a test: a pending command lost behind a new one
+  (found by reasoning, doc/design_review.rst).
+- `LANES` = 2 is verified by the bench only, not laid out.
+- Not run: `make signoff` from a clean checkout.
