@@ -45,6 +45,10 @@ cts-4       9035865   clock tree -0.272    -13.6     +0.024    -        -     - 
 route-4     9035865   global rt. -1.649    -424.5    -0.478    249      -     -            `route-4 <route-4.rst>`_
 function-5  a5949e0   RTL bench  -         -         -         -        -     -            `function-5 <function-5.rst>`_
 retime-2    9035865   placement  -         -         -         -        -     67,767 [4]   `retime-2 <retime-2.rst>`_
+place-5     9035865   placement  -0.102    -0.6      -0.428    -        -     63,905       `route-5 <route-5.rst>`_
+cts-5       9035865   clock tree -0.382    -6.3      +0.002    -        -     -            `route-5 <route-5.rst>`_
+grt-5       9035865   global rt. -1.474    -327.2    -0.151    0        -     -            `route-5 <route-5.rst>`_
+route-5     9035865   route      -         -         -         0        56    -            `route-5 <route-5.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
@@ -59,6 +63,11 @@ repair, finish and GDS stages of 9219c86.
 
 [4] Two branches on top of 9035865, not merged (67,767 and 67,022 cells).
 
+Runs place-4 to route-5 used the re-timed RTL of 9035865: route-4 the flow
+of eced1fd, route-5 that of 0c266af. Their die was sized from the cell area
+(1,148.64 x 3,409.56 um); the flow fixes it at the frozen outline from
+2ed4f85 on.
+
 The route-2 slack is read with global-route parasitics before detailed
 routing, as for route-1.
 
@@ -72,9 +81,12 @@ with it.
 
 The RTL was first frozen at commit 18d65b2, the two-lane RTL of runs place-2,
 cts-1, route-1 and signoff-1. The one-lane build of e3fb466 (run synth-2)
-changed it for the cell ceiling, and the freeze moves to e3fb466, the RTL of
-runs place-3 and later. From here an RTL change needs a reason from a report,
-a review or a failing test, given in its commit message.
+changed it for the cell ceiling, and the freeze moved to e3fb466, the RTL of
+runs place-3 to route-3. The re-timing of the five deepest units (9035865),
+for the logic depth that run place-3 reported, moves it to 9035865, the RTL
+of runs place-4 and later; the outline stays that of e3fb466. From here an
+RTL change needs a reason from a report, a review or a failing test, given
+in its commit message.
 
 The following table gives the outline that 53% utilization at the floorplan
 gives with each frozen RTL.
