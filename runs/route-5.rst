@@ -71,3 +71,31 @@ cut spacing, and most lay on Metal4 and Metal5 at x 0 to 200 um, y 2,900 to
 3,100 um: the west end of bank 1, where the read data of bank 0 came down from
 the margin. The check found 81 antenna nets, and the stage's antenna round
 followed.
+
+4 Antenna round and final database
+==================================
+
+The antenna round put diodes on the 81 nets and routed again, another 21
+iterations in 55 minutes, ending with 140 violations and 6 antenna nets.
+
+.. code-block:: text
+
+   2037 1033 1058 741 717 630 587 539 520 516 490
+   444 407 336 312 241 216 386 268 255 140
+
+Of the 140, 104 are shorts, 27 metal spacing and 9 cut spacing, again mostly
+on Metal4 and Metal5 at x 100 to 200 um, y 2,900 to 3,000 um (the west end of
+bank 1) and at y 2,500 um (channel B). The routed read data of the outer
+banks use TopMetal1 in 43 (bank 0) and 31 (bank 3) of 64 nets
+(``reports/5_route_bank_layers.rpt``).
+
+The routed database went on two ways: through the routed repair stage with
+its repairs (this build folder), and through a copy with ``ECO_REPAIR`` empty
+to ``finish`` and ``gds``, on which the complete sign-off run signoff-4 was
+started at once.
+
+.. image:: route-5.png
+   :width: 180
+
+The picture is written by ``scripts/layout_picture.py`` from the final DEF of
+the copy without repairs.
