@@ -58,8 +58,8 @@ figure, with the run and commit that made it. Runs are described in
 | Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,148.64 x 3,409.56 um in route-5 (sized before the die was frozen in the flow) | route-5, 0c266af; `DIE_SIZE` from 2ed4f85 |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | every run |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 on route-2 (32 checks of `scripts/check_layout.tcl` pass) | route-2 |
-| Routing | no overflow, clean | no global overflow; 56 detailed router violations after 21 iterations, before the antenna round | route-5, 0c266af |
-| Outer banks' read data on TopMetal1 (R1) | every bit | 20 and 22 of 64 in the guides of route-5; 42 and 43 of 64 with the margin obstructions of the next commit (global route only) | route-5; trial on route-5's tree |
+| Routing | no overflow, clean | no global overflow; 140 detailed router violations and 6 antenna nets after the antenna round (56 before it) | route-5, 0c266af |
+| Outer banks' read data on TopMetal1 (R1) | every bit | 43 and 31 of 64 routed (20 and 22 in the guides); 42 and 43 of 64 in the guides with the margin obstructions of the next commit | route-5; trial on route-5's tree |
 | Static IR drop | 2% per rail | 0.06% (VDD) | signoff-3 on route-2 |
 | Antenna | none | 81 nets before route-5's antenna round; 17 in signoff-3 | route-5; signoff-3 |
 | LVS | clean | 3 shorts, all from router shorts | signoff-3 on route-2 |
@@ -116,11 +116,12 @@ on a fresh checkout `make` creates it as a plain folder.
   `signoff/pending` with its figure.
 - Route-5 is the first layout of the re-timed RTL and the reworked clock
   tree and bank routing. Its global route has no overflow; detailed routing
-  ended with 56 violations, mostly on Metal4 and Metal5 beside the west end
-  of bank 1, where the global router had sent read data up the die's margin.
+  ended with 140 violations after the antenna round, mostly on Metal4 and
+  Metal5 beside the west end of bank 1, where the global router had sent
+  read data up the die's margin.
   The margin is closed by obstructions from the next commit on.
-- R1 is not met: in route-5's guides 20 and 22 of the outer banks' 64 read
-  data nets cross on TopMetal1 (42 and 43 with the margin closed).
+- R1 is not met: in route-5, 43 and 31 of the outer banks' 64 read data
+  nets are routed on TopMetal1 (42 and 43 in the guides with the margin closed).
 - Setup still misses with global-route parasitics (-1.474 ns, route-5); the
   scheduler's sort and snap paths and the enables of its clock gates are the
   deepest. A second re-timing pass (run retime-2) took the cells over the
