@@ -49,6 +49,7 @@ place-5     9035865   placement  -0.102    -0.6      -0.428    -        -     63
 cts-5       9035865   clock tree -0.382    -6.3      +0.002    -        -     -            `route-5 <route-5.rst>`_
 grt-5       9035865   global rt. -1.474    -327.2    -0.151    0        -     -            `route-5 <route-5.rst>`_
 route-5     9035865   route      -         -         -         0        140   -            `route-5 <route-5.rst>`_
+grt-6       9035865   global rt. -1.400    -644.4    -0.032    0        -     -            `route-6 <route-6.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
