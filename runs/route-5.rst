@@ -99,3 +99,25 @@ started at once.
 
 The picture is written by ``scripts/layout_picture.py`` from the final DEF of
 the copy without repairs.
+
+5 Routed repair
+===============
+
+``make gds THREADS=4`` then ran the routed repair stage on route-5's database
+with ``ECO_REPAIR`` = design, setup and hold, extracting each corner with the
+kit's pattern rules (x1.12 at slow, x0.88 at fast). The following table gives
+its figures, read from the stage's log.
+
+=================================== ==============
+Figure                              route-5 repair
+=================================== ==============
+Setup / hold WNS before repair      -1.615 / -0.091 ns (extracted)
+Setup TNS before repair             -244.4 ns
+Run time of the repairs             38 s design, 774 s setup, 39 s hold
+Nets rerouted                       802
+Router violations                   12 after 19 iterations, 22 after the
+                                    antenna round (2 antenna nets left)
+=================================== ==============
+
+The router's own violations fell from 140 to 22, since the incremental route
+also worked on the old violations. The result was judged in run signoff-5.
