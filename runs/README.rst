@@ -51,6 +51,7 @@ grt-5       9035865   global rt. -1.474    -327.2    -0.151    0        -     - 
 route-5     9035865   route      -         -         -         0        140   -            `route-5 <route-5.rst>`_
 grt-6       9035865   global rt. -1.400    -644.4    -0.032    0        -     -            `route-6 <route-6.rst>`_
 signoff-4   route-5   sign-off   -1.603    -253.2    -0.091    -        18 [3] 63,898       `signoff-4 <signoff-4.rst>`_
+signoff-5   route-5 r sign-off   -1.887    -54.8     met       -        -     -            `signoff-5 <signoff-5.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ===== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
@@ -64,6 +65,8 @@ repair, finish and GDS stages of 9219c86.
 [3] DRC markers of the sign-off command's rule deck. LVS found 3 shorts.
 
 [4] Two branches on top of 9035865, not merged (67,767 and 67,022 cells).
+
+``route-5 r`` is route-5 after its routed repair stage.
 
 Runs place-4 to route-5 used the re-timed RTL of 9035865: route-4 the flow
 of eced1fd, route-5 that of 0c266af. Their die was sized from the cell area

@@ -1,0 +1,54 @@
+.. ============================================================================
+.. signoff-5.rst  Partial sign-off run after the routed repair
+.. ============================================================================
+
+==================================================
+Run signoff-5: partial sign-off after routed repair
+==================================================
+
+1 What was run
+==============
+
+``signoff run signoff/ulfe.toml -D build=<route-5 build folder> -j 14 --only
+slack,electrical,antenna,routing,clocks,equiv`` on the final database and GDS
+of route-5 after its routed repair, from a checkout of its own at the commit
+that records run signoff-4. An ``--only`` run is never a sign-off. DRC and LVS
+were left out for lack of time in the session.
+
+2 Results
+=========
+
+The following table compares the checks with run signoff-4, the same layout
+before the routed repair.
+
+============ ================================ ================================
+Check        signoff-4 (before repair)        signoff-5 (after repair)
+============ ================================ ================================
+slack        setup -1.603 ns, 1,010 endpoints setup -1.887 ns, 393 endpoints,
+             (-253.2 ns); hold -0.091 ns      -54.8 ns in all; hold met at
+             (fast, 21 endpoints)             every corner and mode
+clocks       pass                             pass (16 of 16)
+electrical   2 slew, 85 capacitance, 3        5 slew, 81 capacitance, 3 fanout
+             fanout pins (slow)               pins (slow)
+antenna      6 nets (worst 342.0)             2 nets (worst 318.4)
+equiv        pass                             pass
+============ ================================ ================================
+
+The repair took the setup misses from 1,010 to 393 endpoints and their sum
+from 253.2 to 54.8 ns, and met hold everywhere, but the worst path grew: it
+now runs from ``u_scheduler.sort_select[3]`` to ``u_scheduler.snap_rate[24]``
+(-1.887 ns), the scheduler's sort and snap logic that the second re-timing
+pass could not shorten within the cell ceiling (run retime-2). The setup
+repair covers the worst 20% of failing endpoints (``ECO_REPAIR_TNS``).
+
+The capacitance misses are still the read data of the outer banks that go
+round the banks (bank 0 ``A_DOUT[34]``, 274.5 fF against 64), which the repair
+may not buffer. The slew misses are bank 3's ``A_DIN[39]`` and its
+neighbours (0.95 ns against 0.60 at slow). The fanout misses are three tree
+buffers of copied clock gates driving 16 sinks.
+
+3 Not run
+=========
+
+DRC, LVS and the other groups on the repaired layout. The routing check's
+result is not in this record.
