@@ -19,15 +19,17 @@ SRAM macros and 63,905 synthesized cells (re-timed RTL of 9035865).
 
 The block is **not signed off**. The one-lane build (`LANES` = 1) is the one
 laid out. After the re-timing of its five deepest units (9035865) it places
-within 5% of the period (-0.102 ns, run route-5), its clock tree keeps each
-clock gate beside its registers and clocks the symbol buffer's banks from an
-advanced branch, and global routing ends without overflow (run route-5), so
-detailed routing ran on it. The RTL freeze moves to 9035865 and the die stays
-at the frozen 1,145.76 x 3,402.00 um from the next build on; route-5 itself
-was floorplanned from the cell area and came out at 1,148.64 x 3,409.56 um.
-The last complete sign-off run (signoff-3, on route-2 of the previous RTL)
-found DRC and LVS errors only at the router's shorts against the straps, and
-its misses stand in `signoff/pending`.
+within 5% of the period, its clock tree keeps each clock gate beside its
+registers and clocks the symbol buffer's banks from an advanced branch, and
+global routing ends without overflow (run route-5). The complete sign-off run
+on route-5 (signoff-4) passes the function, logic, clock, IR, power and
+gate-level groups; setup still misses by 1.887 ns after the routed repair
+(signoff-5), in the scheduler's sort and snap logic, and the outer banks' read
+data that go round the banks miss R1 and the macro's 64 fF, with DRC and LVS
+errors only where those nets meet the straps. Route-5's die was sized before
+the flow froze it, and misses the area goal by 0.5%. Every miss stands in
+`signoff/pending`. The RTL is frozen at 9035865 and the die at 1,145.76 x
+3,402.00 um ([runs/](runs/README.rst), section 2).
 
 ## Targets and results
 
@@ -44,13 +46,13 @@ figure, with the run and commit that made it. Runs are described in
 | Mutants caught, all and control | 85%, 70% | 26 of 30 (86.7%), 20 of 20; one survivor argued equivalent | function-5, 9035865 |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.102 ns, TNS -0.6 ns (ideal clocks) | route-5 (placement), 9035865 with the flow of 0c266af |
 | Bank read path | met | +1.82 ns worst bank after the tree, with the advanced bank branch | route-5 (clock tree), 0c266af |
-| Core clock | 115 MHz, setup met at every corner | -1.474 ns with global-route parasitics before the routed repair; -2.167 ns in the last sign-off run (route-2, older RTL) | route-5 (global route), 0c266af; signoff-3 on route-2 |
-| Hold, slow and fast corners | met | +0.002 ns after the tree (placement parasitics); -1.012 ns (slow) in the last sign-off run | route-5 (clock tree); signoff-3 on route-2 |
-| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | signoff-3 on route-2, e3fb466 |
-| Equivalence to synthesis | proved | pass (6 of 6) | signoff-3 on route-2, e3fb466 |
-| Equivalence to the RTL | proved | not valid in signoff-3 (the RTL changed during the run); passed on the two-lane route-1 | signoff-3, signoff-1 |
-| Crossings, structure | listed schemes | pass | signoff-3 on route-2 |
-| Clock tree | specification 8.2 at slow | insertion 3.51 to 4.07 ns, skew 0.565 ns, gate lead 0.87 ns, bank lead 1.25 to 1.60 ns, slew 516 ps on 27 pins (placement parasitics) | `make check_clocks` on route-5's tree, 0c266af |
+| Core clock | 115 MHz, setup met at every corner | -1.887 ns (func, slow), 393 endpoints, after the routed repair; -1.603 ns, 1,010 endpoints before it | signoff-5 and signoff-4 on route-5, 9035865 with the flow of 0c266af |
+| Hold, slow and fast corners | met | met at every corner and mode after the routed repair; -0.091 ns (fast, 21 endpoints) before it | signoff-5 and signoff-4 on route-5 |
+| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | signoff-4 on route-5, 9035865 |
+| Equivalence to synthesis | proved | pass (6 of 6) before and after the routed repair | signoff-4, signoff-5 on route-5 |
+| Equivalence to the RTL | proved | pass (7 of 7; 48 of 26,292 points on random cycles) | signoff-4 on route-5, 9035865 |
+| Crossings, structure | listed schemes | pass | signoff-4 on route-5 |
+| Clock tree | specification 8.2 at slow; sign-off clock slew 150 ps at typical | sign-off clocks check passes (slew and port skew); own check on the tree with placement parasitics: insertion 3.51 to 4.07 ns, skew 0.565 ns, gate lead 0.87 ns, bank lead 1.25 to 1.60 ns, 27 pins over 230 ps | signoff-4, signoff-5; `make check_clocks` on route-5's tree |
 | Scan shift through every chain | all bits | 8 chains, 8,039 flops, every bit matched | own check `scripts/scan_shift.sh` on route-2's netlist (views-1) |
 | Four-state run after reset | no X on control outputs | none on the RTL and on route-2's final netlist | own checks `make four-state`, `scripts/four_state.sh --netlist`, e3fb466 |
 | Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass on route-2 (views with the magic-derived extraction rules, since replaced) | own check `make check_views`, views-1 |
@@ -58,16 +60,16 @@ figure, with the run and commit that made it. Runs are described in
 | Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,148.64 x 3,409.56 um in route-5 (sized before the die was frozen in the flow) | route-5, 0c266af; `DIE_SIZE` from 2ed4f85 |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | every run |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 on route-2 (32 checks of `scripts/check_layout.tcl` pass) | route-2 |
-| Routing | no overflow, clean | no global overflow; 140 detailed router violations and 6 antenna nets after the antenna round (56 before it) | route-5, 0c266af |
+| Routing | no overflow, clean | no global overflow; 140 router violations after the route stage, 22 after the routed repair's incremental route | route-5, 0c266af |
 | Outer banks' read data on TopMetal1 (R1) | every bit | 43 and 31 of 64 routed (20 and 22 in the guides); 42 and 43 of 64 in the guides with the margin obstructions of the next commit | route-5; trial on route-5's tree |
-| Static IR drop | 2% per rail | 0.06% (VDD) | signoff-3 on route-2 |
-| Antenna | none | 81 nets before route-5's antenna round; 17 in signoff-3 | route-5; signoff-3 |
-| LVS | clean | 3 shorts, all from router shorts | signoff-3 on route-2 |
-| DRC | clean | 9 markers, all at router shorts | signoff-3 on route-2 |
-| Power on the bench workload | reported | 34.69 mW (one lane) | signoff-3 on route-2 |
+| Static IR drop | 2% per rail | 0.09% (1.11 mV) | signoff-4 on route-5 |
+| Antenna | none | 2 nets (worst ratio 318.4) after the routed repair; 6 before it | signoff-5, signoff-4 on route-5 |
+| LVS | clean | 2 shorts, both from router shorts (before the routed repair) | signoff-4 on route-5 |
+| DRC | clean | 18 markers (M5.b, TM1.b, V4.b), all at router shorts and spacing markers (before the routed repair) | signoff-4 on route-5 |
+| Power on the bench workload | reported | 34.22 mW (one lane) | signoff-4 on route-5 |
 | Cells | 64,000 ceiling | 63,905 synthesized (re-timed RTL) | route-4 and route-5 synthesis, 9035865 |
 | Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 3 checks) | `make ci` trial on 985fc54 |
-| Complete sign-off run | SIGNOFF PASS | signoff-3 on route-2: SIGNOFF FAIL (rtl not valid, record), open slack, clocks, electrical, antenna, routing, DRC, LVS | signoff-3 |
+| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: die area goal, and two pending rows that no longer fail (clocks, record; removed since); open slack, electrical, antenna, routing, DRC, LVS | signoff-4 on route-5, configuration of c33d30b |
 
 ## Tools
 
@@ -111,30 +113,30 @@ on a fresh checkout `make` creates it as a plain folder.
 
 ## Open items
 
-- The block is not signed off. The last complete sign-off run (signoff-3)
-  is on route-2, whose RTL is older; each of its misses stands in
-  `signoff/pending` with its figure.
-- Route-5 is the first layout of the re-timed RTL and the reworked clock
-  tree and bank routing. Its global route has no overflow; detailed routing
-  ended with 140 violations after the antenna round, mostly on Metal4 and
-  Metal5 beside the west end of bank 1, where the global router had sent
-  read data up the die's margin.
-  The margin is closed by obstructions from the next commit on.
-- R1 is not met: in route-5, 43 and 31 of the outer banks' 64 read data
-  nets are routed on TopMetal1 (42 and 43 in the guides with the margin closed).
-- Setup still misses with global-route parasitics (-1.474 ns, route-5); the
-  scheduler's sort and snap paths and the enables of its clock gates are the
-  deepest. A second re-timing pass (run retime-2) took the cells over the
-  64,000 ceiling and was not merged. Synthesis maps for area (no delay target
-  in the ABC script).
-- The clock tree misses its own budget at slow with placement parasitics:
-  global skew 0.565 ns against 0.45 ns, insertion up to 4.07 ns against
-  4.0 ns, 27 tree pins over 230 ps (route-5).
-- Route-5 was floorplanned from its cell area before the die was frozen, so
-  its die (1,148.64 x 3,409.56 um) is 0.5% over the frozen area. The flow
-  now fixes the die (`DIE_SIZE`).
-- The hand-off views were last built on route-2 with the magic-derived
-  extraction rules, which the flow no longer uses.
+- The block is not signed off. Route-5, the last layout, has setup -1.887 ns
+  after its routed repair (393 endpoints), 81 capacitance, 5 slew and 3
+  fanout pins, 2 antenna nets, 22 router violations, and before the repair 18
+  DRC markers and 2 LVS shorts (runs signoff-4 and signoff-5). Each stands in
+  `signoff/pending`.
+- The scheduler's sort and snap paths and the enables of its lane-state
+  clock gates are the deepest logic (about 9.5 ns). A second re-timing pass
+  (run retime-2) took the cells over the 64,000 ceiling and was not merged.
+  Synthesis maps for area (no delay target in the ABC script).
+- R1 is not met: 43 and 31 of the outer banks' 64 read data nets are routed
+  on TopMetal1 in route-5; the rest go round the banks and load `A_DOUT` with
+  up to 274.5 fF. Obstructions in the die margin (route-6, global route only)
+  take the guides to 42 and 44.
+- The router leaves shorts where read data come down from TopMetal1 beside
+  the straps at x 130 to 170 um (channel B, west end of bank 1).
+- The clock tree misses its own budget at slow with placement parasitics
+  (skew 0.565 against 0.45 ns, insertion up to 4.07 against 4.0 ns, 27 tree
+  pins over 230 ps); `make check_clocks` was not run on route-5's final
+  database, and its pending row still gives route-2's figures.
+- Route-5's die (1,148.64 x 3,409.56 um) is 0.5% over the frozen area; the
+  flow now fixes the die (route-6).
+- The hand-off views were last built on route-2, with extraction rules that
+  the flow no longer uses; views, `check_views`, scan shift and the
+  four-state run were not run on route-5.
 - Four mutants survive within the bars (26 of 30); one is equivalent, the
   other three are argued in runs/function-1.rst.
 - Review rows without a test: a pending command lost behind a new one
