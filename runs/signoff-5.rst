@@ -47,7 +47,21 @@ may not buffer. The slew misses are bank 3's ``A_DIN[39]`` and its
 neighbours (0.95 ns against 0.60 at slow). The fanout misses are three tree
 buffers of copied clock gates driving 16 sinks.
 
-3 Not run
+3 Own clock check
+=================
+
+``scripts/check_clocks.tcl`` ran on the same database in mode ``func`` at the
+three corners, with the SPEF files that this run extracted (the slow file
+without the command's 1.12 capacitance scale). It passes insertion delay
+(3.38 to 3.98 ns at slow), gate lead (0.91 ns) and the bank leads (1.33 to
+1.62 ns), and fails the global skew of ``clk_core`` (0.602 ns against
+0.45 ns at slow) and the slew at tree pins: 37 pins over 230 ps at slow, 34
+over 150 ps at typical and 18 at fast, the worst at the input of a leaf buffer
+(``clkbuf_leaf_38_clk_core_trunk_5_regs``, 474 ps at slow). The sign-off
+command's clocks check, which reads register clock pins, passes. ``clk_sample``
+meets every figure. Mode ``shift`` was not run.
+
+4 Not run
 =========
 
 DRC, LVS and the other groups on the repaired layout. The routing check's
