@@ -52,7 +52,7 @@ figure, with the run and commit that made it. Runs are described in
 | Equivalence to synthesis | proved | pass (6 of 6) before and after the routed repair | signoff-4, signoff-5 on route-5 |
 | Equivalence to the RTL | proved | pass (7 of 7; 48 of 26,292 points on random cycles) | signoff-4 on route-5, 9035865 |
 | Crossings, structure | listed schemes | pass | signoff-4 on route-5 |
-| Clock tree | specification 8.2 at slow; sign-off clock slew 150 ps at typical | sign-off clocks check passes (slew and port skew); own check on the tree with placement parasitics: insertion 3.51 to 4.07 ns, skew 0.565 ns, gate lead 0.87 ns, bank lead 1.25 to 1.60 ns, 27 pins over 230 ps | signoff-4, signoff-5; `make check_clocks` on route-5's tree |
+| Clock tree | specification 8.2 at slow; sign-off clock slew 150 ps at typical | sign-off clocks check passes (slew and port skew); own check: insertion 3.38 to 3.98 ns, gate lead 0.91 ns, bank lead 1.33 to 1.62 ns within budget, skew 0.602 ns and 37 tree pins over 230 ps missed | signoff-4, signoff-5; `scripts/check_clocks.tcl` on route-5 after the routed repair (runs/signoff-5.rst) |
 | Scan shift through every chain | all bits | 8 chains, 8,039 flops, every bit matched | own check `scripts/scan_shift.sh` on route-2's netlist (views-1) |
 | Four-state run after reset | no X on control outputs | none on the RTL and on route-2's final netlist | own checks `make four-state`, `scripts/four_state.sh --netlist`, e3fb466 |
 | Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass on route-2 (views with the magic-derived extraction rules, since replaced) | own check `make check_views`, views-1 |
@@ -128,10 +128,11 @@ on a fresh checkout `make` creates it as a plain folder.
   take the guides to 42 and 44.
 - The router leaves shorts where read data come down from TopMetal1 beside
   the straps at x 130 to 170 um (channel B, west end of bank 1).
-- The clock tree misses its own budget at slow with placement parasitics
-  (skew 0.565 against 0.45 ns, insertion up to 4.07 against 4.0 ns, 27 tree
-  pins over 230 ps); `make check_clocks` was not run on route-5's final
-  database, and its pending row still gives route-2's figures.
+- The clock tree misses its own budget on route-5's final database: global
+  skew 0.602 ns against 0.45 ns at slow, and slew at 37 tree pins over
+  230 ps at slow (34 over 150 ps at typical), the worst at leaf buffer
+  inputs (own clock check with the SPEF of run signoff-5). The sign-off
+  command's clocks check, on register pins, passes.
 - Route-5's die (1,148.64 x 3,409.56 um) is 0.5% over the frozen area; the
   flow now fixes the die (route-6).
 - The hand-off views were last built on route-2, with extraction rules that
