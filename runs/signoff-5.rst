@@ -31,6 +31,7 @@ clocks       pass                             pass (16 of 16)
 electrical   2 slew, 85 capacitance, 3        5 slew, 81 capacitance, 3 fanout
              fanout pins (slow)               pins (slow)
 antenna      6 nets (worst 342.0)             2 nets (worst 318.4)
+routing      29 shorts, 26 spacing markers    5 shorts, 11 rule markers
 equiv        pass                             pass
 ============ ================================ ================================
 
@@ -40,6 +41,10 @@ now runs from ``u_scheduler.sort_select[3]`` to ``u_scheduler.snap_rate[24]``
 (-1.887 ns), the scheduler's sort and snap logic that the second re-timing
 pass could not shorten within the cell ceiling (run retime-2). The setup
 repair covers the worst 20% of failing endpoints (``ECO_REPAIR_TNS``).
+
+The routing check's 5 shorts and 11 markers sit at the same places as
+before, where read data of banks 0 and 3 and one clock delay net come down
+from TopMetal1 beside the straps at x 125 to 165 um.
 
 The capacitance misses are still the read data of the outer banks that go
 round the banks (bank 0 ``A_DOUT[34]``, 274.5 fF against 64), which the repair
@@ -64,5 +69,4 @@ meets every figure. Mode ``shift`` was not run.
 4 Not run
 =========
 
-DRC, LVS and the other groups on the repaired layout. The routing check's
-result is not in this record.
+DRC, LVS and the other groups on the repaired layout.

@@ -115,7 +115,7 @@ on a fresh checkout `make` creates it as a plain folder.
 
 - The block is not signed off. Route-5, the last layout, has setup -1.887 ns
   after its routed repair (393 endpoints), 81 capacitance, 5 slew and 3
-  fanout pins, 2 antenna nets, 22 router violations, and before the repair 18
+  fanout pins, 2 antenna nets, 5 shorts in the routing check, and before the repair 18
   DRC markers and 2 LVS shorts (runs signoff-4 and signoff-5). Each stands in
   `signoff/pending`.
 - The scheduler's sort and snap paths and the enables of its lane-state
