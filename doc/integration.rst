@@ -494,8 +494,12 @@ its targets. The following items are open.
   latest ``pkt_out_`` output at slow arrives 10.337 ns after the clock edge
   at the pin (``pkt_out_data[17]``), about 1.0 ns later than its 4.8 ns
   budget allows (run views-1).
-* Route-2 carries 84 router violations and 17 antenna nets, and DRC and LVS
-  were not run on it.
+* Route-2 carries 84 router violations and 17 antenna nets; run signoff-3
+  found 9 DRC markers and 3 LVS shorts at its router shorts.
+* A later layout of the re-timed RTL (run route-5, die 1,148.64 x
+  3,409.56 um, over the frozen outline of section 2) misses setup by
+  1.887 ns after its routed repair and meets hold (run signoff-5). No views
+  were written for it, so the figures of these notes stay those of route-2.
 * The views of run views-1 took their parasitics from the kit's
   magic-derived OpenRCX rules (``ihp-sg13g2.max``, ``.nom`` and ``.min``),
   which gave 2,947.5 pF of net capacitance at slow on route-2 against
