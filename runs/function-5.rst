@@ -23,7 +23,7 @@ The following table gives each check's verdict.
 =========== ======== =====================================================
 Check       Verdict  Figure
 =========== ======== =====================================================
-lock        N/A      no ``../shared/lock`` beside the working copy
+lock        N/A      no lock file beside the working copy
 design      PASS     14 of 14
 bench       PASS     16 of 16, symbol 6,143 and track 19 cycles (154 s)
 coverage    PASS     99.544% of lines, 99.136% of branches (166 s)
@@ -113,6 +113,6 @@ the design. The command left it undecided within its time limit.
 =========
 
 The lock check had nothing to compare, because the working copy has no
-``../shared/lock`` beside it. Gate-level simulation and the logic, layout,
+lock file beside it. Gate-level simulation and the logic, layout,
 deck, timing and project groups were not run. Mutants and coverage ran at the
 default lane count only.
