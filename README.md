@@ -46,30 +46,30 @@ figure, with the run and commit that made it. Runs are described in
 | Mutants caught, all and control | 85%, 70% | 26 of 30 (86.7%), 20 of 20; one survivor argued equivalent | function-5, 9035865 |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.102 ns, TNS -0.6 ns (ideal clocks) | route-5 (placement), 9035865 with the flow of 0c266af |
 | Bank read path | met | +1.82 ns worst bank after the tree, with the advanced bank branch | route-5 (clock tree), 0c266af |
-| Core clock | 115 MHz, setup met at every corner | -1.887 ns (func, slow), 393 endpoints, after the routed repair; -1.603 ns, 1,010 endpoints before it | signoff-5 and signoff-4 on route-5, 9035865 with the flow of 0c266af |
-| Hold, slow and fast corners | met | met at every corner and mode after the routed repair; -0.091 ns (fast, 21 endpoints) before it | signoff-5 and signoff-4 on route-5 |
-| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | signoff-4 on route-5, 9035865 |
-| Equivalence to synthesis | proved | pass (6 of 6) before and after the routed repair | signoff-4, signoff-5 on route-5 |
-| Equivalence to the RTL | proved | pass (7 of 7; 48 of 26,292 points on random cycles) | signoff-4 on route-5, 9035865 |
-| Crossings, structure | listed schemes | pass | signoff-4 on route-5 |
-| Clock tree | specification 8.2 at slow; sign-off clock slew 150 ps at typical | sign-off clocks check passes (slew and port skew); own check: insertion 3.38 to 3.98 ns, gate lead 0.91 ns, bank lead 1.33 to 1.62 ns within budget, skew 0.602 ns and 37 tree pins over 230 ps missed | signoff-4, signoff-5; `scripts/check_clocks.tcl` on route-5 after the routed repair (runs/signoff-5.rst) |
-| Scan shift through every chain | all bits | 8 chains, 8,039 flops, every bit matched | own check `scripts/scan_shift.sh` on route-2's netlist (views-1) |
-| Four-state run after reset | no X on control outputs | none on the RTL and on route-2's final netlist | own checks `make four-state`, `scripts/four_state.sh --netlist`, e3fb466 |
-| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass on route-2 (views with the magic-derived extraction rules, since replaced) | own check `make check_views`, views-1 |
+| Core clock | 115 MHz, setup met at every corner | -1.887 ns (func, slow), 393 endpoints, after the routed repair; -1.603 ns, 1,010 endpoints before it | signoff-5 (configuration of 2205940) and signoff-4 (configuration of c33d30b) on route-5 (RTL 9035865, flow 0c266af) |
+| Hold, slow and fast corners | met | met at every corner and mode after the routed repair; -0.091 ns (fast, 21 endpoints) before it | signoff-5 (configuration of 2205940) and signoff-4 (configuration of c33d30b) on route-5 (RTL 9035865, flow 0c266af) |
+| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | signoff-4 (configuration of c33d30b) on route-5 (RTL 9035865, flow 0c266af) |
+| Equivalence to synthesis | proved | pass (6 of 6) before and after the routed repair | signoff-4 (configuration of c33d30b) and signoff-5 (configuration of 2205940) on route-5 (RTL 9035865, flow 0c266af) |
+| Equivalence to the RTL | proved | pass (7 of 7; 48 of 26,292 points on random cycles) | signoff-4 (configuration of c33d30b) on route-5 (RTL 9035865, flow 0c266af) |
+| Crossings, structure | listed schemes | pass | signoff-4 (configuration of c33d30b) on route-5 (RTL 9035865, flow 0c266af) |
+| Clock tree | specification 8.2 at slow; sign-off clock slew 150 ps at typical | sign-off clocks check passes (slew and port skew); own check: insertion 3.38 to 3.98 ns, gate lead 0.91 ns, bank lead 1.33 to 1.62 ns within budget, skew 0.602 ns and 37 tree pins over 230 ps missed | signoff-4 (configuration of c33d30b), signoff-5 (configuration of 2205940); `scripts/check_clocks.tcl` of 1118e5b with the budget of dc53dc1 on route-5 (RTL 9035865, flow 0c266af) after the routed repair (runs/signoff-5.rst) |
+| Scan shift through every chain | all bits | 8 chains, 8,039 flops, every bit matched | own check `scripts/scan_shift.sh` on the netlist of views-1 (flow of d75080e) from route-2 (RTL e3fb466, flow of 9219c86) |
+| Four-state run after reset | no X on control outputs | none on the RTL and on route-2's final netlist | own checks `make four-state` and `scripts/four_state.sh --netlist` on route-2's netlist, e3fb466 with the flow of 9219c86; not run on 9035865 |
+| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass on route-2 (views with the magic-derived extraction rules, since replaced) | own check `make check_views` (check of 001ec64) on views-1 (flow of d75080e) from route-2, e3fb466 |
 | Utilization at the floorplan | 53% | 52.97% (core 1,128.5 x 3,386.9 um); 53.2% in the frozen die from the next build | route-5, 0c266af |
 | Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,148.64 x 3,409.56 um in route-5 (sized before the die was frozen in the flow) | route-5, 0c266af; `DIE_SIZE` from 2ed4f85 |
-| Withdrawn 2048x64 macro | none | none (removed from the run-time views) | every run |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 on route-2 (32 checks of `scripts/check_layout.tcl` pass) | route-2 |
+| Withdrawn 2048x64 macro | none | none (removed from the run-time views) | route-5, 9035865 with the flow of 0c266af (the setup stage removes it from the run-time views) |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 on route-2 (32 checks of `scripts/check_layout.tcl` pass) | route-2, e3fb466 with the flow of 9219c86 (`scripts/check_layout.tcl` of 1e448f8); not run on route-5 |
 | Routing | no overflow, clean | no global overflow; 140 router violations after the route stage, 22 after the routed repair's incremental route | route-5, 0c266af |
-| Outer banks' read data on TopMetal1 (R1) | every bit | 43 and 31 of 64 routed (20 and 22 in the guides); 42 and 43 of 64 in the guides with the margin obstructions of the next commit | route-5; trial on route-5's tree |
-| Static IR drop | 2% per rail | 0.09% (1.11 mV) | signoff-4 on route-5 |
-| Antenna | none | 2 nets (worst ratio 318.4) after the routed repair; 6 before it | signoff-5, signoff-4 on route-5 |
-| LVS | clean | 2 shorts, both from router shorts (before the routed repair) | signoff-4 on route-5 |
-| DRC | clean | 18 markers (M5.b, TM1.b, V4.b), all at router shorts and spacing markers (before the routed repair) | signoff-4 on route-5 |
-| Power on the bench workload | reported | 34.22 mW (one lane) | signoff-4 on route-5 |
+| Outer banks' read data on TopMetal1 (R1) | every bit | 43 and 31 of 64 routed (20 and 22 in the guides); 42 and 43 of 64 in the guides with the margin obstructions of the next commit | route-5 (RTL 9035865, flow 0c266af); global-route trial on route-5's tree with the flow of f0bc0f5 (run route-6) |
+| Static IR drop | 2% per rail | 0.09% (1.11 mV) | signoff-4 (configuration of c33d30b) on route-5 (RTL 9035865, flow 0c266af) |
+| Antenna | none | 2 nets (worst ratio 318.4) after the routed repair; 6 before it | signoff-5 (configuration of 2205940) and signoff-4 (configuration of c33d30b) on route-5 (RTL 9035865, flow 0c266af) |
+| LVS | clean | 2 shorts, both from router shorts (before the routed repair) | signoff-4 (configuration of c33d30b) on route-5 (RTL 9035865, flow 0c266af) |
+| DRC | clean | 18 markers (M5.b, TM1.b, V4.b), all at router shorts and spacing markers (before the routed repair) | signoff-4 (configuration of c33d30b) on route-5 (RTL 9035865, flow 0c266af) |
+| Power on the bench workload | reported | 34.22 mW (one lane) | signoff-4 (configuration of c33d30b) on route-5 (RTL 9035865, flow 0c266af) |
 | Cells | 64,000 ceiling | 63,905 synthesized (re-timed RTL) | route-4 and route-5 synthesis, 9035865 |
-| Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 3 checks) | `make ci` trial on 985fc54 |
-| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: die area goal, and two pending rows that no longer fail (clocks, record; removed since); open slack, electrical, antenna, routing, DRC, LVS | signoff-4 on route-5, configuration of c33d30b |
+| Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 3 checks) | `make ci` run on 73e82ac |
+| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: die area goal, and two pending rows that no longer fail (clocks, record; removed since); open slack, electrical, antenna, routing, DRC, LVS | signoff-4 (configuration of c33d30b) on route-5 (RTL 9035865, flow 0c266af) |
 
 ## Tools
 
