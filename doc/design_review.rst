@@ -428,3 +428,16 @@ refer to the interface specification unless the block specification is named.
        were not kept.
      - runs route-8a, route-8b, route-9 (557 violations after five
        iterations)
+   * - **TopMetal1 tracks denser than the layer's pitch.** The platform's
+       TopMetal1 tracks lie 2.28 um apart, but a TopMetal1 wire needs 1.64
+       um width and 1.64 um spacing (3.28 um pitch), so the global router
+       counted about half as many tracks again as the detailed router can
+       fill. It sent up to 130 crossings over a bank on TopMetal1, and the
+       detailed router put those that did not fit on Metal4 through the
+       banks' supply pins, where route-9 stopped at 513 violations.
+     - high
+     - TopMetal1 tracks at the layer's own pitch of 3.28 um, and the supply
+       straps in every fourth gap between data bits instead of every second,
+       which frees 195 instead of 153 tracks over a bank. The feed points of
+       the IR-drop analysis were written again for the new straps.
+     - runs route-9, route-11, and the release run

@@ -521,8 +521,11 @@ in all four banks, so the mux for a bit is placed under its pins.
 
 Over every macro Metal1 to Metal4 are blocked and Metal5 runs east and west, so
 a north-south net can cross a macro only on TopMetal1. With 1.64 um width and
-spacing on the 2.28 um track grid, about 170 tracks cross a bank, fewer with
-supply straps. The tracks over banks 1 and 2 are reserved for the ``A_DOUT`` of
+spacing, the flow's TopMetal1 tracks follow the layer's 3.28 um pitch, and 239
+of them cross a bank. The supply straps (3.2 um, one every fourth gap between
+data bits, VDD and VSS in turn) and their spacing leave 195 free; with a strap
+in every second gap only 153 were free (a count on the power grids of runs
+route-11 and route-6). The tracks over banks 1 and 2 are reserved for the ``A_DOUT`` of
 banks 0 and 3, 64 nets each, and the supply straps are placed around them.
 The cells that drive the banks' inputs are kept in the mux band (7.2), so the
 address and write nets of banks 0 and 3 cross bank 1 or bank 2 the same way.

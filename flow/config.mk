@@ -43,7 +43,7 @@ export SCAN_CHAINS       = 8
 # ----------------------------------------------------------------------------
 export RAIL_WIDTH        = 0.44
 export STRAP_WIDTH       = 3.2
-export STRAP_PITCH       = 44.96
+export STRAP_PITCH       = 89.92
 export MACRO_STRAP_WIDTH = 2.0
 export MACRO_STRAP_PITCH = 20.0
 

@@ -123,11 +123,16 @@ puts [format "floorplan: core %.2f x %.2f um, utilization %.2f%%" $core_width $c
 # Tracks and routing layers
 # ----------------------------------------------------------------------------
 # Metal1 to Metal5 follow the cells' 0.48 um by 0.42 um grid, not the
-# platform's own tracks. TopMetal2 gets no tracks: it belongs to the chip.
+# platform's own tracks. TopMetal1 follows its own pitch of 3.28 um (1.64 um
+# width and spacing): on the platform's 2.28 um tracks the global router
+# counted half as many tracks again as the detailed router can fill, sent
+# more nets across the banks on TopMetal1 than fit, and the detailed router
+# put the rest on Metal4 over the banks (run route-9). TopMetal2 gets no
+# tracks: it belongs to the chip.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------

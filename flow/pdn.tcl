@@ -24,10 +24,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # TopMetal1 strap positions
 # ----------------------------------------------------------------------------
-# The read data of banks 0 and 3 crosses banks 1 and 2 on TopMetal1, one
-# track straight above each A_DOUT pin. The straps sit midway between
-# neighbouring data bits, VDD and VSS in turn every second gap, so the
-# pitch of each net is four bit pitches.
+# The read data of banks 0 and 3 crosses banks 1 and 2 on TopMetal1 above
+# the A_DOUT pins. The straps sit midway between neighbouring data bits, VDD
+# and VSS in turn, so half the pitch of each net is a whole number of
+# bit pitches. At four bit pitches (a strap in every second gap) the straps
+# and their spacing took a third of the layer's tracks over the banks, and
+# the crossings no longer fitted once the tracks followed the layer's own
+# pitch (run route-11); eight bit pitches give a strap every fourth gap.
 set bank1 {}
 foreach inst [$block getInsts] {
   if {[string match *sym_bank1* [$inst getName]] && [[$inst getMaster] isBlock]} {
@@ -46,8 +49,9 @@ foreach iterm [$bank1 getITerms] {
 set data_x [lsort -real $data_x]
 set bit_pitch [expr {[lindex $data_x 1] - [lindex $data_x 0]}]
 set strap_pitch $::env(STRAP_PITCH)
-if {abs($strap_pitch - 4 * $bit_pitch) > 0.001} {
-  utl::error FLW 11 "pdn: strap pitch $strap_pitch is not four A_DOUT pitches ($bit_pitch um)"
+set half_bits [expr {$strap_pitch / 2 / $bit_pitch}]
+if {abs($half_bits - round($half_bits)) > 0.001 || round($half_bits) < 1} {
+  utl::error FLW 11 "pdn: half the strap pitch $strap_pitch is not a whole number of A_DOUT pitches ($bit_pitch um)"
 }
 
 set core_x0 [um [[$block getCoreArea] xMin]]
