@@ -439,5 +439,10 @@ refer to the interface specification unless the block specification is named.
      - TopMetal1 tracks at the layer's own pitch of 3.28 um, and the supply
        straps in every fourth gap between data bits instead of every second,
        which frees 195 instead of 153 tracks over a bank. The feed points of
-       the IR-drop analysis were written again for the new straps.
-     - runs route-9, route-11, and the release run
+       the IR-drop analysis were written again for the new straps. The
+       global router still counted tracks beside a strap as free and lost
+       most of the rest to its 10% adjustment, rounded down per column, so
+       each strap gets a keep-out of the layer's spacing and half width
+       while it runs, and TopMetal1 no adjustment: no guide lies in a column
+       without a legal track (route-12).
+     - runs route-9, route-11, route-12, and the release run

@@ -77,7 +77,7 @@ export HOLD_MARGIN       = 0.05
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-export GRT_ADJUSTMENTS   = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.1
+export GRT_ADJUSTMENTS   = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
 export GRT_CLOSED_MACROS = *sym_bank*
 export GRT_REPAIR        = design setup
 export GRT_REPAIR_TNS    = 100

@@ -17,7 +17,12 @@ file mkdir $reports
 # Routing resources
 # ----------------------------------------------------------------------------
 # Metal2 carries the pin access of every cell, so the global router leaves
-# most of it to the detailed router. TopMetal1 keeps the straps' share free.
+# most of it to the detailed router. TopMetal1 has no adjustment: its
+# tracks at the layer's pitch and the keep-outs beside the straps (below)
+# give the detailed router's count, and the global router rounds each
+# column's capacity down, so that 10% took one of two free tracks in most
+# columns and sent the outer banks' read data round the banks' east ends
+# (run route-12).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -173,6 +178,29 @@ foreach net $kept_nets {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+# The global router counts a TopMetal1 track beside a supply strap as free
+# when the strap does not cover its centre, although a wire there breaks the
+# layer's spacing to the strap. Its guides then ran in columns between the
+# straps that hold no legal track, and the detailed router moved those nets
+# onto Metal4 through the banks (run route-11). Each strap gets an
+# obstruction as wide as the strap plus the layer's spacing and half its
+# width on either side while the global router runs, so that the track
+# count is the detailed router's. The obstructions go again before the
+# database is saved: the detailed router keeps its own spacing to the strap.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set keep [expr {[$tm1 getSpacing] + [$tm1 getWidth] / 2}]
+set strap_keepouts {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm1 || [$box getDY] <= [$box getDX]} continue
+      lappend strap_keepouts [odb::dbObstruction_create $block $tm1 \
+        [expr {[$box xMin] - $keep}] [$box yMin] [expr {[$box xMax] + $keep}] [$box yMax]]
+    }
+  }
+}
+puts "grt: [llength $strap_keepouts] TopMetal1 straps kept clear by [expr {$keep / double($units)}] um for the global router"
+
 # Global routing of this floorplan has not yet removed every overflow, so it
 # ends after a bounded number of rounds and leaves the rest to the detailed
 # router. The congestion reports show where.
@@ -304,6 +332,9 @@ check_antennas -report_file $reports/5_grt_antennas.rpt
 # ----------------------------------------------------------------------------
 # Plain filler only: the decap cells break Metal1 spacing (M1.b) beside
 # some neighbours. Filler placed before detailed routing routes clean.
+foreach keepout $strap_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
