@@ -63,6 +63,11 @@ eco-7       route-5   routed rep -0.379    -10.6     +0.042    -        16     -
 eco-7b      route-5   routed rep -0.387    -5.9      +0.041    -        3      -            `route-7 <route-7.rst>`_
 signoff-6   eco-7b    sign-off   -0.387    -8.56     met       -        0      -            `signoff-6 <signoff-6.rst>`_
 signoff-7   eco-7b    sign-off   -0.387    -8.56     +0.025    -        0      63,898       `signoff-7 <signoff-7.rst>`_
+grt-11a     9035865   global rt. -0.795    -180.6    -0.306    0        -      -            `route-11 <route-11.rst>`_
+route-11a   9035865   route [8]  -         -         -         0        421    -            `route-11 <route-11.rst>`_
+grt-rel2    9035865   global rt. -0.272    -4.4      -0.297    0        -      -            `route-12 <route-12.rst>`_
+grt-12a     9035865   global rt. -1.909    - [6]     -0.424    42       -      -            `route-12 <route-12.rst>`_
+grt-12b     9035865   global rt. -2.098    - [6]     -0.065    0        -      -            `route-12 <route-12.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
@@ -81,10 +86,13 @@ repair, finish and GDS stages of 9219c86.
 report (runs/route-7.rst, section 2).
 
 [6] Before repair; the run was stopped during its repair (runs/route-8.rst,
-sections 2 and 3).
+sections 2 and 3), or the trial ended before it (runs/route-12.rst).
 
 [7] After the eleventh iteration; the run was stopped in its twelfth
 (runs/route-9.rst).
+
+[8] After the seventh iteration, the last that the trial asked for
+(runs/route-11.rst).
 
 
 ``route-5 r`` is route-5 after its routed repair stage.
