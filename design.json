@@ -41,7 +41,7 @@
       "+test=saturation +seed=7 +then=half_turn +then_seed=15",
       "+test=backpressure +seed=8 +then=after_skip +then_seed=13",
       "+test=est_stall +seed=9",
-      "+test=packets +seed=10",
+      "+test=packets +seed=10 +then=pending_command +then_seed=16",
       "+test=pilots +seed=11",
       "+test=random +seed=12"
     ]

@@ -387,7 +387,16 @@ refer to the interface specification unless the block specification is named.
      - medium
      - Open. No bench run reaches the case, and whether the model loses
        the command the same way was not checked.
-     - none yet
+     - ``pending_command``, which fails. A configure waits for two loads
+       of its aircraft, and a track update follows it six cycles later.
+       The RTL drops the update that arrives in the cycle in which the
+       configure falls due, and an update that must wait for the same
+       newer load, one cycle earlier, replaces the configure, which is
+       lost. The model applies every command as 6.1 requires. A command
+       that arrives in the due cycle itself never has to wait, since the
+       newer load is the first of its batch and no other load covers the
+       cycle after it. Two commands of one aircraft due in one cycle have
+       no stated order, and the model applies them in order of arrival.
    * - **Routed repair timed its own buffers without wires.** Route-5's
        routed design repair added fanout buffers (``sg13g2_buf_1``) whose
        nets had no extracted parasitics, so the setup repair timed them

@@ -711,49 +711,53 @@ banks. The self-checking testbench (``tb/ulfe_tb.sv``) drives the ports, runs th
 model beside the RTL, and compares every output in every cycle. It is written
 from the two specifications and never from the RTL. The following table lists
 its stages. Sign-off takes at most twelve runs, so ``epoch_wrap``,
-``after_skip`` and ``half_turn`` follow ``reconfig``, ``backpressure`` and
-``saturation`` in their runs, each after a reset of both domains and with a seed
-of its own (``+then``, ``+then_seed``).
+``after_skip``, ``half_turn`` and ``pending_command`` follow ``reconfig``,
+``backpressure``, ``saturation`` and ``packets`` in their runs, each after a
+reset of both domains and with a seed of its own (``+then``, ``+then_seed``).
 The runs together stay under 40 seconds.
 
-================ ===========================================================================
-Stage            Covers
-================ ===========================================================================
-``workload``     6 aircraft (12 with two lanes) over the whole offset range, five (eleven)
-                 at 0 and one at 1,023, with ``fft_ready`` and ``est_ready`` high. Prints
-                 ``FIGURE symbol_cycles`` and ``FIGURE track_latency_cycles`` and gives the
-                 activity for power.
-``collision``    ingress writes that meet a read on every bank, a write that waits at a
-                 window boundary, and no read in two consecutive cycles with one lane
-                 (two reads on one bank at a boundary with two lanes)
-``reset_core``   ``rst_core_n`` alone at the minimum length, mid-traffic, mid-packet and in
-                 each cycle of a pointer transfer, with a packet word in the first cycle
-                 after release
-``reset_sample`` ``rst_sample_n`` alone at the minimum length, mid-window and in each phase of
-                 a transfer, the cut word, ``SAMPLE_GAP`` and the restart at a flagged sample
-``reset_both``   both resets together at the minimum length from a random start state, and
-                 resets that overlap
-``reconfig``     reset and reconfiguration mid-run, an aircraft added mid-run, the skipped
-                 first correlation and the loads after a configuration
-``saturation``   samples beyond the inscribed circle in every phase octant
-``backpressure`` ``fft_ready`` low past the overwrite limit, cut words, skipped windows and
-                 their events
-``after_skip``   five aircraft at offset 0 and one at 1,023, with ``fft_ready`` held until
-                 one or two windows are skipped, once after a cut window, and the window at
-                 1,023 requests in the slot after the skip
-``epoch_wrap``   three, four and five configures of one aircraft between a window's load and
-                 its last pilot, before the group and inside a group with Ct enabled, and the
-                 track state that follows
-``half_turn``    Ct and Cf with a negative real part and an imaginary part of zero at full
-                 loop gains, the angle 0x7ffd that follows, checked through ``freq_ref`` and
-                 the offset
-``est_stall``    ``est_ready`` low across two pilot symbols, readout cut and ``READOUT_CUT``
-``packets``      truncated, overlong, unknown and bad-length requests, ``TOO_MANY``, reply and
-                 event order
-``pilots``       groups with a wrong aircraft, a wrong count or a cut window, window queue
-                 overflow, offset moves and symbol adjacency
-``random``       random traffic, ready patterns and reset times
-================ ===========================================================================
+=================== ===========================================================================
+Stage               Covers
+=================== ===========================================================================
+``workload``        6 aircraft (12 with two lanes) over the whole offset range, five (eleven)
+                    at 0 and one at 1,023, with ``fft_ready`` and ``est_ready`` high. Prints
+                    ``FIGURE symbol_cycles`` and ``FIGURE track_latency_cycles`` and gives the
+                    activity for power.
+``collision``       ingress writes that meet a read on every bank, a write that waits at a
+                    window boundary, and no read in two consecutive cycles with one lane
+                    (two reads on one bank at a boundary with two lanes)
+``reset_core``      ``rst_core_n`` alone at the minimum length, mid-traffic, mid-packet and in
+                    each cycle of a pointer transfer, with a packet word in the first cycle
+                    after release
+``reset_sample``    ``rst_sample_n`` alone at the minimum length, mid-window and in each phase of
+                    a transfer, the cut word, ``SAMPLE_GAP`` and the restart at a flagged sample
+``reset_both``      both resets together at the minimum length from a random start state, and
+                    resets that overlap
+``reconfig``        reset and reconfiguration mid-run, an aircraft added mid-run, the skipped
+                    first correlation and the loads after a configuration
+``saturation``      samples beyond the inscribed circle in every phase octant
+``backpressure``    ``fft_ready`` low past the overwrite limit, cut words, skipped windows and
+                    their events
+``after_skip``      five aircraft at offset 0 and one at 1,023, with ``fft_ready`` held until
+                    one or two windows are skipped, once after a cut window, and the window at
+                    1,023 requests in the slot after the skip
+``epoch_wrap``      three, four and five configures of one aircraft between a window's load and
+                    its last pilot, before the group and inside a group with Ct enabled, and the
+                    track state that follows
+``half_turn``       Ct and Cf with a negative real part and an imaginary part of zero at full
+                    loop gains, the angle 0x7ffd that follows, checked through ``freq_ref`` and
+                    the offset
+``pending_command`` a lane command that waits for two loads of its aircraft, with a track
+                    update that arrives in the cycle in which it falls due, and one that
+                    must wait and arrives a cycle earlier, checked through ``phase_ref``,
+                    ``freq_ref`` and ``rate``
+``est_stall``       ``est_ready`` low across two pilot symbols, readout cut and ``READOUT_CUT``
+``packets``         truncated, overlong, unknown and bad-length requests, ``TOO_MANY``, reply and
+                    event order
+``pilots``          groups with a wrong aircraft, a wrong count or a cut window, window queue
+                    overflow, offset moves and symbol adjacency
+``random``          random traffic, ready patterns and reset times
+=================== ===========================================================================
 
 9.2 Sign-off
 ------------

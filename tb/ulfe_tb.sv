@@ -2239,6 +2239,264 @@ module ulfe_tb;
   endtask
 
   // ==========================================================================
+  // Lane command that waits for two loads
+  // ==========================================================================
+
+  // kp_f 0 gives every update with Ct a large frequency step
+  localparam logic [15:0] COMMAND_GAINS = 16'hf840;
+
+  logic   load_watch;
+  longint load_seen [0:15];
+  int     load_aircraft [$];
+  longint load_at [$];
+  longint request_end_cycle;
+  longint group_end_cycle [0:15];
+
+  initial begin
+    load_watch        = 1'b0;
+    request_end_cycle = 0;
+    for (int a = 0; a < 16; a++) begin
+      load_seen[a]       = 0;
+      group_end_cycle[a] = 0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (pkt_in_valid && dut_pkt_in_ready && pkt_in_last)
+      request_end_cycle = core_cycle;
+    if (pilot_valid && pilot_last)
+      group_end_cycle[pilot_aircraft] = core_cycle;
+  end
+
+  always @(negedge clk_core)
+    if (load_watch)
+      for (int a = 0; a < 16; a++)
+        if (model.load_cycle[a] != load_seen[a]) begin
+          load_seen[a] = model.load_cycle[a];
+          load_aircraft.push_back(a);
+          load_at.push_back(load_seen[a]);
+        end
+
+  // cycle at whose end a command of aircraft a that arrives in cycle arrival is applied
+  function automatic longint command_due(int a, longint arrival, output int waits);
+    longint due;
+    logic   moved;
+    due   = arrival;
+    waits = 0;
+    moved = 1'b1;
+    while (moved) begin
+      moved = 1'b0;
+      for (int i = 0; i < load_at.size(); i++)
+        if (!moved && load_aircraft[i] == a && due >= load_at[i] && due <= load_at[i] + 3) begin
+          due   = load_at[i] + 4;
+          moved = 1'b1;
+          waits++;
+        end
+    end
+    return due;
+  endfunction
+
+  // sixth cycles of one packet operation and one track update, the update first on a tie
+  function automatic void operation_sixths(longint packet_arrival, longint update_arrival,
+                                           output longint packet_sixth, output longint update_sixth);
+    if (update_arrival <= packet_arrival) begin
+      update_sixth = update_arrival + 5;
+      packet_sixth = ((packet_arrival > update_sixth) ? packet_arrival : update_sixth + 1) + 5;
+    end else begin
+      packet_sixth = packet_arrival + 5;
+      update_sixth = ((update_arrival > packet_sixth) ? update_arrival : packet_sixth + 1) + 5;
+    end
+  endfunction
+
+  task automatic configure_head(int a, logic [31:0] phase, logic [31:0] freq, logic [31:0] lane_rate);
+    push_word(header(8'h01, a, 5), 1'b0);
+    push_word({8'h00, COMMAND_GAINS, 7'h00, 1'b1}, 1'b0);
+    push_word(phase, 1'b0);
+    push_word(freq, 1'b0);
+    push_word(lane_rate, 1'b0);
+    while (host_queue.size() != 0)
+      @(negedge clk_core);
+  endtask
+
+  task automatic read_track(int a, output logic [31:0] words [1:4]);
+    int replies;
+    replies = track_replies;
+    send_read_track(a);
+    while (track_replies == replies)
+      @(negedge clk_core);
+    for (int i = 1; i <= 4; i++)
+      words[i] = track_reply[i];
+  endtask
+
+  // Aircraft a, followed by after windows in a wholly stale batch, is configured to the lowest
+  // offset in its load cycle X. The next batch, formed once the stale one has skipped its windows,
+  // loads it again by X+4, so the configure's command waits twice. A track update of u, held at
+  // its last pilot until the stale batch forms, queues behind the configure, so its command
+  // arrives six cycles after the configure's.
+  task automatic command_round(int a, int after, int u, int offset_samples, logic [31:0] phase,
+                               logic [31:0] freq, logic [31:0] lane_rate);
+    longint      formed;
+    longint      load;
+    longint      packet_sixth;
+    longint      update_sixth;
+    longint      packet_due;
+    longint      update_due;
+    int          packet_waits;
+    int          update_waits;
+    int          index;
+    int          deferred;
+    int          widest;
+    logic        held;
+    logic        stale;
+    logic [31:0] freq_before;
+    logic [31:0] corr_before;
+    logic [31:0] delta;
+    logic [31:0] model_phase;
+    logic [31:0] model_freq;
+    logic [31:0] model_rate;
+    logic [31:0] model_freq_other;
+    logic [31:0] reply [1:4];
+    logic [31:0] reply_other [1:4];
+
+    // a group of u with Ct, held before its last pilot
+    held = 1'b0;
+    while (!held) begin
+      while (!(pilot_index == 31 && pilot_group_aircraft == u))
+        @(negedge clk_core);
+      held = model.group_open && model.group_aircraft == u && model.group_enabled;
+      if (held)
+        pilot_pause = 1'b1;
+      else
+        while (pilot_index == 31)
+          @(negedge clk_core);
+    end
+
+    read_track(u, reply_other);
+    freq_before = reply_other[2];
+    configure_head(a, phase, freq, lane_rate);
+
+    // FFT held until two starts are queued and the older one's windows are all stale
+    widest = 0;
+    for (int k = 0; k < 16; k++)
+      if (host_active[k] && host_offset[k] > widest)
+        widest = host_offset[k];
+    fft_hold = 1'b1;
+    while (!(model.start_count >= 2 &&
+             16'(model.sample_count - model.start_sample[model.start_head]) >= 16'(2048 + widest + 16)))
+      @(negedge clk_core);
+    fft_hold = 1'b0;
+
+    // the first stale batch with a in its place and a start queued behind it
+    load_aircraft.delete();
+    load_at.delete();
+    for (int k = 0; k < 16; k++)
+      load_seen[k] = model.load_cycle[k];
+    load_watch = 1'b1;
+    formed = model.batch_formed;
+    stale  = 1'b0;
+    index  = 0;
+    for (int attempt = 0; attempt < 4 && !stale; attempt++) begin
+      while (model.batch_formed == formed)
+        @(negedge clk_core);
+      formed = model.batch_formed;
+      index  = model.batch_windows - 1 - after;
+      stale  = index >= 1 && model.window_aircraft[index] == a && model.start_count != 0;
+      for (int k = 0; k < model.batch_windows; k++)
+        if (16'(model.sample_count - model.window_first[k]) < 16'd2050)
+          stale = 1'b0;
+    end
+    check(stale, $sformatf("a stale batch with aircraft %0d %0d windows from its end", a, after));
+
+    // the last pilot sent now arrives as an update inside the configure's operation
+    pilot_pause = 1'b0;
+    deferred    = model.deferred_commands;
+
+    // skips run one a cycle from h+24, and the skip before a's window is a's load
+    load = formed + 24 + index - 1;
+    packet_tail(1'b1, a, 16'(offset_samples * 64), load - 6);
+    host_offset[a] = offset_samples;
+    host_phase[a]  = phase;
+    host_freq[a]   = freq;
+    while (core_cycle < load + 3)
+      @(negedge clk_core);
+    corr_before = model.f_corr[u];
+    while (core_cycle < load + 12)
+      @(negedge clk_core);
+    load_watch       = 1'b0;
+    delta            = model.f_corr[u] - corr_before;
+    model_phase      = model.phase_ref[a];
+    model_freq       = model.freq_ref[a];
+    model_rate       = model.rate[a];
+    model_freq_other = model.freq_ref[u];
+
+    // arrival and due cycles by the operation and load rules
+    operation_sixths(request_end_cycle + 1, group_end_cycle[u] + 23, packet_sixth, update_sixth);
+    packet_due = command_due(a, packet_sixth, packet_waits);
+    update_due = command_due(u, update_sixth, update_waits);
+    $display("pending_command: batch formed in cycle %0d, configure of %0d arrives in cycle %0d, due %0d after %0d waits; update of %0d arrives in cycle %0d, due %0d after %0d waits; step %h",
+             formed, a, packet_sixth, packet_due, packet_waits, u, update_sixth, update_due, update_waits, delta);
+    for (int i = 0; i < load_at.size(); i++)
+      if (load_aircraft[i] == a || load_aircraft[i] == u)
+        $display("pending_command: load of aircraft %0d in cycle %0d", load_aircraft[i], load_at[i]);
+    check(group_end_cycle[u] > formed, "the held group ended after the stale batch formed");
+    check(delta != 32'h0, "the update's command moves freq_ref");
+    if (u != a)
+      check(packet_waits == 2 && update_waits == 0 && packet_due == update_sixth,
+            "a command that waited twice falls due in the cycle in which a command that needs no wait arrives");
+    else
+      check(packet_waits == 2 && update_waits == 1 && update_sixth == packet_due - 1 && update_due == packet_due,
+            "a command that must wait arrives in the cycle before a command that waited twice falls due, and falls due with it");
+    check(model.deferred_commands - deferred == packet_waits + update_waits, "the model deferred the same commands");
+
+    // lane state through the port once both are due
+    read_track(a, reply);
+    check(request_end_cycle >= packet_due && request_end_cycle >= update_due, "the track read after both commands");
+    $display("pending_command: aircraft %0d phase_ref %h freq_ref %h rate %h (model %h %h %h, configured %h %h %h)",
+             a, reply[4], reply[2], reply[3], model_phase, model_freq, model_rate, phase, freq, lane_rate);
+    check(reply[4] == phase && reply[3] == lane_rate, $sformatf("the configure of aircraft %0d applied", a));
+    check(model_phase == phase && model_rate == lane_rate, $sformatf("the model applied the configure of aircraft %0d", a));
+    if (u != a) begin
+      check(reply[2] == freq, $sformatf("freq_ref of aircraft %0d as configured", a));
+      check(model_freq == freq, $sformatf("the model's freq_ref of aircraft %0d as configured", a));
+      read_track(u, reply_other);
+      $display("pending_command: aircraft %0d freq_ref %h, before %h, model %h", u, reply_other[2], freq_before,
+               model_freq_other);
+      check(reply_other[2] == freq_before + delta, $sformatf("the update of aircraft %0d applied", u));
+      check(model_freq_other == freq_before + delta, $sformatf("the model applied the update of aircraft %0d", u));
+    end else begin
+      // Two commands of one aircraft due in one cycle have no stated order, so freq_ref is the
+      // model's, and either order leaves the configured value or that value plus the step.
+      $display("pending_command: aircraft %0d freq_ref before %h", a, freq_before);
+      check(model_freq == freq || model_freq == freq + delta, "the model's freq_ref from the configure and the update");
+      check(reply[2] == model_freq, $sformatf("freq_ref of aircraft %0d as the model's", a));
+    end
+  endtask
+
+  task automatic run_pending_command();
+    int aircraft [0:3];
+    int offsets  [0:3];
+    limit_cycles        = core_cycle + 250000;
+    symbol_length       = 320;
+    fft_ready_percent   = 100;
+    est_ready_percent   = 100;
+    reply_ready_percent = 100;
+    host_gap_percent    = 0;
+    send_resync();
+    aircraft = '{1, 4, 6, 9};
+    offsets  = '{10, 20, 30, 40};
+    foreach (aircraft[k])
+      send_configure(aircraft[k], 1'b1, offsets[k], random(RNG_DIRECTOR), 32'(random_range(RNG_DIRECTOR, -300000, 300000)),
+                     32'h0, 15'(random(RNG_DIRECTOR)), COMMAND_GAINS);
+    active_count = 4;
+    start_samples();
+    // the last window, with an update of the first aircraft
+    command_round(9, 0, 1, 5, 32'h5a5a_0000, 32'h0012_3400, 32'h0000_0011);
+    // the second last, with its own update inside the newer load
+    command_round(4, 1, 4, 0, 32'ha5a5_0000, 32'hffed_cc00, 32'hffff_fff3);
+    wait_cycles(3000);
+  endtask
+
+  // ==========================================================================
   // Stages
   // ==========================================================================
 
@@ -2252,21 +2510,22 @@ module ulfe_tb;
 
   task automatic run_stage(string name);
     case (name)
-      "workload":     run_workload();
-      "collision":    run_collision();
-      "reset_core":   run_resets(1'b1, 1'b0);
-      "reset_sample": run_resets(1'b0, 1'b1);
-      "reset_both":   run_resets(1'b1, 1'b1);
-      "reconfig":     run_reconfig();
-      "saturation":   run_saturation();
-      "backpressure": run_backpressure();
-      "est_stall":    run_est_stall();
-      "packets":      run_packets();
-      "pilots":       run_pilots();
-      "random":       run_random();
-      "after_skip":   run_after_skip();
-      "epoch_wrap":   run_epoch_wrap();
-      "half_turn":    run_half_turn();
+      "workload":        run_workload();
+      "collision":       run_collision();
+      "reset_core":      run_resets(1'b1, 1'b0);
+      "reset_sample":    run_resets(1'b0, 1'b1);
+      "reset_both":      run_resets(1'b1, 1'b1);
+      "reconfig":        run_reconfig();
+      "saturation":      run_saturation();
+      "backpressure":    run_backpressure();
+      "est_stall":       run_est_stall();
+      "packets":         run_packets();
+      "pilots":          run_pilots();
+      "random":          run_random();
+      "after_skip":      run_after_skip();
+      "epoch_wrap":      run_epoch_wrap();
+      "half_turn":       run_half_turn();
+      "pending_command": run_pending_command();
       default: begin
         $display("unknown test %s", name);
         checks_failed++;

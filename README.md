@@ -35,7 +35,9 @@ there (route-9), and the bank inputs that must cross a bank still need tracks
 of their own. `make signoff` from a clean checkout was started once
 (route-8a) and stopped in detailed routing, so no release run exists. Setup,
 electrical and die area stand in `signoff/pending`; the rtl and record
-checks have no row (open items). The RTL is frozen at 9035865 and the die at
+checks have no row (open items). The bench's packets run fails in its
+`pending_command` stage, where the scheduler loses a lane-state command (run
+bench-2), and has no pending row. The RTL is frozen at 9035865 and the die at
 1,145.76 x 3,402.00 um ([runs/](runs/README.rst), section 2).
 
 ## Targets and results
@@ -48,7 +50,7 @@ figure, with the run and commit that made it. Runs are described in
 |---|---|---|---|
 | Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | function-5, RTL of 9035865 with the bench of a5949e0 |
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | function-5, 9035865 |
-| Bench against the reference model | 12 runs pass | 12 of 12 at one lane (sign-off bench, assertions on) and at two lanes (`make bench-lanes2`, 31.3 s of processor time) | function-5 and `scripts/bench_lanes.sh 2`, 9035865 |
+| Bench against the reference model | 12 runs pass | 11 of 12 at one lane and at two lanes (`tb/run.sh`, 30.1 s, and `scripts/bench_lanes.sh 2`, 30.3 s of processor time): the packets run fails in its `pending_command` stage, where the scheduler loses a lane-state command | bench-2, 9035865 |
 | Coverage, lines and branches | 90% | 99.5% and 99.1% | function-5, 9035865 |
 | Mutants caught, all and control | 85%, 70% | 26 of 30 (86.7%), 20 of 20; one survivor argued equivalent | function-5, 9035865 |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.102 ns, TNS -0.6 ns (ideal clocks) | route-5 (placement), 9035865 with the flow of 0c266af |
@@ -159,8 +161,13 @@ on a fresh checkout `make` creates it as a plain folder.
   eco-7b (32 of 32).
 - Four mutants survive within the bars (26 of 30); one is equivalent, the
   other three are argued in runs/function-1.rst.
-- Review rows without a test: a pending command lost behind a new one
-  (found by reasoning, doc/design_review.rst).
+- The scheduler loses one of two lane-state commands when a command that
+  waits for two loads of its aircraft meets the next one: it drops an update
+  that arrives as the waiting configure falls due, and loses the configure
+  when an update that must wait too arrives a cycle earlier (design review,
+  run bench-2). The
+  packets run fails in its `pending_command` stage until the scheduler is
+  fixed, at one lane and at two, and has no pending row.
 - `LANES` = 2 is verified by the bench only, not laid out.
 - `make signoff` from a clean checkout was started once (route-8a, cfbe6fe)
   and stopped in detailed routing; no run has completed, so 1.0 is not
