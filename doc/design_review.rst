@@ -385,8 +385,8 @@ refer to the interface specification unless the block specification is named.
        it must wait too (found by reasoning on the scheduler, not seen in the
        bench).
      - medium
-     - Open. No bench run reaches the case, and whether the model loses
-       the command the same way was not checked.
+     - Open. The stage below reaches the case: the RTL fails it and the
+       model passes it.
      - ``pending_command``, which fails. A configure waits for two loads
        of its aircraft, and a track update follows it six cycles later.
        The RTL drops the update that arrives in the cycle in which the
