@@ -878,7 +878,6 @@ module scheduler #(
   // waits and is applied at the end of X+4, on top of the load. The stage of
   // the load pipeline that holds the aircraft gives the wait. A waiting command
   // whose cycle falls inside a newer load of the same aircraft waits again.
-  // Commands come at least six cycles apart, so one waiting command is enough.
   function automatic logic [3:0] load_wait(input logic [3:0] aircraft);
     if (load_go ? (load_aircraft == aircraft) : (batch_form & sort_winner(aircraft)))
       return 4'b1000;
@@ -893,7 +892,6 @@ module scheduler #(
   endfunction
 
   logic [3:0]  command_timer;
-  logic [3:0]  pend_recheck;
   logic        command_wait;
   logic        command_now;
   logic [3:0]  pend_timer;
@@ -904,20 +902,37 @@ module scheduler #(
   logic [31:0] pend_rate;
   logic        pend_due;
   logic        pend_apply;
+  logic        pend_load;
+  logic        pend_update;
+  logic        second_wait;
+  logic        second;
+  logic        same_aircraft;
+  logic        merge;
+  logic        split;
+  logic        apply_from_pend;
+  logic        add_from_pend;
   logic        apply;
   logic [1:0]  apply_kind;
   logic [3:0]  apply_aircraft;
   logic [31:0] apply_phase;
   logic [31:0] apply_freq;
   logic [31:0] apply_rate;
+  logic [3:0]  add_aircraft;
+  logic [31:0] add_base;
+  logic [31:0] add_step;
+  logic [31:0] add_sum;
   logic [31:0] freq_command;
+  logic [31:0] commit_freq;
 
+  // The waiting command is checked again through the command path. The track
+  // unit holds cmd_aircraft for six cycles, so at the first due cycle it still
+  // names the waiting aircraft, and at the second no load is in flight.
   assign command_timer = load_wait(cmd_aircraft);
-  assign pend_recheck  = load_wait(pend_aircraft);
   assign command_wait  = cmd_valid & (command_timer != 4'd0);
   assign command_now   = cmd_valid & (command_timer == 4'd0);
   assign pend_due      = pend_timer[0];
-  assign pend_apply    = pend_due & (pend_recheck == 4'd0);
+  assign pend_apply    = pend_due & (command_timer == 4'd0);
+  assign pend_load     = command_wait & (pend_timer == 4'd0);
   assign apply         = pend_apply | command_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -928,34 +943,61 @@ module scheduler #(
       pend_phase    <= '0;
       pend_freq     <= '0;
       pend_rate     <= '0;
+      second_wait   <= 1'b0;
     end else begin
-      if (command_wait)
+      if (pend_load || pend_due)
         pend_timer <= command_timer;
-      else if (pend_due)
-        pend_timer <= pend_recheck;
       else
         pend_timer <= pend_timer >> 1;
 
-      if (command_wait) begin
+      if (pend_load) begin
         pend_kind     <= cmd_kind;
         pend_aircraft <= cmd_aircraft;
         pend_phase    <= cmd_phase;
         pend_freq     <= cmd_freq;
         pend_rate     <= cmd_rate;
       end
+
+      if (pend_due)
+        second_wait <= 1'b0;
+      else if (command_wait && pend_timer != 4'd0)
+        second_wait <= 1'b1;
     end
   end
 
-  // The command fields are chosen by the due flag alone, which keeps the sort
+  // A command that waited twice falls due in h+4, up to eight cycles after it
+  // arrived. A second command can arrive in that cycle, or in h+2 or h+3 for
+  // the same aircraft and wait with it, its fields held by the track unit.
+  // Packet commands come at least 11 cycles apart and track updates at least
+  // 26, so one of the two is an update. The other takes the apply path and
+  // the update takes the adder. An update of another aircraft is written
+  // through the commit path, which is idle in h+4. An update of the same
+  // aircraft is added to the frequency of a packet command before it, and is
+  // overwritten by one after it.
+  assign pend_update     = pend_kind == KIND_ADD;
+  assign second          = cmd_valid | second_wait;
+  assign same_aircraft   = cmd_aircraft == pend_aircraft;
+  assign merge           = pend_due & second & ~pend_update & same_aircraft;
+  assign split           = pend_due & second & ~same_aircraft;
+  assign apply_from_pend = pend_due & ~(second & pend_update);
+  assign add_from_pend   = pend_due & ~(second & ~pend_update);
+
+  // The command fields are chosen from registers alone, which keeps the sort
   // of cycle h out of the read-add path of an add command.
-  assign apply_kind     = pend_due ? pend_kind : cmd_kind;
-  assign apply_aircraft = pend_due ? pend_aircraft : cmd_aircraft;
-  assign apply_phase    = pend_due ? pend_phase : cmd_phase;
-  assign apply_freq     = pend_due ? pend_freq : cmd_freq;
-  assign apply_rate     = pend_due ? pend_rate : cmd_rate;
+  assign apply_kind     = apply_from_pend ? pend_kind : cmd_kind;
+  assign apply_aircraft = apply_from_pend ? pend_aircraft : cmd_aircraft;
+  assign apply_phase    = apply_from_pend ? pend_phase : cmd_phase;
+  assign apply_freq     = apply_from_pend ? pend_freq : cmd_freq;
+  assign apply_rate     = apply_from_pend ? pend_rate : cmd_rate;
+
+  assign add_aircraft = add_from_pend ? pend_aircraft : cmd_aircraft;
+  assign add_step     = add_from_pend ? pend_freq : cmd_freq;
+  assign add_base     = merge ? pend_freq : freq_ref[add_aircraft];
+  assign add_sum      = add_base + add_step;
 
   // a command never meets a commit of its own aircraft, since it waits
-  assign freq_command = (apply_kind == KIND_ADD) ? freq_ref[apply_aircraft] + apply_freq : apply_freq;
+  assign freq_command = (apply_kind == KIND_ADD || merge) ? add_sum : apply_freq;
+  assign commit_freq  = split ? add_sum : lane_freq;
 
   // ==========================================================================
   // Lane-state registers, one clock gate per field and aircraft
@@ -964,6 +1006,7 @@ module scheduler #(
   for (genvar aircraft = 0; aircraft < AIRCRAFT; aircraft++) begin : g_state
     logic        commit_here;
     logic        apply_here;
+    logic        update_here;
     logic        configure_here;
     logic        rate_here;
     logic        phase_clock;
@@ -978,6 +1021,7 @@ module scheduler #(
 
     assign commit_here    = commit_valid & (commit_aircraft == 4'(aircraft));
     assign apply_here     = apply & (apply_aircraft == 4'(aircraft)) & (apply_kind != 2'd3);
+    assign update_here    = split & (add_aircraft == 4'(aircraft));
     assign configure_here = apply_here & (apply_kind == KIND_CONFIGURE);
     assign rate_here      = apply_here & (apply_kind == KIND_POSITION | apply_kind == KIND_CONFIGURE);
 
@@ -990,7 +1034,7 @@ module scheduler #(
 
     clock_gate u_freq_gate (
       .clk       (clk),
-      .enable    (commit_here | apply_here),
+      .enable    (commit_here | apply_here | update_here),
       .test_mode (test_mode),
       .gclk      (freq_clock)
     );
@@ -1020,7 +1064,7 @@ module scheduler #(
       if (!rst_n)
         freq_value <= '0;
       else
-        freq_value <= apply_here ? freq_command : lane_freq;
+        freq_value <= apply_here ? freq_command : commit_freq;
     end
 
     always_ff @(posedge rate_clock or negedge rst_n) begin
@@ -1061,6 +1105,29 @@ module scheduler #(
   sort_idle_at_batch : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(batch_form & sorting)
+  );
+
+  // the waiting command's check is the command path's
+  pend_check_shared : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !pend_due || command_timer == load_wait(pend_aircraft)
+  );
+
+  // a second command waits for the same load as the first
+  second_same_load : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(command_wait && pend_timer != 4'd0) || (cmd_aircraft == pend_aircraft && command_timer == pend_timer >> 1)
+  );
+
+  second_held : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !second_wait || (!cmd_valid && $stable({cmd_kind, cmd_aircraft, cmd_phase, cmd_freq, cmd_rate}))
+  );
+
+  // two commands due together are one update and one other, with no load in flight
+  pair_kinds : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(pend_due && second) || (pend_update != (cmd_kind == KIND_ADD) && command_timer == 4'd0 && !commit_valid)
   );
 
 endmodule
