@@ -385,18 +385,23 @@ refer to the interface specification unless the block specification is named.
        it must wait too (found by reasoning on the scheduler, not seen in the
        bench).
      - medium
-     - Open. The stage below reaches the case: the RTL fails it and the
-       model passes it.
-     - ``pending_command``, which fails. A configure waits for two loads
-       of its aircraft, and a track update follows it six cycles later.
-       The RTL drops the update that arrives in the cycle in which the
-       configure falls due, and an update that must wait for the same
-       newer load, one cycle earlier, replaces the configure, which is
-       lost. The model applies every command as 6.1 requires. A command
-       that arrives in the due cycle itself never has to wait, since the
-       newer load is the first of its batch and no other load covers the
-       cycle after it. Two commands of one aircraft due in one cycle have
-       no stated order, and the model applies them in order of arrival.
+     - Both commands are applied in the due cycle. The waiting register
+       loads only when idle, and a second command that must wait is read
+       from the track unit's command registers, which hold it until then.
+       One of the two is always a track update, because packet commands
+       come at least 11 cycles apart and updates at least 26. The other
+       command takes the apply path and the update the adder. An update of
+       another aircraft is written through the idle commit path, and one of
+       the same aircraft is added to a packet command before it or
+       overwritten by one after it, in order of arrival as in the model.
+       The waiting command's second check uses the command path's, which
+       brings the synthesized count to 62,996 (63,905 before, 64,543 with
+       the fix alone).
+     - ``pending_command``, which now passes at one lane and at two (run
+       bench-3). A configure waits for two loads of its aircraft, and a
+       track update of another aircraft arrives as it falls due, or one of
+       the same aircraft arrives a cycle earlier and waits for the same
+       newer load.
    * - **Routed repair timed its own buffers without wires.** Route-5's
        routed design repair added fanout buffers (``sg13g2_buf_1``) whose
        nets had no extracted parasitics, so the setup repair timed them

@@ -13,7 +13,8 @@ alternates the antennas (a second lane is a build option), and sends the window
 to the FFT. Returning pilot bins give least-squares channel
 estimates for the equalizer and the correlations that drive a frequency loop
 and a timing loop for each aircraft. The block is one flat level with seven
-SRAM macros and 63,905 synthesized cells (re-timed RTL of 9035865).
+SRAM macros and 62,996 synthesized cells (RTL of facc9d2; 63,905 for the
+laid-out RTL of 9035865).
 
 <img src="runs/signoff-7.png" alt="routed one-lane ulfe after the routed repair, eco-7b (run signoff-7)" width="180">
 
@@ -35,10 +36,11 @@ there (route-9), and the bank inputs that must cross a bank still need tracks
 of their own. `make signoff` from a clean checkout was started once
 (route-8a) and stopped in detailed routing, so no release run exists. Setup,
 electrical and die area stand in `signoff/pending`; the rtl and record
-checks have no row (open items). The bench's packets run fails in its
-`pending_command` stage, where the scheduler loses a lane-state command (run
-bench-2), and has no pending row. The RTL is frozen at 9035865 and the die at
-1,145.76 x 3,402.00 um ([runs/](runs/README.rst), section 2).
+checks have no row (open items). The RTL is frozen at 9035865 and the die at
+1,145.76 x 3,402.00 um ([runs/](runs/README.rst), section 2). Its one change
+since, facc9d2, stops the scheduler from losing a lane-state command in the
+bench's `pending_command` stage (runs bench-2 and bench-3) and is not laid out
+yet.
 
 ## Targets and results
 
@@ -50,7 +52,7 @@ figure, with the run and commit that made it. Runs are described in
 |---|---|---|---|
 | Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | function-5, RTL of 9035865 with the bench of a5949e0 |
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | function-5, 9035865 |
-| Bench against the reference model | 12 runs pass | 11 of 12 at one lane and at two lanes (`tb/run.sh`, 30.1 s, and `scripts/bench_lanes.sh 2`, 30.3 s of processor time): the packets run fails in its `pending_command` stage, where the scheduler loses a lane-state command | bench-2, 9035865 |
+| Bench against the reference model | 12 runs pass | 12 of 12 at one lane and at two lanes (`scripts/bench_lanes.sh 2`, 27.4 s of processor time); sign-off bench 16 of 16, `rtl_simulation_s` 30.1 s | bench-3, facc9d2 |
 | Coverage, lines and branches | 90% | 99.5% and 99.1% | function-5, 9035865 |
 | Mutants caught, all and control | 85%, 70% | 26 of 30 (86.7%), 20 of 20; one survivor argued equivalent | function-5, 9035865 |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.102 ns, TNS -0.6 ns (ideal clocks) | route-5 (placement), 9035865 with the flow of 0c266af |
@@ -78,7 +80,7 @@ figure, with the run and commit that made it. Runs are described in
 | LVS | clean | clean | signoff-7 (configuration of 79d5e2d) on eco-7b: route-5 (RTL 9035865, flow 0c266af) after the routed repair in two sizing rounds (flow of 242b127) |
 | DRC | clean | 0 markers (862 rules) | signoff-7 (configuration of 79d5e2d) on eco-7b: route-5 (RTL 9035865, flow 0c266af) after the routed repair in two sizing rounds (flow of 242b127) |
 | Power on the bench workload | reported | 34.24 mW (one lane) | signoff-7 (configuration of 79d5e2d) on eco-7b: route-5 (RTL 9035865, flow 0c266af) after the routed repair in two sizing rounds (flow of 242b127) |
-| Cells | 64,000 ceiling | 63,905 synthesized (re-timed RTL) | route-4 and route-5 synthesis, 9035865 |
+| Cells | 64,000 ceiling | 62,996 synthesized; 63,905 for the laid-out RTL | bench-3, facc9d2; route-4 and route-5 synthesis, 9035865 |
 | Early sign-off on the placed database | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 3 checks) | `make ci` run on 73e82ac |
 | Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: setup (-0.387 ns), electrical (83 capacitance, 2 slew, 3 fanout pins), die area goal (route-5's die), rtl (inside the complete run; passes alone), record (figures of signoff-4); every other group passes, DRC and LVS clean | signoff-7 (configuration of 79d5e2d) on eco-7b: route-5 (RTL 9035865, flow 0c266af) after the routed repair in two sizing rounds (flow of 242b127) |
 | `make signoff` from a clean checkout | SIGNOFF PASS | not completed: route-8a reached detailed routing in 32 minutes (synthesis to global route at 12 threads) and was stopped 2 hours 19 minutes in | route-8a, cfbe6fe |
@@ -161,13 +163,11 @@ on a fresh checkout `make` creates it as a plain folder.
   eco-7b (32 of 32).
 - Four mutants survive within the bars (26 of 30); one is equivalent, the
   other three are argued in runs/function-1.rst.
-- The scheduler loses one of two lane-state commands when a command that
-  waits for two loads of its aircraft meets the next one: it drops an update
-  that arrives as the waiting configure falls due, and loses the configure
-  when an update that must wait too arrives a cycle earlier (design review,
-  run bench-2). The
-  packets run fails in its `pending_command` stage until the scheduler is
-  fixed, at one lane and at two, and has no pending row.
+- The scheduler of facc9d2 applies both lane-state commands when a command
+  that waited for two loads of its aircraft meets the next one (design
+  review, run bench-3). The bench reaches a configure followed by an update,
+  not an update followed by a packet command, and coverage, mutants and
+  layout have not been run on it.
 - `LANES` = 2 is verified by the bench only, not laid out.
 - `make signoff` from a clean checkout was started once (route-8a, cfbe6fe)
   and stopped in detailed routing; no run has completed, so 1.0 is not
