@@ -70,6 +70,7 @@ grt-12a     9035865   global rt. -1.909    - [6]     -0.424    42       -      -
 grt-12b     9035865   global rt. -2.098    - [6]     -0.065    0        -      -            `route-12 <route-12.rst>`_
 bench-2     9035865   RTL bench  -         -         -         -        -      -            `bench-2 <bench-2.rst>`_
 bench-3     facc9d2   RTL bench  -         -         -         -        -      62,996       `bench-3 <bench-3.rst>`_
+bench-4     facc9d2   RTL bench  -         -         -         -        -      -            `bench-4 <bench-4.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
