@@ -15,12 +15,10 @@ all three use the same views. The block routes on Metal1 to TopMetal1 and draws
 nothing on TopVia2 or TopMetal2, which belong to the chip. Its supply pins are
 TopMetal1 straps that the chip feeds from its own TopMetal2 straps.
 
-The block is routed but not signed off. Figures of the layout in these notes
-are measured on the final database of run route-2, and the views and their
-figures come from run views-1 on that database. Route-2 is not the final
-layout: it misses setup and hold and carries router violations (section 10),
-so every layout figure here will be replaced by the figures of the closing
-run. Port behaviour is given in the Spinebill-ULFE interface specification and
+The block is routed but not signed off (section 10). Figures of the layout
+and the views in these notes are measured on the final database of run
+release-1, ``make signoff`` from a clean checkout of commit 864b909, which
+built the views. Port behaviour is given in the Spinebill-ULFE interface specification and
 timing budgets in the Spinebill-ULFE block specification, section 6.2.
 
 2 Outline
@@ -28,11 +26,11 @@ timing budgets in the Spinebill-ULFE block specification, section 6.2.
 
 The outline is a 3:1 rectangle with its long edges west and east, between the
 digital front end on the west and the FFT and equalizer on the east. The
-following table gives its size from the final database of run route-2. The
+following table gives its size from the final database of run release-1. The
 floorplan fixes the die and core, and no later stage changes them.
 
 ============================== ===============================================
-Item                           Value (run route-2)
+Item                           Value (run release-1)
 ============================== ===============================================
 Die (abstract size)            1,145.76 x 3,402.00 um, 3.898 mm2, origin (0, 0)
 Core                           1,125.60 x 3,379.32 um from (10.08, 11.34)
@@ -45,7 +43,7 @@ Macro column                   x 10.08 to 794.56 um, seven SRAMs, west side
 Every signal pin is a rectangle of 0.20 by 1.00 um that touches the die edge,
 on Metal3 on the west and east edges and on Metal2 on the north edge. The
 south edge has no pins. The following table gives the pins of each interface
-from the final database of run route-2. The abstract holds the exact
+from the final database of run release-1. The abstract holds the exact
 positions, and ``make check_views`` compares them with the final DEF.
 
 ====== ======= ========================================== ====== ===========================
@@ -55,7 +53,7 @@ North  Metal2  ``clk_core``, ``clk_sample``, resets       4      x 827.04 to 829
 North  Metal2  ``pkt_in_``, ``pkt_out_``                  70     x 876.96 to 952.80
 North  Metal2  ``scan_in``, ``scan_out``, ``scan_en``,    18     x 943.20 to 1,115.04
                ``test_mode``
-West   Metal3  ``dfe_``                                   66     y 2,680.86 to 2,735.46
+West   Metal3  ``dfe_``                                   66     y 2,676.66 to 2,731.26
 East   Metal3  ``pilot_``                                 70     y 467.46 to 585.06
 East   Metal3  ``est_``                                   71     y 480.90 to 539.70
 East   Metal3  ``fft_``                                   71     y 1,650.18 to 1,708.98
@@ -79,7 +77,7 @@ each mode.
 ================ ============ ============ =======================================
 Clock            ``func``     ``shift``    Registers
 ================ ============ ============ =======================================
-``clk_core``     8.695 ns     40 ns        all processing, 7,443 flip-flops, macros
+``clk_core``     8.695 ns     40 ns        all processing, 7,413 flip-flops, macros
 ``clk_sample``   32.55 ns     40 ns        capture register, ingress FIFO write,
                                            596 flip-flops
 ================ ============ ============ =======================================
@@ -90,22 +88,22 @@ also carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for a
 chip tree that balances to the block. The following table gives the earliest
 and latest arrival of the rising edge at the clock pins of the registers and
 macros, and the mean arrival that the port budgets count from, at each corner
-of run views-1.
+of run release-1.
 
 ================ ========== ======================== ===================
 Clock            Corner     Insertion delay (ns)     Mean arrival (ns)
 ================ ========== ======================== ===================
-``clk_core``     slow       4.511 to 8.867           5.396
-``clk_core``     typical    2.853 to 5.664           3.375
-``clk_core``     fast       1.920 to 3.792           2.225
-``clk_sample``   slow       2.338 to 4.730           4.131
-``clk_sample``   typical    1.478 to 2.846           2.499
-``clk_sample``   fast       1.007 to 1.786           1.566
+``clk_core``     slow       1.793 to 3.756           3.226
+``clk_core``     typical    1.144 to 2.490           2.069
+``clk_core``     fast       0.793 to 1.783           1.435
+``clk_sample``   slow       1.433 to 1.510           1.473
+``clk_sample``   typical    0.930 to 0.974           0.952
+``clk_sample``   fast       0.638 to 0.670           0.655
 ================ ========== ======================== ===================
 
-The spread is wide because the gated subtrees of route-2 are slow (clock pin
-slew up to 858 ps at typical in run signoff-2), which the closing run must
-fix. The mean arrival is taken with the sign-off's 5% derates, the insertion
+The spread of ``clk_core`` comes from the banks' advanced branch and from
+leaf buffers whose branch buffers sit at the macros' blockage edges (section
+10). The mean arrival is taken with the sign-off's 5% derates, the insertion
 delay without them, as in the models.
 
 4.2 Port budgets
@@ -117,10 +115,10 @@ nearest the mean arrival of its clock at every corner (``-reference_pin`` in
 clock pin, M the mean arrival of the table above and B a port's budget from
 the block specification, section 6.2. An input must then be stable at its pin
 by t + M + B, and an output is stable at its pin by t + M + T - B for the
-capture edge one period T later. At the slow corner of run views-1, for
+capture edge one period T later. At the slow corner of run release-1, for
 example, a ``pilot_`` bin (B = 3.5 ns) launched at a ``clk_core`` edge must be
-stable at its pin 8.90 ns after that edge reaches the block's clock pin, and
-the block presents an ``fft_`` word (B = 3.5 ns) at its pin by 10.59 ns after
+stable at its pin 6.73 ns after that edge reaches the block's clock pin, and
+the block presents an ``fft_`` word (B = 3.5 ns) at its pin by 8.42 ns after
 its launching edge reached the clock pin.
 
 When the chip times the block through its Liberty model, the setup, hold and
@@ -181,22 +179,23 @@ while the chains shift.
 
 The block has one supply, VDD, and one ground, VSS. Their pins are the
 block's TopMetal1 straps, which run north to south over the whole core height.
-The following table describes them from the final database of run route-2.
+The following table describes them from the final database of run release-1.
 
 ====================== ============================================
-Item                   Value (run route-2)
+Item                   Value (run release-1)
 ====================== ============================================
 Layer                  TopMetal1, north to south
 Width                  3.2 um
-Pitch of each net      44.96 um, VSS 22.48 um east of VDD
-VDD                    25 straps, centres x 26.45 to 1,105.49 um,
+Pitch of each net      89.92 um, VSS 44.96 um east of VDD
+VDD                    13 straps, centres x 26.45 to 1,105.49 um,
                        y 11.12 to 3,390.88 um
-VSS                    25 straps, centres x 48.93 to 1,127.97 um,
+VSS                    12 straps, centres x 71.41 to 1,060.53 um,
                        y 10.71 to 3,391.29 um
 ====================== ============================================
 
-The straps sit in every second gap between the read-data tracks over banks 1
-and 2, VDD and VSS in turn. The Metal1 rails of the standard cells and the
+The straps sit in every fourth gap between the read-data bits over banks 1
+and 2, VDD and VSS in turn, which leaves 195 of the 239 TopMetal1 tracks
+across a bank free for signals. The Metal1 rails of the standard cells and the
 Metal5 straps over each macro join them.
 
 6.2 Chip straps and feed points
@@ -214,20 +213,21 @@ each crossing. The following table gives the crossings that result, which
 ====== ============== ======================== ============
 Net    Block straps   Chip straps              Crossings
 ====== ============== ======================== ============
-VDD    25             29, y 30 to 3,390 um     725
-VSS    25             28, y 90 to 3,330 um     700
+VDD    13             29, y 30 to 3,390 um     377
+VSS    12             28, y 90 to 3,330 um     336
 ====== ============== ======================== ============
 
 The pitch follows from the block's own grid. Between two chip straps a
 TopMetal1 strap (3.2 um wide, 0.021 ohm per square) carries the current of a
-column 44.96 um wide, and between two block straps a Metal1 rail (0.44 um,
+column 89.92 um wide, and between two block straps a Metal1 rail (0.44 um,
 0.135 ohm per square) carries that of 7.56 um of rows. For a line fed at both
 ends and loaded evenly the drop is ``r q L^2 / 8``. The two drops are equal at
 a chip pitch of::
 
-    P = 44.96 um x sqrt( (0.135 / 0.44) x 7.56 / ((0.021 / 3.2) x 44.96) ) = 126 um
+    P = 89.92 um x sqrt( (0.135 / 0.44) x 7.56 / ((0.021 / 3.2) x 89.92) ) = 178 um
 
-The chip pitch is set at 120 um, the next round figure below. A TopVia2 is
+The chip pitch is set at 120 um, below this figure, so the Metal1 rails
+between the block's straps carry most of the drop. A TopVia2 is
 0.90 um square with 1.06 um space and 0.50 um enclosure in TopMetal1, so one
 column of vias fits across a 3.2 um strap, one via for every 1.96 um of chip
 strap width. A chip grid at another pitch or offset changes the two figures
@@ -243,14 +243,14 @@ share it. The block takes 0.5% of it (6 mV at the 1.20 V at which the sign-off
 computes the drop) from its feed points to its cells, and the chip keeps 1.5%
 (18 mV) from its pads to the crossings over the block. The following table
 gives the block's drop from the feed points above, measured by the sign-off
-command on the final database of run route-2 with the power of the bench's
-workload (34.69 mW).
+command on the final database of run release-1 with the power of the bench's
+workload (34.80 mW).
 
 ====== ================== ==================== ===============
-Rail   Drop (signoff-2)   Block share          Chip share
+Rail   Drop (release-1)   Block share          Chip share
 ====== ================== ==================== ===============
-VDD    0.058% (0.692 mV)  0.5% (6 mV)          1.5% (18 mV)
-VSS    0.066% (0.791 mV)  0.5% (6 mV)          1.5% (18 mV)
+VDD    0.12% (1.38 mV)    0.5% (6 mV)          1.5% (18 mV)
+VSS    0.17% (2.03 mV)    0.5% (6 mV)          1.5% (18 mV)
 ====== ================== ==================== ===============
 
 The sign-off command holds the block alone to the whole 2%, so the split is
@@ -276,13 +276,12 @@ rule TM2.b. The block has no TopMetal2 shape, so the rule concerns the chip's
 shapes alone.
 
 Over banks 1 and 2 and the channels beside them, from x 10.08 to 794.56 um and
-from y 2,453.22 to 3,039.12 um (run route-2), the TopMetal1 tracks between the
+from y 2,449.44 to 3,122.28 um (run release-1), the TopMetal1 tracks between the
 supply straps are reserved for the read data of banks 0 and 3. The block's
 timing is extracted without any wire above them. The chip must draw only its
 supply straps on TopMetal2 over that area, with no signal wire and no fill, to
-avoid coupling that the block's budget does not contain. Route-2 carries only
-4 of bank 0's and 13 of bank 3's 64 read-data nets on TopMetal1 there, so the
-area matters fully only from the closing run on.
+avoid coupling that the block's budget does not contain. Release-1 carries
+41 of bank 0's and 28 of bank 3's 64 read-data nets on TopMetal1 there.
 
 8 Test interface
 ================
@@ -302,18 +301,17 @@ Mode        ``test_mode``  ``scan_en``  Clocks
 
 In ``shift`` every clock gate is open and the reset pins reach the flip-flops
 directly. The following table gives the chain lengths of the final netlist of
-run route-2, traced and shifted by ``scripts/scan_shift.sh``.
+run release-1, traced and shifted by ``scripts/scan_shift.sh``.
 
 ============= ============== ================
 Chain         Clock          Flip-flops
 ============= ============== ================
 0             ``clk_sample`` 596
-1 to 6        ``clk_core``   1,064 each
-7             ``clk_core``   1,059
-Total                        8,039
+1 to 7        ``clk_core``   1,059 each
+Total                        8,009
 ============= ============== ================
 
-The longest chain needs 1,064 shift cycles, 42.56 us at 25 MHz, for one load.
+The longest chain needs 1,059 shift cycles, 42.36 us at 25 MHz, for one load.
 The Liberty models are written in ``func``, where ``scan_en`` and
 ``test_mode`` are held at 0, so ``scan_in``, ``scan_en`` and ``test_mode``
 have no arcs in them. Shift timing at the ports is given by ``ulfe_shift.sdc``
@@ -383,7 +381,7 @@ The models are read as follows.
   views-1).
 * Because the model keeps only the latest arrival, hold at the chip from a
   block output is optimistic by the spread between the earliest and latest
-  arrival. Every output comes from one register, and in run views-1 the two
+  arrival. Every output comes from one register, and in run release-1 the two
   lie within 1 ps of each other at each corner.
 * VDD and VSS appear as pins without timing.
 
@@ -407,24 +405,10 @@ netlist leaves out, and 92 drivers are only partly annotated.
 ``make views`` runs ``flow/views.tcl`` in seven OpenROAD sessions: one per
 corner for the parasitics and timing model, one per mode for the constraints,
 one for the netlists and one for the abstract. It reruns when the script, the
-constraints, the extraction rules or the corner settings change. The following
-table gives the run times of run views-1 with two threads, on a machine shared
-with other layout runs. The GDS was streamed in run route-2 and not again.
-
-============================== =============
-Session                        Time
-============================== =============
-``timing``, slow               2 min 29 s
-``timing``, typical            2 min 30 s
-``timing``, fast               2 min 16 s
-``constraints``, ``func``      2 min 09 s
-``constraints``, ``shift``     1 min 55 s
-``netlist``                    8 s
-``abstract``                   13 s
-``make views`` in all          11 min 41 s
-``make check_views``           10 min 54 s
-``make check_views_broken``    2 min 19 s
-============================== =============
+constraints, the extraction rules or the corner settings change. In run
+release-1, at 12 threads, ``make views`` took 7 min 3 s after the GDS (the
+timing sessions 1 min 23 s to 1 min 32 s each), ``make gds`` 57 s, and
+``make check_views`` about 16 min for its three corners.
 
 9.4 Own check of the views
 --------------------------
@@ -455,20 +439,20 @@ clock to output             2% of the arc or 50 ps, the larger    table built fr
                                                                   output driver's own table
 =========================== ===================================== ===========================
 
-The following table gives the result of run views-1, with the largest
+The following table gives the result of run release-1, with the largest
 difference between model and layout for each kind of arc.
 
 ======== ============ ============ ============ ===================================
 Corner   Setup (364)  Hold (362)   Clock tree   Clock to output (350)
                                    paths (8)
 ======== ============ ============ ============ ===================================
-slow     below 0.1 ps below 0.1 ps below 0.1 ps +64.0 ps (``fft_data[32]``, rise)
-typical  below 0.1 ps below 0.1 ps below 0.1 ps +39.8 ps (``fft_data[32]``, rise)
-fast     below 0.1 ps below 0.1 ps below 0.1 ps +24.8 ps (``fft_data[32]``, rise)
+slow     below 0.1 ps below 0.1 ps below 0.1 ps +60.2 ps (``pkt_out_data[31]``, rise)
+typical  below 0.1 ps below 0.1 ps below 0.1 ps +37.7 ps (``pkt_out_data[31]``, rise)
+fast     below 0.1 ps below 0.1 ps below 0.1 ps +24.2 ps (``pkt_out_data[31]``, rise)
 ======== ============ ============ ============ ===================================
 
 Every clock to output arc of the models is later than the layout's arrival,
-by 24.8 to 64.0 ps at most. The 372 pins of the abstract match the final DEF
+by 24.2 to 60.2 ps at most. The 372 pins of the abstract match the final DEF
 (212 on the east edge and 66 on the west edge on Metal3, 92 on the north edge
 on Metal2, VDD and VSS on TopMetal1). The conditions of the models, the
 abstract's size and obstructions, the netlists, the parasitics, the
@@ -476,9 +460,9 @@ constraints and the GDS pass too, 29 items in all, and none failed.
 
 ``make check_views_broken`` must fail the check. It writes the fast model in
 a session with both the slow and fast corners loaded and moves ``fft_valid``
-5.04 um north in a copy of the abstract. On run views-1 the check failed 352
-items: all 350 clock to output arcs of the fast model, off by up to +6.48 ns
-(``pkt_out_data[17]``) because they carry the slow corner's arrivals, the
+5.04 um north in a copy of the abstract. On run release-1 the check failed 352
+items: all 350 clock to output arcs of the fast model, off by up to +3.293 ns
+(``pkt_out_data[4]``) because they carry the slow corner's arrivals, the
 model's conditions (1.08 V and 125 C), and the position of ``fft_valid``. The
 setup, hold and clock tree arcs of that model matched the fast layout, so
 only the output arcs and the conditions give such a model away.
@@ -487,39 +471,31 @@ only the output arcs and the conditions give such a model away.
 =================
 
 The block is not signed off, and the views are those of a layout that misses
-its targets. The following items are open.
+some of its targets. The sign-off command ended SIGNOFF FAIL on run
+release-1, and the following items are open.
 
-* Route-2 misses setup by 2.167 ns and hold by 1.012 ns (run signoff-2), and
-  the models carry its paths as they are. With the views' parasitics the
-  latest ``pkt_out_`` output at slow arrives 10.337 ns after the clock edge
-  at the pin (``pkt_out_data[17]``), about 1.0 ns later than its 4.8 ns
-  budget allows (run views-1).
-* Route-2 carries 84 router violations and 17 antenna nets; run signoff-3
-  found 9 DRC markers and 3 LVS shorts at its router shorts.
-* A later layout of the re-timed RTL (run route-5, die 1,148.64 x
-  3,409.56 um, over the frozen outline of section 2) misses setup by
-  1.887 ns after its routed repair and meets hold (run signoff-5). No views
-  were written for it, so the figures of these notes stay those of route-2.
-* The flow now repairs setup on every failing endpoint at global route and
-  repairs the routed block by sizing only, in two rounds on extracted
-  parasitics (run route-7). A release run of ``make signoff`` from a clean
-  checkout, which builds these views, was started once and stopped in
-  detailed routing (run route-8a), so no views of a later layout exist.
-* The best layout so far, route-5 after two sizing rounds (eco-7b), misses
-  setup by 0.387 ns and the ``A_DOUT`` capacitance limit, and has clean DRC,
-  LVS and routing (run signoff-7). Its die is route-5's, 0.5% over the
-  outline of section 2, so it is not the layout that these notes will
-  describe.
-* The views of run views-1 took their parasitics from the kit's
-  magic-derived OpenRCX rules (``ihp-sg13g2.max``, ``.nom`` and ``.min``),
-  which gave 2,947.5 pF of net capacitance at slow on route-2 against
-  933.0 pF with the pattern rules (run signoff-2), six times the coupling
-  capacitance, and a mean ``clk_core`` arrival of 5.396 against 3.961 ns.
-  The views and the routed repair now use the pattern rules, as the sign-off
-  command does. No views were written with them yet.
+* Setup misses by 0.195 ns at slow on 13 endpoints, all on the path from
+  ``pkt_in_data[31]`` to the packet interface's word counter (TNS -1.0 ns).
+  The models carry these paths as they are: the setup arcs of those
+  ``pkt_in_`` pins exceed what the port budget of the block specification,
+  section 6.2, allows by up to 0.195 ns.
+  Hold is met at every corner.
+* The port skew of ``clk_core`` is 0.530 ns at slow against 0.5 ns (2 of 647
+  port registers), so the port budgets of section 4.2 hold only within that
+  spread.
+* 74 pins exceed the capacitance limit at slow, the worst the outer banks'
+  ``A_DOUT`` (303.6 fF against 64 fF), and 9 pins the slew limit, inside
+  the block. They do not change the ports' figures.
+* The clock tree misses the block specification's own budget at slow
+  (global skew 0.861 ns, insertion up to 4.047 ns, slew over 230 ps at 30
+  tree pins), mostly at leaf buffers whose branch buffers sit at the macros'
+  blockage edges.
+* The RTL of the views is that of 9035865. The scheduler fix of facc9d2,
+  which changes no port, is not laid out yet, so views built after it will
+  differ in their internal timing.
 * Only mode ``func`` has a timing model. Shift timing at the ports rests on
   ``ulfe_shift.sdc``.
-* Each timing session reports 345 drivers without parasitics. They are the
-  outputs of the clock tree's load cells (``clkload``), which drive no net.
+* Each timing session reports drivers without parasitics, the outputs of the
+  clock tree's load cells (``clkload``), which drive no net.
 * The check compares the models with the block's own timing in the same
   tool. It does not time the block at the chip level through the model.

@@ -26,8 +26,8 @@ Detailed route and antenna round       48 min (39 min routing)
 Routed repair, two sizing rounds       32 min
 Finish, GDS and views                  7 min
 Sign-off command, every group          50.5 min
-Own checks                             about 20 min
-Total                                  about 3 h 20 min
+Own checks                             16 min
+Total (``make signoff``)               3 h 15 min 35 s
 ====================================== ==========================
 
 2 Flow figures
@@ -129,15 +129,44 @@ check_clocks         fail: at slow, ``clk_core`` global skew 0.861 ns
                      ``clkbuf_leaf_37_clk_core_trunk_5_regs``); tree
                      slew over 0.150 ns at 28 pins at typical and 11 at
                      fast; ``clk_sample`` within budget
-check_views          see section 5
-scan-shift           see section 5
-four-state-netlist   see section 5
+check_views          pass, 29 of 29 items
+scan-shift           SCAN PASS: 8 chains, 8,009 flip-flops, every bit
+four-state-netlist   FOUR-STATE PASS on the final netlist
 ==================== ===============================================
 
-5 Views, scan shift and four-state run
-======================================
+5 Views
+=======
 
-Filled in from the same make run once its own checks ended.
+``make views`` wrote every view from the final database in 7 min 3 s, and the
+views check held them to the layout at each corner, in a session with that
+corner alone. The following lines give its result.
+
+.. code-block:: text
+
+   slow: 350 clock_to_output arcs, largest difference +60.2 ps (pkt_out_data[31] rise)
+   typ:  350 clock_to_output arcs, largest difference +37.7 ps (pkt_out_data[31] rise)
+   fast: 350 clock_to_output arcs, largest difference +24.2 ps (pkt_out_data[31] rise)
+   372 pins match in name, direction, edge, layer and position: 212 east Metal3,
+   92 north Metal2, 66 west Metal3
+   check_views: 29 passed, 0 failed
+
+Setup, hold and clock tree arcs match within 0.1 ps at every corner. The
+mean ``clk_core`` arrival is 3.226 ns at slow, 2.069 ns at typical and
+1.435 ns at fast. ``scripts/integration_figures.py`` wrote the layout tables
+of the integration notes from this run. ``make check_views_broken``, run afterwards on the same views, failed the
+check as it must: 352 items, all 350 clock to output arcs of a fast model
+written with the slow corner loaded (off by up to +3.293 ns at
+``pkt_out_data[4]``), that model's conditions, and ``fft_valid`` moved
+5.04 um in a copy of the abstract.
+
+6 Not run or not checked
+========================
+
+* The layout is of the RTL of 9035865; the scheduler fix of facc9d2 was
+  merged while the run went on and has not been laid out.
+* The own clock check ran with the flow's extracted SPEF at each corner; the
+  sign-off command's clocks group judges register pins only.
+* ``signoff run --release`` was not run, since the pending list is not empty.
 
 .. image:: release-1.png
    :width: 180
