@@ -460,3 +460,15 @@ refer to the interface specification unless the block specification is named.
        while it runs, and TopMetal1 no adjustment: no guide lies in a column
        without a legal track (route-12).
      - runs route-9, route-11, route-12, and the release run
+   * - **Packet input registers clocked early.** The packet interface's
+       registers in the north band are clocked about 0.65 ns before the
+       mean register arrival from which the port budgets count, so the
+       path from ``pkt_in_data[31]`` to the word counter misses setup by
+       0.195 ns at slow and the port skew of ``clk_core`` reads 0.530 ns
+       against 0.5 ns (``u_scheduler.credit_count[1]_reg`` at the late
+       end).
+     - medium
+     - Open. The flow's two sizing rounds left -0.173 ns on the path; the
+       north band's registers need a later tap of the tree, or the port
+       registers a branch of their own balanced to the mean.
+     - run release-1

@@ -127,7 +127,9 @@ runs place-3 to route-3. The re-timing of the five deepest units (9035865),
 for the logic depth that run place-3 reported, moves it to 9035865, the RTL
 of runs place-4 and later; the outline stays that of e3fb466. From here an
 RTL change needs a reason from a report, a review or a failing test, given
-in its commit message.
+in its commit message. The one change since is the scheduler fix of
+facc9d2, for the failing bench stage ``pending_command`` (runs bench-2 to
+bench-4); run release-1 laid out 9035865, before it.
 
 The following table gives the outline that 53% utilization at the floorplan
 gives with each frozen RTL.
