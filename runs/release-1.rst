@@ -159,7 +159,20 @@ written with the slow corner loaded (off by up to +3.293 ns at
 ``pkt_out_data[4]``), that model's conditions, and ``fft_valid`` moved
 5.04 um in a copy of the abstract.
 
-6 Not run or not checked
+6 Further sizing rounds (eco-rel3b)
+===================================
+
+A trial ran the flow's routed repair for a third and a fourth round on the
+run's ``5_eco.odb`` (``flow/eco.tcl`` of 864b909, the extraction after the
+second round as input, 12 threads), to see whether more sizing rounds close
+the setup miss. The third round found the 13 endpoints of the packet input
+path, resized one instance and rerouted its nets; extracted again, setup
+read -0.208 ns (TNS -1.111 ns) against -0.173 ns before it, hold +0.050 ns.
+The fourth round also resized one instance, and the trial was stopped before
+its extraction. Sizing has run out on this path; the cause is the early clock
+of the capturing registers (section 3), which sizing does not change.
+
+7 Not run or not checked
 ========================
 
 * The layout is of the RTL of 9035865; the scheduler fix of facc9d2 was
