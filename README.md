@@ -25,8 +25,9 @@ the one-lane block (`LANES` = 1, RTL of 9035865) on the frozen die of
 overflow, no router violation after the sixth iteration, and clean DRC, LVS,
 antenna and routing. Its sign-off run ended SIGNOFF FAIL: setup misses by
 0.195 ns on 13 endpoints of the packet input port's path (TNS -1.0 ns), the
-port skew of `clk_core` is 0.530 ns against 0.5, 74 `A_DOUT` pins and 9
-other pins miss the capacitance and slew limits (R1), and the die-area
+port skew of `clk_core` is 0.530 ns against 0.5, 74 pins miss the
+capacitance limit (73 of them the outer banks' `A_DOUT`, R1) and 9 the slew
+limit (the correlator's `term_im[29]` net and bank inputs), and the die-area
 goal, now met, still had a pending row. The own clock check misses its skew,
 insertion and tree-slew budgets, and `check_layout` reads 53.22% utilization
 at the floorplan against 53.0%. Every miss stands in `signoff/pending`.
@@ -69,7 +70,7 @@ figure, with the run and commit that made it. Runs are described in
 | Antenna | none | none | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
 | LVS | clean | clean (11 of 11) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
 | DRC | clean | 0 markers (3 of 3) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Electrical limits | Liberty and macro limits | 74 capacitance pins over at slow (worst bank 3 `A_DOUT[29]`, 303.6 fF against 64), 9 slew pins (worst `u_correlator.term_im[29]_reg/D`, 2.941 ns against 2.507), fanout 16 on 3 clock buffers | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
+| Electrical limits | Liberty and macro limits | 74 capacitance pins over at slow, 73 of them `A_DOUT` (worst bank 3 `A_DOUT[29]`, 303.6 fF against 64); 9 slew pins (worst `u_correlator.term_im[29]_reg/D`, 2.941 ns against 2.507, and bank inputs up to 0.721 ns against 0.595); fanout 16 on 3 clock buffers | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
 | Power on the bench workload | reported | 34.80 mW (one lane) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
 | Cells | 64,000 ceiling | 63,898 in the sign-off netlist of 9035865; 62,996 synthesized on facc9d2 | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865); bench-3 |
 | Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 3 checks); `make ci` passes in 15 min 17 s (function checks PARTIAL with the mutants row open, bench at two lanes, placement, floorplan check 43 of 43) | `make ci` on a clean clone of 817e050 (RTL facc9d2) |
