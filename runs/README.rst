@@ -75,6 +75,7 @@ release-1   864b909   sign-off   -0.195    -1.00     +0.038    -        0      6
 bench-2     9035865   RTL bench  -         -         -         -        -      -            `bench-2 <bench-2.rst>`_
 bench-3     facc9d2   RTL bench  -         -         -         -        -      62,996       `bench-3 <bench-3.rst>`_
 bench-4     facc9d2   RTL bench  -         -         -         -        -      -            `bench-4 <bench-4.rst>`_
+place-ci    facc9d2   placement  -0.069    -0.4      -0.461    -        -      -            `bench-3 <bench-3.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its

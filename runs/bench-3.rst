@@ -126,3 +126,26 @@ and for the same one. An update followed by a packet command, for either
 aircraft, is not reached. Coverage, mutants, gate-level simulation and the
 layout were not run, so the slack of the changed enable and read-add paths
 is not measured.
+
+6 Placement (make ci)
+=====================
+
+``make ci THREADS=4`` on a clean clone of 817e050, which holds this RTL, ran
+the flow through placement after the function checks. The following table
+gives its figures against the placement of run release-1 (RTL 9035865, the
+same flow).
+
+================================ ============== ==============
+Figure                           release-1      make ci
+================================ ============== ==============
+Cells at the floorplan           66,436         65,527
+Utilization at the floorplan     53.22%         53.09%
+Setup WNS / TNS (ideal clocks)   -0.144 /       -0.069 /
+                                 -2.077 ns      -0.359 ns
+Hold WNS                         -0.416 ns      -0.461 ns
+================================ ============== ==============
+
+The function checks passed with the mutants row open (run bench-4), the
+bench at two lanes passed, the floorplan check passed 43 of 43 items and the
+early sign-off run passed its three checks. The clock tree and later stages
+were not run on this RTL.

@@ -150,7 +150,9 @@ scheduler fix of facc9d2 is on main but was not in the release candidate.
   The sign-off command's own clock slew check, on register pins, passes.
 - Utilization at the floorplan is 53.22% in the frozen die, which was sized
   for the RTL of e3fb466; `check_layout` holds it to 53.0% within 0.1.
-- The scheduler fix of facc9d2 is not laid out. It relies on the track unit
+- The scheduler fix of facc9d2 is laid out only through placement (`make
+  ci` on 817e050: setup -0.069 ns with ideal clocks, utilization 53.09% at
+  the floorplan; bench-3, section 6). It relies on the track unit
   holding its command registers until a waiting command falls due, which
   four assertions check in simulation only, and the bench does not reach an
   update followed by a packet command in one due cycle (bench-3). On it the
