@@ -103,11 +103,12 @@ The stage's lines after the change, at one lane:
    BENCH PASS
 
 The two-lane build reached both cases in cycles 75423 and 89646, as in
-bench-2, with the same values. The sign-off command gave the following lines.
+bench-2, with the same values. The sign-off command gave the following lines
+(the lock check was not applicable, since the working copy had no lock to
+compare with).
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 1 s
    PASS  bench        16 of 16 items passed, 61 s
    figures: bench_symbol_cycles=6143 bench_track_latency_cycles=19

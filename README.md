@@ -38,44 +38,45 @@ been laid out.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the run and commit that made it. Runs are described in
-[runs/](runs/README.rst).
+figure, with the run and commit that made it, and whether the target is met
+or open; an open target names its row in `signoff/pending`. Runs are
+described in [runs/](runs/README.rst).
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865); the same on facc9d2 (bench-3) |
-| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865); the same on facc9d2 (bench-3) |
-| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`, 27.5 s of processor time). The `pending_command` stage (bench-2) fails on 9035865, the RTL that release-1 laid out, and passes on facc9d2 | bench-3 and bench-4, facc9d2; release-1 ran the bench of 864b909, before the stage |
-| Coverage, lines and branches | 90% | pass (3 of 3) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865); pass on facc9d2 (bench-4) |
-| Mutants caught, all and control | 85%, 70% | 26 of 30 (86.7%), 20 of 20 on 9035865; 25 of 30 (83.3%), 20 of 20 on facc9d2, whose five survivors are argued equivalent (pending row) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865); bench-4, facc9d2 |
-| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.144 ns, TNS -2.1 ns (ideal clocks) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Core clock | 115 MHz, setup met at every corner | -0.195 ns (func, slow), 13 endpoints, TNS -1.001 ns, all on the path from `pkt_in_data[31]` to `u_packet_if.word_index`; met at typical and fast | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Core clock, flow figures | (not a sign-off figure) | -0.143 ns at global route after repair; -0.173 ns, TNS -0.9 ns, extracted after two sizing rounds | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Hold, slow and fast corners | met | met at every corner and mode (worst +0.038 ns) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | port skew of `clk_core` 0.530 ns at slow (2 of 647 port registers); the other 15 items pass | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Clock tree, own budget | specification 8.2 | missed: at slow `clk_core` global skew 0.861 ns (0.450), insertion 3.186 to 4.047 ns (4.000), 30 tree pins over 0.230 ns; 28 tree pins over 0.150 ns at typical and 11 at fast; `clk_sample` within budget | own check `scripts/check_clocks.tcl` in release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Scan shift through every chain | all bits | 8 chains, 8,009 flip-flops (596 of `clk_sample`, 7 chains of 1,059), every bit matched (SCAN PASS) | own check `make scan-shift` in release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners: setup, hold and clock tree arcs within 0.1 ps, clock to output up to +60.2 ps (slow), 372 abstract pins match the final DEF | own check `make check_views` in release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Utilization at the floorplan | 53% | 53.22% in the frozen die (`check_layout` holds it to 53.0% within 0.1 and fails) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Withdrawn 2048x64 macro | none | none (removed from the run-time views) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; the other 31 of 32 checks of `scripts/check_layout.tcl` pass | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Routing | no overflow, clean | no global overflow; 0 router violations after six iterations; routing check 6 of 6 | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Outer banks' read data on TopMetal1 (R1) | every bit | 41 (bank 0) and 28 (bank 3) of 64 routed on TopMetal1 | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Static IR drop | 2% per rail (0.5% the block's share) | 0.17% on VSS (2.03 mV), 0.12% on VDD | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Antenna | none | none | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| LVS | clean | clean (11 of 11) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| DRC | clean | 0 markers (3 of 3) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Electrical limits | Liberty and macro limits | 74 capacitance pins over at slow, 73 of them `A_DOUT` (worst bank 3 `A_DOUT[29]`, 303.6 fF against 64); 9 slew pins (worst `u_correlator.term_im[29]_reg/D`, 2.941 ns against 2.507, and bank inputs up to 0.721 ns against 0.595); fanout 16 on 3 clock buffers | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Power on the bench workload | reported | 34.80 mW (one lane) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| Cells | 64,000 ceiling | 63,898 in the sign-off netlist of 9035865; 62,996 synthesized on facc9d2 | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865); bench-3 |
-| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 3 checks); `make ci` passes in 15 min 17 s (function checks PARTIAL with the mutants row open, bench at two lanes, placement, floorplan check 43 of 43) | `make ci` on a clean clone of 817e050 (RTL facc9d2) |
-| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: clocks (port skew), goals (stale pending row); open: slack, electrical; 25 groups pass | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
-| `make signoff` from a clean checkout | SIGNOFF PASS | completed, SIGNOFF FAIL; 3 h 16 min at 12 threads on the 15-core machine (sign-off command 50.5 min, own checks 16 min) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) |
+| Target | Limit | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865); the same on facc9d2 (bench-3) | met |
+| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865); the same on facc9d2 (bench-3) | met |
+| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`, 27.5 s of processor time). The `pending_command` stage (bench-2) fails on 9035865, the RTL that release-1 laid out, and passes on facc9d2 | bench-3 and bench-4, facc9d2; release-1 ran the bench of 864b909, before the stage | met on facc9d2; the laid-out 9035865 fails the later `pending_command` stage |
+| Coverage, lines and branches | 90% | pass (3 of 3) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865); pass on facc9d2 (bench-4) | met |
+| Mutants caught, all and control | 85%, 70% | 26 of 30 (86.7%), 20 of 20 on 9035865; 25 of 30 (83.3%), 20 of 20 on facc9d2, whose five survivors are argued equivalent (pending row) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865); bench-4, facc9d2 | met on 9035865; open on facc9d2 (pending `ulfe:mutants:all`) |
+| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.144 ns, TNS -2.1 ns (ideal clocks) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Core clock | 115 MHz, setup met at every corner | -0.195 ns (func, slow), 13 endpoints, TNS -1.001 ns, all on the path from `pkt_in_data[31]` to `u_packet_if.word_index`; met at typical and fast | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | open (pending `ulfe:slack`) |
+| Core clock, flow figures | (not a sign-off figure) | -0.143 ns at global route after repair; -0.173 ns, TNS -0.9 ns, extracted after two sizing rounds | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | information |
+| Hold, slow and fast corners | met | met at every corner and mode (worst +0.038 ns) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | port skew of `clk_core` 0.530 ns at slow (2 of 647 port registers); the other 15 items pass | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | open (pending `ulfe:clocks`) |
+| Clock tree, own budget | specification 8.2 | missed: at slow `clk_core` global skew 0.861 ns (0.450), insertion 3.186 to 4.047 ns (4.000), 30 tree pins over 0.230 ns; 28 tree pins over 0.150 ns at typical and 11 at fast; `clk_sample` within budget | own check `scripts/check_clocks.tcl` in release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | open (pending `check_clocks`) |
+| Scan shift through every chain | all bits | 8 chains, 8,009 flip-flops (596 of `clk_sample`, 7 chains of 1,059), every bit matched (SCAN PASS) | own check `make scan-shift` in release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners: setup, hold and clock tree arcs within 0.1 ps, clock to output up to +60.2 ps (slow), 372 abstract pins match the final DEF | own check `make check_views` in release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Utilization at the floorplan | 53% | 53.22% in the frozen die (`check_layout` holds it to 53.0% within 0.1 and fails) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | open (pending `check_layout`) |
+| Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Withdrawn 2048x64 macro | none | none (removed from the run-time views) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; the other 31 of 32 checks of `scripts/check_layout.tcl` pass | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Routing | no overflow, clean | no global overflow; 0 router violations after six iterations; routing check 6 of 6 | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Outer banks' read data on TopMetal1 (R1) | every bit | 41 (bank 0) and 28 (bank 3) of 64 routed on TopMetal1 | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | open (part of `ulfe:electrical`) |
+| Static IR drop | 2% per rail (0.5% the block's share) | 0.17% on VSS (2.03 mV), 0.12% on VDD | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Antenna | none | none | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| LVS | clean | clean (11 of 11) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| DRC | clean | 0 markers (3 of 3) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
+| Electrical limits | Liberty and macro limits | 74 capacitance pins over at slow, 73 of them `A_DOUT` (worst bank 3 `A_DOUT[29]`, 303.6 fF against 64); 9 slew pins (worst `u_correlator.term_im[29]_reg/D`, 2.941 ns against 2.507, and bank inputs up to 0.721 ns against 0.595); fanout 16 on 3 clock buffers | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | open (pending `ulfe:electrical`) |
+| Power on the bench workload | reported | 34.80 mW (one lane) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | reported |
+| Cells | 64,000 ceiling | 63,898 in the sign-off netlist of 9035865; 62,996 synthesized on facc9d2 | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865); bench-3, facc9d2 | met |
+| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 3 checks); `make ci` passes in 15 min 17 s (function checks PARTIAL with the mutants row open, bench at two lanes, placement, floorplan check 43 of 43) | `make ci` on a clean clone of 817e050 (RTL facc9d2) | met |
+| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: clocks (port skew), goals (stale pending row); open: slack, electrical; 25 groups pass | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | open: not signed off |
+| `make signoff` from a clean checkout | SIGNOFF PASS | completed, SIGNOFF FAIL; 3 h 16 min at 12 threads on the 15-core machine (sign-off command 50.5 min, own checks 16 min) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | open: ran to the end, not signed off |
 
 ## Tools
 
