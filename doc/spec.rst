@@ -593,6 +593,33 @@ band are about equally long. A register that the tree builder leaves on one of
 its branch nets gets a leaf buffer of its own beside it, so that it sees the
 slew and the single buffer stage of its neighbours.
 
+West of the east column the bank stack leaves rows only in the mux band. The
+tree builder clustered the band's sinks with sinks south of the stack, and its
+branch buffers landed at the stack's south edge, up to 1.1 mm from their leaves
+(run release-1, where those leaves were clocked 0.53 ns after the mean and a
+tree pin saw 0.627 ns of slew). The band's sinks therefore hang on a tap of
+their own: an ``sg13g2_buf_16`` in the east column at the band's height, fed
+from the trunk buffer nearest it, whose net the tree builder buffers as a tree
+of its own and balances against the main tree. A chain of trunk buffers in
+front of the tap makes up any lag that remains.
+
+Once the trees are built, each leaf buffer and then each clock gate whose
+registers' mean arrival lies more than 0.20 ns from the mean of all
+``clk_core`` registers is fed from another net of the same branch within
+250 um whose arrival brings it nearest the mean, or, if early with no such
+net, gets ``sg13g2_buf_4`` stages in front.
+
+The port budgets count from the mean arrival with the late derate, while a
+register that captures from a port is clocked with the early one, so each input
+path gives up about 10% of the insertion delay (0.39 ns at slow in run
+release-1, where ``pkt_in_data[31]`` to the packet word counter missed by
+0.195 ns). A register at the end of an input path with less than 0.30 ns of
+slack after the tree, whose own paths have the offset and 0.30 ns to spare, is
+clocked up to 0.30 ns later through ``sg13g2_buf_4`` stages of its own
+(``clkskew_`` cells), never more than 0.30 ns after the mean. The offset is
+taken from paths that start at those registers, which the setup slack at their
+outputs shows before the buffers go in, and repaired with everything else.
+
 The clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, one for
 each field of each aircraft's lane state among them, and ``test_mode`` holds
 them open. Before the tree is built, each gate moves to the centre of its
@@ -629,7 +656,8 @@ pins run at 25 MHz.
 The following table gives the budget of the clock distribution. Delays are late
 arrivals of the rising clock edge with the constraints' 5% derates, counted from
 the clock pin, and skew is taken between any two register or macro clock pins
-of one clock, the banks of the advanced branch apart. The gate lead is the
+of one clock, the banks of the advanced branch and the input registers behind
+``clkskew_`` buffers (8.1) apart. The gate lead is the
 latest arrival among the registers that a clock gate drives less the arrival at
 the gate's clock pin, and the bank lead is the mean register arrival less the
 arrival at a bank's clock pin.
@@ -642,6 +670,7 @@ Insertion delay  ``clk_sample`` slow    5.0 ns       OCV on the ``dfe_`` inputs 
 Global skew      each           slow    0.45 ns      bank read path (6.1), hold repair
 Gate lead        each           slow    1.0 ns       enable paths at placement
 Bank lead        ``clk_core``   slow    0.6 to 2.2 ns bank input hold, bank address setup
+Input offset     ``clk_core``   slow    -0.1 to 0.45  input paths, port skew limit of 0.5 ns
 Clock slew       each           typ     150 ps       sign-off command, at every tree pin
 Clock slew       each           slow    230 ps       typical limit at slow drive strength
 Clock slew       each           fast    150 ps       typical limit
@@ -673,6 +702,11 @@ that is ahead of its registers takes that lead from the enable path. A gate at
 the centre of its registers leads them by its own delay and one or two levels
 of its subtree, 0.6 to 0.9 ns at slow (run cts-4). Enable paths with less
 placed slack than that are left to the setup repair after the tree.
+
+The input offset is the arrival at an input register behind ``clkskew_``
+buffers less the mean register arrival. The buffers aim at up to 0.30 ns after
+the mean, and routing moves arrivals by up to about 0.15 ns, so the limit is
+0.45 ns, inside the sign-off command's port skew limit of 0.5 ns with macros.
 
 The bank lead must at least cover what the banks' inputs need beyond the delay
 of their own drivers, and must leave their address and write paths, which had

@@ -72,6 +72,19 @@ export CTS_GATE_SPAN     = 400.0
 export CTS_ADVANCED_MACROS = *sym_bank*
 export CTS_BANK_BUFFER   = sg13g2_buf_8
 export CTS_BANK_DELAY    = 5
+# Balancing of the built tree (cts_balance.tcl): leaves more than the
+# window from the mean register arrival are fed from a net within the
+# radius, or get buffers of about one stage each in front; registers at the
+# end of input paths with less than the input slack are clocked up to the
+# input skew later (ns, um)
+export CTS_BALANCE_BUFFER = sg13g2_buf_4
+export CTS_BAND_MIN_SINKS = 16
+export CTS_TAP_STAGE      = 0.13
+export CTS_BALANCE_WINDOW = 0.20
+export CTS_BALANCE_RADIUS = 250.0
+export CTS_BALANCE_STAGE  = 0.10
+export CTS_INPUT_SKEW     = 0.30
+export CTS_INPUT_SLACK    = 0.30
 export HOLD_MARGIN       = 0.05
 
 # ----------------------------------------------------------------------------

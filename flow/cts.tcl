@@ -149,6 +149,7 @@ proc build_trunk {clock trunk_x top_y} {
     set input [odb::dbNet_create $block "${clock}_trunk_$stage"]
     $input setSigType CLOCK
     [$buffer findITerm X] connect $input
+    lappend ::trunk_stages($clock) [list $input $y]
     puts [format "cts: %s trunk buffer %d at %.1f, %.1f um" $clock $stage $x $y]
   }
 
@@ -182,6 +183,78 @@ foreach macro [$block getInsts] {
 set top_y [expr {[um [$core yMax]] - 10.0}]
 set core_root [build_trunk clk_core $column_x $top_y]
 build_trunk clk_sample [expr {$column_x + 30.0}] [expr {$top_y - 20.0}]
+
+# ----------------------------------------------------------------------------
+# Band taps
+# ----------------------------------------------------------------------------
+# West of the east column the bank stack leaves rows only in the mux band
+# between banks 1 and 2 and in a strip north of bank 0. The tree builder
+# clustered sinks there with sinks south of the stack, and its branch
+# buffers landed at the stack's south edge, up to 1.1 mm from their leaves
+# (run release-1: leaves 0.53 ns after the mean, tree slew 0.627 ns).
+# Sinks in a band between two macros above the trunk's end get a tap of
+# their own: a buffer in the east column at the band's height, fed from the
+# trunk stage nearest it, whose net the tree builder buffers as a tree of
+# its own. cts_balance.tcl delays each tap to the mean arrival.
+set stack {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [um [[$inst getBBox] xMin]] < $column_x0} {
+    lappend stack [list [um [[$inst getBBox] yMin]] [um [[$inst getBBox] yMax]]]
+  }
+}
+set stack [lsort -real -index 0 $stack]
+set bands {}
+for {set index 0} {$index < [llength $stack]} {incr index} {
+  set bottom [lindex $stack $index 1]
+  set top    [expr {$index + 1 < [llength $stack] ? [lindex $stack [expr {$index + 1}] 0] : [um [$core yMax]]}]
+  if {$bottom > [lindex $core_root 2] && $top - $bottom > 2 * $::env(MACRO_HALO) + 20.0} {
+    lappend bands [list $bottom $top]
+  }
+}
+set ::band_taps {}
+set root_net [lindex $core_root 0]
+foreach band $bands {
+  lassign $band bottom top
+  set sinks {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$x < $column_x0 && $y > $bottom && $y < $top} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < $::env(CTS_BAND_MIN_SINKS)} {
+    puts [format "cts: band %.1f to %.1f um holds %d clk_core sinks, left on the main tree" $bottom $top [llength $sinks]]
+    continue
+  }
+  set centre [expr {($bottom + $top) / 2}]
+  set feed ""
+  set feed_distance 1e9
+  foreach stage [lrange $::trunk_stages(clk_core) 0 end-1] {
+    lassign $stage net y
+    if {abs($y - $centre) < $feed_distance} {
+      set feed $net
+      set feed_distance [expr {abs($y - $centre)}]
+    }
+  }
+  set name "clk_core_tap_[llength $::band_taps]"
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  $buffer setLocation [dbu [expr {$column_x - 30.0}]] [dbu $centre]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend ::band_taps $name
+  puts [format "cts: band %.1f to %.1f um: %d clk_core sinks on %s, fed from %s" $bottom $top \
+        [llength $sinks] $name [$feed getName]]
+}
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -331,6 +404,11 @@ read_sdc $::env(SDC_FUNC)
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Leaves toward the mean arrival, and input registers later
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/cts_balance.tcl
 puts "cts: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

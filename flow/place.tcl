@@ -198,6 +198,31 @@ foreach inst [$region getRegionInsts] {
 }
 puts "place: $aligned bank mux cells under their data bits"
 
+# The cells that read a bank's data move to the band's edge that faces the
+# bank. Timing-driven placement put the receivers of bank 3's data at the
+# band's north edge, so that its read data ran 416 um from the pins, across
+# bank 2 and the whole band, and 51 of its 64 A_DOUT pins drove up to
+# 303.6 fF against the macro's 64 fF (run release-1). At the facing edge
+# the data of banks 0 and 3 cross one bank and about 12 um of halo.
+set edged 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match *sym_bank* [$macro getName]]} continue
+  set above [expr {[[$macro getBBox] yMin] >= [$band yMax]}]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getRegion] eq "NULL"} continue
+      set x [lindex [$inst getLocation] 0]
+      set y [expr {$above ? [$band yMax] - [[$inst getMaster] getHeight] : [$band yMin]}]
+      $inst setLocation $x $y
+      incr edged
+    }
+  }
+}
+puts "place: $edged read data receivers at the band edge facing their bank"
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------

@@ -42,6 +42,10 @@ set budgets {
 set advanced_macros [setting CTS_ADVANCED_MACROS *sym_bank*]
 set bank_lead {0.600 2.200}
 
+# Input registers behind the tree's clkskew_ buffers are clocked after the
+# mean register arrival, by an offset within this window at slow (ns)
+set input_offset {-0.100 0.450}
+
 # Clock slew at every pin of a tree (ns)
 set slew_limits {slow 0.230 typ 0.150 fast 0.150}
 
@@ -252,17 +256,28 @@ foreach {name insertion_budget skew_budget lead_budget} $budgets {
     pass [format "%-10s every loaded tree net in the SPEF" $name]
   }
 
-  # Insertion delay and global skew, the advanced banks apart
+  # Insertion delay and global skew, the advanced banks and the input
+  # registers behind clkskew_ buffers apart
   set times {}
   set bank_times {}
+  set offset_times {}
   set missing {}
   foreach sink $sinks {
     lassign $sink pin inverted gate
     set time [arrival $pin $inverted]
+    set skewed 0
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      if {[string match clkskew_* [get_full_name [get_cells -of_objects $driver]]]} {
+        set skewed 1
+      }
+    }
     if {$time eq ""} {
       lappend missing $pin
     } elseif {[string match $advanced_macros [get_full_name [get_cells -of_objects $pin]]]} {
       lappend bank_times [list $time $pin]
+    } elseif {$skewed} {
+      lappend offset_times [list $time $pin]
+      set at($pin) $time
     } else {
       lappend times [list $time $pin]
       set at($pin) $time
@@ -300,6 +315,29 @@ foreach {name insertion_budget skew_budget lead_budget} $budgets {
       } else {
         pass "$line, within $lead_min to $lead_max ns"
       }
+    }
+  }
+  if {[llength $offset_times]} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $times {lindex $item 0}]] / [llength $times]}]
+    lassign $input_offset offset_min offset_max
+    set outside {}
+    set offsets {}
+    foreach item $offset_times {
+      lassign $item time pin
+      set offset [expr {$time - $mean}]
+      lappend offsets $offset
+      if {$offset < $offset_min || $offset > $offset_max} {
+        lappend outside $pin
+      }
+    }
+    set line [format "%-10s %d input registers behind clkskew_ buffers %.3f to %.3f ns after the mean %.3f ns" \
+      $name [llength $offset_times] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+    if {!$judged} {
+      info_line $line
+    } elseif {[llength $outside]} {
+      fail "$line, [llength $outside] outside $offset_min to $offset_max ns: [pin_list $outside]"
+    } else {
+      pass "$line, within $offset_min to $offset_max ns"
     }
   }
   set line [format "%-10s global skew %.3f ns" $name $skew]

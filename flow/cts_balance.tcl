@@ -1,0 +1,455 @@
+# ============================================================================
+# cts_balance.tcl  Leaves toward the mean arrival, input registers later
+# ============================================================================
+# Sourced by cts.tcl with the trees built, the constraints read with
+# propagated clocks and placement parasitics estimated. Arrivals are late
+# arrivals of the rising edge at the slow corner, derates included.
+#
+# Two edits of the built trees, both on clk_core:
+#
+# 1. A leaf buffer whose registers are clocked more than CTS_BALANCE_WINDOW
+#    from the mean register arrival is fed from another net of the same
+#    branch (same clock gate, or none) within CTS_BALANCE_RADIUS whose
+#    arrival brings it nearest the mean. The tree builder leaves branch
+#    buffers at the macros' blockage edges, up to 500 um from their leaves,
+#    and those leaves are clocked up to 0.53 ns after the mean (run
+#    release-1, u_scheduler.credit_count[1]_reg), which breaks the port
+#    skew. An early leaf that finds no such net gets buffers in front.
+#
+# 2. The port budgets count from the mean arrival with the late derate,
+#    and a register that captures from a port is clocked with the early
+#    one, so every input path loses about 10% of the insertion delay (0.39
+#    ns at slow in run release-1, where pkt_in_data[31] to the packet word
+#    counter missed by 0.195 ns). Registers at the end of an input path
+#    with less than CTS_INPUT_SLACK of slack, whose own output paths have
+#    CTS_INPUT_SKEW and CTS_INPUT_SLACK to spare, are clocked up to
+#    CTS_INPUT_SKEW later through buffers of their own, and never more than
+#    CTS_INPUT_SKEW after the mean, inside the port skew limit.
+
+set bal_master   [[ord::get_db] findMaster $::env(CTS_BALANCE_BUFFER)]
+set bal_window   $::env(CTS_BALANCE_WINDOW)
+set bal_radius   $::env(CTS_BALANCE_RADIUS)
+set in_skew      $::env(CTS_INPUT_SKEW)
+set in_slack     $::env(CTS_INPUT_SLACK)
+set bal_units    [$block getDbUnitsPerMicron]
+set bal_gate     $::env(CLOCK_GATE_CELL)
+set bal_buffers  [concat $::env(CTS_BUFFERS) $::env(CTS_TRUNK_BUFFER) $::env(CTS_BALANCE_BUFFER)]
+set bal_count    0
+
+proc bal_rise {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+proc bal_net {name} {
+  return [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+}
+
+proc bal_driver {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc bal_xy {inst} {
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::bal_units}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::bal_units}]]
+}
+
+# Register clock pins of clk_core, and the leaf nets that carry them
+proc bal_registers {} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sg13g2_* $cell] && $cell ne $::bal_gate} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc bal_mean {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set time [bal_rise $pin]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Branch of a clock net: the nearest clock gate above it, or the clock
+proc bal_branch {net} {
+  global bal_branch_cache
+  set name [get_full_name $net]
+  if {[info exists bal_branch_cache($name)]} {
+    return $bal_branch_cache($name)
+  }
+  set driver [bal_driver $net]
+  if {$driver eq ""} {
+    set branch root
+  } else {
+    set inst [get_cells -of_objects $driver]
+    if {[get_property $inst ref_name] eq $::bal_gate} {
+      set branch [get_full_name $inst]
+    } elseif {[lsearch -exact $::bal_buffers [get_property $inst ref_name]] >= 0} {
+      set branch [bal_branch [get_nets -of_objects [sta::find_pin "[get_full_name $inst]/A"]]]
+    } else {
+      set branch root
+    }
+  }
+  set bal_branch_cache($name) $branch
+  return $branch
+}
+
+proc bal_leaves {registers} {
+  global bal_leaf
+  array unset bal_leaf
+  foreach pin $registers {
+    set net [get_nets -of_objects $pin]
+    lappend bal_leaf([get_full_name $net]) $pin
+  }
+}
+
+proc bal_spread {label registers} {
+  set times {}
+  foreach pin $registers {
+    set time [bal_rise $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set mean [bal_mean $registers]
+  puts [format "cts: %s: %d registers of clk_core, mean %.3f ns, earliest %.3f, latest %.3f" $label \
+        [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  return $mean
+}
+
+proc bal_chain {net pins stages x y prefix} {
+  # Buffers in series from net to the given register clock pins
+  global block bal_master bal_count bal_units
+  set input [sta::sta_to_db_net $net]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr bal_count
+    set buffer [odb::dbInst_create $block $bal_master "${prefix}_$bal_count"]
+    $buffer setLocation [expr {round($x * $bal_units)}] [expr {round(($y + 4.0 * $stage) * $bal_units)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $block "${prefix}_$bal_count"]
+    $input setSigType CLOCK
+    [$buffer findITerm X] connect $input
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+# Tap of a clock net: the band tap above it (cts.tcl), or main
+proc bal_tap {net} {
+  global bal_tap_cache
+  set name [get_full_name $net]
+  if {[info exists bal_tap_cache($name)]} {
+    return $bal_tap_cache($name)
+  }
+  set driver [bal_driver $net]
+  if {$driver eq ""} {
+    set tap main
+  } else {
+    set inst [get_cells -of_objects $driver]
+    if {[lsearch -exact $::band_taps [get_full_name $inst]] >= 0} {
+      set tap [get_full_name $inst]
+    } else {
+      # Up through the clock pin of a gate or the input of a buffer
+      set ref [get_property $inst ref_name]
+      set input ""
+      if {$ref eq $::bal_gate} {
+        set input [sta::find_pin "[get_full_name $inst]/CLK"]
+      } elseif {[lsearch -exact $::bal_buffers $ref] >= 0} {
+        set input [sta::find_pin "[get_full_name $inst]/A"]
+      }
+      if {$input eq "" || $input eq "NULL"} {
+        set tap main
+      } else {
+        set tap [bal_tap [get_nets -of_objects $input]]
+      }
+    }
+  }
+  set bal_tap_cache($name) $tap
+  return $tap
+}
+
+# ----------------------------------------------------------------------------
+# 0. Band taps to the mean
+# ----------------------------------------------------------------------------
+# Each tap's tree is shorter than the main tree, so a chain of trunk buffers
+# in front of the tap brings its registers' mean to the main tree's. The
+# chain is measured and lengthened once more if a stage is still missing.
+set trunk_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+foreach tap $::band_taps {
+  for {set round 0} {$round < 2} {incr round} {
+    array unset bal_tap_cache
+    set registers [bal_registers]
+    set tap_pins {}
+    set main_pins {}
+    foreach pin $registers {
+      if {[bal_tap [get_nets -of_objects $pin]] eq $tap} {
+        lappend tap_pins $pin
+      } else {
+        lappend main_pins $pin
+      }
+    }
+    set lag [expr {[bal_mean $main_pins] - [bal_mean $tap_pins]}]
+    set tap_inst [$block findInst $tap]
+    set tap_input [$tap_inst findITerm A]
+    if {$round == 0} {
+      set stage_delay $::env(CTS_TAP_STAGE)
+    } elseif {$first_stages > 0 && $first_lag - $lag > 0.01} {
+      # The first chain's delay per stage, as measured
+      set stage_delay [expr {($first_lag - $lag) / $first_stages}]
+    }
+    set stages [expr {int(round($lag / $stage_delay))}]
+    if {$round == 0} {
+      set first_lag $lag
+      set first_stages $stages
+    }
+    puts [format "cts: %s: %d registers, %.3f ns before the main tree's mean, %d trunk buffers in front" \
+          $tap [llength $tap_pins] $lag $stages]
+    if {$stages <= 0} break
+    set feed [$tap_input getNet]
+    lassign [$tap_inst getLocation] tap_x tap_y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      incr bal_count
+      set buffer [odb::dbInst_create $block $trunk_master "${tap}_delay_$bal_count"]
+      $buffer setLocation [expr {$tap_x + round(15.0 * $bal_units)}] [expr {$tap_y + round((6.0 * $stage - 3.0 * $stages) * $bal_units)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $feed
+      set feed [odb::dbNet_create $block "${tap}_delay_$bal_count"]
+      $feed setSigType CLOCK
+      [$buffer findITerm X] connect $feed
+    }
+    $tap_input disconnect
+    $tap_input connect $feed
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# ----------------------------------------------------------------------------
+# 1. Leaves toward the mean
+# ----------------------------------------------------------------------------
+# Candidate nets: clock nets driven by a buffer, with room for a load
+proc bal_candidates {} {
+  global block bal_buffers
+  set candidates {}
+  foreach db_net [$block getNets] {
+    if {[$db_net getSigType] ne "CLOCK"} continue
+    set net [bal_net [$db_net getName]]
+    if {$net eq ""} continue
+    set driver [bal_driver $net]
+    if {$driver eq ""} continue
+    set inst [get_cells -of_objects $driver]
+    if {[lsearch -exact $bal_buffers [get_property $inst ref_name]] < 0} continue
+    set loads [expr {[llength [get_pins -of_objects $net]] - 1}]
+    if {$loads >= $::env(CTS_CLUSTER_SIZE)} continue
+    set time [bal_rise $driver]
+    if {$time eq ""} continue
+    lappend candidates [list [get_full_name $net] [bal_xy $inst] $time [bal_branch $net] $net]
+  }
+  return $candidates
+}
+
+# Each unit is a leaf buffer or a clock gate: its input pin, the net that
+# it drives (or none) and the registers below it. A unit whose registers'
+# mean lies outside the window is fed from the candidate net that brings it
+# nearest the mean, or, if early and without one, gets buffers in front.
+proc bal_units {kind units mean} {
+  global bal_window bal_radius
+  set candidates [bal_candidates]
+  set moved 0
+  set delayed 0
+  foreach unit $units {
+    lassign $unit inst input own pins
+    set time [bal_mean $pins]
+    set error [expr {$time - $mean}]
+    if {abs($error) <= $bal_window} continue
+    set parent [get_nets -of_objects $input]
+    set stage  [expr {$time - [bal_rise $input]}]
+    set branch [bal_branch $parent]
+    lassign [bal_xy $inst] x y
+    set best ""
+    set best_error $error
+    foreach candidate $candidates {
+      lassign $candidate cnet cxy ctime cbranch cobject
+      if {$cbranch ne $branch || $cnet eq [get_full_name $parent] || $cnet eq $own} continue
+      lassign $cxy cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance > $bal_radius} continue
+      set estimate [expr {$ctime + 0.0004 * $distance + $stage - $mean}]
+      if {abs($estimate) < abs($best_error) - 0.05} {
+        set best $cnet
+        set best_net $cobject
+        set best_error $estimate
+      }
+    }
+    if {$best ne ""} {
+      set iterm [sta::sta_to_db_pin $input]
+      $iterm disconnect
+      $iterm connect [sta::sta_to_db_net $best_net]
+      incr moved
+      puts [format "cts: %s %s %+.3f ns from the mean, fed from %s (estimate %+.3f)" \
+            $kind [get_full_name $inst] $error $best $best_error]
+      # The moved unit's own net feeds nothing else from now on, so that no
+      # two units feed each other. A candidate takes one more load.
+      set candidates [lsearch -all -inline -not -index 0 -exact $candidates $own]
+      set index 0
+      foreach candidate $candidates {
+        if {[lindex $candidate 0] eq $best} {
+          if {[llength [get_pins -of_objects $best_net]] - 1 >= $::env(CTS_CLUSTER_SIZE)} {
+            set candidates [lreplace $candidates $index $index]
+          }
+          break
+        }
+        incr index
+      }
+    } elseif {$error < 0} {
+      set stages [expr {int(round(-$error / $::env(CTS_BALANCE_STAGE)))}]
+      if {$stages > 0} {
+        bal_chain $parent [list $input] $stages $x $y clkbal
+        incr delayed
+        puts [format "cts: %s %s %+.3f ns from the mean, %d buffers in front" \
+              $kind [get_full_name $inst] $error $stages]
+      }
+    } else {
+      puts [format "cts: %s %s %+.3f ns from the mean, no earlier net within %.0f um" \
+            $kind [get_full_name $inst] $error $bal_radius]
+    }
+  }
+  puts "cts: $moved ${kind}s fed from another net, $delayed ${kind}s delayed"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set registers [bal_registers]
+set mean [bal_spread "before balancing" $registers]
+bal_leaves $registers
+set units {}
+foreach name [array names bal_leaf] {
+  set net [bal_net $name]
+  if {$net eq ""} continue
+  set driver [bal_driver $net]
+  if {$driver eq ""} continue
+  set leaf [get_cells -of_objects $driver]
+  if {[lsearch -exact $bal_buffers [get_property $leaf ref_name]] < 0} continue
+  set input [lindex [get_pins -of_objects $leaf -filter "direction == input"] 0]
+  lappend units [list $leaf $input $name $bal_leaf($name)]
+}
+bal_units leaf $units $mean
+
+# Clock gates, each with every register below it
+set registers [bal_registers]
+set mean [bal_spread "after the leaves" $registers]
+array unset bal_branch_cache
+set gate_pins [dict create]
+foreach pin $registers {
+  set branch [bal_branch [get_nets -of_objects $pin]]
+  if {$branch ne "root"} {
+    dict lappend gate_pins $branch $pin
+  }
+}
+set units {}
+dict for {name pins} $gate_pins {
+  set gate [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$gate eq ""} continue
+  set input [sta::find_pin "$name/CLK"]
+  if {$input eq "NULL" || $input eq ""} continue
+  set output [sta::find_pin "$name/GCLK"]
+  lappend units [list $gate $input [get_full_name [get_nets -of_objects $output]] $pins]
+}
+bal_units gate $units $mean
+set registers [bal_registers]
+set mean [bal_spread "after balancing" $registers]
+
+# ----------------------------------------------------------------------------
+# 2. Input registers later
+# ----------------------------------------------------------------------------
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+set inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk_|scan_|test_mode|rst)} [get_full_name $port]]} {
+    lappend inputs $port
+  }
+}
+# Endpoints and slacks first: a later timing query frees the path ends
+set input_ends {}
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000 \
+               -endpoint_path_count 1 -slack_max $in_slack] {
+  lappend input_ends [list [get_property $path endpoint] [get_property $path slack]]
+}
+set ends {}
+foreach input_end $input_ends {
+  lassign $input_end pin path_slack
+  set inst [get_cells -of_objects $pin]
+  set ref [get_property $inst ref_name]
+  if {![string match sg13g2_*df* $ref]} continue
+  set clock_pin [sta::find_pin "[get_full_name $inst]/CLK"]
+  if {$clock_pin eq "NULL" || $clock_pin eq ""} continue
+  set output_slack 1e9
+  foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+    set value [get_property $out slack_max]
+    if {[string is double -strict $value] && $value < $output_slack} {
+      set output_slack $value
+    }
+  }
+  set room [expr {min($in_skew, $output_slack - $in_slack, $mean + $in_skew - [bal_rise $clock_pin])}]
+  set need [expr {min($room, $in_slack - $path_slack)}]
+  set stages [expr {int(floor($need / $::env(CTS_BALANCE_STAGE)))}]
+  puts [format "cts: input register %s slack %.3f, output slack %.3f, clock %+.3f from the mean: %d buffers" \
+        [get_full_name $inst] $path_slack $output_slack [expr {[bal_rise $clock_pin] - $mean}] $stages]
+  if {$stages > 0} {
+    lappend ends [list [get_full_name [get_nets -of_objects $clock_pin]] $stages $clock_pin]
+  }
+}
+# Registers of one leaf net with the same number of stages share a chain
+set groups [dict create]
+foreach end $ends {
+  lassign $end net stages pin
+  dict lappend groups "$net $stages" $pin
+}
+set later 0
+dict for {key pins} $groups {
+  lassign $key net stages
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [bal_xy [get_cells -of_objects $pin]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  bal_chain [bal_net $net] $pins $stages $x $y clkskew
+  incr later [llength $pins]
+}
+puts "cts: $later input registers clocked later through [dict size $groups] buffer chains"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set registers [bal_registers]
+bal_spread "after input skew" $registers
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
