@@ -76,6 +76,10 @@ bench-2     9035865   RTL bench  -         -         -         -        -      -
 bench-3     facc9d2   RTL bench  -         -         -         -        -      62,996       `bench-3 <bench-3.rst>`_
 bench-4     facc9d2   RTL bench  -         -         -         -        -      -            `bench-4 <bench-4.rst>`_
 place-ci    facc9d2   placement  -0.069    -0.4      -0.461    -        -      -            `bench-3 <bench-3.rst>`_
+cts-8a      facc9d2   clock tree -0.702    -50.9     +0.026    -        -      -            `cts-8 <cts-8.rst>`_
+cts-8b      facc9d2   clock tree -0.702    -41.8     +0.026    -        -      -            `cts-8 <cts-8.rst>`_
+cts-8c      facc9d2   clock tree -0.586    -42.6     +0.036    -        -      -            `cts-8 <cts-8.rst>`_
+place-8     facc9d2   placement  -0.069    -0.4      -0.461    -        -      -            `cts-8 <cts-8.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
