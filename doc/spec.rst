@@ -428,10 +428,16 @@ one-hot mux (a22oi and nand2) and scan flop setup   0.7
 left for wire, clock skew and clock-path OCV        0.83
 =================================================== ========
 
-The farthest bank's data crosses one macro, about 190 um, and must stay on
-TopMetal1. A detour through the east column would load ``A_DOUT`` with about
-0.3 pF against the macro's 64 fF limit, so the read data nets keep no buffer
-and the global router has no Metal5 over the banks (7.3).
+The farthest bank's data crosses one macro, about 190 um, on TopMetal1. A
+detour through the east column loads ``A_DOUT`` with about 0.3 pF against the
+macro's 64 fF limit (run release-1), and the global router takes only bits 0
+to 31 of banks 0 and 3 straight across (release-2's guides). Each read data
+pin of banks 0 and 3 therefore drives one ``sg13g2_buf_4`` fixed in the row
+of its channel, across from the pin, and the buffer drives the mux band,
+where the cells that read the data sit at the band's edge facing their bank.
+The pin then sees the buffer's input and about 15 um of wire, however the
+rest is routed. The read data nets keep no other buffer, and the global
+router has no Metal5 over the banks (7.3).
 
 The macros need about 1.0 ns of hold on ``A_DIN`` and up to 1.4 ns on
 ``A_ADDR`` at the slow corner. Delay cells for about 530 macro inputs would land
@@ -530,7 +536,9 @@ banks 0 and 3, 64 nets each, and the supply straps are placed around them.
 The cells that drive the banks' inputs are kept in the mux band (7.2), so the
 address and write nets of banks 0 and 3 cross bank 1 or bank 2 the same way.
 Each macro's tied inputs have tie cells of their own beside it, at the east end
-of the channel for banks 0 and 3. The global router gets no Metal5 over the four
+of the channel for banks 0 and 3. The channels between banks 0 and 1 and
+between banks 2 and 3 stay blocked for cells except under the read buffers
+of 6.1. The global router gets no Metal5 over the four
 banks, so that no net runs east over a bank between the macro straps.
 
 Every other north-south net past the stack runs in the east column. Counted

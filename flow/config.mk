@@ -52,6 +52,8 @@ export MACRO_STRAP_PITCH = 20.0
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY     = 0.62
 export MACRO_TIE_PINS    = 16
+# Buffer that each outer bank's read data pin drives across its channel
+export READ_BUFFER        = sg13g2_buf_4
 export REPAIR_SLEW_MARGIN = 20
 export REPAIR_CAP_MARGIN  = 20
 export MIN_ROUTING_LAYER = Metal2
@@ -109,6 +111,7 @@ export ANTENNA_ROUNDS    = 1
 # ----------------------------------------------------------------------------
 # Routed repair
 # ----------------------------------------------------------------------------
-export ECO_REPAIR        = setup hold
+export ECO_REPAIR        = slew setup hold
+export ECO_SLEW_BUFFER   = sg13g2_buf_4
 export ECO_ROUNDS        = 2
 export ECO_REPAIR_TNS    = 100

@@ -73,18 +73,66 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# ECO_REPAIR lists the repairs, out of design, setup and hold, in the
+# ECO_REPAIR lists the repairs, out of design, slew, setup and hold, in the
 # order of global route's.
 set repairs $::env(ECO_REPAIR)
 foreach step $repairs {
-  if {$step ni {design setup hold}} {
-    utl::error FLW 71 "eco: ECO_REPAIR holds '$step', not design, setup or hold"
+  if {$step ni {design slew setup hold}} {
+    utl::error FLW 71 "eco: ECO_REPAIR holds '$step', not design, slew, setup or hold"
   }
 }
+
 if {"design" in $repairs} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   timed "eco: design repair" {repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)}
   set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+# Slew: a net that a weak cell (drive 1 or 2) drives beyond its slew limit
+# gets an ECO_SLEW_BUFFER beside the driver, which then drives every load.
+# Detailed routing lengthened such nets after global route's design repair:
+# u_correlator.term_im[24]_reg/D read 3.62 ns against 2.51 after the routed
+# repair of release-2. The buffer's own wire is taken again from the
+# extraction of the next round.
+if {"slew" in $repairs} {
+  with_output_to_variable violators {report_check_types -max_slew -violators}
+  set nets {}
+  foreach line [split $violators \n] {
+    if {![string match {*(VIOLATED)*} $line]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq ""} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [lsearch -exact $nets $net] >= 0} continue
+    lappend nets $net
+  }
+  set slew_master [[ord::get_db] findMaster $::env(ECO_SLEW_BUFFER)]
+  set slew_buffers 0
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {_[12]$} [[[$driver getInst] getMaster] getName]]} continue
+    set name "eco_slew_buf_${round}_$slew_buffers"
+    set buffer [odb::dbInst_create $block $slew_master $name]
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block "${name}_out"]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $out
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    puts "eco: [$net getName] driven by [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) over its slew limit, $name added"
+    incr slew_buffers
+  }
+  global_connect
+  puts "eco: $slew_buffers slew buffers added"
 }
 # Nets that a repair adds have no extracted parasitics, and the resizer
 # times them with the wire load model (none: pin loads only). Fanout

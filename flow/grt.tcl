@@ -214,7 +214,14 @@ proc report_read_data_layers {guide_file} {
     if {![regexp {sym_bank([0-3])} [$macro getName] -> bank] || ![[$macro getMaster] isBlock]} continue
     foreach iterm [$macro getITerms] {
       if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        dict set bank_of [[$iterm getNet] getName] $bank
+        # Through the read buffer across the channel, where there is one
+        set net [$iterm getNet]
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [string match bank_read_buf_* [[$load getInst] getName]]} {
+            set net [[[$load getInst] findITerm X] getNet]
+          }
+        }
+        dict set bank_of [$net getName] $bank
       }
     }
   }

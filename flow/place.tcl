@@ -80,18 +80,116 @@ puts "place: $tie_count tie cells at the macros' tied inputs"
 # Repair with its capacitance margin buffered the read data of banks 0 and
 # 3, and the buffers, legalized beside the east column, drew the nets around
 # the inner banks instead of across them on TopMetal1 (run route-2, R1).
-# The read data nets keep no buffer: each runs from its pin to the mux band.
-set read_nets 0
+# The global router still takes only half of the outer banks' read data
+# across the inner banks on TopMetal1, bits 0 to 31; the others run round
+# the banks' east end (31 and 32 of 64 in release-2's guides), and a pin
+# that drives such a detour sees up to 0.3 pF against the macro's 64 fF
+# (run release-1). Each read data pin of a bank that faces another macro
+# across a channel therefore drives one READ_BUFFER, fixed in the channel's
+# row across from the pin, and the buffer drives the mux band: the pin's
+# load is then the buffer's input, its diode and about 15 um of wire,
+# however the rest is routed. The nets from the pins keep no other buffer.
+set units     [$block getDbUnitsPerMicron]
+set site      [[lindex [$block getRows] 0] getSite]
+set site_w    [$site getWidth]
+set buffer_master [[ord::get_db] findMaster $::env(READ_BUFFER)]
+set read_nets   0
+set read_buffers 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock] || ![string match *sym_bank* [$macro getName]]} continue
+  set box [$macro getBBox]
   foreach iterm [$macro getITerms] {
-    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 1
-      incr read_nets
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set pin [$iterm getBBox]
+    set south [expr {[$pin yMin] < ([$box yMin] + [$box yMax]) / 2}]
+    # The row in the channel towards which the pin faces, if another macro
+    # lies across it
+    set row_y ""
+    foreach other [$block getInsts] {
+      if {$other eq $macro || ![[$other getMaster] isBlock]} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMax] <= [$pin xMin] || [$other_box xMin] >= [$pin xMax]} continue
+      set gap [expr {$south ? [$box yMin] - [$other_box yMax] : [$other_box yMin] - [$box yMax]}]
+      if {$gap < 0 || $gap > round(60.0 * $units)} continue
+      # A flipped row's bounding box is off by its height, so the row's
+      # origin gives its lower edge.
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        lassign [$row getOrigin] origin_x origin_y
+        set low  [expr {$south ? [$other_box yMax] : [$box yMax]}]
+        set high [expr {$south ? [$box yMin] : [$other_box yMin]}]
+        if {$origin_y >= $low && $origin_y + [$site getHeight] <= $high && \
+            [$row_box xMin] <= [$pin xMin] && [$row_box xMax] >= [$pin xMax]} {
+          set row_y $origin_y
+          set row_x0 $origin_x
+          set row_orient [$row getOrient]
+        }
+      }
     }
+    if {$row_y ne ""} {
+      set name "bank_read_buf_$read_buffers"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set centre [expr {([$pin xMin] + [$pin xMax]) / 2 - [$buffer_master getWidth] / 2}]
+      set x [expr {$row_x0 + round(double($centre - $row_x0) / $site_w) * $site_w}]
+      $buffer setOrient $row_orient
+      $buffer setLocation $x $row_y
+      $buffer setPlacementStatus FIRM
+      set out [odb::dbNet_create $block "${name}_out"]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $out
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      incr read_buffers
+    }
+    $net setDoNotTouch 1
+    incr read_nets
   }
 }
-puts "place: $read_nets bank read data nets kept unbuffered"
+global_connect
+puts "place: $read_nets bank read data nets kept from repair, $read_buffers of them driving a buffer fixed across the channel"
+
+# The floorplan's blockage over each channel keeps every other cell out. It
+# opens only where a read buffer stands.
+set opened 0
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {![string match bank_read_buf_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+      lappend inside [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  if {![llength $inside]} continue
+  lassign [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] x0 y0 x1 y1
+  lassign [lindex $inside 0] - - row_y0 row_y1
+  odb::dbBlockage_destroy $blockage
+  if {$row_y0 > $y0} {
+    odb::dbBlockage_create $block $x0 $y0 $x1 $row_y0
+  }
+  if {$row_y1 < $y1} {
+    odb::dbBlockage_create $block $x0 $row_y1 $x1 $y1
+  }
+  set cursor $x0
+  foreach box [lsort -integer -index 0 $inside] {
+    lassign $box bx0 bx1
+    if {$bx0 > $cursor} {
+      odb::dbBlockage_create $block $cursor $row_y0 $bx0 $row_y1
+    }
+    set cursor $bx1
+  }
+  if {$cursor < $x1} {
+    odb::dbBlockage_create $block $cursor $row_y0 $x1 $row_y1
+  }
+  incr opened [llength $inside]
+}
+puts "place: channel blockages opened under $opened read buffers"
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -152,7 +250,7 @@ proc data_pin_x {inst depth} {
         }
       } elseif {[$source findITerm CLK] eq "NULL" && ([$source getRegion] ne "NULL" || [is_buffer $source])} {
         set above [data_pin_x $source [expr {$depth + 1}]]
-        if {[is_buffer $source] && [llength $above]} {
+        if {[is_buffer $source] && [llength $above] && ![string match bank_read_buf_* [$source getName]]} {
           set ::mux_buffers($source) 1
         }
         lappend found {*}$above
@@ -210,8 +308,20 @@ foreach macro [$block getInsts] {
   set above [expr {[[$macro getBBox] yMin] >= [$band yMax]}]
   foreach iterm [$macro getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set loads {}
     foreach load [[$iterm getNet] getITerms] {
       if {![$load isInputSignal]} continue
+      if {[string match bank_read_buf_* [[$load getInst] getName]]} {
+        foreach next [[[[$load getInst] findITerm X] getNet] getITerms] {
+          if {[$next isInputSignal]} {
+            lappend loads $next
+          }
+        }
+      } else {
+        lappend loads $load
+      }
+    }
+    foreach load $loads {
       set inst [$load getInst]
       if {[[$inst getMaster] isBlock] || [$inst getRegion] eq "NULL"} continue
       set x [lindex [$inst getLocation] 0]

@@ -111,6 +111,12 @@ foreach inst [$block getInsts] {
     if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
+    # Through the read buffer across the channel, where there is one
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [string match bank_read_buf_* [[$load getInst] getName]]} {
+        set net [[[$load getInst] findITerm X] getNet]
+      }
+    }
     set lengths [dict create]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
