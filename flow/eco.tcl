@@ -98,8 +98,15 @@ if {"slew" in $repairs} {
   set nets {}
   foreach line [split $violators \n] {
     if {![string match {*(VIOLATED)*} $line]} continue
+    # Brackets in a flat instance name need escaping, a macro's bus pin not
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
-    if {$pin eq ""} continue
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [lindex $line 0]]
+    }
+    if {$pin eq ""} {
+      puts "eco: slew violator [lindex $line 0] not found"
+      continue
+    }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [lsearch -exact $nets $net] >= 0} continue
     lappend nets $net
