@@ -87,17 +87,22 @@ channel's blockage covered them. A second failed on bank 3's 64: a flipped
 row's orientation was set after the location, which moved the cell down by
 its height. bf75bdc sets the orientation first.
 
-eco-13 listed the slew violators of the round's report and added an
-``sg13g2_buf_4`` on the two nets with a weak driver::
+eco-13 listed the slew violators of the round's report and, with the step of
+bf75bdc, added an ``sg13g2_buf_4`` on the two nets with a weak driver::
 
    eco: _001482_ driven by _097236_ (sg13g2_xor2_1) over its slew limit, eco_slew_buf_2_0 added
    eco: _001484_ driven by _097234_ (sg13g2_xnor2_1) over its slew limit, eco_slew_buf_2_1 added
 
-The bank address and write data pins over their slew limit are driven by
-``sg13g2_a21oi_1`` and ``sg13g2_buf_1`` cells in the round after the first
-(``5_eco_2_timing.rpt``); they are caught in the round where they appear.
+It missed the twelve bank address and write data pins of the same report,
+whose drivers are ``sg13g2_a21oi_1`` and ``sg13g2_buf_1`` cells: their names
+(``u_symbol_buffer.sym_bank1.u_macro/A_ADDR[6]``) match only unescaped. With
+b6ef858 the same trial adds 14 buffers, those two nets and the twelve bank
+nets (``u_symbol_buffer.sym_bank1.addr[6]`` driven by ``_094881_``,
+``sg13g2_a21oi_1``, and eleven more). Bank 0's ``A_MEN`` (0.63 ns against
+0.60) has an ``sg13g2_buf_4`` driver and is left as it is.
 
 3 Open
 ======
 
-Release-3 (``make signoff`` of bf75bdc) routes and signs off the change.
+Release-3 (``make signoff`` of bf75bdc, fast-forwarded to b6ef858 before its
+routed repair) routes and signs off the change.
