@@ -423,12 +423,16 @@ refer to the interface specification unless the block specification is named.
        own clock check reads on that tree (found by reading the tree's nets;
        34 clock nets run over 400 um).
      - medium
-     - Open. Buffers every 200 um instead of 100 um (trial on route-6's
-       placement) gave 0.74 ns of skew and 69 slow tree pins, against 0.80
-       ns and 23, and was not taken. The branches across the macros need
-       their own placement.
+     - Fixed for the mux band (6a01e6c): its sinks hang on a tap from the
+       trunk at the band's height, and leaves and gates more than 0.20 ns
+       from the mean are fed from a nearer net. The own clock check reads a
+       global skew of 0.420 ns on release-2's layout (0.861 ns in
+       release-1), insertion to 3.869 ns, and 21 tree pins over 0.230 ns at
+       slow, most of them gate outputs. Buffers every 200 um instead of
+       100 um (trial on route-6's placement) gave 0.74 ns of skew and was
+       not taken.
      - own clock check on route-6's and the trial's trees (runs route-7,
-       cts-7)
+       cts-7); runs cts-8, release-2
    * - **Signal wires over the macros.** The detailed router dropped signal
        wires from TopMetal1 onto Metal4 and Metal5 over the macros, between
        the macros' Metal4 supply pins and the macro grid's Metal5 straps,
@@ -460,15 +464,56 @@ refer to the interface specification unless the block specification is named.
        while it runs, and TopMetal1 no adjustment: no guide lies in a column
        without a legal track (route-12).
      - runs route-9, route-11, route-12, and the release run
-   * - **Packet input registers clocked early.** The packet interface's
-       registers in the north band are clocked about 0.65 ns before the
-       mean register arrival from which the port budgets count, so the
-       path from ``pkt_in_data[31]`` to the word counter misses setup by
-       0.195 ns at slow and the port skew of ``clk_core`` reads 0.530 ns
-       against 0.5 ns (``u_scheduler.credit_count[1]_reg`` at the late
-       end).
+   * - **Packet input registers clocked early.** The path from
+       ``pkt_in_data[31]`` to the packet word counter missed setup by
+       0.195 ns at slow and the port skew of ``clk_core`` read 0.530 ns
+       against 0.5 ns (run release-1). Read from release-1's reports, the
+       word counter was clocked only 0.06 ns before the mean; the input
+       path lost 0.39 ns because the port budget counts from the mean
+       arrival with the late derate and the register is clocked with the
+       early one, 10% of a 3.3 ns insertion delay. The late end of the port
+       skew (``u_scheduler.credit_count[1]_reg``) hung on a branch buffer
+       that the tree builder had left at bank 3's south edge, 500 um from
+       its leaf.
      - medium
-     - Open. The flow's two sizing rounds left -0.173 ns on the path; the
-       north band's registers need a later tap of the tree, or the port
-       registers a branch of their own balanced to the mean.
-     - run release-1
+     - Fixed (6a01e6c). Registers at the end of input paths with less than
+       0.30 ns of slack are clocked up to 0.30 ns later through buffers of
+       their own where their own paths can give it (block specification
+       8.1), and the mux band's sinks hang on a tap of their own. In
+       release-2 the packet path no longer limits setup, the port skew reads
+       0.204 ns and 148 input registers sit 0.006 to 0.217 ns after the mean
+       (own clock check, slow).
+     - runs cts-8, release-2
+   * - **Read data split across the inner banks.** The global router takes
+       bits 0 to 31 of banks 0 and 3 across the inner banks on TopMetal1 and
+       bits 32 to 63 round the banks' east end, with or without the Metal5
+       closure and the strap keep-outs (run route-13); those pins drove up to
+       274.6 fF after the routed repair of release-2.
+     - high
+     - Each read data pin of banks 0 and 3 drives a buffer fixed in its
+       channel's row across from the pin (bf75bdc), so that its load does not
+       depend on the route; at global route before repair no bank
+       ``A_DOUT`` pin is over its limit (trial t9). Why the global router
+       sees no room over the banks' east half is not known.
+     - run route-13; release-3 lays it out
+   * - **Router short across bank 2.** The detailed router of release-2
+       ended with 25 violations and the routed repair with 20, all shorts of
+       ``net27355`` (write data bit 21 of the four banks) on Metal4 over bank
+       2 against its obstruction and supply pins; the sign-off routing and LVS
+       groups fail on it. Release-1 ended with none.
+     - high
+     - Open. The flow takes a router's violations on into the finish; the
+       net needs TopMetal1 across bank 2 beside the read data.
+     - run release-2
+   * - **Gate registers on both sides of a bank.** A copy of the symbol
+       buffer's pending gate in the mux band clocks
+       ``u_symbol_buffer.pending_addr[7]_reg`` south of bank 3, 460 um away
+       across banks 2 and 3; its clock pin sees 262 ps of slew at typical
+       (release-2, the one clock slew pin of the sign-off command).
+     - medium
+     - Open. Splitting each gate's registers by the region between the
+       column's macros before the span split (branch ``cts-gate-regions``,
+       trial cts-9) gave 38 more copies, -0.617 ns and TNS -10.7 ns at the
+       tree stage, but insertion to 4.078 ns against the 4.0 ns budget at
+       placement; not laid out.
+     - trial cts-9 (runs/release-2.rst, section 5)

@@ -80,6 +80,13 @@ cts-8a      facc9d2   clock tree -0.702    -50.9     +0.026    -        -      -
 cts-8b      facc9d2   clock tree -0.702    -41.8     +0.026    -        -      -            `cts-8 <cts-8.rst>`_
 cts-8c      facc9d2   clock tree -0.586    -42.6     +0.036    -        -      -            `cts-8 <cts-8.rst>`_
 place-8     facc9d2   placement  -0.069    -0.4      -0.461    -        -      -            `cts-8 <cts-8.rst>`_
+grt-rel5    facc9d2   global rt. -0.136    -2.7      -0.140    0        -      -            `release-2 <release-2.rst>`_
+route-rel5  facc9d2   route      -         -         -         0        25     -            `release-2 <release-2.rst>`_
+eco-rel5    facc9d2   routed rep -0.144    -1.4      +0.018    -        20     -            `release-2 <release-2.rst>`_
+release-2   6a01e6c   sign-off   -0.144    -1.43     +0.018    -        0 [9]  62,897       `release-2 <release-2.rst>`_
+place-13    facc9d2   placement  -0.582    -4.3      -0.449    -        -      -            `route-13 <route-13.rst>`_
+cts-13      facc9d2   clock tree -0.636    -13.7     +0.032    -        -      -            `route-13 <route-13.rst>`_
+cts-9       facc9d2   clock tree -0.617    -10.7     +0.039    -        -      -            `release-2 <release-2.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
@@ -106,6 +113,9 @@ sections 2 and 3), or the trial ended before it (runs/route-12.rst).
 [8] After the seventh iteration, the last that the trial asked for
 (runs/route-11.rst).
 
+
+[9] DRC markers of the sign-off command's rule deck; its routing check
+found 10 router violations, shorts of one net, and LVS the same short.
 
 ``route-5 r`` is route-5 after its routed repair stage.
 
