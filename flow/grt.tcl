@@ -141,6 +141,14 @@ foreach macro [$block getInsts] {
     }
     if {$constant} continue
     if {[$iterm isInputSignal]} {
+      # A pin that faces a channel has its diode there already (place.tcl)
+      set in_channel 0
+      foreach other [$net getITerms] {
+        if {[string match chan_diode_* [[$other getInst] getName]]} {
+          set in_channel 1
+        }
+      }
+      if {$in_channel} continue
       set pin [$iterm getBBox]
       set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
       set offset [expr {round(($::env(MACRO_HALO) + 2.0) * [$block getDbUnitsPerMicron])}]

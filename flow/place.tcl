@@ -93,48 +93,84 @@ set units     [$block getDbUnitsPerMicron]
 set site      [[lindex [$block getRows] 0] getSite]
 set site_w    [$site getWidth]
 set buffer_master [[ord::get_db] findMaster $::env(READ_BUFFER)]
+# The row in the channel that a macro pin faces, if another macro lies
+# across it: {origin_x origin_y orientation}, or empty. A flipped row's
+# bounding box is off by its height, so the row's origin gives its lower
+# edge.
+proc channel_row {macro iterm} {
+  global block site units
+  set box [$macro getBBox]
+  set pin [$iterm getBBox]
+  set south [expr {[$pin yMin] < ([$box yMin] + [$box yMax]) / 2}]
+  set found {}
+  foreach other [$block getInsts] {
+    if {$other eq $macro || ![[$other getMaster] isBlock]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= [$pin xMin] || [$other_box xMin] >= [$pin xMax]} continue
+    set gap [expr {$south ? [$box yMin] - [$other_box yMax] : [$other_box yMin] - [$box yMax]}]
+    if {$gap < 0 || $gap > round(60.0 * $units)} continue
+    set low  [expr {$south ? [$other_box yMax] : [$box yMax]}]
+    set high [expr {$south ? [$box yMin] : [$other_box yMin]}]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      lassign [$row getOrigin] origin_x origin_y
+      if {$origin_y >= $low && $origin_y + [$site getHeight] <= $high && \
+          [$row_box xMin] <= [$pin xMin] && [$row_box xMax] >= [$pin xMax]} {
+        set found [list $origin_x $origin_y [$row getOrient]]
+      }
+    }
+  }
+  return $found
+}
+
+# A cell fixed in a channel row at the free sites nearest x, clear of the
+# cells already there (channel_cells holds their spans by row)
+set channel_cells [dict create]
+proc place_in_channel {inst row x} {
+  global site_w channel_cells
+  lassign $row row_x0 row_y orient
+  set width [[$inst getMaster] getWidth]
+  set taken {}
+  if {[dict exists $channel_cells $row_y]} {
+    set taken [dict get $channel_cells $row_y]
+  }
+  set base [expr {$row_x0 + round(double($x - $row_x0) / $site_w) * $site_w}]
+  for {set step 0} {$step < 40} {incr step} {
+    foreach sign {1 -1} {
+      set left [expr {$base + $sign * $step * $site_w}]
+      set free 1
+      foreach span $taken {
+        if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+          set free 0
+        }
+      }
+      if {$free} {
+        $inst setOrient $orient
+        $inst setLocation $left $row_y
+        $inst setPlacementStatus FIRM
+        dict lappend channel_cells $row_y [list $left [expr {$left + $width}]]
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set read_nets   0
 set read_buffers 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock] || ![string match *sym_bank* [$macro getName]]} continue
-  set box [$macro getBBox]
   foreach iterm [$macro getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
     set pin [$iterm getBBox]
-    set south [expr {[$pin yMin] < ([$box yMin] + [$box yMax]) / 2}]
-    # The row in the channel towards which the pin faces, if another macro
-    # lies across it
-    set row_y ""
-    foreach other [$block getInsts] {
-      if {$other eq $macro || ![[$other getMaster] isBlock]} continue
-      set other_box [$other getBBox]
-      if {[$other_box xMax] <= [$pin xMin] || [$other_box xMin] >= [$pin xMax]} continue
-      set gap [expr {$south ? [$box yMin] - [$other_box yMax] : [$other_box yMin] - [$box yMax]}]
-      if {$gap < 0 || $gap > round(60.0 * $units)} continue
-      # A flipped row's bounding box is off by its height, so the row's
-      # origin gives its lower edge.
-      foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        lassign [$row getOrigin] origin_x origin_y
-        set low  [expr {$south ? [$other_box yMax] : [$box yMax]}]
-        set high [expr {$south ? [$box yMin] : [$other_box yMin]}]
-        if {$origin_y >= $low && $origin_y + [$site getHeight] <= $high && \
-            [$row_box xMin] <= [$pin xMin] && [$row_box xMax] >= [$pin xMax]} {
-          set row_y $origin_y
-          set row_x0 $origin_x
-          set row_orient [$row getOrient]
-        }
-      }
-    }
-    if {$row_y ne ""} {
+    set row [channel_row $macro $iterm]
+    if {[llength $row]} {
       set name "bank_read_buf_$read_buffers"
       set buffer [odb::dbInst_create $block $buffer_master $name]
-      set centre [expr {([$pin xMin] + [$pin xMax]) / 2 - [$buffer_master getWidth] / 2}]
-      set x [expr {$row_x0 + round(double($centre - $row_x0) / $site_w) * $site_w}]
-      $buffer setOrient $row_orient
-      $buffer setLocation $x $row_y
-      $buffer setPlacementStatus FIRM
+      if {![place_in_channel $buffer $row [expr {([$pin xMin] + [$pin xMax]) / 2 - [$buffer_master getWidth] / 2}]]} {
+        utl::error FLW 45 "place: no room for $name in the channel row at [lindex $row 1]"
+      }
       set out [odb::dbNet_create $block "${name}_out"]
       foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
@@ -153,14 +189,48 @@ foreach macro [$block getInsts] {
 global_connect
 puts "place: $read_nets bank read data nets kept from repair, $read_buffers of them driving a buffer fixed across the channel"
 
+# Each input pin of a bank that faces a channel gets its antenna diode fixed
+# in the channel's row beside the pin. grt.tcl puts the others beside their
+# pins, but legal placement could not keep these in the blocked channel, and
+# the antenna repair after routing then put diodes for the shared write data
+# of the four banks north of bank 0, whose nets crossed bank 0 on Metal4
+# into its supply pins (release-3: net27124 and net27183, 21 shorts).
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+set channel_diodes 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match *sym_bank* [$macro getName]]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set constant 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set constant 1
+      }
+    }
+    if {$constant} continue
+    set row [channel_row $macro $iterm]
+    if {![llength $row]} continue
+    set pin [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master "chan_diode_$channel_diodes"]
+    if {![place_in_channel $diode $row [expr {([$pin xMin] + [$pin xMax]) / 2 - [$diode_master getWidth] / 2}]]} {
+      utl::error FLW 46 "place: no room for chan_diode_$channel_diodes in the channel row at [lindex $row 1]"
+    }
+    [$diode findITerm A] connect $net
+    incr channel_diodes
+  }
+}
+global_connect
+puts "place: $channel_diodes antenna diodes fixed in the channel rows at the banks' input pins"
+
 # The floorplan's blockage over each channel keeps every other cell out. It
-# opens only where a read buffer stands.
+# opens only where a read buffer or a channel diode stands.
 set opened 0
 foreach blockage [$block getBlockages] {
   set area [$blockage getBBox]
   set inside {}
   foreach inst [$block getInsts] {
-    if {![string match bank_read_buf_* [$inst getName]]} continue
+    if {![string match bank_read_buf_* [$inst getName]] && ![string match chan_diode_* [$inst getName]]} continue
     set box [$inst getBBox]
     if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
       lappend inside [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
@@ -189,7 +259,7 @@ foreach blockage [$block getBlockages] {
   }
   incr opened [llength $inside]
 }
-puts "place: channel blockages opened under $opened read buffers"
+puts "place: channel blockages opened under $opened read buffers and diodes"
 
 # ----------------------------------------------------------------------------
 # Global placement
