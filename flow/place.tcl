@@ -202,6 +202,9 @@ foreach macro [$block getInsts] {
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    # The clock net is still a signal net before the tree, and the tree
+    # builder stops on a diode among its sinks (trial t10)
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *CLK* [[$iterm getMTerm] getName]]} continue
     set constant 0
     foreach other [$net getITerms] {
       if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
