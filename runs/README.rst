@@ -87,6 +87,10 @@ release-2   6a01e6c   sign-off   -0.144    -1.43     +0.018    -        0 [9]  6
 place-13    facc9d2   placement  -0.582    -4.3      -0.449    -        -      -            `route-13 <route-13.rst>`_
 cts-13      facc9d2   clock tree -0.636    -13.7     +0.032    -        -      -            `route-13 <route-13.rst>`_
 cts-9       facc9d2   clock tree -0.617    -10.7     +0.039    -        -      -            `release-2 <release-2.rst>`_
+place-ci5   facc9d2   placement  -0.100    -0.7      -0.462    -        -      -            `release-3 <release-3.rst>`_
+grt-rel6    facc9d2   global rt. -0.171    -2.1      -0.014    0        -      -            `release-3 <release-3.rst>`_
+route-rel6  facc9d2   route      -         -         -         0        21     -            `release-3 <release-3.rst>`_
+eco-rel6    facc9d2   routed rep -0.385    -2.0      +0.050    -        21     -            `release-3 <release-3.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
