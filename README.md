@@ -143,9 +143,10 @@ is recorded in [runs/release-1.rst](runs/release-1.rst).
   on Metal4 over a bank after its antenna round (release-2: `net27355`;
   release-3's route: `net27124` and `net27183`). The antenna repair put their
   diodes north of bank 0, since legal placement could not keep the flow's
-  diodes in the blocked channels. 2259713 fixes each such diode in the
-  channel row beside its pin; it has been placed and checked for legality
-  on release-2's placement only.
+  diodes in the blocked channels. 2259713 and 1947707 fix each such diode
+  in the channel row beside its pin. `make ci` placed it (1842272, -0.100 ns
+  with ideal clocks) and a trial built the clock tree on it (t10); it has
+  not been routed.
 - Setup misses by 0.144 ns on the enables of the scheduler's lane-state
   clock gates, which are clocked about 0.9 ns ahead of the registers that
   launch them (release-2).
