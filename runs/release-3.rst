@@ -82,8 +82,7 @@ of 2259713) passed in 20 min 12 s beside this run; its placement reads
 3 Sign-off
 ==========
 
-The groups that the sign-off command had finished at 15:10, from its log
-(``build/signoff-full``), against release-2:
+The groups that did not pass (``build/signoff-full``), against release-2:
 
 ============ =============================== ===================================
 Group        release-2                       release-3
@@ -108,7 +107,58 @@ routing      fail: shorts of ``net27355``    fail: 18 Metal4 and 1 Metal5
                                              ``net27124`` and ``net27183``
 ============ =============================== ===================================
 
-The read buffers take every ``A_DOUT`` pin off the capacitance list. The
-placement that they brought spread the packet input logic, and setup is
-worse. The remaining groups and the own checks were still running when this
-record was written; section 4 follows when they end.
+The command ended after 59.9 min::
+
+   SIGNOFF FAIL ulfe (not signed off): 23 passed; failed: routing, lvs;
+   open: mutants, slack, clocks, electrical; not applicable: frozen,
+   rebuilt, levels, faults, record
+
+LVS fails on the same short (``net27183``, write data bit 21, to VDD and
+VSS); the mutants group reads 25 of 30 as in release-2. DRC passes (0
+markers), and so do antenna, IR drop (0.107%, 1.29 mV), power (32.83 mW),
+gate-level simulation, equivalence and the RTL proof. Further figures: hold
++0.042 ns, port skew 0.223 ns, clock skew 0.468 ns, mean ``clk_core``
+arrival 3.402 ns at slow, 62,897 logic cells.
+
+The read buffers take every ``A_DOUT`` pin off the capacitance list, and the
+routed repair's slew step every slew pin but two that miss by 3.5 ps. The
+placement that the buffers brought spread the packet input logic, and setup
+is worse than in release-2 (-0.315 against -0.144 ns).
+
+4 Own checks
+============
+
+The own checks ran after the sign-off command in the same make run.
+
+==================== ===============================================
+Check                Result
+==================== ===============================================
+check_floorplan      pass, 43 checks
+check_layout         pass, 32 of 32
+check_clocks         fail. At slow: ``clk_core`` insertion 3.318 to
+                     3.810 ns (pass), 135 input registers 0.030 to
+                     0.237 ns after the mean (pass), bank leads 1.112
+                     to 1.416 ns (pass); global skew 0.492 ns (fail,
+                     at most 0.450), gate lead 1.172 ns at
+                     ``_108104_`` (fail, at most 1.000), tree slew
+                     over 0.230 ns at 22 pins (worst 0.347 ns at the
+                     input of ``clkbuf_0__108195__copy1_gclk``);
+                     ``clk_sample`` within budget. Typical: 18 pins
+                     over 0.150 ns; fast: 2
+check_views          running when this record was written
+scan-shift           running when this record was written
+four-state-netlist   running when this record was written
+==================== ===============================================
+
+5 Not run or not checked
+========================
+
+* The channel diodes of 2259713 and 1947707, which answer the router's
+  shorts, are not in this run; trial t10 placed them and built the tree.
+* ``signoff run --release`` was not run (pending list not empty).
+* The integration notes and views figures still describe release-1.
+
+.. image:: release-3.png
+   :width: 180
+
+The picture is written by ``scripts/layout_picture.py`` from the final DEF.

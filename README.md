@@ -16,29 +16,27 @@ and a timing loop for each aircraft. The block is one flat level with seven
 SRAM macros. The RTL of main (scheduler of facc9d2) synthesizes to 62,996
 cells, and release-2's sign-off netlist holds 62,897 logic cells.
 
-<img src="runs/release-2.png" alt="routed one-lane ulfe of run release-2, make signoff from a clean clone of 6a01e6c" width="180">
+<img src="runs/release-3.png" alt="routed one-lane ulfe of run release-3, make signoff of bf75bdc fast-forwarded to b6ef858 before its routed repair" width="180">
 
 The block is **not signed off**, and release 1.0 is not released (section
-Release). `make signoff` from a clean clone of 6a01e6c (run release-2) built
-the one-lane block (`LANES` = 1, RTL of facc9d2) on the frozen die of
-1,145.76 x 3,402.00 um in 3 h 48 min at 12 threads on a shared machine. The
-clock tree now hangs the mux band on a tap of its own, balances leaves and
-gates to the mean and clocks input registers up to 0.30 ns later: the port
-skew of `clk_core` reads 0.204 ns (0.530 in release-1), the own clock check's
-global skew 0.420 ns (0.861) and the packet input path no longer limits
-setup. Its sign-off run ended SIGNOFF FAIL: the detailed router left one
-net (write data bit 21 of the four banks) shorted on Metal4 over bank 2
-(routing and LVS fail), setup misses by 0.144 ns on the enables of the
-scheduler's lane-state clock gates (23 endpoints, TNS -1.43 ns), one
-register's clock pin sees 262 ps of slew at typical, 60 pins miss the
-capacitance limit (the outer banks' `A_DOUT` bits 32 to 63, which the
-global router takes round the banks, R1) and 17 the slew limit. The own
-clock check misses its gate lead and tree slew; `check_layout` passes. Every
-miss other than the router's short stands in `signoff/pending`.
-Release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before its
-routed repair) adds a buffer in the channel for each outer bank's read data
-pin and a slew step to the routed repair; its record follows it in
-[runs/](runs/README.rst).
+Release). Two complete `make signoff` runs of this session laid out the
+one-lane block (`LANES` = 1, RTL of facc9d2) on the frozen die of
+1,145.76 x 3,402.00 um. Release-2 (clean clone of 6a01e6c) brought the new
+clock tree: the mux band on a tap of its own, leaves and gates balanced to
+the mean and input registers clocked up to 0.30 ns later, for a port skew of
+0.204 ns (0.530 in release-1) and the packet input path off the critical
+list; setup missed by 0.144 ns on the scheduler's clock gate enables.
+Release-3 (clean clone of bf75bdc, fast-forwarded to b6ef858 before its
+routed repair) added a buffer in the channel for each outer bank's read data
+pin and a slew step to the routed repair: no `A_DOUT` pin misses its
+capacitance limit any more (60 in release-2) and 2 pins miss the slew limit
+by 3.5 ps (17), but the placement moved and setup misses by 0.315 ns on the
+packet input path. Both end SIGNOFF FAIL: the detailed router's antenna
+round leaves the shared write data of the four banks shorted on Metal4 over
+a bank (routing and LVS fail), and one register's clock pin sees about
+255 ps of slew at typical. The fix for the short (antenna diodes fixed in
+the channel rows, 2259713 and 1947707) is on main, placed but not routed.
+Every miss other than the short stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -55,14 +53,14 @@ described in [runs/](runs/README.rst).
 | Coverage, lines and branches | 90% | pass (3 of 3) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), 20 of 20 on facc9d2, whose five survivors are argued equivalent (pending row); 26 of 30 on 9035865 (release-1) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`) |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.069 ns, TNS -0.36 ns (ideal clocks) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
-| Core clock | 115 MHz, setup met at every corner | -0.144 ns (func, slow), 23 endpoints, TNS -1.43 ns, on the enables of the scheduler's lane-state clock gates (`cfg_aircraft[0]_reg` to `u_scheduler.g_state[5].u_phase_gate`); met at typical and fast | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | open (pending `ulfe:slack`) |
-| Core clock, flow figures | (not a sign-off figure) | -0.136 ns at global route after repair; -0.144 ns, TNS -1.42 ns, extracted after two repair rounds | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | information |
-| Hold, slow and fast corners | met | met at every corner and mode (worst +0.018 ns) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
+| Core clock | 115 MHz, setup met at every corner | -0.144 ns at best (release-2: func, slow, 23 endpoints, TNS -1.43 ns, the enables of the scheduler's lane-state clock gates); -0.315 ns in release-3 (21 endpoints, TNS -1.667 ns, `pkt_in_data[24]` to `u_packet_if.word_index[1]`); met at typical and fast | release-2 (`make signoff`, clean clone of 6a01e6c); release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open (pending `ulfe:slack`) |
+| Core clock, flow figures | (not a sign-off figure) | -0.136 and -0.171 ns at global route after repair; -0.144 and -0.385 ns extracted after the routed repair | release-2; release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | information |
+| Hold, slow and fast corners | met | met at every corner and mode (worst +0.018 ns in release-2, +0.042 ns in release-3) | release-2; release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | met |
 | Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
-| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | port skew of `clk_core` 0.204 ns (met); clock slew at typical 262 ps at one pin, `u_symbol_buffer.pending_addr[7]_reg/CLK`, in func and shift | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | open (pending `ulfe:clocks`) |
-| Clock tree, own budget | specification 8.2 | at slow `clk_core` insertion 3.448 to 3.869 ns (4.000), global skew 0.420 ns (0.450), 148 input registers 0.006 to 0.217 ns after the mean, bank leads 1.104 to 1.424 ns: met; gate lead 1.026 ns (1.000) and 21 tree pins over 0.230 ns: missed; 22 pins over 0.150 ns at typical, 1 at fast; `clk_sample` 2 pins at 0.235 ns | own check `scripts/check_clocks.tcl` in release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | open (pending `check_clocks`) |
+| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | port skew of `clk_core` 0.223 ns (met); clock slew at typical 253.9 ps at one pin, `u_symbol_buffer.pending_addr[4]_reg/CLK`, in func and shift | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open (pending `ulfe:clocks`) |
+| Clock tree, own budget | specification 8.2 | release-3 at slow: `clk_core` insertion 3.318 to 3.810 ns (4.000) and 135 input registers 0.030 to 0.237 ns after the mean: met; global skew 0.492 ns (0.450), gate lead 1.172 ns (1.000), 22 tree pins over 0.230 ns: missed; 18 pins over 0.150 ns at typical, 2 at fast. Release-2 met the skew (0.420 ns) | own check `scripts/check_clocks.tcl` in release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair); release-2 | open (pending `check_clocks`) |
 | Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners, clock to output up to +58.6 ps (slow) | own check `make check_views` in release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
@@ -70,18 +68,18 @@ described in [runs/](runs/README.rst).
 | Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; `scripts/check_layout.tcl` 32 of 32 pass | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
-| Routing | no overflow, clean | no global overflow; the detailed router ended with 25 violations and the routed repair with 20, all shorts of one net on Metal4 over bank 2; routing check 4 of 7 (FAIL) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | open: not met (design review row "Router short across bank 2") |
-| Outer banks' read data on TopMetal1 (R1) | every bit | 45 (bank 0) and 43 (bank 3) of 64 routed on TopMetal1; the global router takes bits 32 to 63 round the banks (route-13) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | open (part of `ulfe:electrical`) |
-| Static IR drop | 2% per rail (0.5% the block's share) | 0.126% (1.51 mV) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
+| Routing | no overflow, clean | no global overflow; the detailed router reached 0 violations, and its antenna round left 21, shorts of two shared write data nets on Metal4 over banks 0 and 2; routing check 4 of 8 (FAIL). Release-2: one net, 4 of 7 | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open: not met (design review row "Router short across bank 2") |
+| Outer banks' read data on TopMetal1 (R1) | every bit | every `A_DOUT` pin within its capacitance limit through a buffer fixed across the channel; the buffers' output nets on TopMetal1 in 39 (bank 0) and 40 (bank 3) of 64 cases | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | met for the pin loads; the TopMetal1 split stays open (route-13) |
+| Static IR drop | 2% per rail (0.5% the block's share) | 0.107% (1.29 mV) | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | met |
 | Antenna | none | none | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
-| LVS | clean | FAIL (10 of 11): the router's short of one net to VDD and VSS | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | open: not met |
-| DRC | clean | 0 markers | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
-| Electrical limits | Liberty and macro limits | 60 capacitance pins over at slow (worst bank 0 `A_DOUT[31]`, 274.6 fF against 64); 17 slew pins (worst `u_correlator.term_im[24]_reg/D`, 3.619 ns against 2.507, and bank address and write data pins up to 0.81 ns against 0.60); fanout 16 on 1 clock buffer | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | open (pending `ulfe:electrical`) |
-| Power on the bench workload | reported | 32.94 mW (one lane) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | reported |
+| LVS | clean | FAIL (10 of 11): the router's short of one net to VDD and VSS | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open: not met |
+| DRC | clean | 0 markers | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | met |
+| Electrical limits | Liberty and macro limits | 9 capacitance pins over at slow, no `A_DOUT` among them (worst `_094851_/Y`, an `sg13g2_inv_1` whose net crosses banks 3 and 2, 383.4 fF against 300); 2 slew pins (bank `A_DIN[53]`, 0.5987 ns against 0.5952); fanout 16 on 2 clock buffers | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open (pending `ulfe:electrical`) |
+| Power on the bench workload | reported | 32.83 mW (one lane) | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | reported |
 | Cells | 64,000 ceiling | 62,897 logic cells in the sign-off netlist of facc9d2 | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 3 checks); `make ci` passes in 15 min 17 s (function checks PARTIAL with the mutants row open, bench at two lanes, placement, floorplan check 43 of 43) | `make ci` on a clean clone of 817e050 (RTL facc9d2) | met |
-| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: routing and LVS (one short); open: slack, clocks, electrical, mutants; 23 groups pass | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | open: not signed off |
-| `make signoff` from a clean checkout | SIGNOFF PASS | completed, SIGNOFF FAIL; 3 h 48 min at 12 threads on the 15-core machine shared with release-3 (sign-off command 69.8 min) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | open: not signed off |
+| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: routing and LVS (the router's shorts); open: slack, clocks, electrical, mutants; 23 groups pass | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open: not signed off |
+| `make signoff` from a clean checkout | SIGNOFF PASS | completed twice, SIGNOFF FAIL both times; release-2 in 3 h 48 min at 12 threads on the shared 15-core machine (sign-off command 69.8 min); release-3 sign-off command 59.9 min | release-2 (clean clone of 6a01e6c); release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open: not signed off |
 
 ## Tools
 
@@ -125,17 +123,18 @@ on a fresh checkout `make` creates it as a plain folder.
 
 ## Release
 
-Release 1.0 is **not signed off**. The latest complete candidate is commit
-6a01e6c, built and judged by `make signoff THREADS=12` from a clean clone
-(run release-2, [runs/release-2.rst](runs/release-2.rst)). The sign-off
-command's verdict was SIGNOFF FAIL: routing and LVS failed on one shorted net,
-and slack (setup -0.144 ns), clocks (one clock pin at 262 ps of slew at
-typical), electrical (60 capacitance, 17 slew and 1 fanout pins) and mutants
-(25 of 30 on facc9d2) were open. The own check `check_clocks` failed (gate
-lead and tree slew). The open misses stand in `signoff/pending` with their
-best figure and cause, and the short is a design review row, so
-`signoff run signoff/ulfe.toml --release` was not run. Release-1 (864b909)
-is recorded in [runs/release-1.rst](runs/release-1.rst).
+Release 1.0 is **not signed off**. The latest complete candidates are
+6a01e6c (run release-2, [runs/release-2.rst](runs/release-2.rst)) and
+bf75bdc fast-forwarded to b6ef858 before its routed repair (run release-3,
+[runs/release-3.rst](runs/release-3.rst)), each built and judged by `make
+signoff THREADS=12` from a clean clone. The sign-off command's verdict was
+SIGNOFF FAIL both times: routing and LVS failed on the detailed router's
+shorts, and slack, clocks, electrical and mutants (25 of 30 on facc9d2)
+were open. The own check `check_clocks` failed in both. The open misses
+stand in `signoff/pending` with their best figure and cause, and the short
+is a design review row, so `signoff run signoff/ulfe.toml --release` was
+not run. Release-1 (864b909) is recorded in
+[runs/release-1.rst](runs/release-1.rst).
 
 ## Open items
 
@@ -149,16 +148,17 @@ is recorded in [runs/release-1.rst](runs/release-1.rst).
   not been routed.
 - Setup misses by 0.144 ns on the enables of the scheduler's lane-state
   clock gates, which are clocked about 0.9 ns ahead of the registers that
-  launch them (release-2).
-- R1 is not met in release-2: the global router takes read data bits 32 to
-  63 of banks 0 and 3 round the banks, whatever the Metal5 closure and the
-  strap keep-outs (route-13), and those pins drive up to 274.6 fF against
-  64 fF. bf75bdc drives each such pin into a buffer fixed in the channel's
-  row (release-3). Bank address and write data pins and two correlator nets
-  miss the slow slew limit; b6ef858 buffers their weak drivers in the routed
-  repair (release-3).
-- The clock tree misses its own gate lead (1.026 ns against 1.0) and tree
-  slew (21 pins over 230 ps at slow), and one register south of bank 3 hangs
+  launch them (release-2), and by 0.315 ns on the packet input path in
+  release-3, whose placement spread the packet input logic.
+- The read buffers of bf75bdc keep every `A_DOUT` pin within its limit
+  (release-3), though the global router still takes read data bits 32 to 63
+  of banks 0 and 3 round the banks (route-13, cause not found). Nine other
+  pins miss the capacitance limit (an address inverter south of bank 3 whose
+  net crosses two banks, 383.4 fF against 300) and two the slew limit by
+  3.5 ps (release-3).
+- The clock tree misses its own gate lead (1.026 and 1.172 ns against 1.0),
+  tree slew (21 and 22 pins over 230 ps at slow) and, in release-3, global
+  skew (0.492 ns against 0.45), and one register south of bank 3 hangs
   on a gate copy in the mux band. Splitting each gate's registers by the
   region between macros (branch `cts-gate-regions`, trial cts-9) fixes the
   latter but raised the insertion delay over its budget at placement; it is
