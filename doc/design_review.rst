@@ -492,19 +492,28 @@ refer to the interface specification unless the block specification is named.
      - high
      - Each read data pin of banks 0 and 3 drives a buffer fixed in its
        channel's row across from the pin (bf75bdc), so that its load does not
-       depend on the route; at global route before repair no bank
-       ``A_DOUT`` pin is over its limit (trial t9). Why the global router
-       sees no room over the banks' east half is not known.
-     - run route-13; release-3 lays it out
+       depend on the route. In release-3 no ``A_DOUT`` pin is over its limit
+       in the sign-off command's electrical group. Why the global router sees
+       no room over the banks' east half is not known.
+     - runs route-13, release-3
    * - **Router short across bank 2.** The detailed router of release-2
        ended with 25 violations and the routed repair with 20, all shorts of
        ``net27355`` (write data bit 21 of the four banks) on Metal4 over bank
        2 against its obstruction and supply pins; the sign-off routing and LVS
-       groups fail on it. Release-1 ended with none.
+       groups fail on it. Release-1 ended with none. In release-3 the router
+       reached 0 violations, and its antenna round left 21, shorts of
+       ``net27124`` and ``net27183`` (write data bits 8 and 21) across banks
+       0 and 2.
      - high
-     - Open. The flow takes a router's violations on into the finish; the
-       net needs TopMetal1 across bank 2 beside the read data.
-     - run release-2
+     - The antenna repair had put those nets' diodes north of bank 0
+       (``ANTENNA_84`` and ``ANTENNA_96`` at y 3,326 um), the nearest legal
+       sites, since the channels are blocked for cells and the flow's own
+       diodes for the banks' input pins could not stay there; the nets then
+       crossed bank 0 to reach them. Each bank input pin that faces a channel
+       now gets its diode fixed in the channel's row beside the pin
+       (2259713, 1947707). Placed and taken through the tree stage only
+       (``make ci``, trial t10); not routed.
+     - runs release-2, release-3
    * - **Gate registers on both sides of a bank.** A copy of the symbol
        buffer's pending gate in the mux band clocks
        ``u_symbol_buffer.pending_addr[7]_reg`` south of bank 3, 460 um away
