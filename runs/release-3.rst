@@ -32,7 +32,12 @@ Global route with repair               20 min
 Detailed route and antenna round       56 min
 Routed repair, two rounds              34 min
 Finish, GDS and views                  9 min
+Sign-off command, every group          59.9 min
+Own checks                             about 32 min
+Total (``make signoff``)               3 h 59 min 39 s
 ====================================== ==========================
+
+``make`` ended with status 2, since ``check_clocks`` failed (section 4).
 
 2 Flow figures
 ==============
@@ -145,9 +150,9 @@ check_clocks         fail. At slow: ``clk_core`` insertion 3.318 to
                      input of ``clkbuf_0__108195__copy1_gclk``);
                      ``clk_sample`` within budget. Typical: 18 pins
                      over 0.150 ns; fast: 2
-check_views          running when this record was written
-scan-shift           running when this record was written
-four-state-netlist   running when this record was written
+check_views          pass, 29 of 29 items
+scan-shift           SCAN PASS: 8 chains, 8,010 flip-flops (268 s)
+four-state-netlist   FOUR-STATE PASS on the final netlist
 ==================== ===============================================
 
 5 Not run or not checked
