@@ -159,7 +159,14 @@ four-state-netlist   FOUR-STATE PASS on the final netlist
 ========================
 
 * The channel diodes of 2259713 and 1947707, which answer the router's
-  shorts, are not in this run; trial t10 placed them and built the tree.
+  shorts, are not in this run. Trial t10 (three threads, from this run's
+  power grid) placed them: with 2259713 alone the tree builder stopped with
+  signal 11 after ODB-0047 on two diodes at banks' clock pins, since
+  ``clk_core`` is still a signal net at placement; with 1947707, 152 diodes
+  and 280 openings in the channel blockages, the tree was built (-2.069 ns
+  before repair) and the trial was stopped in the tree stage's setup repair
+  to free the machine. Nothing of it was routed. ``make ci`` on a clean clone
+  of 7a7d26b (with both) passed in 22 min 32 s at four threads.
 * ``signoff run --release`` was not run (pending list not empty).
 * The integration notes and views figures still describe release-1.
 
