@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release-3.rst  make signoff of bf75bdc, fast-forwarded to b6ef858
+.. release-3.rst  make signoff of bf75bdc, fast-forwarded to 1240da5 (the flow of b6ef858)
 .. ============================================================================
 
 =====================================================================

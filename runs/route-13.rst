@@ -104,5 +104,5 @@ nets (``u_symbol_buffer.sym_bank1.addr[6]`` driven by ``_094881_``,
 3 Open
 ======
 
-Release-3 (``make signoff`` of bf75bdc, fast-forwarded to b6ef858 before its
+Release-3 (``make signoff`` of bf75bdc, fast-forwarded to 1240da5 (the flow of b6ef858) before its
 routed repair) routes and signs off the change.

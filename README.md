@@ -16,7 +16,7 @@ and a timing loop for each aircraft. The block is one flat level with seven
 SRAM macros. The RTL of main (scheduler of facc9d2) synthesizes to 62,996
 cells, and release-2's sign-off netlist holds 62,897 logic cells.
 
-<img src="runs/release-3.png" alt="routed one-lane ulfe of run release-3, make signoff of bf75bdc fast-forwarded to b6ef858 before its routed repair" width="180">
+<img src="runs/release-3.png" alt="routed one-lane ulfe of run release-3, make signoff of bf75bdc fast-forwarded to 1240da5, the flow of b6ef858, before its routed repair" width="180">
 
 The block is **not signed off**, and release 1.0 is not released (section
 Release). Two complete `make signoff` runs of this session laid out the
@@ -26,7 +26,7 @@ clock tree: the mux band on a tap of its own, leaves and gates balanced to
 the mean and input registers clocked up to 0.30 ns later, for a port skew of
 0.204 ns (0.530 in release-1) and the packet input path off the critical
 list; setup missed by 0.144 ns on the scheduler's clock gate enables.
-Release-3 (clean clone of bf75bdc, fast-forwarded to b6ef858 before its
+Release-3 (clean clone of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before its
 routed repair) added a buffer in the channel for each outer bank's read data
 pin and a slew step to the routed repair: no `A_DOUT` pin misses its
 capacitance limit any more (60 in release-2) and 2 pins miss the slew limit
@@ -49,18 +49,18 @@ described in [runs/](runs/README.rst).
 |---|---|---|---|---|
 | Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
-| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`, 27.5 s of processor time). The `pending_command` stage (bench-2) fails on 9035865, the RTL that release-1 laid out, and passes on facc9d2 | bench-3 and bench-4, facc9d2; release-1 ran the bench of 864b909, before the stage | met on facc9d2; the laid-out 9035865 fails the later `pending_command` stage |
+| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2); `make ci` on a clean clone of 7a7d26b for two lanes | met |
 | Coverage, lines and branches | 90% | pass (3 of 3) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), 20 of 20 on facc9d2, whose five survivors are argued equivalent (pending row); 26 of 30 on 9035865 (release-1) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`) |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.069 ns, TNS -0.36 ns (ideal clocks) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
-| Core clock | 115 MHz, setup met at every corner | -0.144 ns at best (release-2: func, slow, 23 endpoints, TNS -1.43 ns, the enables of the scheduler's lane-state clock gates); -0.315 ns in release-3 (21 endpoints, TNS -1.667 ns, `pkt_in_data[24]` to `u_packet_if.word_index[1]`); met at typical and fast | release-2 (`make signoff`, clean clone of 6a01e6c); release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open (pending `ulfe:slack`) |
-| Core clock, flow figures | (not a sign-off figure) | -0.136 and -0.171 ns at global route after repair; -0.144 and -0.385 ns extracted after the routed repair | release-2; release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | information |
-| Hold, slow and fast corners | met | met at every corner and mode (worst +0.018 ns in release-2, +0.042 ns in release-3) | release-2; release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | met |
+| Core clock | 115 MHz, setup met at every corner | -0.144 ns at best (release-2: func, slow, 23 endpoints, TNS -1.43 ns, the enables of the scheduler's lane-state clock gates); -0.315 ns in release-3 (21 endpoints, TNS -1.667 ns, `pkt_in_data[24]` to `u_packet_if.word_index[1]`); met at typical and fast | release-2 (`make signoff`, clean clone of 6a01e6c); release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | open (pending `ulfe:slack`) |
+| Core clock, flow figures | (not a sign-off figure) | -0.136 and -0.171 ns at global route after repair; -0.144 and -0.385 ns extracted after the routed repair | release-2 (clean clone of 6a01e6c); release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | information |
+| Hold, slow and fast corners | met | met at every corner and mode (worst +0.018 ns in release-2, +0.042 ns in release-3) | release-2 (clean clone of 6a01e6c); release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | met |
 | Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
-| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | port skew of `clk_core` 0.223 ns (met); clock slew at typical 253.9 ps at one pin, `u_symbol_buffer.pending_addr[4]_reg/CLK`, in func and shift | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open (pending `ulfe:clocks`) |
-| Clock tree, own budget | specification 8.2 | release-3 at slow: `clk_core` insertion 3.318 to 3.810 ns (4.000) and 135 input registers 0.030 to 0.237 ns after the mean: met; global skew 0.492 ns (0.450), gate lead 1.172 ns (1.000), 22 tree pins over 0.230 ns: missed; 18 pins over 0.150 ns at typical, 2 at fast. Release-2 met the skew (0.420 ns) | own check `scripts/check_clocks.tcl` in release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair); release-2 | open (pending `check_clocks`) |
+| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | port skew of `clk_core` 0.223 ns (met); clock slew at typical 253.9 ps at one pin, `u_symbol_buffer.pending_addr[4]_reg/CLK`, in func and shift | release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | open (pending `ulfe:clocks`) |
+| Clock tree, own budget | specification 8.2 | release-3 at slow: `clk_core` insertion 3.318 to 3.810 ns (4.000) and 135 input registers 0.030 to 0.237 ns after the mean: met; global skew 0.492 ns (0.450), gate lead 1.172 ns (1.000), 22 tree pins over 0.230 ns: missed; 18 pins over 0.150 ns at typical, 2 at fast. Release-2 met the skew (0.420 ns) | own check `scripts/check_clocks.tcl` in release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair); release-2 (clean clone of 6a01e6c) | open (pending `check_clocks`) |
 | Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners, clock to output up to +58.6 ps (slow) | own check `make check_views` in release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
@@ -68,18 +68,18 @@ described in [runs/](runs/README.rst).
 | Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; `scripts/check_layout.tcl` 32 of 32 pass | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
-| Routing | no overflow, clean | no global overflow; the detailed router reached 0 violations, and its antenna round left 21, shorts of two shared write data nets on Metal4 over banks 0 and 2; routing check 4 of 8 (FAIL). Release-2: one net, 4 of 7 | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open: not met (design review row "Router short across bank 2") |
-| Outer banks' read data on TopMetal1 (R1) | every bit | every `A_DOUT` pin within its capacitance limit through a buffer fixed across the channel; the buffers' output nets on TopMetal1 in 39 (bank 0) and 40 (bank 3) of 64 cases | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | met for the pin loads; the TopMetal1 split stays open (route-13) |
-| Static IR drop | 2% per rail (0.5% the block's share) | 0.107% (1.29 mV) | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | met |
+| Routing | no overflow, clean | no global overflow; the detailed router reached 0 violations, and its antenna round left 21, shorts of two shared write data nets on Metal4 over banks 0 and 2; routing check 4 of 8 (FAIL). Release-2: one net, 4 of 7 | release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | open: not met (design review row "Router short across bank 2") |
+| Outer banks' read data on TopMetal1 (R1) | every bit | every `A_DOUT` pin within its capacitance limit through a buffer fixed across the channel; the buffers' output nets on TopMetal1 in 39 (bank 0) and 40 (bank 3) of 64 cases | release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | met for the pin loads; the TopMetal1 split stays open (route-13) |
+| Static IR drop | 2% per rail (0.5% the block's share) | 0.107% (1.29 mV) | release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | met |
 | Antenna | none | none | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
-| LVS | clean | FAIL (10 of 11): the router's short of one net to VDD and VSS | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open: not met |
-| DRC | clean | 0 markers | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | met |
-| Electrical limits | Liberty and macro limits | 9 capacitance pins over at slow, no `A_DOUT` among them (worst `_094851_/Y`, an `sg13g2_inv_1` whose net crosses banks 3 and 2, 383.4 fF against 300); 2 slew pins (bank `A_DIN[53]`, 0.5987 ns against 0.5952); fanout 16 on 2 clock buffers | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open (pending `ulfe:electrical`) |
-| Power on the bench workload | reported | 32.83 mW (one lane) | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | reported |
+| LVS | clean | FAIL (10 of 11): the router's short of one net to VDD and VSS | release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | open: not met |
+| DRC | clean | 0 markers | release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | met |
+| Electrical limits | Liberty and macro limits | 9 capacitance pins over at slow, no `A_DOUT` among them (worst `_094851_/Y`, an `sg13g2_inv_1` whose net crosses banks 3 and 2, 383.4 fF against 300); 2 slew pins (bank `A_DIN[53]`, 0.5987 ns against 0.5952); fanout 16 on 2 clock buffers | release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | open (pending `ulfe:electrical`) |
+| Power on the bench workload | reported | 32.83 mW (one lane) | release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | reported |
 | Cells | 64,000 ceiling | 62,897 logic cells in the sign-off netlist of facc9d2 | release-2 (`make signoff`, clean clone of 6a01e6c, RTL facc9d2) | met |
-| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 3 checks); `make ci` passes in 15 min 17 s (function checks PARTIAL with the mutants row open, bench at two lanes, placement, floorplan check 43 of 43) | `make ci` on a clean clone of 817e050 (RTL facc9d2) | met |
-| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: routing and LVS (the router's shorts); open: slack, clocks, electrical, mutants; 23 groups pass | release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open: not signed off |
-| `make signoff` from a clean checkout | SIGNOFF PASS | completed twice, SIGNOFF FAIL both times; release-2 in 3 h 48 min at 12 threads on the shared 15-core machine (sign-off command 69.8 min); release-3 sign-off command 59.9 min | release-2 (clean clone of 6a01e6c); release-3 (`make signoff` of bf75bdc, fast-forwarded to b6ef858 before the routed repair) | open: not signed off |
+| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `make ci` passes in 22 min 32 s at 4 threads (function checks PARTIAL with the mutants row open, bench at two lanes, placement, floorplan check 43 of 43) | `make ci` on a clean clone of 7a7d26b (RTL facc9d2) | met |
+| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: routing and LVS (the router's shorts); open: slack, clocks, electrical, mutants; 23 groups pass | release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | open: not signed off |
+| `make signoff` from a clean checkout | SIGNOFF PASS | completed twice, SIGNOFF FAIL both times; release-2 in 3 h 48 min at 12 threads on the shared 15-core machine (sign-off command 69.8 min); release-3 sign-off command 59.9 min | release-2 (clean clone of 6a01e6c); release-3 (`make signoff` of bf75bdc, fast-forwarded to 1240da5, the flow of b6ef858, before the routed repair) | open: not signed off |
 
 ## Tools
 
@@ -125,7 +125,7 @@ on a fresh checkout `make` creates it as a plain folder.
 
 Release 1.0 is **not signed off**. The latest complete candidates are
 6a01e6c (run release-2, [runs/release-2.rst](runs/release-2.rst)) and
-bf75bdc fast-forwarded to b6ef858 before its routed repair (run release-3,
+bf75bdc fast-forwarded to 1240da5, the flow of b6ef858, before its routed repair (run release-3,
 [runs/release-3.rst](runs/release-3.rst)), each built and judged by `make
 signoff THREADS=12` from a clean clone. The sign-off command's verdict was
 SIGNOFF FAIL both times: routing and LVS failed on the detailed router's
