@@ -267,8 +267,53 @@ puts "place: channel blockages opened under $opened read buffers and diodes"
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# The packet port logic (floorplan region packet_band) goes to the north band
+# before the real placement, fixed there, so that placement and its timing
+# repair see the long nets from it to the lanes. A region alone does not
+# hold cells in global placement, and the placer's own region support
+# stopped the timing-driven rebuffering (RSZ-2008, trial t11). A first,
+# coarse placement gives the cells' relative positions, which are mapped
+# into the band's east end below the ports at half density.
+set packet_region [$block findRegion packet_band]
+set packet_insts  {}
+if {$packet_region ne "NULL"} {
+  set packet_insts [$packet_region getRegionInsts]
+}
+if {[llength $packet_insts]} {
+  global_placement -density $::env(PLACE_DENSITY) -overflow 0.3 -pad_left 1 -pad_right 1
+  set band  [lindex [$packet_region getBoundaries] 0]
+  set area  0.0
+  set x_min Inf; set x_max -Inf; set y_min Inf; set y_max -Inf
+  foreach inst $packet_insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    lassign [$inst getLocation] x y
+    set x_min [expr {min($x_min, $x)}]; set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]; set y_max [expr {max($y_max, $y)}]
+  }
+  set band_height [expr {[$band yMax] - [$band yMin]}]
+  set width [expr {min([$band xMax] - [$band xMin], 2.0 * $area / $band_height)}]
+  set x0 [expr {[$band xMax] - $width}]
+  foreach inst $packet_insts {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set fx [expr {$x_max > $x_min ? ($x - $x_min) / double($x_max - $x_min) : 0.5}]
+    set fy [expr {$y_max > $y_min ? ($y - $y_min) / double($y_max - $y_min) : 0.5}]
+    set nx [expr {round($x0 + $fx * ($width - [$master getWidth]))}]
+    set ny [expr {round([$band yMin] + $fy * ($band_height - [$master getHeight]))}]
+    $inst setLocation $nx $ny
+    $inst setPlacementStatus FIRM
+  }
+  puts [format "place: %d packet port cells fixed in the north band, x %.1f to %.1f um, %.0f um2" \
+    [llength $packet_insts] [um $x0] [um [$band xMax]] [expr {$area / 1e6}]]
+}
+
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+
+foreach inst $packet_insts {
+  $inst setPlacementStatus PLACED
+}
 
 # A tie cell goes just outside the halo on its pins' side of the macro. Where
 # another macro faces that side across a channel without rows, it goes to
