@@ -148,7 +148,10 @@ proc place_in_channel {inst row x} {
         $inst setOrient $orient
         $inst setLocation $left $row_y
         $inst setPlacementStatus FIRM
-        dict lappend channel_cells $row_y [list $left [expr {$left + $width}]]
+        # One free site on each side, which the legal placement's padding
+        # of one site asks between cells (release-7 stopped in the tree
+        # stage's placement check on 14 abutting diodes)
+        dict lappend channel_cells $row_y [list [expr {$left - $site_w}] [expr {$left + $width + $site_w}]]
         return 1
       }
     }
