@@ -93,8 +93,13 @@ if {"design" in $repairs} {
 # u_correlator.term_im[24]_reg/D read 3.62 ns against 2.51 after the routed
 # repair of release-2. The buffer's own wire is taken again from the
 # extraction of the next round.
+# Capacitance: a weak driver over its limit gets the same buffer. Release-3
+# left nine such pins, the worst an address inverter (sg13g2_inv_1) south of
+# bank 3 whose net crossed two banks, 383 fF against 300 fF.
 if {"slew" in $repairs} {
-  with_output_to_variable violators {report_check_types -max_slew -violators}
+  with_output_to_variable slew_violators {report_check_types -max_slew -violators}
+  with_output_to_variable cap_violators {report_check_types -max_capacitance -violators}
+  set violators "$slew_violators\n$cap_violators"
   set nets {}
   foreach line [split $violators \n] {
     if {![string match {*(VIOLATED)*} $line]} continue
@@ -104,7 +109,7 @@ if {"slew" in $repairs} {
       set pin [get_pins -quiet [lindex $line 0]]
     }
     if {$pin eq ""} {
-      puts "eco: slew violator [lindex $line 0] not found"
+      puts "eco: slew or capacitance violator [lindex $line 0] not found"
       continue
     }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -135,7 +140,7 @@ if {"slew" in $repairs} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out
-    puts "eco: [$net getName] driven by [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) over its slew limit, $name added"
+    puts "eco: [$net getName] driven by [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) over its slew or capacitance limit, $name added"
     incr slew_buffers
   }
   global_connect
