@@ -96,7 +96,10 @@ export GRT_ADJUSTMENTS   = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMeta
 export GRT_CLOSED_MACROS = *sym_bank*
 export GRT_REPAIR        = design setup
 export GRT_REPAIR_TNS    = 100
-export SETUP_MARGIN      = 0.0
+# Setup is repaired to a margin: clock gate enables that global route's
+# repair met missed by 0.12 to 0.14 ns once routed and extracted (releases
+# 2 and 3), while the routed repair may only resize cells.
+export SETUP_MARGIN      = 0.1
 export ANTENNA_DIODE     = sg13g2_antennanp
 export ANTENNA_MARGIN    = 30
 export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
