@@ -164,8 +164,11 @@ four-state-netlist   FOUR-STATE PASS on the final netlist
   signal 11 after ODB-0047 on two diodes at banks' clock pins, since
   ``clk_core`` is still a signal net at placement; with 1947707, 152 diodes
   and 280 openings in the channel blockages, the tree was built (-2.069 ns
-  before repair) and the trial was stopped in the tree stage's setup repair
-  to free the machine. Nothing of it was routed. ``make ci`` on a clean clone
+  before repair), and the tree stage then stopped in its closing placement
+  check on 14 abutting channel diodes (DPL-0011, padding of one site; an
+  earlier version of this record said that the trial was stopped by hand in
+  the setup repair, which its log does not bear out; release-4 stopped the
+  same way). Nothing of it was routed. ``make ci`` on a clean clone
   of 7a7d26b (with both) passed in 22 min 32 s at four threads.
 * ``signoff run --release`` was not run (pending list not empty).
 * The integration notes and views figures still describe release-1.
