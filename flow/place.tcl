@@ -140,7 +140,7 @@ proc place_in_channel {inst row x} {
       set left [expr {$base + $sign * $step * $site_w}]
       set free 1
       foreach span $taken {
-        if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+        if {$left - $site_w < [lindex $span 1] && $left + $width + $site_w > [lindex $span 0]} {
           set free 0
         }
       }
@@ -148,9 +148,10 @@ proc place_in_channel {inst row x} {
         $inst setOrient $orient
         $inst setLocation $left $row_y
         $inst setPlacementStatus FIRM
-        # One free site on each side, which the legal placement's padding
-        # of one site asks between cells (release-7 stopped in the tree
-        # stage's placement check on 14 abutting diodes)
+        # The legal placement pads every cell by one site on each side, and
+        # its check wants both paddings free: two sites between channel
+        # cells. Release-4 stopped in the tree stage's check on 14 abutting
+        # diodes, and release-5 on the same 14 diodes one site apart.
         dict lappend channel_cells $row_y [list [expr {$left - $site_w}] [expr {$left + $width + $site_w}]]
         return 1
       }
