@@ -511,9 +511,26 @@ refer to the interface specification unless the block specification is named.
        diodes for the banks' input pins could not stay there; the nets then
        crossed bank 0 to reach them. Each bank input pin that faces a channel
        now gets its diode fixed in the channel's row beside the pin
-       (2259713, 1947707). Placed and taken through the tree stage only
-       (``make ci``, trial t10); not routed.
-     - runs release-2, release-3
+       (2259713, 1947707). The tree stage's placement check then stopped on
+       14 diodes that abutted (trial t10, release-4) and on the same 14 one
+       site apart (release-5); channel cells now stand two sites apart, so
+       that both cells' paddings are free (3cb75f3).
+     - runs release-2 to release-6
+   * - **Packet logic far from its ports.** Placement drew the packet
+       parser into the lane band, with the units that it exchanges about 500
+       signals with, 1.7 to 2.1 mm from the ``pkt_`` ports on the north
+       edge; the path from ``pkt_in_data[24]`` through the header check to
+       ``u_packet_if.word_index[1]_reg`` missed setup by 0.315 ns with about
+       1 ns of wire from the port (release-3).
+     - medium
+     - The cells between the packet ports and their first and last
+       registers (464, 211 of them registers and gates) are fixed in the
+       north band for the timing-driven placement, at positions mapped from
+       a coarse first placement, and freed after it (44b6d8b). At placement
+       with ideal clocks the packet input path has +0.538 ns against
+       +0.064 ns on the flow without it (release-5 against release-4),
+       and the packet outputs +2.672 ns against +1.586 ns.
+     - runs release-3, release-4, release-5
    * - **Gate registers on both sides of a bank.** A copy of the symbol
        buffer's pending gate in the mux band clocks
        ``u_symbol_buffer.pending_addr[7]_reg`` south of bank 3, 460 um away

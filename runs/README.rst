@@ -93,6 +93,8 @@ route-rel6  facc9d2   route      -         -         -         0        21     -
 eco-rel6    facc9d2   routed rep -0.385    -2.0      +0.050    -        21     -            `release-3 <release-3.rst>`_
 place-rel7  facc9d2   placement  -0.078    -0.3      -0.512    -        -      -            `release-4 <release-4.rst>`_
 cts-rel7    facc9d2   tree, stop -2.069    -         -0.358    -        -      -            `release-4 <release-4.rst>`_
+place-rel8  facc9d2   placement  -0.100    -0.7      -0.594    -        -      -            `release-5 <release-5.rst>`_
+cts-rel8    facc9d2   tree, stop -0.295    -16.3     -         -        -      -            `release-5 <release-5.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its

@@ -55,9 +55,9 @@ and is corrected in `release-3 <release-3.rst>`_.
 
 92215f2 keeps one free site on each side of every read buffer and channel
 diode in a channel row (its commit message names this run release-7, after
-its build folder). The next release, release-5, carries it, with 44b6d8b (packet
-port logic in the north band), 960401f (capacitance in the routed repair's
-buffer step) and dc78e3f (setup margin of 0.1 ns).
+its build folder). `Release-5 <release-5.rst>`_ carried it and stopped on the
+same 14 diodes one site apart, since the check wants both cells' paddings
+free; 3cb75f3 keeps two sites between channel cells (release-6).
 
 4 Not run
 =========
