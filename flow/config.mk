@@ -51,6 +51,8 @@ export MACRO_STRAP_PITCH = 20.0
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY     = 0.62
+# Packet port logic fixed in the north band (floorplan.tcl): off, see there
+export PACKET_BAND       = 0
 export MACRO_TIE_PINS    = 16
 # Buffer that each outer bank's read data pin drives across its channel
 export READ_BUFFER        = sg13g2_buf_4
@@ -96,10 +98,10 @@ export GRT_ADJUSTMENTS   = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMeta
 export GRT_CLOSED_MACROS = *sym_bank*
 export GRT_REPAIR        = design setup
 export GRT_REPAIR_TNS    = 100
-# Setup is repaired to a margin: clock gate enables that global route's
-# repair met missed by 0.12 to 0.14 ns once routed and extracted (releases
-# 2 and 3), while the routed repair may only resize cells.
-export SETUP_MARGIN      = 0.1
+# With a setup margin of 0.1 ns (release-6), global route's setup repair
+# took 43 min against 13 in release-3 and ended at -1.295 ns; that run also
+# held the packet band, so the margin's own share is not known. Back at 0.
+export SETUP_MARGIN      = 0.0
 export ANTENNA_DIODE     = sg13g2_antennanp
 export ANTENNA_MARGIN    = 30
 export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

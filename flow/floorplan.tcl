@@ -341,81 +341,88 @@ puts "floorplan: mux band holds $sample_cells ingress and sample reset cells"
 # parser to the lane band with the units that it exchanges about 500 signals
 # with, 1.7 to 2.1 mm from its ports, and the path from pkt_in_data through
 # the header check to the framing registers missed setup by 0.315 ns with
-# about 1 ns of it in the wire from the port (run release-3). Paths from
-# those registers to the lanes then have a whole cycle.
-set packet_inputs  {}
-set packet_outputs {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || ![string match pkt_* [$bterm getName]]} continue
-  if {[$bterm getIoType] eq "INPUT"} {
-    lappend packet_inputs $net
-  } else {
-    lappend packet_outputs $net
+# about 1 ns of it in the wire from the port (run release-3).
+# PACKET_BAND = 1 turns it on. In release-6 the packet registers in the band
+# took the track unit's path from op_kind_reg (the request kind, read by
+# the parser and, through op_valid and the start logic, by the enable of
+# the track store) across the die: -0.810 ns after the tree's repair and
+# -1.365 ns at global route, against -0.171 ns in release-3. It is off
+# until that path is re-timed.
+if {$::env(PACKET_BAND)} {
+  set packet_inputs  {}
+  set packet_outputs {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![string match pkt_* [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend packet_inputs $net
+    } else {
+      lappend packet_outputs $net
+    }
   }
-}
-set packet_region [odb::dbRegion_create $block packet_band]
-$packet_region setRegionType INCLUSIVE
-lassign $span(north) north_y0 north_y1
-odb::dbBox_create $packet_region [dbu $core_x0] [dbu [expr {$north_y0 + $halo}]] \
-  [dbu $core_x1] [dbu $north_y1]
-set packet_cells 0
-set packet_registers 0
-proc packet_take {cell} {
-  upvar 1 in_mux in_mux in_packet in_packet packet_region packet_region packet_cells packet_cells
-  if {[info exists in_mux($cell)] || [info exists in_packet($cell)]} { return 0 }
-  set master [$cell getMaster]
-  if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} { return 0 }
-  set in_packet($cell) 1
-  $packet_region addInst $cell
-  incr packet_cells
-  return 1
-}
-# Forward from the inputs through gates to the first registers
-set frontier $packet_inputs
-for {set level 0} {$level < 24 && [llength $frontier]} {incr level} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set cell [$iterm getInst]
-      if {![packet_take $cell]} continue
-      if {[$cell findITerm CLK] ne "NULL"} {
-        incr packet_registers
-        continue
-      }
-      foreach output [$cell getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
+  set packet_region [odb::dbRegion_create $block packet_band]
+  $packet_region setRegionType INCLUSIVE
+  lassign $span(north) north_y0 north_y1
+  odb::dbBox_create $packet_region [dbu $core_x0] [dbu [expr {$north_y0 + $halo}]] \
+    [dbu $core_x1] [dbu $north_y1]
+  set packet_cells 0
+  set packet_registers 0
+  proc packet_take {cell} {
+    upvar 1 in_mux in_mux in_packet in_packet packet_region packet_region packet_cells packet_cells
+    if {[info exists in_mux($cell)] || [info exists in_packet($cell)]} { return 0 }
+    set master [$cell getMaster]
+    if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} { return 0 }
+    set in_packet($cell) 1
+    $packet_region addInst $cell
+    incr packet_cells
+    return 1
+  }
+  # Forward from the inputs through gates to the first registers
+  set frontier $packet_inputs
+  for {set level 0} {$level < 24 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [$iterm getInst]
+        if {![packet_take $cell]} continue
+        if {[$cell findITerm CLK] ne "NULL"} {
+          incr packet_registers
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
         }
       }
     }
+    set frontier $next
   }
-  set frontier $next
-}
-# Backward from the outputs through gates to the last registers
-set frontier $packet_outputs
-for {set level 0} {$level < 24 && [llength $frontier]} {incr level} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set cell [$iterm getInst]
-      if {![packet_take $cell]} continue
-      if {[$cell findITerm CLK] ne "NULL"} {
-        incr packet_registers
-        continue
-      }
-      foreach input [$cell getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
-          lappend next [$input getNet]
+  # Backward from the outputs through gates to the last registers
+  set frontier $packet_outputs
+  for {set level 0} {$level < 24 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set cell [$iterm getInst]
+        if {![packet_take $cell]} continue
+        if {[$cell findITerm CLK] ne "NULL"} {
+          incr packet_registers
+          continue
+        }
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+            lappend next [$input getNet]
+          }
         }
       }
     }
+    set frontier $next
   }
-  set frontier $next
+  puts "floorplan: packet band holds $packet_cells cells, $packet_registers of them registers or clock gates"
 }
-puts "floorplan: packet band holds $packet_cells cells, $packet_registers of them registers or clock gates"
 
 # ----------------------------------------------------------------------------
 # Pins
