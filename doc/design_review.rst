@@ -523,14 +523,18 @@ refer to the interface specification unless the block specification is named.
        ``u_packet_if.word_index[1]_reg`` missed setup by 0.315 ns with about
        1 ns of wire from the port (release-3).
      - medium
-     - The cells between the packet ports and their first and last
-       registers (464, 211 of them registers and gates) are fixed in the
-       north band for the timing-driven placement, at positions mapped from
-       a coarse first placement, and freed after it (44b6d8b). At placement
-       with ideal clocks the packet input path has +0.538 ns against
-       +0.064 ns on the flow without it (release-5 against release-4),
-       and the packet outputs +2.672 ns against +1.586 ns.
-     - runs release-3, release-4, release-5
+     - Open. Fixing the cells between the packet ports and their first and
+       last registers (464, 211 of them registers and gates) in the north
+       band (44b6d8b) took the packet input path at placement from +0.064
+       to +0.538 ns (release-5 against release-4), but pulled the request
+       kind register away from the track unit: ``op_kind_reg`` to the
+       track store's enable, through ``op_valid`` and the start logic, read
+       -0.810 ns after the tree and limited global route's repair to
+       -1.365 ns (release-6). Freeing the registers that mostly feed other
+       units kept ``op_kind_reg`` (trial t11). The band is off
+       (``PACKET_BAND``, a17d8eb); the fix at the cause is a register
+       between ``op_valid`` and the track unit's start logic, not made.
+     - runs release-3 to release-6, trial t11
    * - **Gate registers on both sides of a bank.** A copy of the symbol
        buffer's pending gate in the mux band clocks
        ``u_symbol_buffer.pending_addr[7]_reg`` south of bank 3, 460 um away

@@ -95,6 +95,11 @@ place-rel7  facc9d2   placement  -0.078    -0.3      -0.512    -        -      -
 cts-rel7    facc9d2   tree, stop -2.069    -         -0.358    -        -      -            `release-4 <release-4.rst>`_
 place-rel8  facc9d2   placement  -0.100    -0.7      -0.594    -        -      -            `release-5 <release-5.rst>`_
 cts-rel8    facc9d2   tree, stop -0.295    -16.3     -         -        -      -            `release-5 <release-5.rst>`_
+cts-10      facc9d2   clock tree -0.384    -19.8     -         -        -      -            `release-6 <release-6.rst>`_
+place-t11   facc9d2   placement  -0.386    -2.3      -0.514    -        -      -            `release-6 <release-6.rst>`_
+place-rel9  facc9d2   placement  -0.646    -1.9      -0.380    -        -      -            `release-6 <release-6.rst>`_
+cts-rel9    facc9d2   clock tree -0.810    -7.7      +0.035    -        -      -            `release-6 <release-6.rst>`_
+grt-rel9    facc9d2   global rt. -1.365    -141.4    -0.111    24       -      -            `release-6 <release-6.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
