@@ -391,6 +391,59 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $leaf_count sinks on branch nets moved behind leaf buffers"
+
+# ----------------------------------------------------------------------------
+# Tree buffers over the fanout limit
+# ----------------------------------------------------------------------------
+# Where a small H-tree's first levels are shorter than a buffer step, the
+# tree builder leaves them without buffers, and the root buffer drives all
+# 16 buffers of the fourth level: two gates' roots in release-7, against
+# Liberty's fanout of 8. Such a buffer is copied, on the same input, until
+# each copy drives at most CTS_CLUSTER_SIZE loads, split by x.
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set limit $::env(CTS_CLUSTER_SIZE)
+  if {$driver eq "" || [llength $loads] <= $limit || ![string match clkbuf* [$driver getName]]} continue
+  set input  [[$driver findITerm A] getNet]
+  set parts  [expr {int(ceil([llength $loads] / double($limit)))}]
+  set size   [expr {int(ceil([llength $loads] / double($parts)))}]
+  set loads  [lsort -integer -index 1 $loads]
+  for {set part 1} {$part < $parts} {incr part} {
+    set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    incr split_count
+    set copy [odb::dbInst_create $block [$driver getMaster] "clksplit_$split_count"]
+    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    set out [odb::dbNet_create $block "clksplit_$split_count"]
+    $out setSigType CLOCK
+    [$copy findITerm X] connect $out
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  puts "cts: [$driver getName] drove [llength $loads] loads, split over $parts buffers"
+}
+puts "cts: $split_count tree buffers copied for the fanout limit"
 global_connect
 
 # ----------------------------------------------------------------------------
