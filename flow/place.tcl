@@ -151,8 +151,12 @@ proc place_in_channel {inst row x} {
         # The legal placement pads every cell by one site on each side, and
         # its check wants both paddings free: two sites between channel
         # cells. Release-4 stopped in the tree stage's check on 14 abutting
-        # diodes, and release-5 on the same 14 diodes one site apart.
-        dict lappend channel_cells $row_y [list [expr {$left - $site_w}] [expr {$left + $width + $site_w}]]
+        # diodes, and release-5 on the same 14 diodes one site apart. The
+        # cells' NWell reaches 0.24 um past each side, and no filler enters
+        # the blocked channel: at two sites (0.96 um) the NWell space was
+        # 0.48 um against the 0.62 um of NW.b, 58 markers in release-7.
+        # Three sites (1.44 um) leave 0.96 um.
+        dict lappend channel_cells $row_y [list [expr {$left - 2 * $site_w}] [expr {$left + $width + 2 * $site_w}]]
         return 1
       }
     }
