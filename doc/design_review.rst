@@ -514,8 +514,11 @@ refer to the interface specification unless the block specification is named.
        (2259713, 1947707). The tree stage's placement check then stopped on
        14 diodes that abutted (trial t10, release-4) and on the same 14 one
        site apart (release-5); channel cells now stand two sites apart, so
-       that both cells' paddings are free (3cb75f3).
-     - runs release-2 to release-6
+       that both cells' paddings are free (3cb75f3). Fixed: in release-7
+       the antenna round found 55 nets (96 in release-3), the router and both
+       routed repair rounds ended at 0 violations, and the sign-off routing
+       (6 of 6) and LVS (11 of 11) groups pass.
+     - runs release-2 to release-7
    * - **Packet logic far from its ports.** Placement drew the packet
        parser into the lane band, with the units that it exchanges about 500
        signals with, 1.7 to 2.1 mm from the ``pkt_`` ports on the north
@@ -545,5 +548,21 @@ refer to the interface specification unless the block specification is named.
        column's macros before the span split (branch ``cts-gate-regions``,
        trial cts-9) gave 38 more copies, -0.617 ns and TNS -10.7 ns at the
        tree stage, but insertion to 4.078 ns against the 4.0 ns budget at
-       placement; not laid out.
-     - trial cts-9 (runs/release-2.rst, section 5)
+       placement; on release-5's placement (trial cts-10) 26 more copies and
+       -0.384 ns against -0.295 ns after the tree's repair; not laid out. In
+       release-7 the sign-off clock slew at typical is met (the clocks
+       group fails only on this row's pending entry, now removed), since
+       that placement did not split a gate's registers across the banks;
+       nothing in the flow prevents it.
+     - trials cts-9, cts-10; runs release-2, release-3, release-7
+   * - **Clock tree buffers over the fanout limit.** The tree builder left
+       the first three levels of two gates' small H-trees (``_053280_`` and
+       a copy of ``u_scheduler.u_list_gate``) without buffers, so that each
+       root buffer drives 16 level-4 buffers against Liberty's fanout of 8;
+       the sign-off electrical group fails on them at every corner and mode
+       (release-7).
+     - low
+     - A tree buffer over the limit is copied on the same input, its loads
+       split by x (2f927f9). Run on release-7's tree database it leaves no
+       clock net over 8 loads; not laid out.
+     - run release-7

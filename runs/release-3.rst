@@ -2,9 +2,9 @@
 .. release-3.rst  make signoff of bf75bdc, fast-forwarded to 1240da5 (the flow of b6ef858)
 .. ============================================================================
 
-=====================================================================
+======================================================================
 Run release-3: make signoff with read buffers and the routed slew step
-=====================================================================
+======================================================================
 
 1 What was run
 ==============

@@ -2,9 +2,9 @@
 .. release-4.rst  make signoff of d843ac7, stopped in the clock tree stage
 .. ============================================================================
 
-=====================================================================
+===================================================
 Run release-4: make signoff with the channel diodes
-=====================================================================
+===================================================
 
 1 What was run
 ==============

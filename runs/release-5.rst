@@ -2,9 +2,9 @@
 .. release-5.rst  make signoff of dc78e3f, stopped in the clock tree stage
 .. ============================================================================
 
-=====================================================================
+================================================================
 Run release-5: packet port logic in the north band, setup margin
-=====================================================================
+================================================================
 
 1 What was run
 ==============

@@ -2,9 +2,9 @@
 .. release-6.rst  make signoff of 3cb75f3, stopped in detailed routing
 .. ============================================================================
 
-=====================================================================
+=======================================================================
 Run release-6: packet band, setup margin, channel cells two sites apart
-=====================================================================
+=======================================================================
 
 1 What was run
 ==============
