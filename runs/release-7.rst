@@ -157,8 +157,11 @@ Trial t14 ran the routed repair stage again from this run's
 783d41b, whose flow inputs equal a17d8eb's). Its first two rounds gave the
 same figures as the release. Each round's setup repair ends its table at
 -0.054, +0.002, +0.001 and +0.002 ns, while the extraction before the next
-round reads -0.195, -0.164 and -0.126 ns: the third round gained 0.038 ns.
-ROUND4
+round reads -0.195, -0.164 and -0.126 ns, and the extraction after the
+fourth -0.198 ns, TNS -6.165 ns (release-7 after two rounds: -0.164 ns,
+-4.162 ns). More rounds of a repair that resizes and swaps pins on stale
+parasitics do not converge; ``ECO_ROUNDS`` stays at 2. Why the table and
+the next extraction differ by 0.13 to 0.2 ns was not found.
 
 6 Fixes after the run, not laid out
 ===================================

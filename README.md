@@ -139,7 +139,8 @@ to [runs/release-3.rst](runs/release-3.rst).
   lane-state clock gate enables (0.144 ns) and the packet input path
   (0.315 ns). The routed repair only resizes, and each of its rounds ends
   its table at about +0.002 ns while the extraction after it reads
-  0.13 to 0.17 ns worse (release-7 and trial t14).
+  0.13 to 0.2 ns worse; four rounds ended at -0.198 ns against -0.164 ns
+  after two (release-7 and trial t14).
 - Fixing the packet port logic in the north band (`PACKET_BAND`, off) helps
   the packet input path but drags `op_kind_reg` away from the track unit,
   whose store enable it reaches through `op_valid`; a register between
