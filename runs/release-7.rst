@@ -169,6 +169,12 @@ the next extraction differ by 0.13 to 0.2 ns was not found.
 * 2f927f9: a tree buffer over the fanout limit is copied on the same input
   and its loads split by x; on this run's tree database it leaves no clock
   net over 8 loads.
+* Both fixes together were taken through the clock tree stage on trial
+  t11's placement (six threads, 035ee13): the stage's placement check
+  passed, no tree buffer was over the limit in that tree (0 copies), and
+  the repair ended at -0.195 ns, TNS -3.112 ns, hold +0.042 ns. Nothing of
+  it was routed. ``make ci`` on a clean clone of 035ee13 passed in
+  18 min 51 s at four threads.
 * 206101f: channel cells three sites (1.44 um) apart, for 0.96 um of NWell
   space; a placement with it (trial t11, three threads) has the 278
   neighbouring channel cells at least 1.44 um apart. Not routed.

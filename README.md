@@ -73,7 +73,7 @@ described in [runs/](runs/README.rst).
 | Electrical limits | Liberty and macro limits | no slew or capacitance pin over; fanout 16 against 8 at two clock tree root buffers (`clkbuf_0__053280_`, `clkbuf_0_u_scheduler.u_list_gate.u_cell_copy5_gclk`); 2f927f9 splits them, not laid out | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open (pending `ulfe:electrical`) |
 | Power on the bench workload | reported | 32.78 mW (one lane) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | reported |
 | Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `make ci` passes in 22 min 32 s at 4 threads (function checks PARTIAL with the mutants row open, bench at two lanes, placement, floorplan check 43 of 43) | `make ci` on a clean clone of 7a7d26b (RTL facc9d2) | met |
+| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `make ci` passes in 18 min 51 s at 4 threads beside other runs (function checks PARTIAL with the mutants row open, bench at two lanes, placement, floorplan check 43 of 43) | `make ci` on a clean clone of 035ee13 (RTL facc9d2) | met |
 | Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: drc (NW.b in the channels) and clocks (a stale pending row); open: slack, electrical, mutants; 24 groups pass, routing and LVS among them | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open: not signed off |
 | `make signoff` from a clean checkout | SIGNOFF PASS | completed four times, SIGNOFF FAIL each time; release-7 in 2 h 52 min 43 s at 12 threads, mostly alone on the 15-core machine (sign-off command 51 min 37 s); releases 4 to 6 stopped early (runs/release-4.rst to release-6.rst) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open: not signed off |
 
