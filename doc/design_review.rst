@@ -555,6 +555,16 @@ refer to the interface specification unless the block specification is named.
        that placement did not split a gate's registers across the banks;
        nothing in the flow prevents it.
      - trials cts-9, cts-10; runs release-2, release-3, release-7
+   * - **NWell space between channel cells.** The sign-off DRC of
+       release-7 found 58 NW.b markers (NWell space 0.62 um) in the channel
+       rows at y 2464 and 3105 um, between read buffers and channel diodes
+       fixed two sites (0.96 um) apart: their NWell reaches 0.24 um past each
+       side of the cell, and no filler enters the blocked channels.
+     - high
+     - Channel cells stand three sites (1.44 um) apart, which leaves 0.96 um
+       of NWell space (206101f). Placed and taken through the tree stage
+       (trial t11); not yet through the sign-off DRC.
+     - run release-7, trial t11
    * - **Clock tree buffers over the fanout limit.** The tree builder left
        the first three levels of two gates' small H-trees (``_053280_`` and
        a copy of ``u_scheduler.u_list_gate``) without buffers, so that each
