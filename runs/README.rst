@@ -108,6 +108,7 @@ eco-rel10   facc9d2   routed rep -0.164    -4.2      +0.051    -        0      -
 release-7   a17d8eb   sign-off   -0.148    -3.30     +0.048    -        58[10] 62,989       `release-7 <release-7.rst>`_
 eco-t14     facc9d2   routed rep -0.198    -6.2      -         -        -      -            `release-7 <release-7.rst>`_
 cts-t11     facc9d2   clock tree -0.195    -3.1      +0.042    -        -      -            `release-7 <release-7.rst>`_
+grt-t11     facc9d2   global rt. -0.355    -15.8     -0.029    47       -      -            `release-7 <release-7.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its

@@ -173,8 +173,16 @@ the next extraction differ by 0.13 to 0.2 ns was not found.
   t11's placement (six threads, 035ee13): the stage's placement check
   passed, no tree buffer was over the limit in that tree (0 copies), and
   the repair ended at -0.195 ns, TNS -3.112 ns, hold +0.042 ns. Nothing of
-  it was routed. ``make ci`` on a clean clone of 035ee13 passed in
-  18 min 51 s at four threads.
+  it was routed by then. ``make ci`` on a clean clone of 035ee13 passed
+  in 18 min 51 s at four threads.
+* Trial t11 then ran global route at twelve threads: 47 overflowing edges
+  in the first global route (release-7: 0; release-6: 24), all at the
+  east ends of the banks and channels (x 750 to 800 um, y about 2,400 to
+  2,500 and 3,000 to 3,150 um), on read buffer outputs, ``bank_clock_0``
+  and repair buffers' nets; design repair 223 s, setup repair 1,003 s,
+  -0.355 ns, TNS -15.8 ns after repair (release-7: -0.231 ns, -5.6 ns).
+  The overflow at the macros' east corners comes and goes between
+  placements of the same flow; its cause was not found.
 * 206101f: channel cells three sites (1.44 um) apart, for 0.96 um of NWell
   space; a placement with it (trial t11, three threads) has the 278
   neighbouring channel cells at least 1.44 um apart. Not routed.
