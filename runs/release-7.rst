@@ -182,7 +182,10 @@ the next extraction differ by 0.13 to 0.2 ns was not found.
   and repair buffers' nets; design repair 223 s, setup repair 1,003 s,
   -0.355 ns, TNS -15.8 ns after repair (release-7: -0.231 ns, -5.6 ns).
   The overflow at the macros' east corners comes and goes between
-  placements of the same flow; its cause was not found.
+  placements of the same flow; its cause was not found. Global route
+  ended with congestion left (GRT-0115), so the trial's detailed routing
+  was stopped at 70% of its first pass (14,500 violations): the three-site
+  spacing has not been routed.
 * 206101f: channel cells three sites (1.44 um) apart, for 0.96 um of NWell
   space; a placement with it (trial t11, three threads) has the 278
   neighbouring channel cells at least 1.44 um apart. Not routed.
