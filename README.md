@@ -148,7 +148,10 @@ to [runs/release-3.rst](runs/release-3.rst).
   and is not made (release-6).
 - Two fixes on main are not laid out: channel cells three sites apart for
   NW.b (206101f) and the split of clock tree buffers over the fanout limit
-  (2f927f9).
+  (2f927f9). A placement with both (trial t11) passed the tree stage, but
+  its global route overflowed on 47 edges at the banks' east corners, as
+  release-6's did on 24 and release-7's did not; the cause of that
+  overflow is not known.
 - The clock tree misses its own budget: global skew 0.593 ns (0.45), gate
   lead 1.085 ns (1.0) and tree slew at 12 pins (release-7). Splitting each
   gate's registers by the region between macros (branch `cts-gate-regions`,
