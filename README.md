@@ -45,17 +45,17 @@ described in [runs/](runs/README.rst).
 |---|---|---|---|---|
 | Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2); `make ci` on a clean clone of 7a7d26b for two lanes | met |
+| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2); `make ci` on a clean clone of 035ee13 for two lanes (BENCH_LANES PASS) | met |
 | Coverage, lines and branches | 90% | pass (3 of 3) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
 | Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), 20 of 20 on facc9d2, whose five survivors are argued equivalent (pending row) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`) |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.054 ns, TNS -0.36 ns (ideal clocks) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Core clock | 115 MHz, setup met at every corner | -0.148 ns at slow in func (55 endpoints, TNS -3.304 ns, `cmd_valid_reg` to `u_scheduler.freq_ref[318]_reg`); met at typical and fast. Release-2 read -0.144 ns, release-3 -0.315 ns | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open (pending `ulfe:slack`) |
+| Core clock | 115 MHz, setup met at every corner | -0.148 ns at slow in func (55 endpoints, TNS -3.304 ns, `cmd_valid_reg` to `u_scheduler.freq_ref[318]_reg`); met at typical and fast. Release-2 (clean clone of 6a01e6c) read -0.144 ns, release-3 (bf75bdc fast-forwarded to 1240da5) -0.315 ns | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open (pending `ulfe:slack`) |
 | Core clock, flow figures | (not a sign-off figure) | -0.180 ns after the tree, -0.231 ns at global route after repair, -0.164 ns extracted after the routed repair | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | information |
 | Hold, slow and fast corners | met | met at every corner and mode (worst +0.048 ns) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
 | Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
 | Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
 | Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 64.9 ps at most; port skew of `clk_core` 0.216 ns at slow; the group failed only on its stale pending row (`ulfe:clocks`, now removed) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
+| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 64.9 ps at most; port skew of `clk_core` 0.216 ns at slow; the group failed only on its stale pending row (`ulfe:clocks`, now removed) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | figures met; the group itself failed on its stale pending row, which was removed after the run and has not been judged by a new run |
 | Clock tree, own budget | specification 8.2 | release-7 at slow: `clk_core` insertion 3.364 to 3.956 ns (4.000) and 63 input registers -0.005 to 0.228 ns after the mean: met; global skew 0.593 ns (0.450), gate lead 1.085 ns (1.000), 12 tree pins over 0.230 ns: missed; 10 pins over 0.150 ns at typical, none at fast | own check `scripts/check_clocks.tcl` in release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open (pending `check_clocks`) |
 | Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
 | Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
