@@ -102,6 +102,10 @@ export GRT_REPAIR_TNS    = 100
 # took 43 min against 13 in release-3 and ended at -1.295 ns; that run also
 # held the packet band, so the margin's own share is not known. Back at 0.
 export SETUP_MARGIN      = 0.0
+# The stage fails when a global route ends with overflow (scripts/
+# check_grt_log.py), so that detailed routing never starts from congested
+# guides, as release-6 did. 1 lets a trial go on.
+export GRT_ALLOW_OVERFLOW ?= 0
 export ANTENNA_DIODE     = sg13g2_antennanp
 export ANTENNA_MARGIN    = 30
 export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
