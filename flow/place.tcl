@@ -111,12 +111,18 @@ proc channel_row {macro iterm} {
     if {$gap < 0 || $gap > round(60.0 * $units)} continue
     set low  [expr {$south ? [$other_box yMax] : [$box yMax]}]
     set high [expr {$south ? [$box yMin] : [$other_box yMin]}]
+    # Of the channel's rows, the one nearest the macro's pin edge
+    set best_distance {}
     foreach row [$block getRows] {
       set row_box [$row getBBox]
       lassign [$row getOrigin] origin_x origin_y
       if {$origin_y >= $low && $origin_y + [$site getHeight] <= $high && \
           [$row_box xMin] <= [$pin xMin] && [$row_box xMax] >= [$pin xMax]} {
-        set found [list $origin_x $origin_y [$row getOrient]]
+        set distance [expr {$south ? [$box yMin] - $origin_y : $origin_y - [$box yMax]}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_distance $distance
+          set found [list $origin_x $origin_y [$row getOrient]]
+        }
       }
     }
   }
