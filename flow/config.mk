@@ -33,7 +33,12 @@ export CORE_ASPECT       = 3.0
 export CORE_MARGIN       = 10.0
 export MACRO_HALO        = 12.0
 export EAST_COLUMN_MIN   = 150.0
-export BANK_CHANNEL      = 30.24
+# The global router carries only 70 to 100 of the 141 nets that cross each
+# inner bank on TopMetal1; the rest run round the banks' east ends along
+# the channels, whose 30.24 um gave four routing rows and overflowed there
+# (release-8, trial t11: 47 edges). Four rows more per channel (45.36 um)
+# routed without overflow (trial t15).
+export BANK_CHANNEL      = 45.36
 export PIN_HOR_LAYER     = Metal3
 export PIN_VER_LAYER     = Metal2
 export SCAN_CHAINS       = 8
