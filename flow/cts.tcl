@@ -345,6 +345,33 @@ foreach target $targets {
   puts [format "cts: %s clocked from spine stage %d through a buffer at %.1f, %.1f um" [[$iterm getInst] getName] $stage $x $y]
   incr bank
 }
+
+# ----------------------------------------------------------------------------
+# Gated subtrees' root buffers beside their gates
+# ----------------------------------------------------------------------------
+# The tree builder puts the root buffer of a gate's subtree at the subtree's
+# centre, up to 130 um from the gate, whose single-drive output then carried
+# that wire and the root buffer's input: 0.284 ns of slew at the slow corner
+# on _108100_/GCLK in release-7, against the specification's 0.230 ns. The
+# root buffer moves beside its gate and drives the wire itself.
+set root_moves 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} continue
+  set loads {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match clkbuf* [[lindex $loads 0] getName]]} continue
+  set root [lindex $loads 0]
+  lassign [$gate getLocation] gate_x gate_y
+  $root setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+  incr root_moves
+}
+puts "cts: $root_moves gated subtree root buffers moved beside their gates"
 detailed_placement
 
 # ----------------------------------------------------------------------------
