@@ -109,6 +109,13 @@ release-7   a17d8eb   sign-off   -0.148    -3.30     +0.048    -        58[10] 6
 eco-t14     facc9d2   routed rep -0.198    -6.2      -         -        -      -            `release-7 <release-7.rst>`_
 cts-t11     facc9d2   clock tree -0.195    -3.1      +0.042    -        -      -            `release-7 <release-7.rst>`_
 grt-t11     facc9d2   global rt. -0.355    -15.8     -0.029    47       -      -            `release-7 <release-7.rst>`_
+place-rel11 d1e63bd   placement  -0.117    -0.6      -0.478    -        -      -            `release-8 <release-8.rst>`_
+cts-rel11   d1e63bd   clock tree -0.195    -3.1      +0.042    -        -      -            `release-8 <release-8.rst>`_
+grt-rel11   d1e63bd   grt, stop  -4.784[6] -         -0.029    47       -      -            `release-8 <release-8.rst>`_
+place-t15   2745105   placement  -0.112    -0.9      -0.577    -        -      -            `release-8 <release-8.rst>`_
+cts-t15     2745105   clock tree -0.725    -23.6     +0.028    -        -      -            `release-8 <release-8.rst>`_
+grt-t15     2745105   global rt. -0.328    -18.6     -0.037    0        -      -            `release-8 <release-8.rst>`_
+cts-t15b    30628c3   clock tree -0.689    -21.2     +0.034    -        -      -            `release-8 <release-8.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
@@ -127,7 +134,8 @@ repair, finish and GDS stages of 9219c86.
 report (runs/route-7.rst, section 2).
 
 [6] Before repair; the run was stopped during its repair (runs/route-8.rst,
-sections 2 and 3), or the trial ended before it (runs/route-12.rst).
+sections 2 and 3; runs/release-8.rst, section 1), or the trial ended before
+it (runs/route-12.rst).
 
 [7] After the eleventh iteration; the run was stopped in its twelfth
 (runs/route-9.rst).
