@@ -334,7 +334,16 @@ refer to the interface specification unless the block specification is named.
        keep no buffer, the channels are blocked and Metal5 is closed one
        routing cell inside each bank. Global routing then ends without
        overflow (run route-5), and detailed routing starts only then.
-     - runs route-3, route-4, route-5
+       The overflow came back at the banks' east corners in release-6 (24
+       edges), trial t11 and release-8 (47): the global router carries
+       only 70 to 100 of the 141 nets that cross each inner bank on
+       TopMetal1 and sends the rest round the east ends along the
+       channels, which had four routing rows there, and its rounds do not
+       settle on the least overflow (release-8, section 2). The channels
+       are four rows wider (45.36 um, 2745105), and the global route stage
+       fails when any of its routes ends with overflow (29694b2). Trial t15
+       and release-9's global route ended without overflow.
+     - runs route-3, route-4, route-5, release-8, release-9
    * - **Outer banks' read data (R1).** Only 4 of bank 0's and 13 of bank
        3's 64 ``A_DOUT`` nets used TopMetal1, and bank 3 ``A_DOUT[24]``
        drove 356.8 fF against the macro's 64 fF (run signoff-2).
