@@ -129,3 +129,4 @@ export ECO_REPAIR        = slew setup hold
 export ECO_SLEW_BUFFER   = sg13g2_buf_4
 export ECO_ROUNDS        = 2
 export ECO_REPAIR_TNS    = 100
+export ECO_SETUP_MARGIN  = 0.15

@@ -153,10 +153,12 @@ if {"slew" in $repairs} {
 # Setup repair on the routed block therefore only resizes cells and swaps
 # pins, which keeps every wire and its extracted load (buffer removal also
 # stopped it: RSZ-0074 on a net without global routes); buffering belongs to
-# the stages before detailed routing.
+# the stages before detailed routing. Each round's table ended at about
+# +0.002 ns while the extraction after it read 0.13 to 0.2 ns worse
+# (release-7, trial t14), so the repair works to ECO_SETUP_MARGIN.
 if {"setup" in $repairs} {
   timed "eco: setup repair" {repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-    -repair_tns $::env(ECO_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)}
+    -repair_tns $::env(ECO_REPAIR_TNS) -setup_margin $::env(ECO_SETUP_MARGIN)}
 }
 if {"hold" in $repairs} {
   unset_case_analysis [get_ports {test_mode scan_en}]
