@@ -153,9 +153,12 @@ if {"slew" in $repairs} {
 # Setup repair on the routed block therefore only resizes cells and swaps
 # pins, which keeps every wire and its extracted load (buffer removal also
 # stopped it: RSZ-0074 on a net without global routes); buffering belongs to
-# the stages before detailed routing. Each round's table ended at about
-# +0.002 ns while the extraction after it read 0.13 to 0.2 ns worse
-# (release-7, trial t14), so the repair works to ECO_SETUP_MARGIN.
+# the stages before detailed routing. The resizer times the nets of the
+# cells that it resizes with wire load models (EST-0027), without their
+# wires, so each round's table ended at about +0.002 ns while the
+# extraction after it read 0.13 to 0.2 ns worse (release-7, trial t14) or
+# 0.04 ns (release-9). The repair works to ECO_SETUP_MARGIN: 0.15 ns gave
+# +0.111 ns after the extraction on release-9's routed database (trial t17).
 if {"setup" in $repairs} {
   timed "eco: setup repair" {repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning \
     -repair_tns $::env(ECO_REPAIR_TNS) -setup_margin $::env(ECO_SETUP_MARGIN)}
