@@ -276,12 +276,12 @@ rule TM2.b. The block has no TopMetal2 shape, so the rule concerns the chip's
 shapes alone.
 
 Over banks 1 and 2 and the channels beside them, from x 10.08 to 794.56 um and
-from y 2,449.44 to 3,122.28 um (run release-1), the TopMetal1 tracks between the
+from y 2,422.98 to 3,122.28 um (run release-9), the TopMetal1 tracks between the
 supply straps are reserved for the read data of banks 0 and 3. The block's
 timing is extracted without any wire above them. The chip must draw only its
 supply straps on TopMetal2 over that area, with no signal wire and no fill, to
-avoid coupling that the block's budget does not contain. Release-1 carries
-41 of bank 0's and 28 of bank 3's 64 read-data nets on TopMetal1 there.
+avoid coupling that the block's budget does not contain. Release-9 carries
+43 of bank 0's and 46 of bank 3's 64 read-data nets on TopMetal1 there.
 
 8 Test interface
 ================

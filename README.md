@@ -16,23 +16,23 @@ and a timing loop for each aircraft. The block is one flat level with seven
 SRAM macros. The RTL of main (scheduler of facc9d2) synthesizes to 62,996
 cells, and release-2's sign-off netlist holds 62,897 logic cells.
 
-<img src="runs/release-7.png" alt="routed one-lane ulfe of run release-7, make signoff of a17d8eb" width="180">
+<img src="runs/release-9.png" alt="routed one-lane ulfe of run release-9, make signoff of 30628c3" width="180">
 
 The block is **not signed off**, and release 1.0 is not released (section
-Release). The latest complete `make signoff` run, release-7 (clean clone of
-a17d8eb, one-lane block, `LANES` = 1, RTL of facc9d2, on the frozen die of
-1,145.76 x 3,402.00 um), ended SIGNOFF FAIL: DRC found 58 NW.b markers between channel cells two
-sites apart (206101f puts them three sites apart; not routed), and the
-clocks group failed on a pending row that was no longer needed. The antenna diodes fixed in the
-channel rows beside the banks' input pins ended the router's shorts of
-releases 2 and 3: the router and the routed repair end at 0 violations, and
-routing and LVS pass. The sign-off clock slew and port skew are met, no pin
-misses its slew or capacitance limit, and setup misses by 0.148 ns at the
-slow corner (55 endpoints); two clock tree buffers drive 16 loads against
-8, and the mutants stay at 25 of 30. Releases 4 to 6 of the same day
-stopped early (the channel diodes' spacing, then a packet placement that
-moved the critical path; runs/release-4.rst to release-6.rst). Every miss
-stands in `signoff/pending`.
+Release). The latest complete `make signoff` run, release-9 (clean clone of
+30628c3, one-lane block, `LANES` = 1, RTL of facc9d2, on the frozen die of
+1,145.76 x 3,402.00 um), ended SIGNOFF FAIL with 25 groups passing: DRC
+found nothing, and its group failed only on its pending row for release-7's
+NW.b markers, which the three-site spacing of the channel cells made stale
+(removed after the run). Routing, LVS, antenna, clocks and IR pass. Setup
+misses by 0.035 ns at the slow corner (7 endpoints), four bank write-data
+pins miss the macro's slew limit by up to 0.011 ns, and the mutants stay at
+25 of 30. Main now repairs the routed block to a setup margin (43f65f7),
+which on release-9's routed database ended at +0.111 ns (trial t17); no
+`make signoff` has run it yet. Release-8 stopped at global route on 47
+overflowing edges at the banks' east corners, whose cause the channels of
+45.36 um now remove (runs/release-8.rst). Every miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -43,38 +43,38 @@ described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2); `make ci` on a clean clone of 035ee13 for two lanes (BENCH_LANES PASS) | met |
-| Coverage, lines and branches | 90% | pass (3 of 3) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), 20 of 20 on facc9d2, whose five survivors are argued equivalent (pending row) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`) |
-| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.054 ns, TNS -0.36 ns (ideal clocks) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Core clock | 115 MHz, setup met at every corner | -0.148 ns at slow in func (55 endpoints, TNS -3.304 ns, `cmd_valid_reg` to `u_scheduler.freq_ref[318]_reg`); met at typical and fast. Release-2 (clean clone of 6a01e6c) read -0.144 ns, release-3 (bf75bdc fast-forwarded to 1240da5) -0.315 ns | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open (pending `ulfe:slack`) |
-| Core clock, flow figures | (not a sign-off figure) | -0.180 ns after the tree, -0.231 ns at global route after repair, -0.164 ns extracted after the routed repair | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | information |
-| Hold, slow and fast corners | met | met at every corner and mode (worst +0.048 ns) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 64.9 ps at most; port skew of `clk_core` 0.216 ns at slow; the group failed only on its stale pending row (`ulfe:clocks`, now removed) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | figures met; the group itself failed on its stale pending row, which was removed after the run and has not been judged by a new run |
-| Clock tree, own budget | specification 8.2 | release-7 at slow: `clk_core` insertion 3.364 to 3.956 ns (4.000) and 63 input registers -0.005 to 0.228 ns after the mean: met; global skew 0.593 ns (0.450), gate lead 1.085 ns (1.000), 12 tree pins over 0.230 ns: missed; 10 pins over 0.150 ns at typical, none at fast | own check `scripts/check_clocks.tcl` in release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open (pending `check_clocks`) |
+| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2); `make ci` on a clean clone of 035ee13 for two lanes (BENCH_LANES PASS) | met |
+| Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, whose five survivors are argued equivalent (pending row) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`) |
+| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Core clock | 115 MHz, setup met at every corner | -0.035 ns at slow in func (7 endpoints, 0.102 ns in all, `cfg_aircraft[0]_reg` to the enable of `u_scheduler.g_state[8].u_freq_gate.u_cell_copy1`); met at typical and fast. Release-7 (clean clone of a17d8eb) read -0.148 ns. The routed repair of main (43f65f7) ended at +0.111 ns on release-9's routed database in the flow's own extraction (trial t17), not yet judged by the sign-off command | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open (pending `ulfe:slack`) |
+| Core clock, flow figures | (not a sign-off figure) | -0.689 ns after the tree, -0.135 ns at global route after repair, -0.654 ns extracted after routing, -0.035 ns extracted after the routed repair | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | information |
+| Hold, slow and fast corners | met | met at every corner and mode (worst +0.032 ns) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run; 47 of 26,295 compare points on random cycles, as the command notes) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 60.9 ps at most; port skew 0.240 ns; clocks group PASS (16 of 16) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Clock tree, own budget | specification 8.2 | release-9 at slow in func: `clk_core` insertion 3.288 to 3.870 ns (4.000), banks' lead 0.980 to 1.324 ns and 128 input registers -0.025 to 0.253 ns after the mean: met; global skew 0.582 ns (0.450), gate lead 1.029 ns at `_108103_` (1.000), 3 tree pins over 0.230 ns (worst 0.295 ns at a gate whose root buffer has a fanout copy, which the root move of 30628c3 skips): missed; release-7 had 12 such pins | own check `scripts/check_clocks.tcl` in release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open (pending `check_clocks`) |
 | Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
 | Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
 | Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners | own check `make check_views` in release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Utilization at the floorplan | 53% | within the limit of `check_layout` (32 of 32 pass) with the RTL of facc9d2 | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
+| Utilization at the floorplan | 53% | 53.09% at the floorplan; within the limit of `check_layout` (32 of 32 pass) with the RTL of facc9d2 | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; `scripts/check_layout.tcl` 32 of 32 pass | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Routing | no overflow, clean | no global overflow; the detailed router, its antenna round (55 nets) and both routed repair rounds end at 0 violations; routing check 6 of 6 (PASS) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Outer banks' read data on TopMetal1 (R1) | every bit | every `A_DOUT` pin within its capacitance limit through a buffer fixed across the channel (the worst macro output pin, `est_store1` `A_DOUT[34]`, 59.8 fF against 64) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met for the pin loads; the global router's TopMetal1 split stays open (route-13) |
-| Static IR drop | 2% per rail (0.5% the block's share) | VDD 0.082% (0.983 mV), VSS 0.091% (1.1 mV) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Antenna | none | none | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| LVS | clean | PASS (11 of 11) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| DRC | clean | FAIL (3 of 4): 58 NW.b markers between channel cells two sites apart; fixed by 206101f (three sites), not routed | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open (pending `ulfe:drc`) |
-| Electrical limits | Liberty and macro limits | no slew or capacitance pin over; fanout 16 against 8 at two clock tree root buffers (`clkbuf_0__053280_`, `clkbuf_0_u_scheduler.u_list_gate.u_cell_copy5_gclk`); 2f927f9 splits them, not laid out | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open (pending `ulfe:electrical`) |
-| Power on the bench workload | reported | 32.78 mW (one lane) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | reported |
-| Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; `scripts/check_layout.tcl` 32 of 32 pass | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Routing | no overflow, clean | no overflow in any global route (the stage's own check, PASS); the detailed router and both routed repair rounds end at 0 violations; routing check 6 of 6 (PASS) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Outer banks' read data on TopMetal1 (R1) | every bit | every `A_DOUT` pin within its capacitance limit through a buffer fixed across the channel (macros group 11 of 11); after routing 43 of bank 0's and 46 of bank 3's 64 read buffer outputs use TopMetal1, the rest run round the banks' east ends | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met for the pin loads; the global router's TopMetal1 split stays open (release-8, section 2) |
+| Static IR drop | 2% per rail (0.5% the block's share) | 0.152% (1.82 mV) at the worst rail | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Antenna | none | none (antenna group PASS) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| LVS | clean | PASS (11 of 11) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| DRC | clean | no marker; the group failed (3 of 4) only on its pending row for release-7's 58 NW.b markers, which the channel cells three sites apart (206101f) made stale; the row is removed, no later run has judged the group | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | figures met; group not yet passed |
+| Electrical limits | Liberty and macro limits | 4 slew pins over the macro's 0.5952 ns: `A_DIN[51]` of the four banks, 0.596 to 0.606 ns at slow; no fanout or capacitance pin over (release-7's fanout 16 on two clock buffers is gone) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open (pending `ulfe:electrical`) |
+| Power on the bench workload | reported | 33.21 mW (one lane; clock 19.70 mW) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | reported |
+| Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `make ci` passes in 18 min 51 s at 4 threads beside other runs (function checks PARTIAL with the mutants row open, bench at two lanes, placement, floorplan check 43 of 43) | `make ci` on a clean clone of 035ee13 (RTL facc9d2) | met |
-| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: drc (NW.b in the channels) and clocks (a stale pending row); open: slack, electrical, mutants; 24 groups pass, routing and LVS among them | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open: not signed off |
+| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: drc (a stale pending row only); open: slack, electrical, mutants; 25 groups pass, routing, LVS, antenna and clocks among them | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open: not signed off |
 | `make signoff` from a clean checkout | SIGNOFF PASS | completed four times, SIGNOFF FAIL each time; release-7 in 2 h 52 min 43 s at 12 threads, mostly alone on the 15-core machine (sign-off command 51 min 37 s); releases 4 to 6 stopped early (runs/release-4.rst to release-6.rst) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open: not signed off |
 
 ## Tools
@@ -134,30 +134,42 @@ to [runs/release-3.rst](runs/release-3.rst).
 
 ## Open items
 
-- Setup misses by 0.148 ns at slow (release-7, 55 endpoints, the
-  scheduler's command-to-frequency paths); earlier releases missed on the
-  lane-state clock gate enables (0.144 ns) and the packet input path
-  (0.315 ns). The routed repair only resizes, and each of its rounds ends
-  its table at about +0.002 ns while the extraction after it reads
-  0.13 to 0.2 ns worse; four rounds ended at -0.198 ns against -0.164 ns
-  after two (release-7 and trial t14).
+- Setup misses by 0.035 ns at slow (release-9, 7 endpoints, 0.102 ns in
+  all, `cfg_aircraft[0]_reg` to a clock gate enable of the scheduler's
+  frequency state); release-7 missed by 0.148 ns. The routed repair times
+  the nets of the cells that it resizes without their wires (EST-0027), so
+  its table ran 0.04 to 0.2 ns ahead of the extraction after it. Main now
+  repairs to a 0.15 ns margin there (43f65f7): on release-9's routed
+  database (trial t17) that ended at +0.111 ns after the extraction, which
+  no `make signoff` run has confirmed yet.
+- Four bank write-data pins (`A_DIN[51]` of all four banks) see 0.596 to
+  0.606 ns of slew against the macro's 0.5952 ns (release-9): one
+  `sg13g2_buf_4` in the mux band drives the shared net to all four banks,
+  and the routed repair's slew step buffers only drive-1 and drive-2
+  cells. Not fixed.
 - Fixing the packet port logic in the north band (`PACKET_BAND`, off) helps
   the packet input path but drags `op_kind_reg` away from the track unit,
   whose store enable it reaches through `op_valid`; a register between
   `op_valid` and the track unit's start logic would fix it at the cause
   and is not made (release-6).
-- Two fixes on main are not laid out: channel cells three sites apart for
-  NW.b (206101f) and the split of clock tree buffers over the fanout limit
-  (2f927f9). A placement with both (trial t11) passed the tree stage, but
-  its global route overflowed on 47 edges at the banks' east corners, as
-  release-6's did on 24 and release-7's did not; the cause of that
-  overflow is not known.
-- The clock tree misses its own budget: global skew 0.593 ns (0.45), gate
-  lead 1.085 ns (1.0) and tree slew at 12 pins (release-7). Splitting each
-  gate's registers by the region between macros (branch `cts-gate-regions`,
-  trials cts-9 and cts-10) is not merged. The global router still takes
-  read data bits 32 to 63 of banks 0 and 3 round the banks (route-13, cause
-  not found), which the read buffers make harmless for the pin loads.
+- The global router carries only 70 to 100 of the 141 nets that cross each
+  inner bank over it on TopMetal1 and sends the rest round the banks' east
+  ends; with channels of 30.24 um that overflowed (release-6, release-8),
+  and the channels are now 45.36 um wide (release-9: no overflow, 43 and
+  46 read data nets of banks 0 and 3 on TopMetal1 after routing). Why the
+  router does not fill the TopMetal1 columns over the banks is not known
+  (release-8, section 2); the detoured nets cost setup before repair.
+- Design repair to a data slew of 1.0 ns (branch `data-slew`, trial t16)
+  helped at the tree and not at global route, with 6,000 buffers more; not
+  merged. Global route's setup repair leaves chains of single-fanout
+  `sg13g2_buf_1` repair buffers (74 chained cells in trial t15), which
+  cannot be taken out there (the tool stopped in the global router).
+- The clock tree misses its own budget on release-7 (global skew 0.593 ns
+  against 0.45, gate lead 1.085 ns against 1.0, tree slew at 12 pins);
+  release-9 moves each gated subtree's root buffer beside its gate for the
+  slew (its figures: section Targets). Splitting each gate's registers by
+  the region between macros (branch `cts-gate-regions`, trials cts-9 and
+  cts-10) is not merged.
 - The scheduler fix of facc9d2 relies on the track unit holding its
   command registers until a waiting command falls due, which four
   assertions check in simulation only, and the bench does not reach an
