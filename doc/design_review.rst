@@ -351,8 +351,13 @@ refer to the interface specification unless the block specification is named.
      - The read data nets keep no buffer and end in the mux band, and the
        global router has no Metal5 over the banks. The guides still take
        20 and 22 of the 64 nets over TopMetal1 in run route-5, the others
-       up the core's west margin or round the east end. Not met.
-     - runs route-3, route-5 (``grt: bank N read data`` lines)
+       up the core's west margin or round the east end. Each read data pin
+       now drives a buffer fixed across the channel, so the pin's load no
+       longer depends on the route: release-9 keeps every ``A_DOUT`` pin
+       within its limit (macros group 11 of 11), with 43 of bank 0's and
+       46 of bank 3's buffer outputs on TopMetal1 after routing. The
+       router's TopMetal1 split itself stays open (release-8, section 2).
+     - runs route-3, route-5 (``grt: bank N read data`` lines), release-9
    * - **Repair limited by run time.** Setup repair after the tree covered
        only the worst 20% of failing endpoints, and none ran after global
        route, since passes took over 20 minutes.
@@ -571,9 +576,10 @@ refer to the interface specification unless the block specification is named.
        side of the cell, and no filler enters the blocked channels.
      - high
      - Channel cells stand three sites (1.44 um) apart, which leaves 0.96 um
-       of NWell space (206101f). Placed and taken through the tree stage
-       (trial t11); not yet through the sign-off DRC.
-     - run release-7, trial t11
+       of NWell space (206101f). The sign-off DRC of release-9 found no
+       marker; its group failed only on the pending row of these markers,
+       now removed.
+     - runs release-7, release-9
    * - **Clock tree buffers over the fanout limit.** The tree builder left
        the first three levels of two gates' small H-trees (``_053280_`` and
        a copy of ``u_scheduler.u_list_gate``) without buffers, so that each
@@ -582,6 +588,29 @@ refer to the interface specification unless the block specification is named.
        (release-7).
      - low
      - A tree buffer over the limit is copied on the same input, its loads
-       split by x (2f927f9). Run on release-7's tree database it leaves no
-       clock net over 8 loads; not laid out.
-     - run release-7
+       split by x (2f927f9). Release-9's electrical group finds no fanout
+       pin over. The copy leaves the gate of ``_053280_`` driving two root
+       buffers, which the root move of 30628c3 skips: 0.295 ns of slew at
+       its output at slow against the specification's 0.230 ns (own clock
+       check, release-9); open.
+     - runs release-7, release-9
+   * - **Routed repair's table ahead of the extraction.** Each round of the
+       routed repair ended its table at about +0.002 ns while the
+       extraction after it read 0.13 to 0.2 ns worse (release-7, trial
+       t14) and 0.04 ns worse (release-9, -0.035 ns at sign-off).
+     - high
+     - The resizer times the nets of the cells it resizes with wire load
+       models (EST-0027 in the stage log), without their wires. The repair
+       works to a margin of 0.15 ns (43f65f7): on release-9's routed
+       database it ended at +0.111 ns after the extraction (trial t17). Not
+       yet through a complete run.
+     - run release-9, trial t17
+   * - **Bank write data slew.** One ``sg13g2_buf_4`` in the mux band drives
+       write data bit 51 to all four banks, about 700 um of wire; the pins
+       see 0.596 to 0.606 ns at slow against the macro's 0.5952 ns
+       (release-9, electrical group).
+     - medium
+     - Open. The routed repair's slew step buffers only the nets of drive-1
+       and drive-2 cells; a driver per bank pair, or the step taking every
+       driver of a macro pin over its limit, would remove it.
+     - run release-9
