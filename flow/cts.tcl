@@ -443,6 +443,12 @@ foreach net [$block getNets] {
   set limit $::env(CTS_CLUSTER_SIZE)
   if {$driver eq "" || [llength $loads] <= $limit || ![string match clkbuf* [$driver getName]]} continue
   set input  [[$driver findITerm A] getNet]
+  set gate_fed 0
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+      set gate_fed 1
+    }
+  }
   set parts  [expr {int(ceil([llength $loads] / double($limit)))}]
   set size   [expr {int(ceil([llength $loads] / double($parts)))}]
   set loads  [lsort -integer -index 1 $loads]
@@ -457,6 +463,13 @@ foreach net [$block getNets] {
     incr split_count
     set copy [odb::dbInst_create $block [$driver getMaster] "clksplit_$split_count"]
     $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    # A gate's root buffer and its copies stand beside the gate, as above:
+    # at its loads' centre the copy left the gate of _053280_ driving the
+    # wire to it, 0.295 ns of slew at slow (release-9).
+    if {$gate_fed} {
+      lassign [$driver getLocation] driver_x driver_y
+      $copy setLocation [expr {$driver_x + $part * [[$driver getMaster] getWidth]}] $driver_y
+    }
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect $input
     set out [odb::dbNet_create $block "clksplit_$split_count"]
