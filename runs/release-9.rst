@@ -71,6 +71,34 @@ From the stage reports (``4_place_timing.rpt``, ``5_cts_timing.rpt``,
   ``u_scheduler.g_state[8].u_freq_gate.u_cell_copy1``, -0.035 ns, and its
   original gate, -0.015 ns: two endpoints, TNS -0.050 ns.
 
+5 Own checks and run time
+=========================
+
+``make -k`` of the own checks inside the run, on the final database:
+
+* ``check_floorplan``: PASS, 43 checks. ``check_layout``: PASS, 32 of 32.
+* ``check_clocks``: FAIL at slow and typical, PASS at fast, in both modes.
+  At slow in ``func``: ``clk_core`` insertion 3.288 to 3.870 ns (at most
+  4.000), the banks' clock pins 0.980 to 1.324 ns ahead of the mean
+  register arrival (0.600 to 2.200) and 128 input registers -0.025 to
+  0.253 ns after it (-0.100 to 0.450): met; global skew 0.582 ns against
+  0.450, gate lead 1.029 ns at ``_108103_`` against 1.000, and 3 tree pins
+  over 0.230 ns, all 0.295 ns at ``clksplit_1_cell/A``,
+  ``clkbuf_0__053280_/A`` and ``_108101_/GCLK``: missed. Release-7 had
+  0.593 ns, 1.085 ns and 12 pins. The three pins belong to the one gate
+  whose root buffer was copied for the fanout limit after the root move,
+  so the gate drove both roots at the copy's place; 7f795a3 puts the copy
+  beside the gate (trial t18, section 6). At typical the same 3 pins read
+  0.193 ns against 0.150. ``clk_sample``: met (skew 0.146 ns, slew at
+  most 0.181 ns).
+* ``check_views``: 29 passed, 0 failed. ``make scan-shift``: SCAN PASS
+  (8 chains, 8,010 flip-flops). ``make four-state-netlist``: FOUR-STATE
+  PASS.
+
+The whole run took 4 h 11 min 37 s (01:19:35 to 05:31:12), the sign-off
+command 76 min 7 s of it; the trials beside it used up to three threads
+(release-7, alone: 2 h 52 min 43 s).
+
 6 Trials beside it
 ==================
 
@@ -98,6 +126,12 @@ From the stage reports (``4_place_timing.rpt``, ``5_cts_timing.rpt``,
   models (EST-0027 in the stage log), that is without their wires. Merged
   (43f65f7); no ``make signoff`` has run it yet, and the sign-off command
   has not read this database.
+* Trial t18 (7f795a3 on main): the tree stage alone, two threads, on
+  release-9's ``4_place.odb``. ``clkbuf_0__053280_`` drove 16 loads and
+  was split over 2 buffers, both now beside the gate ``_108101_`` (within
+  22 um; release-9 put the copy at its loads' centre). The tree's repair
+  ended at -0.689 / -21.5 ns, hold +0.034 ns (release-9: -0.689 /
+  -21.2 ns). Not routed.
 
 4 Sign-off
 ==========

@@ -57,9 +57,9 @@ described in [runs/](runs/README.rst).
 | Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 60.9 ps at most; port skew 0.240 ns; clocks group PASS (16 of 16) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | Clock tree, own budget | specification 8.2 | release-9 at slow in func: `clk_core` insertion 3.288 to 3.870 ns (4.000), banks' lead 0.980 to 1.324 ns and 128 input registers -0.025 to 0.253 ns after the mean: met; global skew 0.582 ns (0.450), gate lead 1.029 ns at `_108103_` (1.000), 3 tree pins over 0.230 ns (worst 0.295 ns at a gate whose root buffer has a fanout copy, which the root move of 30628c3 skips): missed; release-7 had 12 such pins | own check `scripts/check_clocks.tcl` in release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open (pending `check_clocks`) |
-| Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
-| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners | own check `make check_views` in release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | met |
+| Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
+| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners | own check `make check_views` in release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | Utilization at the floorplan | 53% | 53.09% at the floorplan; within the limit of `check_layout` (32 of 32 pass) with the RTL of facc9d2 | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
@@ -75,7 +75,7 @@ described in [runs/](runs/README.rst).
 | Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `make ci` passes in 18 min 51 s at 4 threads beside other runs (function checks PARTIAL with the mutants row open, bench at two lanes, placement, floorplan check 43 of 43) | `make ci` on a clean clone of 035ee13 (RTL facc9d2) | met |
 | Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: drc (a stale pending row only); open: slack, electrical, mutants; 25 groups pass, routing, LVS, antenna and clocks among them | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open: not signed off |
-| `make signoff` from a clean checkout | SIGNOFF PASS | completed four times, SIGNOFF FAIL each time; release-7 in 2 h 52 min 43 s at 12 threads, mostly alone on the 15-core machine (sign-off command 51 min 37 s); releases 4 to 6 stopped early (runs/release-4.rst to release-6.rst) | release-7 (`make signoff`, clean clone of a17d8eb, RTL facc9d2) | open: not signed off |
+| `make signoff` from a clean checkout | SIGNOFF PASS | completed five times, SIGNOFF FAIL each time; release-9 in 4 h 11 min 37 s at 12 threads with trials of one to three threads beside it (sign-off command 76 min 7 s; release-7 alone: 2 h 52 min 43 s); release-8 stopped at global route (runs/release-8.rst) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open: not signed off |
 
 ## Tools
 
@@ -93,12 +93,12 @@ platform files in `$FLOW_HOME`, and `jq`.
 | `make bench` | builds the testbench in Verilator and runs its twelve runs |
 | `make place` | setup, synthesis, floorplan, power grid and placement, each stage saving a database under `build/flow` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
-| `make route eco finish gds views` | clock tree, global and detailed route, routed repair (`ECO_ROUNDS` rounds, each extracted first, then extracted and reported in `reports/5_eco_after.rpt`), final database, GDS and hand-off views (abstract, Liberty and SPEF at three corners, netlists, SDC; doc/integration.rst, section 9) |
+| `make route eco finish gds views` | clock tree, global route (the stage fails when any of its routes ends with overflow, `scripts/check_grt_log.py`; `GRT_ALLOW_OVERFLOW=1` lets a trial go on), detailed route, routed repair (`ECO_ROUNDS` rounds, each extracted first, then extracted and reported in `reports/5_eco_after.rpt`), final database, GDS and hand-off views (abstract, Liberty and SPEF at three corners, netlists, SDC; doc/integration.rst, section 9) |
 | `make check_layout` | holds the final database to the floorplan and routing targets |
 | `make check_views` | holds the views to the final layout, one corner per session (`check_views_broken` must fail) |
 | `make check_clocks` | holds the clock trees of the final database to the budget of the block specification, section 8.2, one corner and mode per session |
 | `make scan-shift`, `make four-state` | own scan shift and four-state simulations (`scan-shift-broken` and `four-state-broken` must fail) |
-| `make signoff THREADS=n` | rebuilds the block from a clean checkout to GDS and views, runs the sign-off command on n cores with `--record` (its figures go to `runs/signoff.csv`) and the own checks (floorplan, layout, clocks, views, scan shift, four-state netlist), outside CI; 2 h 53 min with `THREADS=12` on the 15-core development machine (run release-7) |
+| `make signoff THREADS=n` | rebuilds the block from a clean checkout to GDS and views, runs the sign-off command on n cores with `--record` (its figures go to `runs/signoff.csv`) and the own checks (floorplan, layout, clocks, views, scan shift, four-state netlist), outside CI; 2 h 53 min with `THREADS=12` alone on the 15-core development machine (run release-7), 4 h 12 min with trials beside it (run release-9) |
 
 `build/` is a link to a folder under `/var/cache` on the development machine;
 on a fresh checkout `make` creates it as a plain folder.
@@ -119,18 +119,19 @@ on a fresh checkout `make` creates it as a plain folder.
 
 ## Release
 
-Release 1.0 is **not signed off**. The latest complete candidate is a17d8eb
-(run release-7, [runs/release-7.rst](runs/release-7.rst)), built and judged
+Release 1.0 is **not signed off**. The latest complete candidate is 30628c3
+(run release-9, [runs/release-9.rst](runs/release-9.rst)), built and judged
 by `make signoff THREADS=12` from a clean clone. The sign-off command's
-verdict was SIGNOFF FAIL: DRC failed on 58 NW.b markers between channel
-cells (fixed on main by 206101f, not routed), the clocks group failed only
-on a pending row that its fix had made stale (removed), and slack (-0.148
-ns), electrical (fanout 16 on two clock buffers, fixed on main by 2f927f9,
-not laid out) and mutants (25 of 30) were open. The own check
-`check_clocks` failed. The open misses stand in `signoff/pending` with their
-best figure and cause, so `signoff run signoff/ulfe.toml --release` was not
-run. Earlier candidates are recorded in [runs/release-1.rst](runs/release-1.rst)
-to [runs/release-3.rst](runs/release-3.rst).
+verdict was SIGNOFF FAIL: the DRC group failed only on its pending row for
+release-7's NW.b markers, since its deck found no marker (the row is
+removed), and slack (-0.035 ns), electrical (4 write-data pins over the
+macro's slew limit) and mutants (25 of 30) were open. The own check
+`check_clocks` failed (skew, gate lead, 3 slew pins). The open misses stand
+in `signoff/pending` with their best figure and cause, so `signoff run
+signoff/ulfe.toml --release` was not run. Release-8 (d1e63bd) stopped at
+global route ([runs/release-8.rst](runs/release-8.rst)); earlier candidates
+are recorded in [runs/release-1.rst](runs/release-1.rst) to
+[runs/release-7.rst](runs/release-7.rst).
 
 ## Open items
 
@@ -164,12 +165,13 @@ to [runs/release-3.rst](runs/release-3.rst).
   merged. Global route's setup repair leaves chains of single-fanout
   `sg13g2_buf_1` repair buffers (74 chained cells in trial t15), which
   cannot be taken out there (the tool stopped in the global router).
-- The clock tree misses its own budget on release-7 (global skew 0.593 ns
-  against 0.45, gate lead 1.085 ns against 1.0, tree slew at 12 pins);
-  release-9 moves each gated subtree's root buffer beside its gate for the
-  slew (its figures: section Targets). Splitting each gate's registers by
-  the region between macros (branch `cts-gate-regions`, trials cts-9 and
-  cts-10) is not merged.
+- The clock tree misses its own budget (release-9: global skew 0.582 ns
+  against 0.45, gate lead 1.029 ns against 1.0, 3 tree pins over 0.230 ns
+  at slow, against 0.593 ns, 1.085 ns and 12 pins in release-7). The three
+  pins are one gate's, whose root buffer copy 7f795a3 now places beside
+  the gate (not routed). Splitting each gate's registers by the region
+  between macros (branch `cts-gate-regions`, trials cts-9 and cts-10) is
+  not merged.
 - The scheduler fix of facc9d2 relies on the track unit holding its
   command registers until a waiting command falls due, which four
   assertions check in simulation only, and the bench does not reach an
