@@ -43,7 +43,7 @@ Macro column                   x 10.08 to 794.56 um, seven SRAMs, west side
 Every signal pin is a rectangle of 0.20 by 1.00 um that touches the die edge,
 on Metal3 on the west and east edges and on Metal2 on the north edge. The
 south edge has no pins. The following table gives the pins of each interface
-from the final database of run release-1. The abstract holds the exact
+from the final database of run release-9. The abstract holds the exact
 positions, and ``make check_views`` compares them with the final DEF.
 
 ====== ======= ========================================== ====== ===========================
@@ -53,10 +53,10 @@ North  Metal2  ``clk_core``, ``clk_sample``, resets       4      x 827.04 to 829
 North  Metal2  ``pkt_in_``, ``pkt_out_``                  70     x 876.96 to 952.80
 North  Metal2  ``scan_in``, ``scan_out``, ``scan_en``,    18     x 943.20 to 1,115.04
                ``test_mode``
-West   Metal3  ``dfe_``                                   66     y 2,676.66 to 2,731.26
-East   Metal3  ``pilot_``                                 70     y 467.46 to 585.06
+West   Metal3  ``dfe_``                                   66     y 2,665.74 to 2,720.34
+East   Metal3  ``pilot_``                                 70     y 463.26 to 580.86
 East   Metal3  ``est_``                                   71     y 480.90 to 539.70
-East   Metal3  ``fft_``                                   71     y 1,650.18 to 1,708.98
+East   Metal3  ``fft_``                                   71     y 1,646.82 to 1,705.62
 ====== ======= ========================================== ====== ===========================
 
 The north edge carries 92 pins, the west edge 66 and the east edge 212. The

@@ -188,5 +188,10 @@ are recorded in [runs/release-1.rst](runs/release-1.rst) to
   was not merged. Synthesis maps for area (no delay target in the ABC
   script).
 - `LANES` = 2 is verified by the bench only, not laid out.
+- The integration notes (doc/integration.rst) give the pin table and the
+  TopMetal1 area over banks 1 and 2 from release-9, whose wider channels
+  moved the banks and the `dfe_`, `pilot_` and `fft_` pins; their outline,
+  clock, supply, IR and scan tables are still release-1's, each marked with
+  that run (`scripts/integration_figures.py` prints them for release-9).
 - The flow's own antenna check reads 4 nets after the routed repair of
   release-2, which the sign-off command's antenna check passes.
