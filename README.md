@@ -73,7 +73,7 @@ described in [runs/](runs/README.rst).
 | Electrical limits | Liberty and macro limits | 4 slew pins over the macro's 0.5952 ns: `A_DIN[51]` of the four banks, 0.596 to 0.606 ns at slow; no fanout or capacitance pin over (release-7's fanout 16 on two clock buffers is gone) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open (pending `ulfe:electrical`) |
 | Power on the bench workload | reported | 33.21 mW (one lane; clock 19.70 mW) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | reported |
 | Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
-| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `make ci` passes in 18 min 51 s at 4 threads beside other runs (function checks PARTIAL with the mutants row open, bench at two lanes, placement, floorplan check 43 of 43) | `make ci` on a clean clone of 035ee13 (RTL facc9d2) | met |
+| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `make ci` passes in 30 min 3 s at 3 threads beside release-9's own checks (function checks PARTIAL with the mutants row open, bench at two lanes, placement with the 45.36 um channels, floorplan check 43 of 43) | `make ci` on a clean clone of 7f795a3 (RTL facc9d2) | met |
 | Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: drc (a stale pending row only); open: slack, electrical, mutants; 25 groups pass, routing, LVS, antenna and clocks among them | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open: not signed off |
 | `make signoff` from a clean checkout | SIGNOFF PASS | completed five times, SIGNOFF FAIL each time; release-9 in 4 h 11 min 37 s at 12 threads with trials of one to three threads beside it (sign-off command 76 min 7 s; release-7 alone: 2 h 52 min 43 s); release-8 stopped at global route (runs/release-8.rst) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open: not signed off |
 
