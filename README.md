@@ -45,7 +45,7 @@ described in [runs/](runs/README.rst).
 |---|---|---|---|---|
 | Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
-| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2); `make ci` on a clean clone of 035ee13 for two lanes (BENCH_LANES PASS) | met |
+| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2); `make ci` on a clean clone of 7f795a3 for two lanes (BENCH_LANES PASS) | met |
 | Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, whose five survivors are argued equivalent (pending row) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`) |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
@@ -69,7 +69,7 @@ described in [runs/](runs/README.rst).
 | Static IR drop | 2% per rail (0.5% the block's share) | 0.152% (1.82 mV) at the worst rail | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | Antenna | none | none (antenna group PASS) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
 | LVS | clean | PASS (11 of 11) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
-| DRC | clean | no marker; the group failed (3 of 4) only on its pending row for release-7's 58 NW.b markers, which the channel cells three sites apart (206101f) made stale; the row is removed, no later run has judged the group | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | figures met; group not yet passed |
+| DRC | clean | no marker of the sign-off deck; the group still failed (3 of 4) on its stale pending row for release-7's 58 NW.b markers, which the channel cells three sites apart (206101f) removed; the row is taken out, and no run has judged the group since | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open: the group has not passed in a run |
 | Electrical limits | Liberty and macro limits | 4 slew pins over the macro's 0.5952 ns: `A_DIN[51]` of the four banks, 0.596 to 0.606 ns at slow; no fanout or capacitance pin over (release-7's fanout 16 on two clock buffers is gone) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | open (pending `ulfe:electrical`) |
 | Power on the bench workload | reported | 33.21 mW (one lane; clock 19.70 mW) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | reported |
 | Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-9 (`make signoff`, clean clone of 30628c3, RTL facc9d2) | met |
