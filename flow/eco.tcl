@@ -93,9 +93,11 @@ if {"design" in $repairs} {
 # u_correlator.term_im[24]_reg/D read 3.62 ns against 2.51 after the routed
 # repair of release-2. The buffer's own wire is taken again from the
 # extraction of the next round.
+# A driver of drive 4 or more over the limit is resized instead (below).
 # Capacitance: a weak driver over its limit gets the same buffer. Release-3
 # left nine such pins, the worst an address inverter (sg13g2_inv_1) south of
 # bank 3 whose net crossed two banks, 383 fF against 300 fF.
+set resized_nets {}
 if {"slew" in $repairs} {
   with_output_to_variable slew_violators {report_check_types -max_slew -violators}
   with_output_to_variable cap_violators {report_check_types -max_capacitance -violators}
@@ -118,6 +120,7 @@ if {"slew" in $repairs} {
   }
   set slew_master [[ord::get_db] findMaster $::env(ECO_SLEW_BUFFER)]
   set slew_buffers 0
+  set slew_resized 0
   foreach net $nets {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -125,7 +128,41 @@ if {"slew" in $repairs} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![regexp {_[12]$} [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver eq ""} continue
+    set drv_master [[[$driver getInst] getMaster] getName]
+    if {![regexp {_[12]$} $drv_master]} {
+      # A stronger driver (drive 4 and up) over the limit is resized to the
+      # next drive of its family, and its nets are routed again: one
+      # sg13g2_buf_4 in the mux band drove the write data bit A_DIN[51] to
+      # all four banks, 0.275 pF, 0.596 to 0.606 ns against the macro's
+      # 0.5952 ns (release-9); sg13g2_buf_8 read 0.31 to 0.33 ns on the same
+      # wires (trial t19, release-9's final database and extraction).
+      set next ""
+      if {[regexp {^(.*)_([0-9]+)$} $drv_master -> family drive]} {
+        foreach size {4 8 16} {
+          if {$size <= $drive || "${family}_$size" in $::env(DONT_USE)} continue
+          if {[[ord::get_db] findMaster ${family}_$size] ne "NULL"} {
+            set next ${family}_$size
+            break
+          }
+        }
+      }
+      if {$next eq ""} {
+        puts "eco: [$net getName] driven by [[$driver getInst] getName] ($drv_master) over its slew or capacitance limit, no stronger cell of its family"
+        continue
+      }
+      set inst [$driver getInst]
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      # The new master's pins lie elsewhere: the cell's nets are routed again
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend resized_nets [[$iterm getNet] getName]
+        }
+      }
+      puts "eco: [$net getName] driven by [[$driver getInst] getName] ($drv_master) over its slew or capacitance limit, resized to $next"
+      incr slew_resized
+      continue
+    }
     set name "eco_slew_buf_${round}_$slew_buffers"
     set buffer [odb::dbInst_create $block $slew_master $name]
     lassign [[$driver getInst] getLocation] x y
@@ -144,7 +181,7 @@ if {"slew" in $repairs} {
     incr slew_buffers
   }
   global_connect
-  puts "eco: $slew_buffers slew buffers added"
+  puts "eco: $slew_buffers slew buffers added, $slew_resized drivers resized"
 }
 # Nets that a repair adds have no extracted parasitics, and the resizer
 # times them with the wire load model (none: pin loads only). Fanout
@@ -191,7 +228,7 @@ set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[info exists before($name)] && $before($name) eq [net_key $net]} continue
+  if {[info exists before($name)] && $before($name) eq [net_key $net] && $name ni $resized_nets} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
