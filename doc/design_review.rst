@@ -602,15 +602,38 @@ refer to the interface specification unless the block specification is named.
      - The resizer times the nets of the cells it resizes with wire load
        models (EST-0027 in the stage log), without their wires. The repair
        works to a margin of 0.15 ns (43f65f7): on release-9's routed
-       database it ended at +0.111 ns after the extraction (trial t17). Not
-       yet through a complete run.
-     - run release-9, trial t17
+       database it ended at +0.111 ns after the extraction (trial t17), and
+       in release-10 at +0.128 ns, TNS 0, after the extraction from -0.556
+       ns, which the sign-off command's slack group passed.
+     - run release-9, trial t17, run release-10
    * - **Bank write data slew.** One ``sg13g2_buf_4`` in the mux band drives
        write data bit 51 to all four banks, about 700 um of wire; the pins
        see 0.596 to 0.606 ns at slow against the macro's 0.5952 ns
        (release-9, electrical group).
      - medium
-     - Open. The routed repair's slew step buffers only the nets of drive-1
-       and drive-2 cells; a driver per bank pair, or the step taking every
-       driver of a macro pin over its limit, would remove it.
-     - run release-9
+     - The routed repair's slew step buffered only the nets of drive-1 and
+       drive-2 cells. It now resizes a stronger driver over its limit to
+       the next drive of its family and routes its nets again (c1738b3):
+       ``sg13g2_buf_8`` read 0.31 to 0.33 ns on release-9's wires (trial
+       t19), and release-10's electrical group passed.
+     - run release-9, trial t19, run release-10
+   * - **Clock skew over the budget after routing.** The own clock check
+       reads 0.582 ns of ``clk_core`` skew at slow against the
+       specification's 0.45 ns (release-9), although the tree stage
+       balances the leaves to within 0.20 ns of the mean with placement
+       parasitics: global route already spreads them to 0.592 ns. The
+       latest registers belong to the mux band's tap, in front of which the
+       tree builder puts 20 ``delaybuf_`` cells to balance it against the
+       trunk, and which ends 0.15 ns after the mean at the tree stage and
+       about 0.29 ns after it at global route; the earliest are the
+       correlator's, about 0.28 ns before it.
+     - medium
+     - A narrower balance window (trial t20) and the same balancing again
+       on the global routes (trial t21) moved 295 and 72 leaves and made
+       the latest register later still, since each move loads the net it
+       joins; neither is kept. A tap later than the mean now loses as many
+       of the tree builder's delay cells as its lag covers (branch
+       ``tap-advance``, trial t22): 0.468 ns at global route against
+       0.592 ns. Not yet through a complete run; the correlator's early
+       registers remain.
+     - trials t20, t21, t22; run release-10
