@@ -17,8 +17,9 @@ TopMetal1 straps that the chip feeds from its own TopMetal2 straps.
 
 The block is routed but not signed off (section 10). Figures of the layout
 and the views in these notes are measured on the final database of run
-release-1, ``make signoff`` from a clean checkout of commit 864b909, which
-built the views. Port behaviour is given in the Spinebill-ULFE interface specification and
+release-10, ``make signoff`` from a clean checkout of commit c1738b3 (RTL
+facc9d2), which built the views, where a table or paragraph names that run;
+the rest are from earlier runs, each named where it is given. Port behaviour is given in the Spinebill-ULFE interface specification and
 timing budgets in the Spinebill-ULFE block specification, section 6.2.
 
 2 Outline
@@ -26,11 +27,11 @@ timing budgets in the Spinebill-ULFE block specification, section 6.2.
 
 The outline is a 3:1 rectangle with its long edges west and east, between the
 digital front end on the west and the FFT and equalizer on the east. The
-following table gives its size from the final database of run release-1. The
+following table gives its size from the final database of run release-10. The
 floorplan fixes the die and core, and no later stage changes them.
 
 ============================== ===============================================
-Item                           Value (run release-1)
+Item                           Value (run release-10)
 ============================== ===============================================
 Die (abstract size)            1,145.76 x 3,402.00 um, 3.898 mm2, origin (0, 0)
 Core                           1,125.60 x 3,379.32 um from (10.08, 11.34)
@@ -88,22 +89,22 @@ also carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for a
 chip tree that balances to the block. The following table gives the earliest
 and latest arrival of the rising edge at the clock pins of the registers and
 macros, and the mean arrival that the port budgets count from, at each corner
-of run release-1.
+of run release-10.
 
 ================ ========== ======================== ===================
 Clock            Corner     Insertion delay (ns)     Mean arrival (ns)
 ================ ========== ======================== ===================
-``clk_core``     slow       1.793 to 3.756           3.226
-``clk_core``     typical    1.144 to 2.490           2.069
-``clk_core``     fast       0.793 to 1.783           1.435
-``clk_sample``   slow       1.433 to 1.510           1.473
-``clk_sample``   typical    0.930 to 0.974           0.952
-``clk_sample``   fast       0.638 to 0.670           0.655
+``clk_core``     slow       2.055 to 3.577           3.317
+``clk_core``     typical    1.313 to 2.289           2.136
+``clk_core``     fast       0.912 to 1.600           1.487
+``clk_sample``   slow       1.349 to 1.499           1.462
+``clk_sample``   typical    0.855 to 0.967           0.945
+``clk_sample``   fast       0.596 to 0.663           0.650
 ================ ========== ======================== ===================
 
-The spread of ``clk_core`` comes from the banks' advanced branch and from
-leaf buffers whose branch buffers sit at the macros' blockage edges (section
-10). The mean arrival is taken with the sign-off's 5% derates, the insertion
+The spread of ``clk_core`` comes mostly from the banks' advanced branch,
+whose clock pins lead the registers by about 1 ns at slow, and from the
+register tree's own skew (section 10). The mean arrival is taken with the sign-off's 5% derates, the insertion
 delay without them, as in the models.
 
 4.2 Port budgets
@@ -115,10 +116,10 @@ nearest the mean arrival of its clock at every corner (``-reference_pin`` in
 clock pin, M the mean arrival of the table above and B a port's budget from
 the block specification, section 6.2. An input must then be stable at its pin
 by t + M + B, and an output is stable at its pin by t + M + T - B for the
-capture edge one period T later. At the slow corner of run release-1, for
+capture edge one period T later. At the slow corner of run release-10, for
 example, a ``pilot_`` bin (B = 3.5 ns) launched at a ``clk_core`` edge must be
-stable at its pin 6.73 ns after that edge reaches the block's clock pin, and
-the block presents an ``fft_`` word (B = 3.5 ns) at its pin by 8.42 ns after
+stable at its pin 6.82 ns after that edge reaches the block's clock pin, and
+the block presents an ``fft_`` word (B = 3.5 ns) at its pin by 8.51 ns after
 its launching edge reached the clock pin.
 
 When the chip times the block through its Liberty model, the setup, hold and
@@ -179,10 +180,10 @@ while the chains shift.
 
 The block has one supply, VDD, and one ground, VSS. Their pins are the
 block's TopMetal1 straps, which run north to south over the whole core height.
-The following table describes them from the final database of run release-1.
+The following table describes them from the final database of run release-10.
 
 ====================== ============================================
-Item                   Value (run release-1)
+Item                   Value (run release-10)
 ====================== ============================================
 Layer                  TopMetal1, north to south
 Width                  3.2 um
@@ -243,14 +244,14 @@ share it. The block takes 0.5% of it (6 mV at the 1.20 V at which the sign-off
 computes the drop) from its feed points to its cells, and the chip keeps 1.5%
 (18 mV) from its pads to the crossings over the block. The following table
 gives the block's drop from the feed points above, measured by the sign-off
-command on the final database of run release-1 with the power of the bench's
-workload (34.80 mW).
+command on the final database of run release-10 with the power of the bench's
+workload (33.26 mW).
 
 ====== ================== ==================== ===============
-Rail   Drop (release-1)   Block share          Chip share
+Rail   Drop (release-10)  Block share          Chip share
 ====== ================== ==================== ===============
-VDD    0.12% (1.38 mV)    0.5% (6 mV)          1.5% (18 mV)
-VSS    0.17% (2.03 mV)    0.5% (6 mV)          1.5% (18 mV)
+VDD    0.08% (0.93 mV)    0.5% (6 mV)          1.5% (18 mV)
+VSS    0.15% (1.77 mV)    0.5% (6 mV)          1.5% (18 mV)
 ====== ================== ==================== ===============
 
 The sign-off command holds the block alone to the whole 2%, so the split is
@@ -280,8 +281,9 @@ from y 2,422.98 to 3,122.28 um (run release-9), the TopMetal1 tracks between the
 supply straps are reserved for the read data of banks 0 and 3. The block's
 timing is extracted without any wire above them. The chip must draw only its
 supply straps on TopMetal2 over that area, with no signal wire and no fill, to
-avoid coupling that the block's budget does not contain. Release-9 carries
-43 of bank 0's and 46 of bank 3's 64 read-data nets on TopMetal1 there.
+avoid coupling that the block's budget does not contain. Release-9 and
+release-10 carry 43 of bank 0's and 46 of bank 3's 64 read-data nets on
+TopMetal1 there.
 
 8 Test interface
 ================
@@ -301,17 +303,18 @@ Mode        ``test_mode``  ``scan_en``  Clocks
 
 In ``shift`` every clock gate is open and the reset pins reach the flip-flops
 directly. The following table gives the chain lengths of the final netlist of
-run release-1, traced and shifted by ``scripts/scan_shift.sh``.
+run release-10, traced and shifted by ``scripts/scan_shift.sh``.
 
 ============= ============== ================
 Chain         Clock          Flip-flops
 ============= ============== ================
 0             ``clk_sample`` 596
-1 to 7        ``clk_core``   1,059 each
-Total                        8,009
+1 to 6        ``clk_core``   1,060 each
+7             ``clk_core``   1,054
+Total                        8,010
 ============= ============== ================
 
-The longest chain needs 1,059 shift cycles, 42.36 us at 25 MHz, for one load.
+The longest chain needs 1,060 shift cycles, 42.40 us at 25 MHz, for one load.
 The Liberty models are written in ``func``, where ``scan_en`` and
 ``test_mode`` are held at 0, so ``scan_in``, ``scan_en`` and ``test_mode``
 have no arcs in them. Shift timing at the ports is given by ``ulfe_shift.sdc``
@@ -381,8 +384,8 @@ The models are read as follows.
   views-1).
 * Because the model keeps only the latest arrival, hold at the chip from a
   block output is optimistic by the spread between the earliest and latest
-  arrival. Every output comes from one register, and in run release-1 the two
-  lie within 1 ps of each other at each corner.
+  arrival. Every output comes from one register, and in run release-10 the
+  two lie within 1 ps of each other at each corner.
 * VDD and VSS appear as pins without timing.
 
 ``ulfe.sdc`` and ``ulfe_shift.sdc`` are the constraints of each mode as
@@ -406,9 +409,10 @@ netlist leaves out, and 92 drivers are only partly annotated.
 corner for the parasitics and timing model, one per mode for the constraints,
 one for the netlists and one for the abstract. It reruns when the script, the
 constraints, the extraction rules or the corner settings change. In run
-release-1, at 12 threads, ``make views`` took 7 min 3 s after the GDS (the
-timing sessions 1 min 23 s to 1 min 32 s each), ``make gds`` 57 s, and
-``make check_views`` about 16 min for its three corners.
+release-10, at 12 threads, ``make views`` took about 9 min 30 s after the GDS
+(from the GDS log at 09:02:09 to the last view at 09:11:38 by the logs'
+times), ``make gds`` about 1 min 20 s, and ``make check_views`` about 20 min
+for its three corners (run release-1: 7 min 3 s, 57 s and 16 min).
 
 9.4 Own check of the views
 --------------------------
@@ -439,20 +443,20 @@ clock to output             2% of the arc or 50 ps, the larger    table built fr
                                                                   output driver's own table
 =========================== ===================================== ===========================
 
-The following table gives the result of run release-1, with the largest
+The following table gives the result of run release-10, with the largest
 difference between model and layout for each kind of arc.
 
 ======== ============ ============ ============ ===================================
 Corner   Setup (364)  Hold (362)   Clock tree   Clock to output (350)
                                    paths (8)
 ======== ============ ============ ============ ===================================
-slow     below 0.1 ps below 0.1 ps below 0.1 ps +60.2 ps (``pkt_out_data[31]``, rise)
-typical  below 0.1 ps below 0.1 ps below 0.1 ps +37.7 ps (``pkt_out_data[31]``, rise)
-fast     below 0.1 ps below 0.1 ps below 0.1 ps +24.2 ps (``pkt_out_data[31]``, rise)
+slow     below 0.1 ps below 0.1 ps below 0.1 ps +59.4 ps (``fft_data[59]``, rise)
+typical  below 0.1 ps below 0.1 ps below 0.1 ps +36.8 ps (``fft_data[59]``, rise)
+fast     below 0.1 ps below 0.1 ps below 0.1 ps +23.5 ps (``fft_data[59]``, rise)
 ======== ============ ============ ============ ===================================
 
 Every clock to output arc of the models is later than the layout's arrival,
-by 24.2 to 60.2 ps at most. The 372 pins of the abstract match the final DEF
+by 23.5 to 59.4 ps at most (run release-1: 24.2 to 60.2 ps). The 372 pins of the abstract match the final DEF
 (212 on the east edge and 66 on the west edge on Metal3, 92 on the north edge
 on Metal2, VDD and VSS on TopMetal1). The conditions of the models, the
 abstract's size and obstructions, the netlists, the parasitics, the
@@ -470,29 +474,22 @@ only the output arcs and the conditions give such a model away.
 10 Not signed off
 =================
 
-The block is not signed off, and the views are those of a layout that misses
-some of its targets. The sign-off command ended SIGNOFF FAIL on run
-release-1, and the following items are open.
+The block is not signed off. The sign-off command ended SIGNOFF FAIL on run
+release-10 (``make signoff`` from a clean checkout of c1738b3, RTL facc9d2),
+whose final database built the views, and the following items are open.
 
-* Setup misses by 0.195 ns at slow on 13 endpoints, all on the path from
-  ``pkt_in_data[31]`` to the packet interface's word counter (TNS -1.0 ns).
-  The models carry these paths as they are: the setup arcs of those
-  ``pkt_in_`` pins exceed what the port budget of the block specification,
-  section 6.2, allows by up to 0.195 ns.
-  Hold is met at every corner.
-* The port skew of ``clk_core`` is 0.530 ns at slow against 0.5 ns (2 of 647
-  port registers), so the port budgets of section 4.2 hold only within that
-  spread.
-* 74 pins exceed the capacitance limit at slow, the worst the outer banks'
-  ``A_DOUT`` (303.6 fF against 64 fF), and 9 pins the slew limit, inside
-  the block. They do not change the ports' figures.
+* The slack and electrical groups failed only on their pending rows, under
+  which the command found nothing: setup is met at every corner and mode
+  (+0.101 ns at slow in ``func``), hold too (+0.030 ns at fast), and no
+  slew, capacitance or fanout pin is over its limit. The rows are removed,
+  and a run of those two groups on the same database passes them.
+* The mutants bar of the verification (25 of 30 caught against 26) is
+  missed; it concerns the benches, not the layout or the views.
 * The clock tree misses the block specification's own budget at slow
-  (global skew 0.861 ns, insertion up to 4.047 ns, slew over 230 ps at 30
-  tree pins), mostly at leaf buffers whose branch buffers sit at the macros'
-  blockage edges.
-* The RTL of the views is that of 9035865. The scheduler fix of facc9d2,
-  which changes no port, is not laid out yet, so views built after it will
-  differ in their internal timing.
+  (global skew 0.542 ns against 0.45, gate lead 1.046 ns against 1.0, 3
+  tree pins at 0.248 ns against 0.230 ns of slew), which the sign-off
+  command's clock checks pass (clock slew 62.9 ps at typical, port skew
+  0.238 ns).
 * Only mode ``func`` has a timing model. Shift timing at the ports rests on
   ``ulfe_shift.sdc``.
 * Each timing session reports drivers without parasitics, the outputs of the
