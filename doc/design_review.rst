@@ -592,8 +592,10 @@ refer to the interface specification unless the block specification is named.
        pin over. The copy leaves the gate of ``_053280_`` driving two root
        buffers, which the root move of 30628c3 skips: 0.295 ns of slew at
        its output at slow against the specification's 0.230 ns (own clock
-       check, release-9); open.
-     - runs release-7, release-9
+       check, release-9). With the copy beside the gate (7f795a3) the three
+       pins read 0.248 ns (release-10): the gate, an ``sg13g2_slgcp_1``,
+       still drives two root buffers' inputs; open.
+     - runs release-7, release-9, release-10
    * - **Routed repair's table ahead of the extraction.** Each round of the
        routed repair ended its table at about +0.002 ns while the
        extraction after it read 0.13 to 0.2 ns worse (release-7, trial
