@@ -452,6 +452,38 @@ foreach net [$block getNets] {
   set parts  [expr {int(ceil([llength $loads] / double($limit)))}]
   set size   [expr {int(ceil([llength $loads] / double($parts)))}]
   set loads  [lsort -integer -index 1 $loads]
+  # A clock gate (sg13g2_slgcp_1, drive 1) that fed the root and its copy
+  # saw 0.295 ns of slew at slow with the copy at its loads' centre
+  # (release-9), and 0.235 ns at the tree stage and 0.248 ns after routing
+  # with the copy beside the gate (release-10), against 0.230. Below a gate the root stays the gate's one
+  # load and drives one new buffer for each group of loads instead.
+  if {$gate_fed} {
+    set output [[$driver findITerm X] getNet]
+    for {set part 0} {$part < $parts} {incr part} {
+      set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      set x 0
+      set y 0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      incr split_count
+      set copy [odb::dbInst_create $block [$driver getMaster] "clksplit_$split_count"]
+      $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $output
+      set out [odb::dbNet_create $block "clksplit_$split_count"]
+      $out setSigType CLOCK
+      [$copy findITerm X] connect $out
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+    }
+    puts "cts: [$driver getName] below a gate drove [llength $loads] loads, now $parts buffers below it"
+    continue
+  }
   for {set part 1} {$part < $parts} {incr part} {
     set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
     set x 0
@@ -463,13 +495,6 @@ foreach net [$block getNets] {
     incr split_count
     set copy [odb::dbInst_create $block [$driver getMaster] "clksplit_$split_count"]
     $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    # A gate's root buffer and its copies stand beside the gate, as above:
-    # at its loads' centre the copy left the gate of _053280_ driving the
-    # wire to it, 0.295 ns of slew at slow (release-9).
-    if {$gate_fed} {
-      lassign [$driver getLocation] driver_x driver_y
-      $copy setLocation [expr {$driver_x + $part * [[$driver getMaster] getWidth]}] $driver_y
-    }
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect $input
     set out [odb::dbNet_create $block "clksplit_$split_count"]
