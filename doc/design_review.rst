@@ -594,8 +594,11 @@ refer to the interface specification unless the block specification is named.
        its output at slow against the specification's 0.230 ns (own clock
        check, release-9). With the copy beside the gate (7f795a3) the three
        pins read 0.248 ns (release-10): the gate, an ``sg13g2_slgcp_1``,
-       still drives two root buffers' inputs; open.
-     - runs release-7, release-9, release-10
+       still drives two root buffers' inputs. Below a gate the root now
+       stays the gate's one load and drives one new buffer per group of
+       loads (6aca78b): no tree pin over 0.230 ns at the tree stage (trial
+       t23, against 0.235 ns there for release-10). Not yet routed.
+     - runs release-7, release-9, release-10, trial t23
    * - **Routed repair's table ahead of the extraction.** Each round of the
        routed repair ended its table at about +0.002 ns while the
        extraction after it read 0.13 to 0.2 ns worse (release-7, trial

@@ -135,6 +135,7 @@ release-10  c1738b3   sign-off   +0.101    0.0       +0.030    -        0 [12] 6
 cts-t20     c1738b3   clock tree -         -         -         -        -      -            `release-10 <release-10.rst>`_
 grt-t21     grt-bal.  global rt. -1.332    -         -0.198    0        -      -            `release-10 <release-10.rst>`_
 grt-t22     5f68f07   global rt. -0.220    -         -0.031    0        -      -            `release-10 <release-10.rst>`_
+cts-t23     6aca78b   clock tree -0.689    -21.5     +0.034    -        -      -            `release-10 <release-10.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its

@@ -200,3 +200,13 @@ used two to four threads (release-9: 4 h 11 min 37 s).
   stood at 10% for 50 minutes (release-10's went from 10% to 20% in 85 s
   at twelve threads), so the change is not judged after routing. Not
   merged.
+* Trial t23, 6aca78b (merged into main): the tree stage alone, eight
+  threads, on release-10's ``4_place.odb``, with the own clock check on its
+  database (placement parasitics). A root buffer below a clock gate that
+  exceeds the fanout limit now stays the gate's one load and drives one new
+  buffer per group of loads. On release-10's tree stage database the same
+  check read 0.235 ns of slew at slow at the gate ``_108101_``'s output and
+  the inputs of its root and copy; with the change no tree pin is over
+  0.230 ns (worst 0.220 ns, a trunk leaf). Skew 0.417 ns (0.416), gate lead
+  1.009 ns at ``_108103_`` (the same), the tree's repair -0.689 ns and hold
+  +0.034 ns (the same). Not routed, and no ``make signoff`` has run it.

@@ -129,8 +129,10 @@ removed; mutants (25 of 30) were open. DRC, LVS, routing, antenna, clocks,
 IR, gate-level simulation and equivalence passed. The own check
 `check_clocks` failed (skew, gate lead, 3 slew pins). The remaining misses
 stand in `signoff/pending` with their best figure and cause, so `signoff
-run signoff/ulfe.toml --release` was not run. Earlier candidates are
-recorded in [runs/release-1.rst](runs/release-1.rst) to
+run signoff/ulfe.toml --release` was not run. Main after c1738b3 changes
+the flow in one place, the clock split below a gate's root buffer
+(6aca78b), judged at the tree stage only (trial t23); no `make signoff`
+has run it. Earlier candidates are recorded in [runs/release-1.rst](runs/release-1.rst) to
 [runs/release-9.rst](runs/release-9.rst).
 
 ## Open items
@@ -166,10 +168,12 @@ recorded in [runs/release-1.rst](runs/release-1.rst) to
 - The clock tree misses its own budget (release-10: global skew 0.542 ns
   against 0.45, gate lead 1.046 ns against 1.0, 3 tree pins at 0.248 ns
   against 0.230 at slow; release-9: 0.582 ns, 1.029 ns, 0.295 ns). The
-  three pins are the gate `_108101_`, an `sg13g2_slgcp_1` that drives two
+  three pins are the gate `_108101_`, an `sg13g2_slgcp_1` that drove two
   root buffers since the fanout copy of 2f927f9; 7f795a3 put the copy
   beside it, which took the slew from 0.295 to 0.248 ns, not under the
-  limit. The skew grows after the tree stage, where the balancer works on
+  limit. Main now keeps the root as the gate's one load and splits below
+  it (6aca78b, trial t23: no tree pin over 0.230 ns at the tree stage,
+  against 0.235 ns there for release-10), not yet routed. The skew grows after the tree stage, where the balancer works on
   placement parasitics: a narrower window (trial t20) and balancing again
   on the global routes (trial t21, branch `grt-balance`) made it worse,
   since each move loads the net that it joins; taking delay cells out in
