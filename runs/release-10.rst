@@ -11,7 +11,8 @@ Run release-10: routed repair to a margin, stronger drivers for slew
 
 ``make signoff THREADS=12`` in a fresh clone of c1738b3 under ``/work``
 (its ``build/`` a link to an empty folder), from 06:31 on 27 December, with
-sessions of two to four threads beside it (trials t19 to t22, section 6).
+OpenROAD sessions of two to eight threads beside it (trials t19 to t23,
+section 6).
 New against release-9 (30628c3): the routed repair works to
 ``ECO_SETUP_MARGIN`` = 0.15 ns (43f65f7), a gate-fed root buffer's fanout
 copy is placed beside its gate (7f795a3), the pending row of release-7's
@@ -156,7 +157,8 @@ used two to four threads (release-9: 4 h 11 min 37 s).
 ==================
 
 * Trial t19 (c1738b3 before its commit): release-9's final database with
-  its extracted parasitics, ``place27140`` resized by hand in one session.
+  its extracted parasitics, ``place27140`` resized by a script in one
+  OpenROAD session.
   ``A_DIN[51]`` of the four banks read 0.60 to 0.61 ns (rise, slow) with
   ``sg13g2_buf_4``, 0.31 to 0.33 ns with ``sg13g2_buf_8`` and 0.19 to
   0.22 ns with ``sg13g2_buf_16`` on the same wires. The new slew step then
