@@ -11,9 +11,8 @@ Run release-10: routed repair to a margin, stronger drivers for slew
 
 ``make signoff THREADS=12`` in a fresh clone of c1738b3 under ``/work``
 (its ``build/`` a link to an empty folder), from 06:31 on 27 December, with
-OpenROAD sessions of two to eight threads beside it (trials t19 to t23,
-section 6).
-New against release-9 (30628c3): the routed repair works to
+OpenROAD sessions of two to four threads beside it (trials t19 to t22,
+section 6; trial t23 ran after it). New against release-9 (30628c3): the routed repair works to
 ``ECO_SETUP_MARGIN`` = 0.15 ns (43f65f7), a gate-fed root buffer's fanout
 copy is placed beside its gate (7f795a3), the pending row of release-7's
 DRC markers is gone, and the routed repair's slew step resizes a driver of
