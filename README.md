@@ -197,5 +197,13 @@ has run it. Earlier candidates are recorded in [runs/release-1.rst](runs/release
 - The integration notes (doc/integration.rst) give the outline, pin,
   clock, supply, IR, scan and view-check tables from release-10; the
   broken-view check's figures are still release-1's, marked with that run.
+- Not checked on release-10: the broken-input checks (`check_views_broken`,
+  `scan-shift-broken`, `four-state-broken`) are outside `make signoff` and
+  were not run on it; the tree-stage change 6aca78b and branch
+  `tap-advance` have not been routed (trial t22's detailed route was
+  stopped); the sign-off command's logs of its mutant proofs are empty, so
+  whether its proofs of the five survivors ended undecided or found a
+  difference under inputs outside the interface specification is not
+  known.
 - The flow's own antenna check reads 4 nets after the routed repair of
   release-2, which the sign-off command's antenna check passes.
