@@ -197,10 +197,13 @@ used two to four threads (release-9: 4 h 11 min 37 s).
   after it (release-10: -1.332 and -0.136 ns), hold -0.031 ns.
   The global route stage's own check passed (no overflow, no GRT-0115).
   Detailed routing of this database at four threads, beside the sign-off
-  command's DRC, was stopped after 86 minutes: its first iteration had
-  stood at 10% for 50 minutes (release-10's went from 10% to 20% in 85 s
-  at twelve threads), so the change is not judged after routing. Not
-  merged.
+  command's DRC, was stopped after 86 minutes, so the change is not judged
+  after routing. Not merged. (Corrected on 27 December, after the run: the reason first
+  given here, a first iteration standing at 10% for 50 minutes, was read
+  from the log, which the router writes in blocks; its standard output
+  shows the first iteration ended in 48 minutes with 29,074 violations,
+  against 15 minutes and 28,948 in release-10 at twelve threads, and the
+  second had reached 10% when the run was stopped.)
 * Trial t23, 6aca78b (merged into main): the tree stage alone, eight
   threads, on release-10's ``4_place.odb``, with the own clock check on its
   database (placement parasitics). A root buffer below a clock gate that
