@@ -196,6 +196,7 @@ proc bal_tap {net} {
 # Each tap's tree is shorter than the main tree, so a chain of trunk buffers
 # in front of the tap brings its registers' mean to the main tree's. The
 # chain is measured and lengthened once more if a stage is still missing.
+# A tap that ends up later than the mean loses delay cells (below).
 set trunk_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
 foreach tap $::band_taps {
   for {set round 0} {$round < 2} {incr round} {
@@ -226,6 +227,63 @@ foreach tap $::band_taps {
     }
     puts [format "cts: %s: %d registers, %.3f ns before the main tree's mean, %d trunk buffers in front" \
           $tap [llength $tap_pins] $lag $stages]
+    # The tree builder balances each tap against the trunk below it with a
+    # chain of delaybuf_ cells in front of the tap (20 sg13g2_buf_16 in
+    # front of the mux band's tap in release-10), and may overshoot: that
+    # tap read -0.150 ns here and its registers 0.29 ns after the mean at
+    # global route, the latest of clk_core but for the input registers
+    # (release-9, release-10). A tap later than the main tree's mean loses
+    # as many of those cells as its lag covers, at their measured delay.
+    if {$stages < 0 && $round == 0} {
+      set chain {}
+      set net [$tap_input getNet]
+      while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        if {[string match delaybuf_* [$driver getName]]} {
+          set chain [linsert $chain 0 $driver]
+        } elseif {[llength $chain]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {[llength $chain] == 0} {
+        puts "cts: $tap is late and has no delay cells in front"
+        break
+      }
+      set first_in  [bal_rise [sta::find_pin "[[lindex $chain 0] getName]/A"]]
+      set last_out  [bal_rise [sta::find_pin "[[lindex $chain end] getName]/X"]]
+      set cell_delay [expr {($last_out - $first_in) / [llength $chain]}]
+      set remove [expr {min([llength $chain], int(round(-$lag / $cell_delay)))}]
+      if {$remove <= 0} break
+      # The cells nearest the tap go; their loads take the net in front
+      set keep_net [[[lindex $chain end-[expr {$remove - 1}]] findITerm A] getNet]
+      set out_net  [[[lindex $chain end] findITerm X] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $keep_net
+        }
+      }
+      foreach cell [lrange $chain end-[expr {$remove - 1}] end] {
+        set cell_net [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        if {[llength [$cell_net getITerms]] == 0} {
+          odb::dbNet_destroy $cell_net
+        }
+      }
+      puts [format "cts: %s: %d of %d delay cells in front taken out, %.3f ns each" \
+            $tap $remove [llength $chain] $cell_delay]
+      global_connect
+      detailed_placement
+      estimate_parasitics -placement
+      continue
+    }
     if {$stages <= 0} break
     set feed [$tap_input getNet]
     lassign [$tap_inst getLocation] tap_x tap_y
