@@ -36,6 +36,36 @@ set bal_gate     $::env(CLOCK_GATE_CELL)
 set bal_buffers  [concat $::env(CTS_BUFFERS) $::env(CTS_TRUNK_BUFFER) $::env(CTS_BALANCE_BUFFER)]
 set bal_count    0
 
+# The global route stage sources this file again with ::bal_parasitics set
+# to global_routing and ::bal_procs_only set, and calls bal_leaves_and_gates
+# on its routed parasitics (grt.tcl). Its buffers are named grtbal_.
+if {![info exists ::bal_parasitics]} { set ::bal_parasitics placement }
+if {![info exists ::bal_procs_only]} { set ::bal_procs_only 0 }
+if {![info exists ::bal_prefix]}     { set ::bal_prefix clkbal }
+
+# Edits of clock nets: in the global route stage each one is routed again
+proc bal_begin {} {
+  if {$::bal_parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
+}
+proc bal_end {} {
+  global_connect
+  detailed_placement
+  if {$::bal_parasitics eq "global_routing"} {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# A register behind a clkskew_ chain (section 2) is late on purpose
+proc bal_skewed {pin} {
+  set driver [bal_driver [get_nets -of_objects $pin]]
+  return [expr {$driver ne "" && [string match clkskew_* [get_full_name [get_cells -of_objects $driver]]]}]
+}
+
 proc bal_rise {pin} {
   set value [get_property $pin arrival_max_rise]
   if {![string is double -strict $value] || abs($value) > 1e6} {
@@ -68,7 +98,7 @@ proc bal_registers {} {
   set pins {}
   foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match sg13g2_* $cell] && $cell ne $::bal_gate} {
+    if {[string match sg13g2_* $cell] && $cell ne $::bal_gate && ![bal_skewed $pin]} {
       lappend pins $pin
     }
   }
@@ -197,7 +227,7 @@ proc bal_tap {net} {
 # in front of the tap brings its registers' mean to the main tree's. The
 # chain is measured and lengthened once more if a stage is still missing.
 set trunk_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
-foreach tap $::band_taps {
+foreach tap [expr {$::bal_procs_only ? {} : $::band_taps}] {
   for {set round 0} {$round < 2} {incr round} {
     array unset bal_tap_cache
     set registers [bal_registers]
@@ -262,6 +292,7 @@ proc bal_candidates {} {
     if {$driver eq ""} continue
     set inst [get_cells -of_objects $driver]
     if {[lsearch -exact $bal_buffers [get_property $inst ref_name]] < 0} continue
+    if {[string match clkskew_* [get_full_name $inst]]} continue
     set loads [expr {[llength [get_pins -of_objects $net]] - 1}]
     if {$loads >= $::env(CTS_CLUSTER_SIZE)} continue
     set time [bal_rise $driver]
@@ -278,6 +309,7 @@ proc bal_candidates {} {
 proc bal_units {kind units mean} {
   global bal_window bal_radius
   set candidates [bal_candidates]
+  bal_begin
   set moved 0
   set delayed 0
   foreach unit $units {
@@ -327,7 +359,7 @@ proc bal_units {kind units mean} {
     } elseif {$error < 0} {
       set stages [expr {int(round(-$error / $::env(CTS_BALANCE_STAGE)))}]
       if {$stages > 0} {
-        bal_chain $parent [list $input] $stages $x $y clkbal
+        bal_chain $parent [list $input] $stages $x $y $::bal_prefix
         incr delayed
         puts [format "cts: %s %s %+.3f ns from the mean, %d buffers in front" \
               $kind [get_full_name $inst] $error $stages]
@@ -338,50 +370,56 @@ proc bal_units {kind units mean} {
     }
   }
   puts "cts: $moved ${kind}s fed from another net, $delayed ${kind}s delayed"
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
+  bal_end
 }
 
-set registers [bal_registers]
-set mean [bal_spread "before balancing" $registers]
-bal_leaves $registers
-set units {}
-foreach name [array names bal_leaf] {
-  set net [bal_net $name]
-  if {$net eq ""} continue
-  set driver [bal_driver $net]
-  if {$driver eq ""} continue
-  set leaf [get_cells -of_objects $driver]
-  if {[lsearch -exact $bal_buffers [get_property $leaf ref_name]] < 0} continue
-  set input [lindex [get_pins -of_objects $leaf -filter "direction == input"] 0]
-  lappend units [list $leaf $input $name $bal_leaf($name)]
-}
-bal_units leaf $units $mean
-
-# Clock gates, each with every register below it
-set registers [bal_registers]
-set mean [bal_spread "after the leaves" $registers]
-array unset bal_branch_cache
-set gate_pins [dict create]
-foreach pin $registers {
-  set branch [bal_branch [get_nets -of_objects $pin]]
-  if {$branch ne "root"} {
-    dict lappend gate_pins $branch $pin
+proc bal_leaves_and_gates {} {
+  global bal_leaf bal_buffers bal_branch_cache
+  set registers [bal_registers]
+  set mean [bal_spread "before balancing" $registers]
+  bal_leaves $registers
+  set units {}
+  foreach name [array names bal_leaf] {
+    set net [bal_net $name]
+    if {$net eq ""} continue
+    set driver [bal_driver $net]
+    if {$driver eq ""} continue
+    set leaf [get_cells -of_objects $driver]
+    if {[lsearch -exact $bal_buffers [get_property $leaf ref_name]] < 0} continue
+    set input [lindex [get_pins -of_objects $leaf -filter "direction == input"] 0]
+    lappend units [list $leaf $input $name $bal_leaf($name)]
   }
+  bal_units leaf $units $mean
+
+  # Clock gates, each with every register below it
+  set registers [bal_registers]
+  set mean [bal_spread "after the leaves" $registers]
+  array unset bal_branch_cache
+  set gate_pins [dict create]
+  foreach pin $registers {
+    set branch [bal_branch [get_nets -of_objects $pin]]
+    if {$branch ne "root"} {
+      dict lappend gate_pins $branch $pin
+    }
+  }
+  set units {}
+  dict for {name pins} $gate_pins {
+    set gate [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$gate eq ""} continue
+    set input [sta::find_pin "$name/CLK"]
+    if {$input eq "NULL" || $input eq ""} continue
+    set output [sta::find_pin "$name/GCLK"]
+    lappend units [list $gate $input [get_full_name [get_nets -of_objects $output]] $pins]
+  }
+  bal_units gate $units $mean
+  set registers [bal_registers]
+  set mean [bal_spread "after balancing" $registers]
+  return $mean
 }
-set units {}
-dict for {name pins} $gate_pins {
-  set gate [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$gate eq ""} continue
-  set input [sta::find_pin "$name/CLK"]
-  if {$input eq "NULL" || $input eq ""} continue
-  set output [sta::find_pin "$name/GCLK"]
-  lappend units [list $gate $input [get_full_name [get_nets -of_objects $output]] $pins]
-}
-bal_units gate $units $mean
-set registers [bal_registers]
-set mean [bal_spread "after balancing" $registers]
+set mean [bal_leaves_and_gates]
+
+# The global route stage stops here
+if {$::bal_procs_only} return
 
 # ----------------------------------------------------------------------------
 # 2. Input registers later

@@ -271,6 +271,27 @@ puts "grt: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# ----------------------------------------------------------------------------
+# Leaves toward the mean arrival again, on the global routes
+# ----------------------------------------------------------------------------
+# The tree stage balances the leaves with placement parasitics to within
+# CTS_BALANCE_WINDOW of the mean, and the routed wires spread them again:
+# release-9's tree read 3.559 to 3.971 ns at the tree stage, 3.397 to
+# 4.003 ns here and 3.288 to 3.870 ns extracted (0.582 ns of skew against
+# the specification's 0.45 ns), while the routed figures differ from this
+# stage's by about 0.03 ns of spread. With GRT_BALANCE = 1 the same leaf and
+# gate moves run again here on the global routes, each edit routed again.
+if {$::env(GRT_BALANCE)} {
+  set ::bal_parasitics global_routing
+  set ::bal_procs_only 1
+  set ::bal_prefix grtbal
+  set ::band_taps {}
+  source $::env(FLOW_DIR)/cts_balance.tcl
+  puts "grt: after balancing"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
 # Setup in functional mode, hold with the test controls free, as in cts.tcl.
 # GRT_REPAIR lists the repairs to run, out of design, setup and hold. Setup
 # repair covers the worst GRT_REPAIR_TNS percent of the failing endpoints.
