@@ -90,8 +90,9 @@ export CTS_BALANCE_BUFFER = sg13g2_buf_4
 export CTS_BAND_MIN_SINKS = 16
 export CTS_TAP_STAGE      = 0.13
 export CTS_BALANCE_WINDOW = 0.20
-# Leaves balanced again on the global routes (flow/grt.tcl)
-export GRT_BALANCE        = 1
+# Early leaves and gates delayed again on the global routes (flow/grt.tcl)
+export GRT_BALANCE        = delays
+export GRT_BALANCE_WINDOW = 0.15
 export CTS_BALANCE_RADIUS = 250.0
 export CTS_BALANCE_STAGE  = 0.10
 export CTS_INPUT_SKEW     = 0.30

@@ -28,6 +28,9 @@
 
 set bal_master   [[ord::get_db] findMaster $::env(CTS_BALANCE_BUFFER)]
 set bal_window   $::env(CTS_BALANCE_WINDOW)
+if {[info exists ::bal_parasitics] && $::bal_parasitics eq "global_routing"} {
+  set bal_window $::env(GRT_BALANCE_WINDOW)
+}
 set bal_radius   $::env(CTS_BALANCE_RADIUS)
 set in_skew      $::env(CTS_INPUT_SKEW)
 set in_slack     $::env(CTS_INPUT_SLACK)
@@ -42,6 +45,9 @@ set bal_count    0
 if {![info exists ::bal_parasitics]} { set ::bal_parasitics placement }
 if {![info exists ::bal_procs_only]} { set ::bal_procs_only 0 }
 if {![info exists ::bal_prefix]}     { set ::bal_prefix clkbal }
+# With ::bal_moves at 0 a unit outside the window is never fed from another
+# net: an early one only gets buffers in front, a late one is left
+if {![info exists ::bal_moves]}      { set ::bal_moves 1 }
 
 # Edits of clock nets: in the global route stage each one is routed again
 proc bal_begin {} {
@@ -366,7 +372,7 @@ proc bal_candidates {} {
 # nearest the mean, or, if early and without one, gets buffers in front.
 proc bal_units {kind units mean} {
   global bal_window bal_radius
-  set candidates [bal_candidates]
+  set candidates [expr {$::bal_moves ? [bal_candidates] : {}}]
   bal_begin
   set moved 0
   set delayed 0

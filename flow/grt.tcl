@@ -279,12 +279,25 @@ report_worst_slack -min -digits 3
 # release-9's tree read 3.559 to 3.971 ns at the tree stage, 3.397 to
 # 4.003 ns here and 3.288 to 3.870 ns extracted (0.582 ns of skew against
 # the specification's 0.45 ns), while the routed figures differ from this
-# stage's by about 0.03 ns of spread. With GRT_BALANCE = 1 the same leaf and
-# gate moves run again here on the global routes, each edit routed again.
-if {$::env(GRT_BALANCE)} {
+# stage's by about 0.03 ns of spread. The early end is the correlator's
+# registers below its clock gates (trial t22: 3.43 to 3.51 ns against a
+# mean of 3.71 ns).
+#
+# GRT_BALANCE = moves runs the tree stage's leaf and gate moves again here,
+# each edit routed again; on release-10's tree that took the latest
+# register from 3.989 to 4.410 ns, since a moved unit loads the net that it
+# joins (trial t21). GRT_BALANCE = delays only puts buffers in front of a
+# leaf buffer or clock gate whose registers' mean is earlier than
+# GRT_BALANCE_WINDOW before the mean: the buffer takes the unit's place as
+# the load of its net, and no other net changes. 0 leaves the tree.
+if {$::env(GRT_BALANCE) ni {0 moves delays}} {
+  utl::error FLW 32 "grt: GRT_BALANCE is '$::env(GRT_BALANCE)', not 0, moves or delays"
+}
+if {$::env(GRT_BALANCE) ne "0"} {
   set ::bal_parasitics global_routing
   set ::bal_procs_only 1
   set ::bal_prefix grtbal
+  set ::bal_moves [expr {$::env(GRT_BALANCE) eq "moves"}]
   set ::band_taps {}
   source $::env(FLOW_DIR)/cts_balance.tcl
   puts "grt: after balancing"
