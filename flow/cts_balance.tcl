@@ -437,10 +437,10 @@ proc bal_units {kind units mean} {
   bal_end
 }
 
-proc bal_leaves_and_gates {} {
-  global bal_leaf bal_buffers bal_branch_cache
+proc bal_leaf_pass {} {
+  global bal_leaf bal_buffers
   set registers [bal_registers]
-  set mean [bal_spread "before balancing" $registers]
+  set mean [bal_spread "before the leaves" $registers]
   bal_leaves $registers
   set units {}
   foreach name [array names bal_leaf] {
@@ -454,10 +454,13 @@ proc bal_leaves_and_gates {} {
     lappend units [list $leaf $input $name $bal_leaf($name)]
   }
   bal_units leaf $units $mean
+}
 
-  # Clock gates, each with every register below it
+# Clock gates, each with every register below it
+proc bal_gate_pass {} {
+  global bal_branch_cache
   set registers [bal_registers]
-  set mean [bal_spread "after the leaves" $registers]
+  set mean [bal_spread "before the gates" $registers]
   array unset bal_branch_cache
   set gate_pins [dict create]
   foreach pin $registers {
@@ -476,9 +479,20 @@ proc bal_leaves_and_gates {} {
     lappend units [list $gate $input [get_full_name [get_nets -of_objects $output]] $pins]
   }
   bal_units gate $units $mean
-  set registers [bal_registers]
-  set mean [bal_spread "after balancing" $registers]
-  return $mean
+}
+
+# Leaves first, then gates. With delays only, gates go first: a buffer in
+# front of a gate delays all its registers and leaves the gate's lead over
+# them as it was, where buffers in front of its leaves would add to it.
+proc bal_leaves_and_gates {} {
+  if {$::bal_moves} {
+    bal_leaf_pass
+    bal_gate_pass
+  } else {
+    bal_gate_pass
+    bal_leaf_pass
+  }
+  return [bal_spread "after balancing" [bal_registers]]
 }
 set mean [bal_leaves_and_gates]
 
