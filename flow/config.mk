@@ -97,6 +97,9 @@ export CTS_BALANCE_RADIUS = 250.0
 export CTS_BALANCE_STAGE  = 0.10
 export CTS_INPUT_SKEW     = 0.30
 export CTS_INPUT_SLACK    = 0.30
+# Input registers below a gate stay this far after its clock pin at most:
+# the gate lead limit of 1.0 ns less 0.15 ns that routing moves an arrival
+export CTS_GATE_LEAD_MAX  = 0.85
 export HOLD_MARGIN       = 0.05
 
 # ----------------------------------------------------------------------------

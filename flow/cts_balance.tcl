@@ -512,6 +512,7 @@ foreach port [all_inputs] {
 }
 # Endpoints and slacks first: a later timing query frees the path ends
 set input_ends {}
+array unset bal_branch_cache
 foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000 \
                -endpoint_path_count 1 -slack_max $in_slack] {
   lappend input_ends [list [get_property $path endpoint] [get_property $path slack]]
@@ -532,6 +533,18 @@ foreach input_end $input_ends {
     }
   }
   set room [expr {min($in_skew, $output_slack - $in_slack, $mean + $in_skew - [bal_rise $clock_pin])}]
+  # Below a clock gate the register counts in the gate's lead (design
+  # specification, clock budget, 1.0 ns at slow), so its buffers keep it at
+  # most CTS_GATE_LEAD_MAX after the gate's clock pin, the limit less what
+  # routing moves an arrival. Two buffers behind _108103_ took that gate's
+  # lead to 1.046 ns in release-10.
+  set branch [bal_branch [get_nets -of_objects $clock_pin]]
+  if {$branch ne "root"} {
+    set gate_time [bal_rise [sta::find_pin "$branch/CLK"]]
+    if {$gate_time ne ""} {
+      set room [expr {min($room, $gate_time + $::env(CTS_GATE_LEAD_MAX) - [bal_rise $clock_pin])}]
+    }
+  }
   set need [expr {min($room, $in_slack - $path_slack)}]
   set stages [expr {int(floor($need / $::env(CTS_BALANCE_STAGE)))}]
   puts [format "cts: input register %s slack %.3f, output slack %.3f, clock %+.3f from the mean: %d buffers" \
