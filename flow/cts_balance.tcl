@@ -60,6 +60,11 @@ proc bal_end {} {
   detailed_placement
   if {$::bal_parasitics eq "global_routing"} {
     global_route -end_incremental -allow_congestion
+    # The edits above were made through the database, after parasitics
+    # were first estimated, and left their nets marked as changed; only an
+    # estimate from placement clears that mark, and without it the next
+    # repair stopped on EST-0104 (trials t21 and t24)
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
@@ -422,6 +427,12 @@ proc bal_units {kind units mean} {
       }
     } elseif {$error < 0} {
       set stages [expr {int(round(-$error / $::env(CTS_BALANCE_STAGE)))}]
+      # With delays only, the fewest buffers that bring the unit inside the
+      # window: rounding gave units at -0.15 to -0.20 ns two buffers, about
+      # 0.2 ns, which takes them past the mean (trial t24)
+      if {!$::bal_moves} {
+        set stages [expr {int(ceil((-$error - $bal_window) / $::env(CTS_BALANCE_STAGE) - 1e-6))}]
+      }
       if {$stages > 0} {
         bal_chain $parent [list $input] $stages $x $y $::bal_prefix
         incr delayed
