@@ -93,6 +93,9 @@ export CTS_BALANCE_WINDOW = 0.20
 # Early leaves and gates delayed again on the global routes (flow/grt.tcl)
 export GRT_BALANCE        = delays
 export GRT_BALANCE_WINDOW = 0.15
+# A delayed leaf keeps its gate's lead this far inside the limit of 1.0 ns:
+# routed arrivals differ from the global route's by about 0.03 ns
+export GRT_GATE_LEAD_MAX  = 0.95
 export CTS_BALANCE_RADIUS = 250.0
 export CTS_BALANCE_STAGE  = 0.10
 export CTS_INPUT_SKEW     = 0.30
