@@ -386,6 +386,23 @@ proc bal_units {kind units mean} {
     set time [bal_mean $pins]
     set error [expr {$time - $mean}]
     if {abs($error) <= $bal_window} continue
+    # With delays only, a leaf that also feeds other leaves (the tree
+    # stage's moves hang leaves on leaves) is left: its buffers would delay
+    # registers that its own mean and its gate's lead below do not count
+    # (trial t25: such a leaf below _108111_). The leaves below it are
+    # units of their own.
+    if {!$::bal_moves && $kind eq "leaf"} {
+      set feeds 0
+      foreach load [get_pins -quiet -of_objects [bal_net $own] -filter "direction == input"] {
+        if {![get_property $load is_register_clock]} {
+          set feeds 1
+        }
+      }
+      if {$feeds} {
+        puts [format "cts: leaf %s %+.3f ns from the mean feeds other leaves, left" [get_full_name $inst] $error]
+        continue
+      }
+    }
     set parent [get_nets -of_objects $input]
     set stage  [expr {$time - [bal_rise $input]}]
     set branch [bal_branch $parent]
