@@ -449,17 +449,22 @@ proc bal_units {kind units mean} {
       # 0.2 ns, which takes them past the mean (trial t24)
       if {!$::bal_moves} {
         set stages [expr {int(ceil((-$error - $bal_window) / $::env(CTS_BALANCE_STAGE) - 1e-6))}]
-        # A leaf below a clock gate adds its buffers to the gate's lead:
-        # three leaves below _108111_ took it to 1.009 ns (trial t25). Its
-        # latest register stays GRT_GATE_LEAD_MAX after the gate's clock pin.
-        if {$kind eq "leaf" && $branch ne "root"} {
-          set gate_time [bal_rise [sta::find_pin "$branch/CLK"]]
-          if {$gate_time ne ""} {
-            set times [lsearch -all -inline -not -exact [lmap pin $pins {bal_rise $pin}] ""]
-            set latest [tcl::mathfunc::max $gate_time {*}$times]
-            set room [expr {$gate_time + $::env(GRT_GATE_LEAD_MAX) - $latest}]
-            set stages [expr {min($stages, int(floor($room / $::env(CTS_BALANCE_STAGE))))}]
-          }
+      }
+      # A leaf below a clock gate adds its buffers to the gate's lead, and
+      # the gate pass after it then finds the gate's registers on time: two
+      # buffers in front of each leaf of the gate copy _108195__copy1 left
+      # it 1.005 ns ahead of its registers at global route (trial t26). The
+      # leaf's latest register stays CTS_GATE_LEAD_MAX (GRT_GATE_LEAD_MAX on
+      # the global routes) after the gate's clock pin, and the gate pass
+      # delays the whole gate if its registers are still early.
+      if {$kind eq "leaf" && $branch ne "root"} {
+        set lead_max [expr {$::bal_parasitics eq "global_routing" ? $::env(GRT_GATE_LEAD_MAX) : $::env(CTS_GATE_LEAD_MAX)}]
+        set gate_time [bal_rise [sta::find_pin "$branch/CLK"]]
+        if {$gate_time ne ""} {
+          set times [lsearch -all -inline -not -exact [lmap pin $pins {bal_rise $pin}] ""]
+          set latest [tcl::mathfunc::max $gate_time {*}$times]
+          set room [expr {$gate_time + $lead_max - $latest}]
+          set stages [expr {min($stages, int(floor($room / $::env(CTS_BALANCE_STAGE))))}]
         }
       }
       if {$stages > 0} {
