@@ -90,10 +90,19 @@ export CTS_BALANCE_BUFFER = sg13g2_buf_4
 export CTS_BAND_MIN_SINKS = 16
 export CTS_TAP_STAGE      = 0.13
 export CTS_BALANCE_WINDOW = 0.20
+# Early leaves and gates delayed again on the global routes (flow/grt.tcl)
+export GRT_BALANCE        = delays
+export GRT_BALANCE_WINDOW = 0.15
+# A delayed leaf keeps its gate's lead this far inside the limit of 1.0 ns:
+# routed arrivals differ from the global route's by about 0.03 ns
+export GRT_GATE_LEAD_MAX  = 0.95
 export CTS_BALANCE_RADIUS = 250.0
 export CTS_BALANCE_STAGE  = 0.10
 export CTS_INPUT_SKEW     = 0.30
 export CTS_INPUT_SLACK    = 0.30
+# Input registers below a gate stay this far after its clock pin at most:
+# the gate lead limit of 1.0 ns less 0.15 ns that routing moves an arrival
+export CTS_GATE_LEAD_MAX  = 0.85
 export HOLD_MARGIN       = 0.05
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,9 @@
 
 set bal_master   [[ord::get_db] findMaster $::env(CTS_BALANCE_BUFFER)]
 set bal_window   $::env(CTS_BALANCE_WINDOW)
+if {[info exists ::bal_parasitics] && $::bal_parasitics eq "global_routing"} {
+  set bal_window $::env(GRT_BALANCE_WINDOW)
+}
 set bal_radius   $::env(CTS_BALANCE_RADIUS)
 set in_skew      $::env(CTS_INPUT_SKEW)
 set in_slack     $::env(CTS_INPUT_SLACK)
@@ -35,6 +38,44 @@ set bal_units    [$block getDbUnitsPerMicron]
 set bal_gate     $::env(CLOCK_GATE_CELL)
 set bal_buffers  [concat $::env(CTS_BUFFERS) $::env(CTS_TRUNK_BUFFER) $::env(CTS_BALANCE_BUFFER)]
 set bal_count    0
+
+# The global route stage sources this file again with ::bal_parasitics set
+# to global_routing and ::bal_procs_only set, and calls bal_leaves_and_gates
+# on its routed parasitics (grt.tcl). Its buffers are named grtbal_.
+if {![info exists ::bal_parasitics]} { set ::bal_parasitics placement }
+if {![info exists ::bal_procs_only]} { set ::bal_procs_only 0 }
+if {![info exists ::bal_prefix]}     { set ::bal_prefix clkbal }
+# With ::bal_moves at 0 a unit outside the window is never fed from another
+# net: an early one only gets buffers in front, a late one is left
+if {![info exists ::bal_moves]}      { set ::bal_moves 1 }
+
+# Edits of clock nets: in the global route stage each one is routed again
+proc bal_begin {} {
+  if {$::bal_parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
+}
+proc bal_end {} {
+  global_connect
+  detailed_placement
+  if {$::bal_parasitics eq "global_routing"} {
+    global_route -end_incremental -allow_congestion
+    # The edits above were made through the database, after parasitics
+    # were first estimated, and left their nets marked as changed; only an
+    # estimate from placement clears that mark, and without it the next
+    # repair stopped on EST-0104 (trials t21 and t24)
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# A register behind a clkskew_ chain (section 2) is late on purpose
+proc bal_skewed {pin} {
+  set driver [bal_driver [get_nets -of_objects $pin]]
+  return [expr {$driver ne "" && [string match clkskew_* [get_full_name [get_cells -of_objects $driver]]]}]
+}
 
 proc bal_rise {pin} {
   set value [get_property $pin arrival_max_rise]
@@ -68,7 +109,7 @@ proc bal_registers {} {
   set pins {}
   foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match sg13g2_* $cell] && $cell ne $::bal_gate} {
+    if {[string match sg13g2_* $cell] && $cell ne $::bal_gate && ![bal_skewed $pin]} {
       lappend pins $pin
     }
   }
@@ -196,8 +237,9 @@ proc bal_tap {net} {
 # Each tap's tree is shorter than the main tree, so a chain of trunk buffers
 # in front of the tap brings its registers' mean to the main tree's. The
 # chain is measured and lengthened once more if a stage is still missing.
+# A tap that ends up later than the mean loses delay cells (below).
 set trunk_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
-foreach tap $::band_taps {
+foreach tap [expr {$::bal_procs_only ? {} : $::band_taps}] {
   for {set round 0} {$round < 2} {incr round} {
     array unset bal_tap_cache
     set registers [bal_registers]
@@ -226,6 +268,63 @@ foreach tap $::band_taps {
     }
     puts [format "cts: %s: %d registers, %.3f ns before the main tree's mean, %d trunk buffers in front" \
           $tap [llength $tap_pins] $lag $stages]
+    # The tree builder balances each tap against the trunk below it with a
+    # chain of delaybuf_ cells in front of the tap (20 sg13g2_buf_16 in
+    # front of the mux band's tap in release-10), and may overshoot: that
+    # tap read -0.150 ns here and its registers 0.29 ns after the mean at
+    # global route, the latest of clk_core but for the input registers
+    # (release-9, release-10). A tap later than the main tree's mean loses
+    # as many of those cells as its lag covers, at their measured delay.
+    if {$stages < 0 && $round == 0} {
+      set chain {}
+      set net [$tap_input getNet]
+      while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        if {[string match delaybuf_* [$driver getName]]} {
+          set chain [linsert $chain 0 $driver]
+        } elseif {[llength $chain]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {[llength $chain] == 0} {
+        puts "cts: $tap is late and has no delay cells in front"
+        break
+      }
+      set first_in  [bal_rise [sta::find_pin "[[lindex $chain 0] getName]/A"]]
+      set last_out  [bal_rise [sta::find_pin "[[lindex $chain end] getName]/X"]]
+      set cell_delay [expr {($last_out - $first_in) / [llength $chain]}]
+      set remove [expr {min([llength $chain], int(round(-$lag / $cell_delay)))}]
+      if {$remove <= 0} break
+      # The cells nearest the tap go; their loads take the net in front
+      set keep_net [[[lindex $chain end-[expr {$remove - 1}]] findITerm A] getNet]
+      set out_net  [[[lindex $chain end] findITerm X] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $keep_net
+        }
+      }
+      foreach cell [lrange $chain end-[expr {$remove - 1}] end] {
+        set cell_net [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        if {[llength [$cell_net getITerms]] == 0} {
+          odb::dbNet_destroy $cell_net
+        }
+      }
+      puts [format "cts: %s: %d of %d delay cells in front taken out, %.3f ns each" \
+            $tap $remove [llength $chain] $cell_delay]
+      global_connect
+      detailed_placement
+      estimate_parasitics -placement
+      continue
+    }
     if {$stages <= 0} break
     set feed [$tap_input getNet]
     lassign [$tap_inst getLocation] tap_x tap_y
@@ -262,6 +361,7 @@ proc bal_candidates {} {
     if {$driver eq ""} continue
     set inst [get_cells -of_objects $driver]
     if {[lsearch -exact $bal_buffers [get_property $inst ref_name]] < 0} continue
+    if {[string match clkskew_* [get_full_name $inst]]} continue
     set loads [expr {[llength [get_pins -of_objects $net]] - 1}]
     if {$loads >= $::env(CTS_CLUSTER_SIZE)} continue
     set time [bal_rise $driver]
@@ -277,7 +377,8 @@ proc bal_candidates {} {
 # nearest the mean, or, if early and without one, gets buffers in front.
 proc bal_units {kind units mean} {
   global bal_window bal_radius
-  set candidates [bal_candidates]
+  set candidates [expr {$::bal_moves ? [bal_candidates] : {}}]
+  bal_begin
   set moved 0
   set delayed 0
   foreach unit $units {
@@ -285,6 +386,23 @@ proc bal_units {kind units mean} {
     set time [bal_mean $pins]
     set error [expr {$time - $mean}]
     if {abs($error) <= $bal_window} continue
+    # With delays only, a leaf that also feeds other leaves (the tree
+    # stage's moves hang leaves on leaves) is left: its buffers would delay
+    # registers that its own mean and its gate's lead below do not count
+    # (trial t25: such a leaf below _108111_). The leaves below it are
+    # units of their own.
+    if {!$::bal_moves && $kind eq "leaf"} {
+      set feeds 0
+      foreach load [get_pins -quiet -of_objects [bal_net $own] -filter "direction == input"] {
+        if {![get_property $load is_register_clock]} {
+          set feeds 1
+        }
+      }
+      if {$feeds} {
+        puts [format "cts: leaf %s %+.3f ns from the mean feeds other leaves, left" [get_full_name $inst] $error]
+        continue
+      }
+    }
     set parent [get_nets -of_objects $input]
     set stage  [expr {$time - [bal_rise $input]}]
     set branch [bal_branch $parent]
@@ -326,8 +444,31 @@ proc bal_units {kind units mean} {
       }
     } elseif {$error < 0} {
       set stages [expr {int(round(-$error / $::env(CTS_BALANCE_STAGE)))}]
+      # With delays only, the fewest buffers that bring the unit inside the
+      # window: rounding gave units at -0.15 to -0.20 ns two buffers, about
+      # 0.2 ns, which takes them past the mean (trial t24)
+      if {!$::bal_moves} {
+        set stages [expr {int(ceil((-$error - $bal_window) / $::env(CTS_BALANCE_STAGE) - 1e-6))}]
+      }
+      # A leaf below a clock gate adds its buffers to the gate's lead, and
+      # the gate pass after it then finds the gate's registers on time: two
+      # buffers in front of each leaf of the gate copy _108195__copy1 left
+      # it 1.005 ns ahead of its registers at global route (trial t26). The
+      # leaf's latest register stays CTS_GATE_LEAD_MAX (GRT_GATE_LEAD_MAX on
+      # the global routes) after the gate's clock pin, and the gate pass
+      # delays the whole gate if its registers are still early.
+      if {$kind eq "leaf" && $branch ne "root"} {
+        set lead_max [expr {$::bal_parasitics eq "global_routing" ? $::env(GRT_GATE_LEAD_MAX) : $::env(CTS_GATE_LEAD_MAX)}]
+        set gate_time [bal_rise [sta::find_pin "$branch/CLK"]]
+        if {$gate_time ne ""} {
+          set times [lsearch -all -inline -not -exact [lmap pin $pins {bal_rise $pin}] ""]
+          set latest [tcl::mathfunc::max $gate_time {*}$times]
+          set room [expr {$gate_time + $lead_max - $latest}]
+          set stages [expr {min($stages, int(floor($room / $::env(CTS_BALANCE_STAGE))))}]
+        }
+      }
       if {$stages > 0} {
-        bal_chain $parent [list $input] $stages $x $y clkbal
+        bal_chain $parent [list $input] $stages $x $y $::bal_prefix
         incr delayed
         puts [format "cts: %s %s %+.3f ns from the mean, %d buffers in front" \
               $kind [get_full_name $inst] $error $stages]
@@ -338,50 +479,70 @@ proc bal_units {kind units mean} {
     }
   }
   puts "cts: $moved ${kind}s fed from another net, $delayed ${kind}s delayed"
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
+  bal_end
 }
 
-set registers [bal_registers]
-set mean [bal_spread "before balancing" $registers]
-bal_leaves $registers
-set units {}
-foreach name [array names bal_leaf] {
-  set net [bal_net $name]
-  if {$net eq ""} continue
-  set driver [bal_driver $net]
-  if {$driver eq ""} continue
-  set leaf [get_cells -of_objects $driver]
-  if {[lsearch -exact $bal_buffers [get_property $leaf ref_name]] < 0} continue
-  set input [lindex [get_pins -of_objects $leaf -filter "direction == input"] 0]
-  lappend units [list $leaf $input $name $bal_leaf($name)]
+proc bal_leaf_pass {} {
+  global bal_leaf bal_buffers
+  set registers [bal_registers]
+  set mean [bal_spread "before the leaves" $registers]
+  bal_leaves $registers
+  set units {}
+  foreach name [array names bal_leaf] {
+    set net [bal_net $name]
+    if {$net eq ""} continue
+    set driver [bal_driver $net]
+    if {$driver eq ""} continue
+    set leaf [get_cells -of_objects $driver]
+    if {[lsearch -exact $bal_buffers [get_property $leaf ref_name]] < 0} continue
+    set input [lindex [get_pins -of_objects $leaf -filter "direction == input"] 0]
+    lappend units [list $leaf $input $name $bal_leaf($name)]
+  }
+  bal_units leaf $units $mean
 }
-bal_units leaf $units $mean
 
 # Clock gates, each with every register below it
-set registers [bal_registers]
-set mean [bal_spread "after the leaves" $registers]
-array unset bal_branch_cache
-set gate_pins [dict create]
-foreach pin $registers {
-  set branch [bal_branch [get_nets -of_objects $pin]]
-  if {$branch ne "root"} {
-    dict lappend gate_pins $branch $pin
+proc bal_gate_pass {} {
+  global bal_branch_cache
+  set registers [bal_registers]
+  set mean [bal_spread "before the gates" $registers]
+  array unset bal_branch_cache
+  set gate_pins [dict create]
+  foreach pin $registers {
+    set branch [bal_branch [get_nets -of_objects $pin]]
+    if {$branch ne "root"} {
+      dict lappend gate_pins $branch $pin
+    }
   }
+  set units {}
+  dict for {name pins} $gate_pins {
+    set gate [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$gate eq ""} continue
+    set input [sta::find_pin "$name/CLK"]
+    if {$input eq "NULL" || $input eq ""} continue
+    set output [sta::find_pin "$name/GCLK"]
+    lappend units [list $gate $input [get_full_name [get_nets -of_objects $output]] $pins]
+  }
+  bal_units gate $units $mean
 }
-set units {}
-dict for {name pins} $gate_pins {
-  set gate [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$gate eq ""} continue
-  set input [sta::find_pin "$name/CLK"]
-  if {$input eq "NULL" || $input eq ""} continue
-  set output [sta::find_pin "$name/GCLK"]
-  lappend units [list $gate $input [get_full_name [get_nets -of_objects $output]] $pins]
+
+# Leaves first, then gates. With delays only, gates go first: a buffer in
+# front of a gate delays all its registers and leaves the gate's lead over
+# them as it was, where buffers in front of its leaves would add to it.
+proc bal_leaves_and_gates {} {
+  if {$::bal_moves} {
+    bal_leaf_pass
+    bal_gate_pass
+  } else {
+    bal_gate_pass
+    bal_leaf_pass
+  }
+  return [bal_spread "after balancing" [bal_registers]]
 }
-bal_units gate $units $mean
-set registers [bal_registers]
-set mean [bal_spread "after balancing" $registers]
+set mean [bal_leaves_and_gates]
+
+# The global route stage stops here
+if {$::bal_procs_only} return
 
 # ----------------------------------------------------------------------------
 # 2. Input registers later
@@ -396,6 +557,7 @@ foreach port [all_inputs] {
 }
 # Endpoints and slacks first: a later timing query frees the path ends
 set input_ends {}
+array unset bal_branch_cache
 foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000 \
                -endpoint_path_count 1 -slack_max $in_slack] {
   lappend input_ends [list [get_property $path endpoint] [get_property $path slack]]
@@ -416,6 +578,18 @@ foreach input_end $input_ends {
     }
   }
   set room [expr {min($in_skew, $output_slack - $in_slack, $mean + $in_skew - [bal_rise $clock_pin])}]
+  # Below a clock gate the register counts in the gate's lead (design
+  # specification, clock budget, 1.0 ns at slow), so its buffers keep it at
+  # most CTS_GATE_LEAD_MAX after the gate's clock pin, the limit less what
+  # routing moves an arrival. Two buffers behind _108103_ took that gate's
+  # lead to 1.046 ns in release-10.
+  set branch [bal_branch [get_nets -of_objects $clock_pin]]
+  if {$branch ne "root"} {
+    set gate_time [bal_rise [sta::find_pin "$branch/CLK"]]
+    if {$gate_time ne ""} {
+      set room [expr {min($room, $gate_time + $::env(CTS_GATE_LEAD_MAX) - [bal_rise $clock_pin])}]
+    }
+  }
   set need [expr {min($room, $in_slack - $path_slack)}]
   set stages [expr {int(floor($need / $::env(CTS_BALANCE_STAGE)))}]
   puts [format "cts: input register %s slack %.3f, output slack %.3f, clock %+.3f from the mean: %d buffers" \
