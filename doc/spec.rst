@@ -609,13 +609,32 @@ tree pin saw 0.627 ns of slew). The band's sinks therefore hang on a tap of
 their own: an ``sg13g2_buf_16`` in the east column at the band's height, fed
 from the trunk buffer nearest it, whose net the tree builder buffers as a tree
 of its own and balances against the main tree. A chain of trunk buffers in
-front of the tap makes up any lag that remains.
+front of the tap makes up any lag that remains. The tree builder balances the
+tap against the trunk below it with a chain of ``delaybuf_`` cells in front of
+the tap (20 in release-10), and a tap that ends up later than the main tree's
+mean loses as many of them as its lag covers (trial t22: 2, 0.099 ns each).
 
 Once the trees are built, each leaf buffer and then each clock gate whose
 registers' mean arrival lies more than 0.20 ns from the mean of all
 ``clk_core`` registers is fed from another net of the same branch within
 250 um whose arrival brings it nearest the mean, or, if early with no such
-net, gets ``sg13g2_buf_4`` stages in front.
+net, gets ``sg13g2_buf_4`` stages in front. Buffers in front of a leaf below a
+clock gate add to the gate's lead (8.2), so they stop where the leaf's latest
+register would come more than 0.85 ns after the gate's clock pin, the limit
+less what routing moves an arrival; the gate is then delayed as a whole if its
+registers are still early.
+
+The global routes move the leaves again: the correlator's registers came
+about 0.28 ns before the mean at global route in release-10, while the tree
+stage had them within 0.20 ns. After
+the first global route, each clock gate and then each leaf buffer whose
+registers' mean is more than 0.15 ns before the mean gets the fewest
+``sg13g2_buf_4`` stages in front that bring it inside, each edit routed again.
+Nothing is moved there, since a moved unit loads the net it joins and made the
+latest registers later still (trial t21); a leaf that feeds other leaves is
+left, and a leaf below a gate keeps the gate's latest register within 0.95 ns
+of the gate's clock pin. On release-11's placement this brought the spread at
+global route from 0.468 to 0.384 ns (trial t27).
 
 The port budgets count from the mean arrival with the late derate, while a
 register that captures from a port is clocked with the early one, so each input
@@ -624,7 +643,10 @@ release-1, where ``pkt_in_data[31]`` to the packet word counter missed by
 0.195 ns). A register at the end of an input path with less than 0.30 ns of
 slack after the tree, whose own paths have the offset and 0.30 ns to spare, is
 clocked up to 0.30 ns later through ``sg13g2_buf_4`` stages of its own
-(``clkskew_`` cells), never more than 0.30 ns after the mean. The offset is
+(``clkskew_`` cells), never more than 0.30 ns after the mean, and, below a
+clock gate, never more than 0.85 ns after the gate's clock pin, since the gate
+lead counts those registers (two such stages took the lead of ``_108103_`` to
+1.046 ns in release-10). The offset is
 taken from paths that start at those registers, which the setup slack at their
 outputs shows before the buffers go in, and repaired with everything else.
 
