@@ -639,6 +639,25 @@ refer to the interface specification unless the block specification is named.
        joins; neither is kept. A tap later than the mean now loses as many
        of the tree builder's delay cells as its lag covers (branch
        ``tap-advance``, trial t22): 0.468 ns at global route against
-       0.592 ns. Not yet through a complete run; the correlator's early
-       registers remain.
-     - trials t20, t21, t22; run release-10
+       0.592 ns. After the first global route, early gates and then early
+       leaves now get buffers in front, with no moves (b5b17e3, from trials
+       t24 to t27): 0.384 ns at global route on release-11's placement,
+       and the own clock check passes there. Not yet through a complete
+       run; trial t24's detailed route is the first routed reading of the
+       delay-only balancing (section 6 of release-11).
+     - trials t20 to t27; runs release-10, release-11
+   * - **Gate lead from buffers below a gate.** The gate lead counts every
+       register below a gate, and buffers put below a gate add to it: two
+       ``clkskew_`` buffers in front of input registers below ``_108103_``
+       took its lead to 1.046 ns against 1.0 (release-10), buffers in front
+       of leaves that feed other leaves took ``_108111_`` to 1.009 ns, and
+       two tree-stage buffers in front of each leaf of ``_108195__copy1`` to
+       1.005 ns (trials t25, t26, global route).
+     - medium
+     - Input-register and leaf buffers below a gate stop where the latest
+       register would come 0.85 ns after the gate's clock pin at the tree
+       stage (0.95 ns on the global routes), an early gate is delayed as a
+       whole in front of it, and a leaf that feeds other leaves is not
+       delayed on the global routes (b5b17e3). Trial t27: 0.971 ns at most
+       at global route. Not yet through a complete run.
+     - trials t25, t26, t27; runs release-10, release-11

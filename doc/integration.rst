@@ -17,7 +17,7 @@ TopMetal1 straps that the chip feeds from its own TopMetal2 straps.
 
 The block is routed but not signed off (section 10). Figures of the layout
 and the views in these notes are measured on the final database of run
-release-10, ``make signoff`` from a clean checkout of commit c1738b3 (RTL
+release-11, ``make signoff`` from a clean checkout of commit 3131574 (RTL
 facc9d2), which built the views, where a table or paragraph names that run;
 the rest are from earlier runs, each named where it is given. Port behaviour is given in the Spinebill-ULFE interface specification and
 timing budgets in the Spinebill-ULFE block specification, section 6.2.
@@ -27,11 +27,11 @@ timing budgets in the Spinebill-ULFE block specification, section 6.2.
 
 The outline is a 3:1 rectangle with its long edges west and east, between the
 digital front end on the west and the FFT and equalizer on the east. The
-following table gives its size from the final database of run release-10. The
+following table gives its size from the final database of run release-11. The
 floorplan fixes the die and core, and no later stage changes them.
 
 ============================== ===============================================
-Item                           Value (run release-10)
+Item                           Value (run release-11)
 ============================== ===============================================
 Die (abstract size)            1,145.76 x 3,402.00 um, 3.898 mm2, origin (0, 0)
 Core                           1,125.60 x 3,379.32 um from (10.08, 11.34)
@@ -89,17 +89,17 @@ also carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for a
 chip tree that balances to the block. The following table gives the earliest
 and latest arrival of the rising edge at the clock pins of the registers and
 macros, and the mean arrival that the port budgets count from, at each corner
-of run release-10.
+of run release-11.
 
 ================ ========== ======================== ===================
 Clock            Corner     Insertion delay (ns)     Mean arrival (ns)
 ================ ========== ======================== ===================
-``clk_core``     slow       2.055 to 3.577           3.317
-``clk_core``     typical    1.313 to 2.289           2.136
-``clk_core``     fast       0.912 to 1.600           1.487
-``clk_sample``   slow       1.349 to 1.499           1.462
-``clk_sample``   typical    0.855 to 0.967           0.945
-``clk_sample``   fast       0.596 to 0.663           0.650
+``clk_core``     slow       2.067 to 3.581           3.303
+``clk_core``     typical    1.322 to 2.291           2.124
+``clk_core``     fast       0.918 to 1.599           1.478
+``clk_sample``   slow       1.356 to 1.496           1.460
+``clk_sample``   typical    0.860 to 0.964           0.943
+``clk_sample``   fast       0.599 to 0.661           0.649
 ================ ========== ======================== ===================
 
 The spread of ``clk_core`` comes mostly from the banks' advanced branch,
@@ -116,10 +116,10 @@ nearest the mean arrival of its clock at every corner (``-reference_pin`` in
 clock pin, M the mean arrival of the table above and B a port's budget from
 the block specification, section 6.2. An input must then be stable at its pin
 by t + M + B, and an output is stable at its pin by t + M + T - B for the
-capture edge one period T later. At the slow corner of run release-10, for
+capture edge one period T later. At the slow corner of run release-11, for
 example, a ``pilot_`` bin (B = 3.5 ns) launched at a ``clk_core`` edge must be
-stable at its pin 6.82 ns after that edge reaches the block's clock pin, and
-the block presents an ``fft_`` word (B = 3.5 ns) at its pin by 8.51 ns after
+stable at its pin 6.80 ns after that edge reaches the block's clock pin, and
+the block presents an ``fft_`` word (B = 3.5 ns) at its pin by 8.50 ns after
 its launching edge reached the clock pin.
 
 When the chip times the block through its Liberty model, the setup, hold and
@@ -180,10 +180,10 @@ while the chains shift.
 
 The block has one supply, VDD, and one ground, VSS. Their pins are the
 block's TopMetal1 straps, which run north to south over the whole core height.
-The following table describes them from the final database of run release-10.
+The following table describes them from the final database of run release-11.
 
 ====================== ============================================
-Item                   Value (run release-10)
+Item                   Value (run release-11)
 ====================== ============================================
 Layer                  TopMetal1, north to south
 Width                  3.2 um
@@ -244,14 +244,14 @@ share it. The block takes 0.5% of it (6 mV at the 1.20 V at which the sign-off
 computes the drop) from its feed points to its cells, and the chip keeps 1.5%
 (18 mV) from its pads to the crossings over the block. The following table
 gives the block's drop from the feed points above, measured by the sign-off
-command on the final database of run release-10 with the power of the bench's
-workload (33.26 mW).
+command on the final database of run release-11 with the power of the bench's
+workload (33.23 mW).
 
 ====== ================== ==================== ===============
-Rail   Drop (release-10)  Block share          Chip share
+Rail   Drop (release-11)  Block share          Chip share
 ====== ================== ==================== ===============
 VDD    0.08% (0.93 mV)    0.5% (6 mV)          1.5% (18 mV)
-VSS    0.15% (1.77 mV)    0.5% (6 mV)          1.5% (18 mV)
+VSS    0.15% (1.78 mV)    0.5% (6 mV)          1.5% (18 mV)
 ====== ================== ==================== ===============
 
 The sign-off command holds the block alone to the whole 2%, so the split is
@@ -281,9 +281,9 @@ from y 2,422.98 to 3,122.28 um (run release-9), the TopMetal1 tracks between the
 supply straps are reserved for the read data of banks 0 and 3. The block's
 timing is extracted without any wire above them. The chip must draw only its
 supply straps on TopMetal2 over that area, with no signal wire and no fill, to
-avoid coupling that the block's budget does not contain. Release-9 and
-release-10 carry 43 of bank 0's and 46 of bank 3's 64 read-data nets on
-TopMetal1 there.
+avoid coupling that the block's budget does not contain. Release-11 carries
+43 of bank 0's and 45 of bank 3's 64 read-data nets on TopMetal1 there
+(release-10: 43 and 46).
 
 8 Test interface
 ================
@@ -303,7 +303,7 @@ Mode        ``test_mode``  ``scan_en``  Clocks
 
 In ``shift`` every clock gate is open and the reset pins reach the flip-flops
 directly. The following table gives the chain lengths of the final netlist of
-run release-10, traced and shifted by ``scripts/scan_shift.sh``.
+run release-11, traced and shifted by ``scripts/scan_shift.sh``.
 
 ============= ============== ================
 Chain         Clock          Flip-flops
@@ -384,7 +384,7 @@ The models are read as follows.
   views-1).
 * Because the model keeps only the latest arrival, hold at the chip from a
   block output is optimistic by the spread between the earliest and latest
-  arrival. Every output comes from one register, and in run release-10 the
+  arrival. Every output comes from one register, and in runs release-10 and release-11 the
   two lie within 1 ps of each other at each corner.
 * VDD and VSS appear as pins without timing.
 
@@ -409,10 +409,13 @@ netlist leaves out, and 92 drivers are only partly annotated.
 corner for the parasitics and timing model, one per mode for the constraints,
 one for the netlists and one for the abstract. It reruns when the script, the
 constraints, the extraction rules or the corner settings change. In run
-release-10, at 12 threads, ``make views`` took about 9 min 30 s after the GDS
-(from the GDS log at 09:02:09 to the last view at 09:11:38 by the logs'
-times), ``make gds`` about 1 min 20 s, and ``make check_views`` about 20 min
-for its three corners (run release-1: 7 min 3 s, 57 s and 16 min).
+release-11, at 12 threads, ``make views`` took about 9 min after the GDS
+(from the GDS log at 14:43:09 to the last view at 14:52:12 by the logs'
+times), ``make gds`` about 1 min 10 s, and ``make check_views`` about 7 min
+for its three corners, from the end of the clock check at 15:58:36 to the
+last corner's log at 16:05:45 (run release-10: 9 min 30 s, 1 min 20 s and
+about 20 min with trials beside it; run release-1: 7 min 3 s, 57 s and 16
+min).
 
 9.4 Own check of the views
 --------------------------
@@ -443,7 +446,7 @@ clock to output             2% of the arc or 50 ps, the larger    table built fr
                                                                   output driver's own table
 =========================== ===================================== ===========================
 
-The following table gives the result of run release-10, with the largest
+The following table gives the result of run release-11, with the largest
 difference between model and layout for each kind of arc.
 
 ======== ============ ============ ============ ===================================
@@ -451,8 +454,8 @@ Corner   Setup (364)  Hold (362)   Clock tree   Clock to output (350)
                                    paths (8)
 ======== ============ ============ ============ ===================================
 slow     below 0.1 ps below 0.1 ps below 0.1 ps +59.4 ps (``fft_data[59]``, rise)
-typical  below 0.1 ps below 0.1 ps below 0.1 ps +36.8 ps (``fft_data[59]``, rise)
-fast     below 0.1 ps below 0.1 ps below 0.1 ps +23.5 ps (``fft_data[59]``, rise)
+typical  below 0.1 ps below 0.1 ps below 0.1 ps +36.9 ps (``fft_data[59]``, rise)
+fast     below 0.1 ps below 0.1 ps below 0.1 ps +23.5 ps (``est_data[26]``, rise)
 ======== ============ ============ ============ ===================================
 
 Every clock to output arc of the models is later than the layout's arrival,
@@ -464,9 +467,10 @@ constraints and the GDS pass too, 29 items in all, and none failed.
 
 ``make check_views_broken`` must fail the check. It writes the fast model in
 a session with both the slow and fast corners loaded and moves ``fft_valid``
-5.04 um north in a copy of the abstract. On run release-1 the check failed 352
-items: all 350 clock to output arcs of the fast model, off by up to +3.293 ns
-(``pkt_out_data[4]``) because they carry the slow corner's arrivals, the
+5.04 um north in a copy of the abstract. On run release-11's views the check
+failed 352 items: all 350 clock to output arcs of the fast model, off by up
+to +3.096 ns (``pkt_out_data[19]``) because they carry the slow corner's
+arrivals (run release-1: +3.293 ns at ``pkt_out_data[4]``), the
 model's conditions (1.08 V and 125 C), and the position of ``fft_valid``. The
 setup, hold and clock tree arcs of that model matched the fast layout, so
 only the output arcs and the conditions give such a model away.
@@ -474,22 +478,22 @@ only the output arcs and the conditions give such a model away.
 10 Not signed off
 =================
 
-The block is not signed off. The sign-off command ended SIGNOFF FAIL on run
-release-10 (``make signoff`` from a clean checkout of c1738b3, RTL facc9d2),
-whose final database built the views, and the following items are open.
+The block is not signed off. The sign-off command ended SIGNOFF OPEN on run
+release-11 (``make signoff`` from a clean checkout of 3131574, RTL facc9d2),
+whose final database built the views: no group failed, and the following
+items are open.
 
-* The slack and electrical groups failed only on their pending rows, under
-  which the command found nothing: setup is met at every corner and mode
-  (+0.101 ns at slow in ``func``), hold too (+0.030 ns at fast), and no
-  slew, capacitance or fanout pin is over its limit. The rows are removed,
-  and a run of those two groups on the same database passes them.
+* Setup is met at every corner and mode, with +0.028 ns at slow in
+  ``func`` on the input path ``pkt_in_data[25]`` to the packet error code,
+  and hold with +0.037 ns at fast; no slew, capacitance or fanout pin is
+  over its limit.
 * The mutants bar of the verification (25 of 30 caught against 26) is
   missed; it concerns the benches, not the layout or the views.
 * The clock tree misses the block specification's own budget at slow
-  (global skew 0.542 ns against 0.45, gate lead 1.046 ns against 1.0, 3
-  tree pins at 0.248 ns against 0.230 ns of slew), which the sign-off
-  command's clock checks pass (clock slew 62.9 ps at typical, port skew
-  0.238 ns).
+  (global skew 0.563 ns against 0.45, gate lead 1.041 ns against 1.0),
+  which the sign-off command's clock checks pass (clock slew 60.3 ps at
+  typical, port skew 0.246 ns). The flow after 3131574 balances the tree
+  again on the global routes; it has not been through a complete run.
 * Only mode ``func`` has a timing model. Shift timing at the ports rests on
   ``ulfe_shift.sdc``.
 * Each timing session reports drivers without parasitics, the outputs of the

@@ -692,19 +692,19 @@ latest arrival among the registers that a clock gate drives less the arrival at
 the gate's clock pin, and the bank lead is the mean register arrival less the
 arrival at a bank's clock pin.
 
-================ ============== ======= ============ ===========================================
-Figure           Clock          Corner  Limit        Source
-================ ============== ======= ============ ===========================================
-Insertion delay  ``clk_core``   slow    4.0 ns       clock-path OCV on the bank read path (6.1)
-Insertion delay  ``clk_sample`` slow    5.0 ns       OCV on the ``dfe_`` inputs (6.2)
-Global skew      each           slow    0.45 ns      bank read path (6.1), hold repair
-Gate lead        each           slow    1.0 ns       enable paths at placement
-Bank lead        ``clk_core``   slow    0.6 to 2.2 ns bank input hold, bank address setup
-Input offset     ``clk_core``   slow    -0.1 to 0.45  input paths, port skew limit of 0.5 ns
-Clock slew       each           typ     150 ps       sign-off command, at every tree pin
-Clock slew       each           slow    230 ps       typical limit at slow drive strength
-Clock slew       each           fast    150 ps       typical limit
-================ ============== ======= ============ ===========================================
+================ ============== ======= ============== ===========================================
+Figure           Clock          Corner  Limit          Source
+================ ============== ======= ============== ===========================================
+Insertion delay  ``clk_core``   slow    4.0 ns         clock-path OCV on the bank read path (6.1)
+Insertion delay  ``clk_sample`` slow    5.0 ns         OCV on the ``dfe_`` inputs (6.2)
+Global skew      each           slow    0.45 ns        bank read path (6.1), hold repair
+Gate lead        each           slow    1.0 ns         enable paths at placement
+Bank lead        ``clk_core``   slow    0.6 to 2.2 ns  bank input hold, bank address setup
+Input offset     ``clk_core``   slow    -0.1 to 0.45   input paths, port skew limit of 0.5 ns
+Clock slew       each           typ     150 ps         sign-off command, at every tree pin
+Clock slew       each           slow    230 ps         typical limit at slow drive strength
+Clock slew       each           fast    150 ps         typical limit
+================ ============== ======= ============== ===========================================
 
 The bank read path keeps 0.83 ns for wire, clock skew and clock-path OCV
 (6.1), and the bank lead adds to it. The 5% late and early derates take 10% of

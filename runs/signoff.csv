@@ -1,16 +1,16 @@
 name,figure,value
 ulfe,bench_symbol_cycles,6143
 ulfe,bench_track_latency_cycles,19
-ulfe,cell_area_um2,1.28029e+06
+ulfe,cell_area_um2,1.28016e+06
 ulfe,core_area_um2,3.80376e+06
 ulfe,die_area_um2,3.89788e+06
-ulfe,excepted_endpoints,14572
+ulfe,excepted_endpoints,14580
 ulfe,exceptions,17
-ulfe,hold_slack_ns,0.030337
+ulfe,hold_slack_ns,0.036674
 ulfe,max_delays_ns,66.397
 ulfe,period_ns,8.695
-ulfe,power_mw,33.255
-ulfe,setup_slack_ns,0.10052
+ulfe,power_mw,33.2256
+ulfe,setup_slack_ns,0.027971
 ulfe,synth_cells,62989
-ulfe,timed_endpoints,47994
-ulfe,wire_length_um,4.97914e+06
+ulfe,timed_endpoints,47998
+ulfe,wire_length_um,4.97986e+06

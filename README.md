@@ -16,23 +16,22 @@ and a timing loop for each aircraft. The block is one flat level with seven
 SRAM macros. The RTL of main (scheduler of facc9d2) synthesizes to 62,996
 cells, and release-2's sign-off netlist holds 62,897 logic cells.
 
-<img src="runs/release-10.png" alt="routed one-lane ulfe of run release-10, make signoff of c1738b3" width="180">
+<img src="runs/release-11.png" alt="routed one-lane ulfe of run release-11, make signoff of 3131574" width="180">
 
 The block is **not signed off**, and release 1.0 is not released (section
-Release). The latest complete `make signoff` run, release-10 (clean clone of
-c1738b3, one-lane block, `LANES` = 1, RTL of facc9d2, on the frozen die of
-1,145.76 x 3,402.00 um), ended SIGNOFF FAIL with 26 groups passing, DRC,
-routing, LVS, antenna, clocks and IR among them. Setup is met at every corner
-(+0.101 ns at slow) and no electrical limit is exceeded, so the slack and
-electrical groups failed only on their own pending rows, which the command
-found nothing under; the rows are removed. The one miss of the sign-off command
-that remains is the mutants bar (25 of 30 caught against 26): the five
-survivors change no output under the inputs that the interface specification
-allows, and two of them fall under the command's own replacement rules, which
-it does not settle on this design. It stands in `signoff/pending` as a `tool:`
-row. The project's own clock check also misses its budget (skew 0.542 ns
-against 0.45, gate lead 1.046 ns against 1.0, 3 tree pins at 0.248 ns against
-0.230 at slow).
+Release). The latest complete `make signoff` run, release-11 (clean clone of
+3131574, one-lane block, `LANES` = 1, RTL of facc9d2, on the frozen die of
+1,145.76 x 3,402.00 um), ended SIGNOFF OPEN: no group of the sign-off
+command failed, 28 passed, DRC, LVS, routing, antenna, slack, electrical,
+clocks and IR among them, and the one open item is the mutants bar (25 of 30
+caught against 26). The five survivors change no output under the inputs
+that the interface specification allows, and two of them fall under the
+command's own replacement rules, which it does not settle on this design; the
+item stands in `signoff/pending` as a `tool:` row. Setup is met at every
+corner (+0.028 ns at slow). The project's own clock check misses its budget
+at slow (skew 0.563 ns against 0.45, gate lead 1.041 ns against 1.0); the
+balancing merged after the run (b5b17e3) passes that check at global route
+and has not yet been through a complete run.
 
 ## Targets and results
 
@@ -43,39 +42,39 @@ described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2); `make ci` on a clean clone of b01398b for two lanes (BENCH_LANES PASS) | met |
-| Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2; the five survivors change no output under the inputs that the interface specification allows (run bench-4), and two of them (13, 15) fall under the command's own replacement rules, which it does not settle on this design | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`, a `tool:` row) |
-| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Core clock | 115 MHz, setup met at every corner | +0.101 ns at slow in func (`pkt_in_last` to `u_packet_if.error_code[1]_reg`), +1.460 ns at typical, +2.228 ns at fast; +1.397 ns at slow in shift. Release-9 (clean clone of 30628c3) read -0.035 ns | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Core clock, flow figures | (not a sign-off figure) | -0.689 ns after the tree, -0.136 ns at global route after repair, -0.556 ns extracted after routing, +0.128 ns extracted after the routed repair (margin 0.15 ns) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | information |
-| Hold, slow and fast corners | met | met at every corner and mode (worst +0.030 ns at fast) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run; 47 of 26,295 compare points on random cycles, as the command notes) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 62.9 ps at most; port skew 0.238 ns; clocks group PASS (16 of 16) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Clock tree, own budget | specification 8.2 | release-10 at slow in func: `clk_core` insertion 3.314 to 3.855 ns (4.000), banks' lead 0.970 to 1.323 ns and 128 input registers -0.016 to 0.252 ns after the mean: met; global skew 0.542 ns (0.450), gate lead 1.046 ns at `_108103_` (1.000), 3 tree pins at 0.248 ns (0.230) at the gate `_108101_`, which drives two root buffers: missed; at typical the same 3 pins read 0.167 ns (0.150); release-9 had 0.582 ns, 1.029 ns and 0.295 ns. Trial t22 (branch `tap-advance`) read 0.468 ns of spread at global route against release-10's 0.592 ns, not routed | own check `scripts/check_clocks.tcl` in release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | open (pending `check_clocks`) |
-| Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners | own check `make check_views` in release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Utilization at the floorplan | 53% | 53.09% at the floorplan; within the limit of `check_layout` (32 of 32 pass) with the RTL of facc9d2 | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
+| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); `make ci` on a clean clone of b01398b for two lanes (BENCH_LANES PASS) | met |
+| Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, the same five survivors in release-9, release-10 and release-11; the five survivors change no output under the inputs that the interface specification allows (run bench-4), and two of them (13, 15) fall under the command's own replacement rules, which it does not settle on this design | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`, a `tool:` row) |
+| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Core clock | 115 MHz, setup met at every corner | +0.028 ns at slow in func (`pkt_in_data[25]` to `u_packet_if.error_code[1]_reg`), +1.397 ns at typical, +2.184 ns at fast; +1.470 ns at slow in shift. Release-10 (clean clone of c1738b3) read +0.101 ns on the same register | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Core clock, flow figures | (not a sign-off figure) | -0.689 ns after the tree, -0.137 ns at global route after repair, -0.622 ns extracted after routing, +0.084 ns extracted after the routed repair (margin 0.15 ns) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | information |
+| Hold, slow and fast corners | met | met at every corner and mode (worst +0.037 ns at fast) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run; 47 of 26,295 compare points on random cycles, as the command notes) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 60.3 ps at most; port skew 0.246 ns; clocks group PASS (16 of 16) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Clock tree, own budget | specification 8.2 | release-11 at slow in func and shift: `clk_core` insertion 3.296 to 3.859 ns (4.000), banks' lead 0.943 to 1.296 ns, 128 input registers -0.018 to 0.260 ns after the mean and tree slew at most 0.212 ns (0.230; 0.134 ns at typical against 0.150): met; global skew 0.563 ns (0.450) and gate lead 1.041 ns at `_108103_` (1.000): missed; release-10 had 0.542 ns, 1.046 ns and 3 tree pins at 0.248 ns. On release-11's placement the merged balancing (b5b17e3, trial t27) passes the check at global route (skew 0.384 ns, gate lead at most 0.971 ns), not yet routed in a complete run | own check `scripts/check_clocks.tcl` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); trial t27 | open (pending `check_clocks`) |
+| Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners | own check `make check_views` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Utilization at the floorplan | 53% | 53.09% at the floorplan; within the limit of `check_layout` (32 of 32 pass) with the RTL of facc9d2 | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; `scripts/check_layout.tcl` 32 of 32 pass | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Routing | no overflow, clean | no overflow in any global route (the stage's own check, PASS); the detailed router and both routed repair rounds end at 0 violations; routing check 6 of 6 (PASS) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Outer banks' read data on TopMetal1 (R1) | every bit | every `A_DOUT` pin within its capacitance limit through a buffer fixed across the channel (macros group 11 of 11); after routing 43 of bank 0's and 46 of bank 3's 64 read buffer outputs use TopMetal1, the rest run round the banks' east ends | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met for the pin loads; the global router's TopMetal1 split stays open (release-8, section 2) |
-| Static IR drop | 2% per rail (0.5% the block's share) | 0.147% (1.77 mV) at the worst rail | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Antenna | none | none (antenna group PASS) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| LVS | clean | PASS (11 of 11) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| DRC | clean | PASS (3 of 3): no marker of the sign-off deck (the macros are black boxes; density not checked) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over at any corner; worst slew `sym_bank0` `A_ADDR[7]` 0.580 ns against 0.5952 at slow; the write-data driver that release-9 left over the limit is resized by the routed repair (c1738b3) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
-| Power on the bench workload | reported | 33.26 mW (one lane; clock 19.73 mW) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | reported |
-| Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | met |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; `scripts/check_layout.tcl` 32 of 32 pass | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Routing | no overflow, clean | no overflow in any global route (the stage's own check, PASS); the detailed router and both routed repair rounds end at 0 violations; routing check 6 of 6 (PASS) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Outer banks' read data on TopMetal1 (R1) | every bit | every `A_DOUT` pin within its capacitance limit through a buffer fixed across the channel (macros group 11 of 11); after routing 43 of bank 0's and 45 of bank 3's 64 read buffer outputs use TopMetal1, the rest run round the banks' east ends | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met for the pin loads; the global router's TopMetal1 split stays open (release-8, section 2) |
+| Static IR drop | 2% per rail (0.5% the block's share) | 0.148% (1.78 mV) at the worst rail | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Antenna | none | none (antenna group PASS) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| LVS | clean | PASS (11 of 11) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| DRC | clean | PASS (3 of 3): no marker of the sign-off deck (the macros are black boxes; density not checked) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over at any corner; worst slew `sym_bank0` `A_DIN[54]` 0.5916 ns against 0.5952 at slow, worst capacitance `est_store0` `A_DOUT[25]` 60.65 fF against 64; the write-data driver that release-9 left over the limit is resized by the routed repair (c1738b3) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Power on the bench workload | reported | 33.23 mW (one lane; clock 19.72 mW) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | reported |
+| Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `make ci` passes in 32 min 49 s at 8 threads with trial t23 beside it (function checks PARTIAL with the mutants row open, bench at two lanes, placement with the 45.36 um channels, floorplan check 43 of 43) | `make ci` on a clean clone of b01398b (RTL facc9d2) | met |
-| Complete sign-off run | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical only on their stale pending rows (nothing fails under either; removed); open: mutants; 26 groups pass, DRC, routing, LVS, antenna and clocks among them | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | open: not signed off |
-| `make signoff` from a clean checkout | SIGNOFF PASS | completed six times, never SIGNOFF PASS; release-10 in 4 h 37 min 1 s at 12 threads with trials of two to four threads beside it (sign-off command 83 min 53 s; release-7 alone: 2 h 52 min 43 s) | release-10 (`make signoff`, clean clone of c1738b3, RTL facc9d2) | open: not signed off |
+| Complete sign-off run | SIGNOFF PASS | SIGNOFF OPEN: no group failed; open: mutants (its `tool:` row); 28 groups pass, slack, electrical, DRC, routing, LVS, antenna and clocks among them. Release-10 ended SIGNOFF FAIL only on two stale pending rows | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | open: not signed off |
+| `make signoff` from a clean checkout | SIGNOFF PASS | completed seven times, never SIGNOFF PASS; release-11 in 3 h 59 min 51 s at 12 threads with trials of three to six threads beside it (sign-off command 60 min 41 s; release-7 alone: 2 h 52 min 43 s); exit status 2 from the own clock check | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | open: not signed off |
 
 ## Tools
 
@@ -98,7 +97,7 @@ platform files in `$FLOW_HOME`, and `jq`.
 | `make check_views` | holds the views to the final layout, one corner per session (`check_views_broken` must fail) |
 | `make check_clocks` | holds the clock trees of the final database to the budget of the block specification, section 8.2, one corner and mode per session |
 | `make scan-shift`, `make four-state` | own scan shift and four-state simulations (`scan-shift-broken` and `four-state-broken` must fail) |
-| `make signoff THREADS=n` | rebuilds the block from a clean checkout to GDS and views, runs the sign-off command on n cores with `--record` (its figures go to `runs/signoff.csv`) and the own checks (floorplan, layout, clocks, views, scan shift, four-state netlist), outside CI; 2 h 53 min with `THREADS=12` alone on the 15-core development machine (run release-7), 4 h 12 min and 4 h 37 min with trials beside it (runs release-9 and release-10) |
+| `make signoff THREADS=n` | rebuilds the block from a clean checkout to GDS and views, runs the sign-off command on n cores with `--record` (its figures go to `runs/signoff.csv`) and the own checks (floorplan, layout, clocks, views, scan shift, four-state netlist), outside CI; 2 h 53 min with `THREADS=12` alone on the 15-core development machine (run release-7), 4 h 12 min, 4 h 37 min and 4 h 0 min with trials beside it (runs release-9, release-10 and release-11) |
 
 `build/` is a link to a folder under `/var/cache` on the development machine;
 on a fresh checkout `make` creates it as a plain folder.
@@ -119,26 +118,25 @@ on a fresh checkout `make` creates it as a plain folder.
 
 ## Release
 
-Release 1.0 is **not signed off**. The latest complete candidate is c1738b3
-(run release-10, [runs/release-10.rst](runs/release-10.rst)), built and
+Release 1.0 is **not signed off**. The latest complete candidate is 3131574
+(run release-11, [runs/release-11.rst](runs/release-11.rst)), built and
 judged by `make signoff THREADS=12` from a clean clone. The sign-off
-command's verdict was SIGNOFF FAIL: the slack and electrical groups failed
-only on their pending rows, since the command found nothing under either
-(setup +0.101 ns at slow, no electrical pin over), and the rows are
-removed; mutants (25 of 30) were open. DRC, LVS, routing, antenna, clocks,
-IR, gate-level simulation and equivalence passed. The own check
-`check_clocks` failed (skew, gate lead, 3 slew pins). The remaining misses
-stand in `signoff/pending` with their best figure and cause, so `signoff
-run signoff/ulfe.toml --release` was not run. Main after c1738b3 changes
-the flow in one place, the clock split below a gate's root buffer
-(6aca78b), judged at the tree stage only (trial t23); no `make signoff`
-has run it. Earlier candidates are recorded in [runs/release-1.rst](runs/release-1.rst) to
-[runs/release-9.rst](runs/release-9.rst).
+command's verdict was SIGNOFF OPEN: every group passed but mutants (25 of
+30), whose row in `signoff/pending` starts with `tool:`. DRC, LVS, routing,
+antenna, slack, electrical, clocks, IR, gate-level simulation and
+equivalence passed. The own check `check_clocks` failed at slow (skew,
+gate lead). Since misses remain, `signoff run signoff/ulfe.toml --release`
+was not run. Main after 3131574 changes the clock flow (b5b17e3: delay-only
+balancing on the global routes, the gate lead caps and the mux band tap's
+delay cells), judged at global route (trial t27) and, without the lead
+caps, after detailed routing (trial t24); no `make signoff` has run it.
+Earlier candidates are recorded in [runs/release-1.rst](runs/release-1.rst)
+to [runs/release-10.rst](runs/release-10.rst).
 
 ## Open items
 
-- The mutants bar is missed: 25 of 30 caught against 26 (release-9 and
-  release-10). The command keeps two survivors that its own rules replace:
+- The mutants bar is missed: 25 of 30 caught against 26 (release-9,
+  release-10 and release-11). The command keeps two survivors that its own rules replace:
   mutant 15 is a combinational identity (bit 0 takes no part in
   `queue_left >= 2`), and mutant 13 changes only reads that no output
   uses, its set-aside case for RAM pins; on this flat design neither its
@@ -146,7 +144,9 @@ has run it. Earlier candidates are recorded in [runs/release-1.rst](runs/release
   `tool:`, and run bench-4 is the own check that stands in. The other
   three (1, 14, 29) change no port under any input that the interface
   specification allows (bench-4, argument and probe counts for each), so
-  no test can catch them; none was swapped for one that passes.
+  no test can catch them; none was swapped for one that passes. A longer
+  `patience` does not reach the command's proofs (20 s of CPU each at
+  patience 4 and 40).
 - Fixing the packet port logic in the north band (`PACKET_BAND`, off) helps
   the packet input path but drags `op_kind_reg` away from the track unit,
   whose store enable it reaches through `op_valid`; a register between
@@ -155,9 +155,9 @@ has run it. Earlier candidates are recorded in [runs/release-1.rst](runs/release
 - The global router carries only 70 to 100 of the 141 nets that cross each
   inner bank over it on TopMetal1 and sends the rest round the banks' east
   ends; with channels of 30.24 um that overflowed (release-6, release-8),
-  and the channels are now 45.36 um wide (release-9 and release-10: no
-  overflow, 43 and 46 read data nets of banks 0 and 3 on TopMetal1 after
-  routing). Why the
+  and the channels are now 45.36 um wide (release-9 to release-11: no
+  overflow; release-11: 43 and 45 read data nets of banks 0 and 3 on
+  TopMetal1 after routing). Why the
   router does not fill the TopMetal1 columns over the banks is not known
   (release-8, section 2); the detoured nets cost setup before repair.
 - Design repair to a data slew of 1.0 ns (branch `data-slew`, trial t16)
@@ -165,22 +165,22 @@ has run it. Earlier candidates are recorded in [runs/release-1.rst](runs/release
   merged. Global route's setup repair leaves chains of single-fanout
   `sg13g2_buf_1` repair buffers (74 chained cells in trial t15), which
   cannot be taken out there (the tool stopped in the global router).
-- The clock tree misses its own budget (release-10: global skew 0.542 ns
-  against 0.45, gate lead 1.046 ns against 1.0, 3 tree pins at 0.248 ns
-  against 0.230 at slow; release-9: 0.582 ns, 1.029 ns, 0.295 ns). The
-  three pins are the gate `_108101_`, an `sg13g2_slgcp_1` that drove two
-  root buffers since the fanout copy of 2f927f9; 7f795a3 put the copy
-  beside it, which took the slew from 0.295 to 0.248 ns, not under the
-  limit. Main now keeps the root as the gate's one load and splits below
-  it (6aca78b, trial t23: no tree pin over 0.230 ns at the tree stage,
-  against 0.235 ns there for release-10), not yet routed. The skew grows after the tree stage, where the balancer works on
-  placement parasitics: a narrower window (trial t20) and balancing again
-  on the global routes (trial t21, branch `grt-balance`) made it worse,
-  since each move loads the net that it joins; taking delay cells out in
-  front of the late mux band tap (trial t22, branch `tap-advance`) gave
-  0.468 ns of spread at global route against 0.592 ns, not yet routed.
-  Splitting each gate's registers by the region between macros (branch
-  `cts-gate-regions`, trials cts-9 and cts-10) is not merged.
+- The clock tree misses its own budget (release-11: global skew 0.563 ns
+  against 0.45 and gate lead 1.041 ns against 1.0 at slow; release-10:
+  0.542 ns, 1.046 ns and 3 tree pins at 0.248 ns against 0.230, which the
+  split below the gate's root, 6aca78b, removed in release-11). The skew
+  grows after the tree stage, where the balancer works on placement
+  parasitics: a narrower window (trial t20) and moves again on the global
+  routes (trial t21) made it worse, since each move loads the net that it
+  joins. Main now takes delay cells out in front of the late mux band tap
+  (trial t22), delays early gates and leaves again on the global routes
+  without moves, and caps the buffers below a gate by its lead (b5b17e3,
+  trials t24 to t27): 0.384 ns of skew and at most 0.971 ns of gate lead at
+  global route (t27), and 0.421 ns after detailed routing for t24 against
+  release-11's 0.694 ns on the same routed extraction. The gate lead fix is
+  judged at global route only. Splitting each gate's registers by the
+  region between macros (branch `cts-gate-regions`, trials cts-9 and
+  cts-10) is not merged.
 - The scheduler fix of facc9d2 relies on the track unit holding its
   command registers until a waiting command falls due, which four
   assertions check in simulation only, and the bench does not reach an
@@ -195,15 +195,14 @@ has run it. Earlier candidates are recorded in [runs/release-1.rst](runs/release
   script).
 - `LANES` = 2 is verified by the bench only, not laid out.
 - The integration notes (doc/integration.rst) give the outline, pin,
-  clock, supply, IR, scan and view-check tables from release-10; the
-  broken-view check's figures are still release-1's, marked with that run.
-- Not checked on release-10: the broken-input checks (`check_views_broken`,
-  `scan-shift-broken`, `four-state-broken`) are outside `make signoff` and
-  were not run on it; the tree-stage change 6aca78b and branch
-  `tap-advance` have not been routed (trial t22's detailed route was
-  stopped); the sign-off command's logs of its mutant proofs are empty, so
-  whether its proofs of the five survivors ended undecided or found a
-  difference under inputs outside the interface specification is not
-  known.
+  clock, supply, IR, scan and view-check tables from release-11, and the
+  broken-view check's figures from release-11 as well.
+- The broken-input checks (`check_views_broken`, `scan-shift-broken`,
+  `four-state-broken`) are outside `make signoff`; they ran after it on
+  release-10's and release-11's builds and each failed its faulty input
+  (runs/release-11.rst, section 5). The sign-off command's logs of its
+  proofs of mutants 13 and 15 are empty, so whether they ended undecided or
+  found a difference under inputs outside the interface specification is
+  not known.
 - The flow's own antenna check reads 4 nets after the routed repair of
   release-2, which the sign-off command's antenna check passes.
