@@ -9,13 +9,9 @@ set block [ord::get_db_block]
 # Supplies of the diodes and filler added at routing
 global_connect
 
-# An instance that shares its name with a net breaks Verilog readers, as
-# the clock trunk's buffers do. Such instances take a suffix.
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename "[$inst getName]_cell"
-  }
-}
+# Instances named as nets took a suffix at the end of routing (load.tcl);
+# the routed repair adds none, and this catches any that it would.
+puts "finish: [rename_clashing_instances] instances named as nets renamed"
 
 save_stage 6_final.odb
 write_def $build_dir/6_final.def

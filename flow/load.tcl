@@ -43,6 +43,24 @@ proc save_stage {checkpoint} {
   write_db $build_dir/$checkpoint
 }
 
+# An instance that shares its name with a net breaks Verilog readers, as the
+# clock trunk's buffers and the balancing chains (clkbal_, clkskew_, grtbal_)
+# do, and SPEF readers as well: OpenSTA reads a node such as clkbal_19:10 of
+# the net clkbal_19 as pin 10 of the instance clkbal_19, and drops the
+# capacitor or resistor with a warning (STA-1652). Such instances take a
+# suffix before the first extraction.
+proc rename_clashing_instances {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+      $inst rename "[$inst getName]_cell"
+      incr count
+    }
+  }
+  return $count
+}
+
 # Nets kept from repair (the banks' read data) take antenna diodes all the
 # same, so the mark is lifted around each antenna repair.
 proc repair_antennas_on_kept_nets {args} {

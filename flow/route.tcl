@@ -95,6 +95,11 @@ while {[check_antennas -report_file $reports/5_route_antennas.rpt] && $rounds < 
 }
 check_antennas -report_file $reports/5_route_antennas.rpt
 
+# Before the routed repair's first extraction (load.tcl): with the names
+# as they were, its parasitics lost coupling on the balancing chains' nets
+# and read release-11's mean register arrival 0.29 ns earlier than the
+# hand-off SPEF of the final database.
+puts "route: [rename_clashing_instances] instances named as nets renamed"
 save_stage 5_route.odb
 
 # ----------------------------------------------------------------------------
