@@ -644,7 +644,8 @@ refer to the interface specification unless the block specification is named.
        t24 to t27): 0.384 ns at global route on release-11's placement,
        and the own clock check passes there. Not yet through a complete
        run; trial t24's detailed route is the first routed reading of the
-       delay-only balancing (section 6 of release-11).
+       delay-only balancing (section 6 of release-11): 0.407 ns routed,
+       against release-11's 0.558 ns on the same extraction.
      - trials t20 to t27; runs release-10, release-11
    * - **Gate lead from buffers below a gate.** The gate lead counts every
        register below a gate, and buffers put below a gate add to it: two
@@ -661,3 +662,17 @@ refer to the interface specification unless the block specification is named.
        delayed on the global routes (b5b17e3). Trial t27: 0.971 ns at most
        at global route. Not yet through a complete run.
      - trials t25, t26, t27; runs release-10, release-11
+   * - **Routed repair on clipped parasitics.** 223 instances of release-11's
+       routed database, the clock trunk's buffers and the balancing chains,
+       share their names with nets; OpenSTA reads a node such as
+       ``clkbal_19:10`` as a pin of the instance ``clkbal_19`` and drops it
+       (STA-1652), so the routed repair timed the block with part of those
+       nets' wires missing and saw the clock 0.29 ns early (mean 3.277
+       against 3.565 ns on the hand-off SPEF) and its skew as 0.694 ns.
+     - medium
+     - The suffix that the final database gave those instances
+       (``flow/finish.tcl``) is given at the end of routing, before the first
+       extraction (6697ee8). Release-11's routed database with the renames
+       reads 3.566 ns and 0.558 ns, as the final one does. Not yet in a
+       run.
+     - run release-11, section 6

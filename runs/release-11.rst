@@ -233,25 +233,39 @@ skew. Release-10's tree read 3.397 to 3.989 ns there (0.592 ns), trial t22
 Trial t24's database was routed beside the sign-off command (four
 threads, ``flow/route.tcl`` of a62210a) and extracted at slow with the
 flow's extraction script, as the routed repair does before its first round.
-The routed clock of release-11 itself was read the same way, from its
-``5_route.odb`` and the routed repair's first extraction
-(``eco/1_slow.spef``), since that extraction and the hand-off SPEF differ:
-release-11's registers read a mean of 3.277 ns there and 3.565 ns on the
-hand-off SPEF of the final database. Own clock check at slow in ``func``:
+That extraction read the clock early: 223 instances of release-11's routed
+database (267 of t24's), the trunk buffers and the balancing chains'
+``clkbal_``, ``clkskew_`` and ``clkleaf_`` cells, share their names with
+nets, and OpenSTA reads a node such as ``clkbal_19:10`` of the net
+``clkbal_19`` as a pin of the instance and drops it (STA-1652, over 1,000
+warnings in the routed repair's log). The final database has those
+instances renamed (``flow/finish.tcl``), so the hand-off SPEF is whole. Both
+routed databases were therefore also read with the instances renamed first
+(one OpenROAD session each, then the same extraction). Own clock check at
+slow in ``func``:
 
 =========================== ==================== ==================== ==========
 Figure                      release-11, routed   trial t24, routed    Limit
 =========================== ==================== ==================== ==========
-``clk_core`` insertion      3.004 to 3.698 ns    3.073 to 3.495 ns    4.000 ns
-Global skew                 0.694 ns             0.421 ns             0.450 ns
-Gate lead                   1.030 ns             1.030 ns             1.000 ns
+Mean register arrival       3.566 ns             3.595 ns             -
+``clk_core`` insertion      3.301 to 3.859 ns    3.398 to 3.805 ns    4.000 ns
+Global skew                 0.558 ns             0.407 ns             0.450 ns
+Gate lead                   1.042 ns             1.038 ns             1.000 ns
                             (``_108103_``)       (``_108103_``)
 Tree slew                   0.212 ns             0.204 ns             0.230 ns
+Skew, names as they were    0.694 ns             0.421 ns             -
 =========================== ==================== ==================== ==========
 
-The delay-only balancing on the global routes took the routed skew from
-0.694 to 0.421 ns on like parasitics; the spread grew by 0.074 ns from
-global route (0.347 ns) to the routed extraction. The gate lead of
-``_108103_`` is t24's, which lacks the lead caps of t25 to t27. On the
-hand-off SPEF release-11 read 0.563 ns; t24 was not carried through the
-routed repair and views, so its figure on that SPEF is not known.
+With the whole parasitics, release-11's routed database reads as its final
+one did (0.558 against 0.563 ns), and trial t24's delay-only balancing
+takes the routed skew to 0.407 ns, inside the budget; the spread grew by
+0.06 ns from global route (0.347 ns). The gate lead of ``_108103_`` is
+t24's, which lacks the lead caps of t25 to t27. t24 was not carried through
+the routed repair and views.
+
+The routed repair of every release so far has worked on the clipped
+parasitics: release-11's saw its clock 0.29 ns early and its skew as
+0.694 ns. Its table ended at +0.084 ns against the sign-off's +0.028 ns;
+how much of that gap the clipped parasitics make is not measured.
+The rename now runs at the end of routing (6697ee8), before the first
+extraction; no run has used it yet.

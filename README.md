@@ -129,7 +129,9 @@ gate lead). Since misses remain, `signoff run signoff/ulfe.toml --release`
 was not run. Main after 3131574 changes the clock flow (b5b17e3: delay-only
 balancing on the global routes, the gate lead caps and the mux band tap's
 delay cells), judged at global route (trial t27) and, without the lead
-caps, after detailed routing (trial t24); no `make signoff` has run it.
+caps, after detailed routing (trial t24), and renames instances named as
+nets before the routed repair's extraction (6697ee8); no `make signoff` has
+run either.
 Earlier candidates are recorded in [runs/release-1.rst](runs/release-1.rst)
 to [runs/release-10.rst](runs/release-10.rst).
 
@@ -176,11 +178,16 @@ to [runs/release-10.rst](runs/release-10.rst).
   (trial t22), delays early gates and leaves again on the global routes
   without moves, and caps the buffers below a gate by its lead (b5b17e3,
   trials t24 to t27): 0.384 ns of skew and at most 0.971 ns of gate lead at
-  global route (t27), and 0.421 ns after detailed routing for t24 against
-  release-11's 0.694 ns on the same routed extraction. The gate lead fix is
+  global route (t27), and 0.407 ns after detailed routing for t24 against
+  release-11's 0.558 ns on the same routed extraction. The gate lead fix is
   judged at global route only. Splitting each gate's registers by the
   region between macros (branch `cts-gate-regions`, trials cts-9 and
   cts-10) is not merged.
+- The routed repair of every release so far timed the block on parasitics
+  that lacked part of the clock nets' wires: instances named as nets (the
+  trunk and the balancing chains) made OpenSTA drop their nodes from the
+  routed extraction, and release-11's repair saw its clock 0.29 ns early.
+  The rename now runs at the end of routing (6697ee8), not yet in a run.
 - The scheduler fix of facc9d2 relies on the track unit holding its
   command registers until a waiting command falls due, which four
   assertions check in simulation only, and the bench does not reach an
