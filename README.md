@@ -44,7 +44,7 @@ described in [runs/](runs/README.rst).
 |---|---|---|---|---|
 | Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); `make ci` on a clean clone of b01398b for two lanes (BENCH_LANES PASS) | met |
+| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); `make ci` on a clean clone of 2152cd9 for two lanes (BENCH_LANES PASS) | met |
 | Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, the same five survivors in release-9, release-10 and release-11; the five survivors change no output under the inputs that the interface specification allows (run bench-4), and two of them (13, 15) fall under the command's own replacement rules, which it does not settle on this design | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`, a `tool:` row) |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
@@ -72,7 +72,7 @@ described in [runs/](runs/README.rst).
 | Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over at any corner; worst slew `sym_bank0` `A_DIN[54]` 0.5916 ns against 0.5952 at slow, worst capacitance `est_store0` `A_DOUT[25]` 60.65 fF against 64; the write-data driver that release-9 left over the limit is resized by the routed repair (c1738b3) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Power on the bench workload | reported | 33.23 mW (one lane; clock 19.72 mW) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | reported |
 | Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `make ci` passes in 32 min 49 s at 8 threads with trial t23 beside it (function checks PARTIAL with the mutants row open, bench at two lanes, placement with the 45.36 um channels, floorplan check 43 of 43) | `make ci` on a clean clone of b01398b (RTL facc9d2) | met |
+| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `make ci` passes in 19 min 21 s at 8 threads with trial t27's detailed route beside it (function checks PARTIAL with the mutants row open, bench at two lanes, placement with the 45.36 um channels, floorplan check 43 of 43); `.ci/run` with an empty HOME, exit status 0 | `make ci` on a clean clone of 2152cd9 (RTL facc9d2) | met |
 | Complete sign-off run | SIGNOFF PASS | SIGNOFF OPEN: no group failed; open: mutants (its `tool:` row); 28 groups pass, slack, electrical, DRC, routing, LVS, antenna and clocks among them. Release-10 ended SIGNOFF FAIL only on two stale pending rows | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | open: not signed off |
 | `make signoff` from a clean checkout | SIGNOFF PASS | completed seven times, never SIGNOFF PASS; release-11 in 3 h 59 min 51 s at 12 threads with trials of three to six threads beside it (sign-off command 60 min 41 s; release-7 alone: 2 h 52 min 43 s); exit status 2 from the own clock check | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | open: not signed off |
 
