@@ -645,7 +645,9 @@ refer to the interface specification unless the block specification is named.
        and the own clock check passes there. Not yet through a complete
        run; trial t24's detailed route is the first routed reading of the
        delay-only balancing (section 6 of release-11): 0.407 ns routed,
-       against release-11's 0.558 ns on the same extraction.
+       against release-11's 0.558 ns on the same extraction, and trial
+       t27's routed database passes the own clock check at slow (0.414 ns,
+       gate lead 0.967 ns).
      - trials t20 to t27; runs release-10, release-11
    * - **Gate lead from buffers below a gate.** The gate lead counts every
        register below a gate, and buffers put below a gate add to it: two
@@ -660,7 +662,8 @@ refer to the interface specification unless the block specification is named.
        stage (0.95 ns on the global routes), an early gate is delayed as a
        whole in front of it, and a leaf that feeds other leaves is not
        delayed on the global routes (b5b17e3). Trial t27: 0.971 ns at most
-       at global route. Not yet through a complete run.
+       at global route, 0.967 ns after detailed routing. Not yet through a
+       complete run.
      - trials t25, t26, t27; runs release-10, release-11
    * - **Routed repair on clipped parasitics.** 223 instances of release-11's
        routed database, the clock trunk's buffers and the balancing chains,

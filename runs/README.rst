@@ -149,6 +149,8 @@ grt-t25     a62210a   global rt. -0.188    -4.0      -0.031    0        -      -
 grt-t26     655a03c   global rt. -0.188    -4.0      -0.031    0        -      -            `release-11 <release-11.rst>`_
 cts-t27     3d3f01c   clock tree -0.636    -26.8     +0.034    -        -      -            `release-11 <release-11.rst>`_
 grt-t27     3d3f01c   global rt. -0.193    -3.1      -0.031    0        -      -            `release-11 <release-11.rst>`_
+route-t24   a62210a   route      -         -         -         0        0      -            `release-11 <release-11.rst>`_
+route-t27   3d3f01c   route      -         -         -         0        0      -            `release-11 <release-11.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
@@ -199,7 +201,9 @@ route-rel14 slack is the extraction before the routed repair. Trials t24 to
 t27 ran the tree stage and global route of branch ``grt-delay`` on
 release-11's placement (t26 global route only, on t25's tree); t24's first
 global route (cee87a1) stopped on EST-0104 and its row is the second, on
-a62210a. The cell count is the command's ``synth_cells``.
+a62210a. Their detailed routes (route-t24, route-t27) were read for the
+clock only (section 6 of the record), not for data path timing. The cell
+count is the command's ``synth_cells``.
 
 ``route-5 r`` is route-5 after its routed repair stage.
 

@@ -263,6 +263,18 @@ takes the routed skew to 0.407 ns, inside the budget; the spread grew by
 t24's, which lacks the lead caps of t25 to t27. t24 was not carried through
 the routed repair and views.
 
+Trial t27's database was routed the same way (six threads, 68 minutes to
+the end of the route stage; ``flow/route.tcl`` of 3d3f01c) and read with
+its 221 instances named as nets renamed first. Own clock check at slow in
+``func`` on it: **PASS, 15 of 15**: ``clk_core`` insertion 3.380 to
+3.794 ns, mean 3.583 ns, global skew 0.414 ns (0.450), gate lead at most
+0.967 ns at ``_108195__copy1`` (1.000), tree slew at most 0.206 ns
+(0.230), 87 input registers -0.017 to 0.241 ns after the mean, the banks'
+lead met; ``clk_sample`` skew 0.143 ns. It is the first routed database of
+the block inside the clock budget at slow. Typical and fast were not
+extracted, and the routed repair, views and sign-off command did not run
+on it in this record.
+
 The routed repair of every release so far has worked on the clipped
 parasitics: release-11's saw its clock 0.29 ns early and its skew as
 0.694 ns. Its table ended at +0.084 ns against the sign-off's +0.028 ns;

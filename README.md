@@ -31,7 +31,8 @@ item stands in `signoff/pending` as a `tool:` row. Setup is met at every
 corner (+0.028 ns at slow). The project's own clock check misses its budget
 at slow (skew 0.563 ns against 0.45, gate lead 1.041 ns against 1.0); the
 balancing merged after the run (b5b17e3) passes that check at global route
-and has not yet been through a complete run.
+and on trial t27's routed database (skew 0.414 ns, gate lead 0.967 ns), and
+has not yet been through a complete run.
 
 ## Targets and results
 
@@ -55,7 +56,7 @@ described in [runs/](runs/README.rst).
 | Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run; 47 of 26,295 compare points on random cycles, as the command notes) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 60.3 ps at most; port skew 0.246 ns; clocks group PASS (16 of 16) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Clock tree, own budget | specification 8.2 | release-11 at slow in func and shift: `clk_core` insertion 3.296 to 3.859 ns (4.000), banks' lead 0.943 to 1.296 ns, 128 input registers -0.018 to 0.260 ns after the mean and tree slew at most 0.212 ns (0.230; 0.134 ns at typical against 0.150): met; global skew 0.563 ns (0.450) and gate lead 1.041 ns at `_108103_` (1.000): missed; release-10 had 0.542 ns, 1.046 ns and 3 tree pins at 0.248 ns. On release-11's placement the merged balancing (b5b17e3, trial t27) passes the check at global route (skew 0.384 ns, gate lead at most 0.971 ns), not yet routed in a complete run | own check `scripts/check_clocks.tcl` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); trial t27 | open (pending `check_clocks`) |
+| Clock tree, own budget | specification 8.2 | release-11 at slow in func and shift: `clk_core` insertion 3.296 to 3.859 ns (4.000), banks' lead 0.943 to 1.296 ns, 128 input registers -0.018 to 0.260 ns after the mean and tree slew at most 0.212 ns (0.230; 0.134 ns at typical against 0.150): met; global skew 0.563 ns (0.450) and gate lead 1.041 ns at `_108103_` (1.000): missed; release-10 had 0.542 ns, 1.046 ns and 3 tree pins at 0.248 ns. On release-11's placement the merged balancing (b5b17e3, trial t27) passes the check at global route (skew 0.384 ns, gate lead at most 0.971 ns) and after detailed routing (15 of 15 at slow: skew 0.414 ns, gate lead 0.967 ns, slew 0.206 ns), before the routed repair and not in a complete run | own check `scripts/check_clocks.tcl` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); trial t27 | open (pending `check_clocks`) |
 | Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners | own check `make check_views` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
@@ -128,8 +129,8 @@ equivalence passed. The own check `check_clocks` failed at slow (skew,
 gate lead). Since misses remain, `signoff run signoff/ulfe.toml --release`
 was not run. Main after 3131574 changes the clock flow (b5b17e3: delay-only
 balancing on the global routes, the gate lead caps and the mux band tap's
-delay cells), judged at global route (trial t27) and, without the lead
-caps, after detailed routing (trial t24), and renames instances named as
+delay cells), judged at global route and after detailed routing, before
+the routed repair (trial t27: own clock check PASS at slow), and renames instances named as
 nets before the routed repair's extraction (6697ee8); no `make signoff` has
 run either.
 Earlier candidates are recorded in [runs/release-1.rst](runs/release-1.rst)
@@ -178,9 +179,11 @@ to [runs/release-10.rst](runs/release-10.rst).
   (trial t22), delays early gates and leaves again on the global routes
   without moves, and caps the buffers below a gate by its lead (b5b17e3,
   trials t24 to t27): 0.384 ns of skew and at most 0.971 ns of gate lead at
-  global route (t27), and 0.407 ns after detailed routing for t24 against
-  release-11's 0.558 ns on the same routed extraction. The gate lead fix is
-  judged at global route only. Splitting each gate's registers by the
+  global route (t27), and after detailed routing, before the routed
+  repair, t27 passes the own clock check at slow (skew 0.414 ns, gate lead
+  at most 0.967 ns, slew at most 0.206 ns; t24, without the lead caps,
+  0.407 ns against release-11's 0.558 ns on the same extraction). No
+  complete run has used it yet. Splitting each gate's registers by the
   region between macros (branch `cts-gate-regions`, trials cts-9 and
   cts-10) is not merged.
 - The routed repair of every release so far timed the block on parasitics
