@@ -271,9 +271,29 @@ its 221 instances named as nets renamed first. Own clock check at slow in
 0.967 ns at ``_108195__copy1`` (1.000), tree slew at most 0.206 ns
 (0.230), 87 input registers -0.017 to 0.241 ns after the mean, the banks'
 lead met; ``clk_sample`` skew 0.143 ns. It is the first routed database of
-the block inside the clock budget at slow. Typical and fast were not
-extracted, and the routed repair, views and sign-off command did not run
-on it in this record.
+the block inside the clock budget at slow.
+
+The routed repair then ran on t27's renamed routed database, two rounds as
+the flow's eco stage runs them (eight threads, ``flow/eco.tcl`` and
+``flow/extract.tcl`` of main at b9bed05, 27 minutes), with no STA-1652
+warning in its log:
+
+============================ ==================== ============ ==========
+Step                         Setup WNS / TNS      Hold WNS     Router
+============================ ==================== ============ ==========
+Routed, extracted            -0.352 / -6.83 ns    -0.144 ns    0
+After round 1                -0.003 / -0.003 ns   +0.050 ns    0
+After round 2                +0.031 / 0 ns        +0.050 ns    0
+============================ ==================== ============ ==========
+
+Round 1 added 2 slew buffers, resized 2 drivers for slew and 63 cells for
+setup, and inserted 47 hold buffers; round 2 added 1 slew buffer, resized
+10 cells and inserted 1 hold buffer. The worst path after it is
+``pkt_in_data[25]`` to ``u_packet_if.error_code[1]_reg``, the sign-off
+command's worst path in release-11 (+0.028 ns there). The own clock check
+on the repaired database and its extraction: PASS, 15 of 15 at slow in
+``func``, the same figures as before the repair. The sign-off command did
+not run on this database.
 
 The routed repair of every release so far has worked on the clipped
 parasitics: release-11's saw its clock 0.29 ns early and its skew as
