@@ -151,6 +151,7 @@ cts-t27     3d3f01c   clock tree -0.636    -26.8     +0.034    -        -      -
 grt-t27     3d3f01c   global rt. -0.193    -3.1      -0.031    0        -      -            `release-11 <release-11.rst>`_
 route-t24   a62210a   route      -         -         -         0        0      -            `release-11 <release-11.rst>`_
 route-t27   3d3f01c   route      -         -         -         0        0      -            `release-11 <release-11.rst>`_
+eco-t27     3d3f01c   routed rep +0.031    0.0       +0.050    -        0      -            `release-11 <release-11.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
@@ -202,7 +203,8 @@ t27 ran the tree stage and global route of branch ``grt-delay`` on
 release-11's placement (t26 global route only, on t25's tree); t24's first
 global route (cee87a1) stopped on EST-0104 and its row is the second, on
 a62210a. Their detailed routes (route-t24, route-t27) were read for the
-clock only (section 6 of the record), not for data path timing. The cell
+clock only (section 6 of the record); eco-t27 is the routed repair of
+route-t27 with the instances named as nets renamed first (6697ee8's rule). The cell
 count is the command's ``synth_cells``.
 
 ``route-5 r`` is route-5 after its routed repair stage.
