@@ -292,8 +292,14 @@ setup, and inserted 47 hold buffers; round 2 added 1 slew buffer, resized
 ``pkt_in_data[25]`` to ``u_packet_if.error_code[1]_reg``, the sign-off
 command's worst path in release-11 (+0.028 ns there). The own clock check
 on the repaired database and its extraction: PASS, 15 of 15 at slow in
-``func``, the same figures as before the repair. The sign-off command did
-not run on this database.
+``func``, the same figures as before the repair. ``flow/finish.tcl`` then
+wrote its final database and ``flow/views.tcl`` its typical and fast
+parasitics, on which the own clock check passed at both corners in
+``func``: tree slew at most 0.131 ns at typical (0.150) and 0.093 ns at
+fast, ``clk_core`` skew 0.258 and 0.181 ns. Mode ``shift`` was not checked.
+``runs/trial-t27.png`` is its layout picture (``scripts/layout_picture.py``
+on that ``6_final.def``). The sign-off command did not run on this
+database.
 
 The routed repair of every release so far has worked on the clipped
 parasitics: release-11's saw its clock 0.29 ns early and its skew as

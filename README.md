@@ -184,7 +184,8 @@ to [runs/release-10.rst](runs/release-10.rst).
   at most 0.967 ns, slew at most 0.206 ns; t24, without the lead caps,
   0.407 ns against release-11's 0.558 ns on the same extraction), and
   still after the routed repair, which ended at +0.031 ns of setup at slow
-  on whole parasitics. No complete run has used it yet. Splitting each gate's registers by the
+  on whole parasitics; typical and fast pass too (slew at most 0.131 ns at
+  typical). No complete run has used it yet. Splitting each gate's registers by the
   region between macros (branch `cts-gate-regions`, trials cts-9 and
   cts-10) is not merged.
 - The routed repair of every release so far timed the block on parasitics
