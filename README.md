@@ -56,7 +56,7 @@ described in [runs/](runs/README.rst).
 | Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run; 47 of 26,295 compare points on random cycles, as the command notes) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 60.3 ps at most; port skew 0.246 ns; clocks group PASS (16 of 16) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Clock tree, own budget | specification 8.2 | release-11 at slow in func and shift: `clk_core` insertion 3.296 to 3.859 ns (4.000), banks' lead 0.943 to 1.296 ns, 128 input registers -0.018 to 0.260 ns after the mean and tree slew at most 0.212 ns (0.230; 0.134 ns at typical against 0.150): met; global skew 0.563 ns (0.450) and gate lead 1.041 ns at `_108103_` (1.000): missed; release-10 had 0.542 ns, 1.046 ns and 3 tree pins at 0.248 ns. On release-11's placement the merged balancing (b5b17e3, trial t27) passes the check at global route (skew 0.384 ns, gate lead at most 0.971 ns) and after detailed routing and the routed repair (15 of 15 at slow: skew 0.414 ns, gate lead 0.967 ns, slew 0.206 ns; setup +0.031 ns after the repair), not in a complete run | own check `scripts/check_clocks.tcl` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); trial t27 | open (pending `check_clocks`) |
+| Clock tree, own budget | specification 8.2 | release-11 at slow in func and shift: `clk_core` insertion 3.296 to 3.859 ns (4.000), banks' lead 0.943 to 1.296 ns, 128 input registers -0.018 to 0.260 ns after the mean and tree slew at most 0.212 ns (0.230; 0.134 ns at typical against 0.150): met; global skew 0.563 ns (0.450) and gate lead 1.041 ns at `_108103_` (1.000): missed; release-10 had 0.542 ns, 1.046 ns and 3 tree pins at 0.248 ns. On release-11's placement the merged balancing (b5b17e3, trial t27) passes the check at global route (skew 0.384 ns, gate lead at most 0.971 ns) and after detailed routing and the routed repair (15 of 15 at slow: skew 0.414 ns, gate lead 0.967 ns, slew 0.206 ns; setup +0.031 ns after the repair; typical and fast pass, mode `shift` not checked), not in a complete run and not judged by the sign-off command | own check `scripts/check_clocks.tcl` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); trial t27 (branch `grt-delay` at 3d3f01c, merged as b5b17e3, routed repair with the scripts of b9bed05; runs/release-11.rst, section 6) | open (pending `check_clocks`) |
 | Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
 | Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners | own check `make check_views` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
