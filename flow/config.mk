@@ -134,8 +134,12 @@ export ANTENNA_ROUNDS    = 1
 # ----------------------------------------------------------------------------
 # Routed repair
 # ----------------------------------------------------------------------------
-export ECO_REPAIR        = slew setup hold
+export ECO_REPAIR        = ports slew setup hold
 export ECO_SLEW_BUFFER   = sg13g2_buf_4
+# An input whose nearest load is further than ECO_PORT_REACH um from its pin
+# gets an ECO_PORT_BUFFER beside the pin (eco.tcl)
+export ECO_PORT_BUFFER   = sg13g2_buf_8
+export ECO_PORT_REACH    = 200
 export ECO_ROUNDS        = 2
 export ECO_REPAIR_TNS    = 100
 export ECO_SETUP_MARGIN  = 0.15

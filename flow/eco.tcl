@@ -8,7 +8,6 @@ source $::env(FLOW_DIR)/load.tcl
 # (Makefile, target eco). ECO_ROUND names the round's reports.
 load_stage $::env(ECO_IN)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 load_parasitics
 set_dont_use $::env(DONT_USE)
 
@@ -31,6 +30,15 @@ if {[llength $::env(ECO_REPAIR)] == 0} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [string map [list CORNER $corner] $::env(ECO_SPEF)]
 }
+
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival in the SDC), which the SDC picks when it is read. Read
+# before the parasitics, it picked a register by the arrival without wires:
+# on trial t27's repaired layout the repair timed pkt_in_data[25] to
+# u_packet_if.error_code[1]_reg at +0.031 ns, the sign-off command at
+# -0.034 ns, 0.066 ns apart at the reference alone. Read after them, the
+# same session reads -0.0339 ns.
+read_sdc $::env(SDC_FUNC)
 
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set round  $::env(ECO_ROUND)
@@ -73,13 +81,100 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# ECO_REPAIR lists the repairs, out of design, slew, setup and hold, in the
-# order of global route's.
+# ECO_REPAIR lists the repairs, out of ports, design, slew, setup and hold,
+# in the order of global route's.
 set repairs $::env(ECO_REPAIR)
 foreach step $repairs {
-  if {$step ni {design slew setup hold}} {
-    utl::error FLW 71 "eco: ECO_REPAIR holds '$step', not design, slew, setup or hold"
+  if {$step ni {ports design slew setup hold}} {
+    utl::error FLW 71 "eco: ECO_REPAIR holds '$step', not ports, design, slew, setup or hold"
   }
+}
+
+# A new cell beside a pin: on the instance's nearest edge, outside its halo
+# and 2 um further, or inside the core for a port.
+proc beside_pin {pin_box master {inst ""}} {
+  global block
+  set dbu   [$block getDbUnitsPerMicron]
+  set x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set w     [$master getWidth]
+  set h     [$master getHeight]
+  if {$inst eq ""} {
+    set core [$block getCoreArea]
+    set cx [expr {min(max($x - $w / 2, [$core xMin]), [$core xMax] - $w)}]
+    set cy [expr {min(max($y - $h / 2, [$core yMin]), [$core yMax] - $h)}]
+    return [list $cx $cy]
+  }
+  set box    [$inst getBBox]
+  set halo   [$inst getHalo]
+  set offset [expr {round(2.0 * $dbu)}]
+  if {$halo ne "NULL"} {
+    set offset [expr {$offset + max([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]
+  }
+  set edges [list \
+    [list [expr {$y - [$box yMin]}] [expr {$x - $w / 2}] [expr {[$box yMin] - $offset - $h}]] \
+    [list [expr {[$box yMax] - $y}] [expr {$x - $w / 2}] [expr {[$box yMax] + $offset}]] \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset - $w}] [expr {$y - $h / 2}]] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] [expr {$y - $h / 2}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
+# A buffer that takes over every load of a net, placed at the given spot
+proc buffer_loads {net master name x y} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block "${name}_out"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  return $buffer
+}
+
+# Ports: an input whose nearest load lies more than ECO_PORT_REACH um from
+# its pin gets an ECO_PORT_BUFFER inside the core beside the pin, which then
+# drives every load. Placement's design repair left the packet inputs to a
+# wire buffer about 600 um below the north edge (the packet parser sits
+# with the lanes, floorplan.tcl), so the port's sg13g2_buf_2 drove that
+# wire: on trial t27, pkt_in_data[25] saw 0.134 pF and 0.409 ns before its
+# buffer, and its path to u_packet_if.error_code[1]_reg missed setup at
+# slow by 0.034 ns in the sign-off command. The port buffers of
+# placement sit 100 to 180 um from their pins, under the core margin's
+# rows and the macros' halos, and are left as they are.
+if {"ports" in $repairs} {
+  set port_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  set reach [expr {$::env(ECO_PORT_REACH) * [$block getDbUnitsPerMicron]}]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest Inf
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getBBox]
+      set lx [expr {([$load xMin] + [$load xMax]) / 2}]
+      set ly [expr {([$load yMin] + [$load yMax]) / 2}]
+      set nearest [expr {min($nearest, abs($lx - $px) + abs($ly - $py))}]
+    }
+    if {$nearest eq "Inf" || $nearest <= $reach} continue
+    set name "eco_port_buf_${round}_$port_buffers"
+    lassign [beside_pin $pin $port_master] x y
+    buffer_loads $net $port_master $name $x $y
+    puts [format "eco: input %s, nearest load %.0f um from its pin, %s added" \
+      [$bterm getName] [expr {$nearest / [$block getDbUnitsPerMicron]}] $name]
+    incr port_buffers
+  }
+  puts "eco: $port_buffers port buffers added"
 }
 
 if {"design" in $repairs} {
@@ -129,6 +224,18 @@ if {"slew" in $repairs} {
       }
     }
     if {$driver eq ""} continue
+    # A macro output has no stronger cell: a buffer beside its pin takes
+    # over the loads, so that the pin sees the buffer's input and a few um
+    # of wire. Trial t27 left est_store0's A_DOUT[25] at 67 fF against the
+    # macro's 64 fF, its first load 227 um away.
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      set name "eco_slew_buf_${round}_$slew_buffers"
+      lassign [beside_pin [$driver getBBox] $slew_master [$driver getInst]] x y
+      buffer_loads $net $slew_master $name $x $y
+      puts "eco: [$net getName] driven by [[$driver getInst] getName]/[[$driver getMTerm] getName] over its slew or capacitance limit, $name added beside the pin"
+      incr slew_buffers
+      continue
+    }
     set drv_master [[[$driver getInst] getMaster] getName]
     if {![regexp {_[12]$} $drv_master]} {
       # A stronger driver (drive 4 and up) over the limit is resized to the

@@ -8,7 +8,6 @@ source $::env(FLOW_DIR)/load.tcl
 
 load_stage $::env(REPORT_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 foreach corner $::env(CORNERS) {
   set spef [string map [list CORNER $corner] $::env(REPORT_SPEF)]
   if {![file exists $spef]} {
@@ -16,6 +15,9 @@ foreach corner $::env(CORNERS) {
   }
   read_spef -corner $corner $spef
 }
+# After the parasitics, so that the port budgets count from the register
+# that the sign-off command takes as the mean (eco.tcl)
+read_sdc $::env(SDC_FUNC)
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 set file $::env(REPORT_FILE)
