@@ -140,6 +140,9 @@ export ECO_SLEW_BUFFER   = sg13g2_buf_4
 # gets an ECO_PORT_BUFFER beside the pin (eco.tcl)
 export ECO_PORT_BUFFER   = sg13g2_buf_8
 export ECO_PORT_REACH    = 200
+# A macro output that drives more than ECO_MACRO_CAP pF gets a buffer
+# beside its pin (the macros' Liberty limit is 0.064 pF)
+export ECO_MACRO_CAP     = 0.060
 export ECO_ROUNDS        = 2
 export ECO_REPAIR_TNS    = 100
 export ECO_SETUP_MARGIN  = 0.15

@@ -213,6 +213,30 @@ if {"slew" in $repairs} {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [lsearch -exact $nets $net] >= 0} continue
     lappend nets $net
   }
+  # A macro output is taken below the Liberty limit as well, at
+  # ECO_MACRO_CAP pF at any corner. The report above leaves out a pin that
+  # is over by less than about 1 fF: trial t28's repair let est_store1's
+  # A_DOUT[18] through at 64.7 fF against 64, which the sign-off command
+  # failed.
+  set macro_cap [sta::capacitance_ui_sta $::env(ECO_MACRO_CAP)]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [lsearch -exact $nets $net] >= 0} continue
+      set sta_net [get_nets -of_objects [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      foreach corner $::env(CORNERS) {
+        set load [$sta_net capacitance [sta::find_scene $corner] max]
+        if {$load > $macro_cap} {
+          puts [format "eco: %s/%s drives %.1f fF at %s, over %.1f fF" [$inst getName] \
+            [[$iterm getMTerm] getName] [expr {$load * 1e15}] $corner [expr {$macro_cap * 1e15}]]
+          lappend nets $net
+          break
+        }
+      }
+    }
+  }
   set slew_master [[ord::get_db] findMaster $::env(ECO_SLEW_BUFFER)]
   set slew_buffers 0
   set slew_resized 0
