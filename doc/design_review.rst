@@ -679,3 +679,46 @@ refer to the interface specification unless the block specification is named.
        reads 3.566 ns and 0.558 ns, as the final one does. Not yet in a
        run.
      - run release-11, section 6
+   * - **Port budgets from another register in the routed repair.** The
+       SDC takes the register nearest the mean clock arrival as the
+       reference of every port budget (``at_mean_arrival``), and picks it
+       when it is read. The routed repair and its report read the SDC
+       before the extracted parasitics, so they counted the budgets from a
+       register 0.066 ns earlier than the sign-off command's: on trial
+       t27's repaired layout the repair timed ``pkt_in_data[25]`` to
+       ``u_packet_if.error_code[1]_reg`` at +0.031 ns, the sign-off command
+       at -0.034 ns.
+     - high
+     - Both read the SDC after the parasitics (8cff974): the same session
+       then reads -0.0339 ns, and trial t28's repair ended at +0.062 ns,
+       which the sign-off command's slack group read to the digit. The
+       stages before routing still read the SDC first; their port slack
+       can differ by as much.
+     - trials t27, t28; run release-12
+   * - **Packet inputs through 600 um of port wire.** Placement's design
+       repair left each packet input to a wire buffer about 600 um below
+       the north edge, since the packet parser sits with the lanes (the
+       packet band of the floorplan was tried in release-6 and is off), so
+       the port's ``sg13g2_buf_2`` drove that wire: ``pkt_in_data[25]`` saw
+       0.134 pF and 0.409 ns before its first buffer (trial t27).
+     - medium
+     - The routed repair buffers every input whose nearest load lies more
+       than 200 um from its pin with an ``sg13g2_buf_8`` beside the pin
+       (step ``ports``, 8cff974): 19 packet inputs in trial t28, whose
+       worst path then moved away from the packet ports. Placing the port
+       buffers at placement was not tried.
+     - trial t28; run release-12
+   * - **Estimate store outputs near the macro's load limit.** The
+       estimate and track stores' read data reach their first loads 100 to
+       260 um from the pins, with no buffer across from the pin as the
+       banks have (block specification 6.1). Trial t27 left
+       ``est_store0`` ``A_DOUT[25]`` at 67 fF against 64 fF, which the
+       routed repair found and could not repair (no stronger cell), and
+       trial t28 left ``est_store1`` ``A_DOUT[18]`` at 64.7 fF, which the
+       repair's own report did not list.
+     - medium
+     - The routed repair buffers a macro output beside its pin when it is
+       over its limit or drives more than 0.060 pF at any corner (8cff974,
+       d4d20cf). A buffer across from each store pin at placement, as for
+       the banks, was not tried.
+     - trials t27, t28, t29; run release-12

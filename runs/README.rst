@@ -152,6 +152,11 @@ grt-t27     3d3f01c   global rt. -0.193    -3.1      -0.031    0        -      -
 route-t24   a62210a   route      -         -         -         0        0      -            `release-11 <release-11.rst>`_
 route-t27   3d3f01c   route      -         -         -         0        0      -            `release-11 <release-11.rst>`_
 eco-t27     3d3f01c   routed rep +0.031    0.0       +0.050    -        0      -            `release-11 <release-11.rst>`_
+signoff-t27 3d3f01c   sign-off   -0.034    -0.03     +0.050    -        - [14] -            `eco-t28 <eco-t28.rst>`_
+eco-t28     8cff974   routed rep +0.062    0.0       +0.051    -        0      -            `eco-t28 <eco-t28.rst>`_
+signoff-t28 8cff974   sign-off   +0.062    0.0       +0.051    -        -      -            `eco-t28 <eco-t28.rst>`_
+eco-t29     fc1b617   routed rep +0.061    0.0       +0.051    -        0      -            `eco-t28 <eco-t28.rst>`_
+signoff-t29 fc1b617   sign-off   +0.061    0.0       +0.051    -        -      -            `eco-t28 <eco-t28.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
@@ -206,6 +211,11 @@ a62210a. Their detailed routes (route-t24, route-t27) were read for the
 clock only (section 6 of the record); eco-t27 is the routed repair of
 route-t27 with the instances named as nets renamed first (6697ee8's rule). The cell
 count is the command's ``synth_cells``.
+
+[14] Trials on route-t27's routed database; the sign-off rows are the
+command's slack, clocks and electrical groups only (signoff-t27 and
+signoff-t28 failed electrical on one macro output pin each, signoff-t29
+passed all three). Hold is the worst at any corner.
 
 ``route-5 r`` is route-5 after its routed repair stage.
 
