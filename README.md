@@ -43,39 +43,39 @@ described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); `make ci` on a clean clone of 2152cd9 for two lanes (BENCH_LANES PASS) | met |
-| Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, the same five survivors in release-9, release-10 and release-11; the five survivors change no output under the inputs that the interface specification allows (run bench-4), and two of them (13, 15) fall under the command's own replacement rules, which it does not settle on this design | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`, a `tool:` row) |
-| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Core clock | 115 MHz, setup met at every corner | +0.028 ns at slow in func (`pkt_in_data[25]` to `u_packet_if.error_code[1]_reg`), +1.397 ns at typical, +2.184 ns at fast; +1.470 ns at slow in shift. Release-10 (clean clone of c1738b3) read +0.101 ns on the same register | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Core clock, flow figures | (not a sign-off figure) | -0.689 ns after the tree, -0.137 ns at global route after repair, -0.622 ns extracted after routing, +0.084 ns extracted after the routed repair (margin 0.15 ns) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | information |
-| Hold, slow and fast corners | met | met at every corner and mode (worst +0.037 ns at fast) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run; 47 of 26,295 compare points on random cycles, as the command notes) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 60.3 ps at most; port skew 0.246 ns; clocks group PASS (16 of 16) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Clock tree, own budget | specification 8.2 | release-11 at slow in func and shift: `clk_core` insertion 3.296 to 3.859 ns (4.000), banks' lead 0.943 to 1.296 ns, 128 input registers -0.018 to 0.260 ns after the mean and tree slew at most 0.212 ns (0.230; 0.134 ns at typical against 0.150): met; global skew 0.563 ns (0.450) and gate lead 1.041 ns at `_108103_` (1.000): missed; release-10 had 0.542 ns, 1.046 ns and 3 tree pins at 0.248 ns. On release-11's placement the merged balancing (b5b17e3, trial t27) passes the check at global route (skew 0.384 ns, gate lead at most 0.971 ns) and after detailed routing and the routed repair (15 of 15 at slow: skew 0.414 ns, gate lead 0.967 ns, slew 0.206 ns; setup +0.031 ns after the repair; typical and fast pass, mode `shift` not checked), not in a complete run and not judged by the sign-off command | own check `scripts/check_clocks.tcl` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2); trial t27 (branch `grt-delay` at 3d3f01c, merged as b5b17e3, routed repair with the scripts of b9bed05; runs/release-11.rst, section 6) | open (pending `check_clocks`) |
-| Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners | own check `make check_views` in release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Utilization at the floorplan | 53% | 53.09% at the floorplan; within the limit of `check_layout` (32 of 32 pass) with the RTL of facc9d2 | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2); `make ci` on a clean clone of 2152cd9 for two lanes (BENCH_LANES PASS) | met |
+| Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, the same five survivors in release-9 to release-12; the five survivors change no output under the inputs that the interface specification allows (run bench-4), and two of them (13, 15) fall under the command's own replacement rules, which it does not settle on this design | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`, a `tool:` row) |
+| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Core clock | 115 MHz, setup met at every corner | +0.086 ns at slow in func (`cfg_aircraft[1]_reg` to the enable of the clock gate `u_scheduler.g_state[6].u_rate_gate.u_cell`), +1.507 ns at typical, +2.267 ns at fast; +3.139 ns at slow in shift. Release-11 read +0.028 ns at the packet input `pkt_in_data[25]`, which the routed repair now buffers at its pin (fc1b617) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Core clock, flow figures | (not a sign-off figure) | -0.637 ns after the tree, -0.193 ns at global route after repair, -0.361 ns extracted after routing, +0.086 ns extracted after the routed repair (margin 0.15 ns), which the sign-off command reads to the digit | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | information |
+| Hold, slow and fast corners | met | met at every corner and mode (worst +0.051 ns at fast) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run; 46 of 26,295 compare points to the RTL rest on random cycles, as the command notes) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 59.2 ps at most; port skew 0.230 ns; the command's clock skew figure 0.431 ns (release-11: 0.536 ns); clocks group PASS (16 of 16) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Clock tree, own budget | specification 8.2 | met at every corner in func and shift (15 of 15 at slow, 4 of 4 at typical and fast). At slow in func: `clk_core` insertion 3.378 to 3.803 ns (4.000), banks' lead 0.954 to 1.294 ns (0.600 to 2.200), 87 input registers -0.019 to 0.242 ns after the mean (-0.100 to 0.450), global skew 0.425 ns (0.450), gate lead 0.967 ns at `_108195__copy1` (1.000), tree slew at most 0.205 ns (0.230; 0.131 ns at typical against 0.150). Release-11 missed skew (0.563 ns) and gate lead (1.041 ns) | own check `scripts/check_clocks.tcl` in release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners | own check `make check_views` in release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Utilization at the floorplan | 53% | 53.09% at the floorplan; within the limit of `check_layout` (32 of 32 pass) with the RTL of facc9d2 | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; `scripts/check_layout.tcl` 32 of 32 pass | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Routing | no overflow, clean | no overflow in any global route (the stage's own check, PASS); the detailed router and both routed repair rounds end at 0 violations; routing check 6 of 6 (PASS) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Outer banks' read data on TopMetal1 (R1) | every bit | every `A_DOUT` pin within its capacitance limit through a buffer fixed across the channel (macros group 11 of 11); after routing 43 of bank 0's and 45 of bank 3's 64 read buffer outputs use TopMetal1, the rest run round the banks' east ends | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met for the pin loads; the global router's TopMetal1 split stays open (release-8, section 2) |
-| Static IR drop | 2% per rail (0.5% the block's share) | 0.148% (1.78 mV) at the worst rail | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Antenna | none | none (antenna group PASS) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| LVS | clean | PASS (11 of 11) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| DRC | clean | PASS (3 of 3): no marker of the sign-off deck (the macros are black boxes; density not checked) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over at any corner; worst slew `sym_bank0` `A_DIN[54]` 0.5916 ns against 0.5952 at slow, worst capacitance `est_store0` `A_DOUT[25]` 60.65 fF against 64; the write-data driver that release-9 left over the limit is resized by the routed repair (c1738b3) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
-| Power on the bench workload | reported | 33.23 mW (one lane; clock 19.72 mW) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | reported |
-| Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | met |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; `scripts/check_layout.tcl` 32 of 32 pass | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Routing | no overflow, clean | no overflow in any global route (the stage's own check, PASS); the detailed router and both routed repair rounds end at 0 violations; routing check 6 of 6 (PASS) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Outer banks' read data on TopMetal1 (R1) | every bit | every `A_DOUT` pin within its capacitance limit through a buffer fixed across the channel (macros group 11 of 11); after routing 47 of bank 0's and 46 of bank 3's 64 read buffer outputs use TopMetal1, the rest run round the banks' east ends | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met for the pin loads; the global router's TopMetal1 split stays open (release-8, section 2) |
+| Static IR drop | 2% per rail (0.5% the block's share) | 0.156% (1.88 mV) at the worst rail | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Antenna | none | none (antenna group PASS) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| LVS | clean | PASS (11 of 11) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| DRC | clean | PASS (3 of 3): no marker of the sign-off deck (the macros are black boxes) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over at any corner; worst slew `sym_bank0` `A_DIN[53]` 0.5876 ns against 0.5952 at slow, worst capacitance `est_store0` `A_DOUT[13]` 56.22 fF against 64; the routed repair buffers every store output over 0.060 pF beside its pin (d4d20cf; four in this run) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Power on the bench workload | reported | 33.36 mW (one lane; clock 19.77 mW) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | reported |
+| Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
 | Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `make ci` passes in 19 min 21 s at 8 threads with trial t27's detailed route beside it (function checks PARTIAL with the mutants row open, bench at two lanes, placement with the 45.36 um channels, floorplan check 43 of 43); `.ci/run` with an empty HOME, exit status 0 | `make ci` on a clean clone of 2152cd9 (RTL facc9d2) | met |
-| Complete sign-off run | SIGNOFF PASS | SIGNOFF OPEN: no group failed; open: mutants (its `tool:` row); 28 groups pass, slack, electrical, DRC, routing, LVS, antenna and clocks among them. Release-10 ended SIGNOFF FAIL only on two stale pending rows | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | open: not signed off |
-| `make signoff` from a clean checkout | SIGNOFF PASS | completed seven times, never SIGNOFF PASS; release-11 in 3 h 59 min 51 s at 12 threads with trials of three to six threads beside it (sign-off command 60 min 41 s; release-7 alone: 2 h 52 min 43 s); exit status 2 from the own clock check | release-11 (`make signoff`, clean clone of 3131574, RTL facc9d2) | open: not signed off |
+| Complete sign-off run | SIGNOFF PASS | SIGNOFF OPEN: no group failed; open: mutants (its `tool:` row); 28 groups pass, slack, electrical, DRC, routing, LVS, antenna and clocks among them | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | open: not signed off |
+| `make signoff` from a clean checkout | SIGNOFF PASS | completed eight times, never SIGNOFF PASS; release-12 in 2 h 37 min 36 s at 12 threads (sign-off command 45 min 37 s), exit status 0: every own check passed, the sign-off command ended SIGNOFF OPEN on the mutants row | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | open: not signed off |
 
 ## Tools
 
@@ -98,7 +98,7 @@ platform files in `$FLOW_HOME`, and `jq`.
 | `make check_views` | holds the views to the final layout, one corner per session (`check_views_broken` must fail) |
 | `make check_clocks` | holds the clock trees of the final database to the budget of the block specification, section 8.2, one corner and mode per session |
 | `make scan-shift`, `make four-state` | own scan shift and four-state simulations (`scan-shift-broken` and `four-state-broken` must fail) |
-| `make signoff THREADS=n` | rebuilds the block from a clean checkout to GDS and views, runs the sign-off command on n cores with `--record` (its figures go to `runs/signoff.csv`) and the own checks (floorplan, layout, clocks, views, scan shift, four-state netlist), outside CI; 2 h 53 min with `THREADS=12` alone on the 15-core development machine (run release-7), 4 h 12 min, 4 h 37 min and 4 h 0 min with trials beside it (runs release-9, release-10 and release-11) |
+| `make signoff THREADS=n` | rebuilds the block from a clean checkout to GDS and views, runs the sign-off command on n cores with `--record` (its figures go to `runs/signoff.csv`) and the own checks (floorplan, layout, clocks, views, scan shift, four-state netlist), outside CI; 2 h 53 min with `THREADS=12` alone on the 15-core development machine (run release-7), 4 h 12 min, 4 h 37 min and 4 h 0 min with trials beside it (runs release-9, release-10 and release-11), 2 h 38 min with a three-thread trial beside it for its first hour (run release-12) |
 
 `build/` is a link to a folder under `/var/cache` on the development machine;
 on a fresh checkout `make` creates it as a plain folder.
@@ -119,27 +119,22 @@ on a fresh checkout `make` creates it as a plain folder.
 
 ## Release
 
-Release 1.0 is **not signed off**. The latest complete candidate is 3131574
-(run release-11, [runs/release-11.rst](runs/release-11.rst)), built and
+Release 1.0 is **not signed off**. The latest complete candidate is fc1b617
+(run release-12, [runs/release-12.rst](runs/release-12.rst)), built and
 judged by `make signoff THREADS=12` from a clean clone. The sign-off
 command's verdict was SIGNOFF OPEN: every group passed but mutants (25 of
 30), whose row in `signoff/pending` starts with `tool:`. DRC, LVS, routing,
 antenna, slack, electrical, clocks, IR, gate-level simulation and
-equivalence passed. The own check `check_clocks` failed at slow (skew,
-gate lead). Since misses remain, `signoff run signoff/ulfe.toml --release`
-was not run. Main after 3131574 changes the clock flow (b5b17e3: delay-only
-balancing on the global routes, the gate lead caps and the mux band tap's
-delay cells), judged at global route and after detailed routing, before
-the routed repair (trial t27: own clock check PASS at slow), and renames instances named as
-nets before the routed repair's extraction (6697ee8); no `make signoff` has
-run either.
+equivalence passed, and every own check passed (`make signoff` exit
+status 0). Since the mutants bar is missed, `signoff run
+signoff/ulfe.toml --release` was not run.
 Earlier candidates are recorded in [runs/release-1.rst](runs/release-1.rst)
-to [runs/release-10.rst](runs/release-10.rst).
+to [runs/release-11.rst](runs/release-11.rst).
 
 ## Open items
 
-- The mutants bar is missed: 25 of 30 caught against 26 (release-9,
-  release-10 and release-11). The command keeps two survivors that its own rules replace:
+- The mutants bar is missed: 25 of 30 caught against 26 (release-9 to
+  release-12). The command keeps two survivors that its own rules replace:
   mutant 15 is a combinational identity (bit 0 takes no part in
   `queue_left >= 2`), and mutant 13 changes only reads that no output
   uses, its set-aside case for RAM pins; on this flat design neither its
@@ -168,31 +163,21 @@ to [runs/release-10.rst](runs/release-10.rst).
   merged. Global route's setup repair leaves chains of single-fanout
   `sg13g2_buf_1` repair buffers (74 chained cells in trial t15), which
   cannot be taken out there (the tool stopped in the global router).
-- The clock tree misses its own budget (release-11: global skew 0.563 ns
-  against 0.45 and gate lead 1.041 ns against 1.0 at slow; release-10:
-  0.542 ns, 1.046 ns and 3 tree pins at 0.248 ns against 0.230, which the
-  split below the gate's root, 6aca78b, removed in release-11). The skew
-  grows after the tree stage, where the balancer works on placement
-  parasitics: a narrower window (trial t20) and moves again on the global
-  routes (trial t21) made it worse, since each move loads the net that it
-  joins. Main now takes delay cells out in front of the late mux band tap
-  (trial t22), delays early gates and leaves again on the global routes
-  without moves, and caps the buffers below a gate by its lead (b5b17e3,
-  trials t24 to t27): 0.384 ns of skew and at most 0.971 ns of gate lead at
-  global route (t27), and after detailed routing, before the routed
-  repair, t27 passes the own clock check at slow (skew 0.414 ns, gate lead
-  at most 0.967 ns, slew at most 0.206 ns; t24, without the lead caps,
-  0.407 ns against release-11's 0.558 ns on the same extraction), and
-  still after the routed repair, which ended at +0.031 ns of setup at slow
-  on whole parasitics; typical and fast pass too (slew at most 0.131 ns at
-  typical). No complete run has used it yet. Splitting each gate's registers by the
-  region between macros (branch `cts-gate-regions`, trials cts-9 and
-  cts-10) is not merged.
-- The routed repair of every release so far timed the block on parasitics
-  that lacked part of the clock nets' wires: instances named as nets (the
-  trunk and the balancing chains) made OpenSTA drop their nodes from the
-  routed extraction, and release-11's repair saw its clock 0.29 ns early.
-  The rename now runs at the end of routing (6697ee8), not yet in a run.
+- The clock tree meets its own budget since release-12, with little
+  margin at slow: global skew 0.425 ns against 0.450 and gate lead
+  0.967 ns against 1.000. The balancing that got it there (b5b17e3:
+  delay-only balancing of early gates and leaves on the global routes,
+  gate lead caps, fewer delay cells in front of the mux band tap) was
+  judged at global route in trials t22 to t27; release-10 and release-11
+  missed skew (0.542 and 0.563 ns) and gate lead. Splitting each gate's
+  registers by the region between macros (branch `cts-gate-regions`,
+  trials cts-9 and cts-10) is not merged.
+- The routed repair reads the port budgets from the register that the
+  sign-off command takes as the mean only since fc1b617; the stages
+  before routing still read the SDC before their parasitics, so their
+  port slack can be off by about 0.07 ns (run eco-t28). The packet inputs
+  and four store outputs get their buffers in the routed repair, not at
+  placement (doc/design_review.rst).
 - The scheduler fix of facc9d2 relies on the track unit holding its
   command registers until a waiting command falls due, which four
   assertions check in simulation only, and the bench does not reach an
