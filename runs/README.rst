@@ -157,6 +157,12 @@ eco-t28     8cff974   routed rep +0.062    0.0       +0.051    -        0      -
 signoff-t28 8cff974   sign-off   +0.062    0.0       +0.051    -        -      -            `eco-t28 <eco-t28.rst>`_
 eco-t29     fc1b617   routed rep +0.061    0.0       +0.051    -        0      -            `eco-t28 <eco-t28.rst>`_
 signoff-t29 fc1b617   sign-off   +0.061    0.0       +0.051    -        -      -            `eco-t28 <eco-t28.rst>`_
+place-rel15 fc1b617   placement  -0.112    -0.9      -0.577    -        -      -            `release-12 <release-12.rst>`_
+cts-rel15   fc1b617   clock tree -0.637    -26.8     +0.034    -        -      -            `release-12 <release-12.rst>`_
+grt-rel15   fc1b617   global rt. -0.193    -3.1      -0.031    0        -      -            `release-12 <release-12.rst>`_
+route-rel15 fc1b617   route      -0.361    -7.4      -0.122    0        0      -            `release-12 <release-12.rst>`_
+eco-rel15   fc1b617   routed rep +0.086    0.0       +0.051    -        0      -            `release-12 <release-12.rst>`_
+release-12  fc1b617   sign-off   +0.086    0.0       +0.051    -        0 [15] 62,989       `release-12 <release-12.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
@@ -216,6 +222,10 @@ count is the command's ``synth_cells``.
 command's slack, clocks and electrical groups only (signoff-t27 and
 signoff-t28 failed electrical on one macro output pin each, signoff-t29
 passed all three). Hold is the worst at any corner.
+
+[15] No marker of the sign-off command's rule deck (DRC group PASS). The
+route-rel15 slack is the extraction before the routed repair. The cell
+count is the command's ``synth_cells``.
 
 ``route-5 r`` is route-5 after its routed repair stage.
 
