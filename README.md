@@ -191,9 +191,10 @@ to [runs/release-11.rst](runs/release-11.rst).
   was not merged. Synthesis maps for area (no delay target in the ABC
   script).
 - `LANES` = 2 is verified by the bench only, not laid out.
-- The integration notes (doc/integration.rst) give the outline, pin,
-  clock, supply, IR, scan and view-check tables from release-11, and the
-  broken-view check's figures from release-11 as well.
+- The integration notes (doc/integration.rst) give the outline, clock,
+  supply, IR, scan and view-check tables from release-12 (the pin table
+  from release-9, whose pins the later runs keep), and the broken-view
+  check's figures from release-11.
 - The broken-input checks (`check_views_broken`, `scan-shift-broken`,
   `four-state-broken`) are outside `make signoff`; they ran after it on
   release-10's and release-11's builds and each failed its faulty input
