@@ -473,10 +473,10 @@ constraints and the GDS pass too, 29 items in all, and none failed.
 
 ``make check_views_broken`` must fail the check. It writes the fast model in
 a session with both the slow and fast corners loaded and moves ``fft_valid``
-5.04 um north in a copy of the abstract. On run release-11's views the check
+5.04 um north in a copy of the abstract. On run release-12's views the check
 failed 352 items: all 350 clock to output arcs of the fast model, off by up
 to +3.096 ns (``pkt_out_data[19]``) because they carry the slow corner's
-arrivals (run release-1: +3.293 ns at ``pkt_out_data[4]``), the
+arrivals (run release-11: +3.096 ns at the same pin), the
 model's conditions (1.08 V and 125 C), and the position of ``fft_valid``. The
 setup, hold and clock tree arcs of that model matched the fast layout, so
 only the output arcs and the conditions give such a model away.

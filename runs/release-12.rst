@@ -131,3 +131,45 @@ others          lock, design, size (62,897 cells without buffers and ties),
 
 The routed repair's own report and the sign-off command agree on setup at
 slow (+0.086 ns both), where release-11 read +0.084 ns against +0.028 ns.
+
+5 Own checks and run time
+=========================
+
+``make -k`` of the own checks inside the run, on the final database, all
+passed, and ``make signoff`` ended with exit status 0:
+
+* ``check_floorplan``: PASS, 43 checks. ``check_layout``: PASS, 32 of 32.
+* ``check_clocks``: PASS at every corner in both modes (15 of 15 at slow,
+  4 of 4 at typical and fast). At slow in ``func``: ``clk_core``
+  insertion 3.378 to 3.803 ns (at most 4.000), the banks' clock pins 0.954
+  to 1.294 ns ahead of the mean register arrival 3.589 ns (0.600 to
+  2.200), 87 input registers -0.019 to 0.242 ns after it (-0.100 to
+  0.450), global skew 0.425 ns (0.450), gate lead 0.967 ns at
+  ``_108195__copy1`` (1.000) and tree slew at most 0.205 ns at
+  ``clkbuf_0__053328_/A`` (0.230); at typical the tree slew is at most
+  0.131 ns (0.150). ``clk_sample``: skew 0.150 ns, slew at most 0.183 ns.
+  Release-11 missed global skew (0.563 ns) and gate lead (1.041 ns).
+* ``check_views``: 29 passed, 0 failed; clock to output arcs of the models
+  later than the layout by at most +59.9 ps (slow, ``est_data[27]``).
+  ``make scan-shift``: SCAN PASS (8 chains, 8,010 flip-flops, 198 s).
+  ``make four-state-netlist``: FOUR-STATE PASS.
+
+The whole run took 2 h 37 min 36 s (18:45:57 to 21:23:33), the sign-off
+command 45 min 37 s of it; trial t29 ran beside it with three threads until
+19:50 (release-11: 3 h 59 min 51 s with trials of three to six threads).
+
+The broken-input checks are outside ``make signoff`` and ran after it, in
+the run's clone on its build, from 21:23:48, ``make check_views_broken``,
+``make scan-shift-broken`` and ``make four-state-broken`` one after another
+(6 threads, beside ``make ci`` of e704d02):
+
+* ``check_views_broken`` failed the faulty views as it must: 352 items, all
+  350 clock to output arcs of the fast model written with the slow corner
+  loaded (off by up to +3.096 ns, ``pkt_out_data[19]``, rise), the model's
+  conditions (1.08 V and 125 C) and the moved pin ``fft_valid``.
+* ``scan-shift-broken``: each broken copy of the netlist (a cut chain, two
+  swapped flip-flops, a scan enable held off) failed the scan check.
+* ``four-state-broken``: FOUR-STATE FAIL, as it must (``fft_valid``,
+  ``fft_last``, ``fft_aircraft`` and ``fft_data`` X one cycle after reset).
+* All three targets ended with exit status 0 (each requires its check to
+  fail).
