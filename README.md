@@ -192,13 +192,12 @@ to [runs/release-11.rst](runs/release-11.rst).
   script).
 - `LANES` = 2 is verified by the bench only, not laid out.
 - The integration notes (doc/integration.rst) give the outline, clock,
-  supply, IR, scan and view-check tables from release-12 (the pin table
-  from release-9, whose pins the later runs keep), and the broken-view
-  check's figures from release-11.
+  supply, IR, scan, view-check and broken-view figures from release-12
+  (the pin table from release-9, whose pins the later runs keep).
 - The broken-input checks (`check_views_broken`, `scan-shift-broken`,
   `four-state-broken`) are outside `make signoff`; they ran after it on
-  release-10's and release-11's builds and each failed its faulty input
-  (runs/release-11.rst, section 5). The sign-off command's logs of its
+  the builds of release-10 to release-12 and each failed its faulty input
+  (runs/release-12.rst, section 5). The sign-off command's logs of its
   proofs of mutants 13 and 15 are empty, so whether they ended undecided or
   found a difference under inputs outside the interface specification is
   not known.
