@@ -161,7 +161,7 @@ command 45 min 37 s of it; trial t29 ran beside it with three threads until
 The broken-input checks are outside ``make signoff`` and ran after it, in
 the run's clone on its build, from 21:23:48, ``make check_views_broken``,
 ``make scan-shift-broken`` and ``make four-state-broken`` one after another
-(6 threads, beside ``make ci`` of e704d02):
+(6 threads, beside ``make ci`` of d52762f):
 
 * ``check_views_broken`` failed the faulty views as it must: 352 items, all
   350 clock to output arcs of the fast model written with the slow corner
