@@ -597,8 +597,10 @@ refer to the interface specification unless the block specification is named.
        still drives two root buffers' inputs. Below a gate the root now
        stays the gate's one load and drives one new buffer per group of
        loads (6aca78b): no tree pin over 0.230 ns at the tree stage (trial
-       t23, against 0.235 ns there for release-10). Not yet routed.
-     - runs release-7, release-9, release-10, trial t23
+       t23, against 0.235 ns there for release-10); release-11 and
+       release-12 have none after routing (0.212 and 0.205 ns at most).
+     - runs release-7, release-9, release-10, release-11, release-12,
+       trial t23
    * - **Routed repair's table ahead of the extraction.** Each round of the
        routed repair ended its table at about +0.002 ns while the
        extraction after it read 0.13 to 0.2 ns worse (release-7, trial
@@ -642,13 +644,13 @@ refer to the interface specification unless the block specification is named.
        0.592 ns. After the first global route, early gates and then early
        leaves now get buffers in front, with no moves (b5b17e3, from trials
        t24 to t27): 0.384 ns at global route on release-11's placement,
-       and the own clock check passes there. Not yet through a complete
-       run; trial t24's detailed route is the first routed reading of the
-       delay-only balancing (section 6 of release-11): 0.407 ns routed,
-       against release-11's 0.558 ns on the same extraction, and trial
-       t27's routed database passes the own clock check at slow (0.414 ns,
-       gate lead 0.967 ns).
-     - trials t20 to t27; runs release-10, release-11
+       and the own clock check passes there. Trial t24's detailed route is
+       the first routed reading of the delay-only balancing (section 6 of
+       release-11): 0.407 ns routed, against release-11's 0.558 ns on the
+       same extraction. Release-12, the first complete run with it: 0.425
+       ns at slow on the final database, and the own clock check passes at
+       every corner in both modes.
+     - trials t20 to t27; runs release-10, release-11, release-12
    * - **Gate lead from buffers below a gate.** The gate lead counts every
        register below a gate, and buffers put below a gate add to it: two
        ``clkskew_`` buffers in front of input registers below ``_108103_``
@@ -662,9 +664,9 @@ refer to the interface specification unless the block specification is named.
        stage (0.95 ns on the global routes), an early gate is delayed as a
        whole in front of it, and a leaf that feeds other leaves is not
        delayed on the global routes (b5b17e3). Trial t27: 0.971 ns at most
-       at global route, 0.967 ns after detailed routing. Not yet through a
-       complete run.
-     - trials t25, t26, t27; runs release-10, release-11
+       at global route, 0.967 ns after detailed routing; release-12: 0.967
+       ns at ``_108195__copy1`` on the final database.
+     - trials t25, t26, t27; runs release-10, release-11, release-12
    * - **Routed repair on clipped parasitics.** 223 instances of release-11's
        routed database, the clock trunk's buffers and the balancing chains,
        share their names with nets; OpenSTA reads a node such as
@@ -676,9 +678,10 @@ refer to the interface specification unless the block specification is named.
      - The suffix that the final database gave those instances
        (``flow/finish.tcl``) is given at the end of routing, before the first
        extraction (6697ee8). Release-11's routed database with the renames
-       reads 3.566 ns and 0.558 ns, as the final one does. Not yet in a
-       run.
-     - run release-11, section 6
+       reads 3.566 ns and 0.558 ns, as the final one does. In release-12
+       the routed repair's report and the sign-off command read the same
+       setup slack at slow (+0.086 ns).
+     - runs release-11 (section 6), release-12
    * - **Port budgets from another register in the routed repair.** The
        SDC takes the register nearest the mean clock arrival as the
        reference of every port budget (``at_mean_arrival``), and picks it
