@@ -13,14 +13,14 @@ alternates the antennas (a second lane is a build option), and sends the window
 to the FFT. Returning pilot bins give least-squares channel
 estimates for the equalizer and the correlations that drive a frequency loop
 and a timing loop for each aircraft. The block is one flat level with seven
-SRAM macros. The RTL of main (scheduler of facc9d2) synthesizes to 62,996
-cells, and release-2's sign-off netlist holds 62,897 logic cells.
+SRAM macros. The RTL of main (scheduler of facc9d2) synthesizes to 62,989
+cells, 62,897 without buffers and ties (run release-12).
 
-<img src="runs/release-11.png" alt="routed one-lane ulfe of run release-11, make signoff of 3131574" width="180">
+<img src="runs/release-12.png" alt="routed one-lane ulfe of run release-12, make signoff of fc1b617" width="180">
 
 The block is **not signed off**, and release 1.0 is not released (section
-Release). The latest complete `make signoff` run, release-11 (clean clone of
-3131574, one-lane block, `LANES` = 1, RTL of facc9d2, on the frozen die of
+Release). The latest complete `make signoff` run, release-12 (clean clone of
+fc1b617, one-lane block, `LANES` = 1, RTL of facc9d2, on the frozen die of
 1,145.76 x 3,402.00 um), ended SIGNOFF OPEN: no group of the sign-off
 command failed, 28 passed, DRC, LVS, routing, antenna, slack, electrical,
 clocks and IR among them, and the one open item is the mutants bar (25 of 30
@@ -28,11 +28,9 @@ caught against 26). The five survivors change no output under the inputs
 that the interface specification allows, and two of them fall under the
 command's own replacement rules, which it does not settle on this design; the
 item stands in `signoff/pending` as a `tool:` row. Setup is met at every
-corner (+0.028 ns at slow). The project's own clock check misses its budget
-at slow (skew 0.563 ns against 0.45, gate lead 1.041 ns against 1.0); the
-balancing merged after the run (b5b17e3) passes that check at global route
-and on trial t27's routed database (skew 0.414 ns, gate lead 0.967 ns), and
-has not yet been through a complete run.
+corner (+0.086 ns at slow), and every own check passed in the run, the clock
+budget among them (skew 0.425 ns against 0.45, gate lead 0.967 ns against
+1.0 at slow).
 
 ## Targets and results
 
@@ -153,8 +151,8 @@ to [runs/release-11.rst](runs/release-11.rst).
 - The global router carries only 70 to 100 of the 141 nets that cross each
   inner bank over it on TopMetal1 and sends the rest round the banks' east
   ends; with channels of 30.24 um that overflowed (release-6, release-8),
-  and the channels are now 45.36 um wide (release-9 to release-11: no
-  overflow; release-11: 43 and 45 read data nets of banks 0 and 3 on
+  and the channels are now 45.36 um wide (release-9 to release-12: no
+  overflow; release-12: 47 and 46 read data nets of banks 0 and 3 on
   TopMetal1 after routing). Why the
   router does not fill the TopMetal1 columns over the banks is not known
   (release-8, section 2); the detoured nets cost setup before repair.
