@@ -127,15 +127,22 @@ Reset                Clears
                      sides and the core ends its symbol timing (section 4.4)
 ==================== ============================================================
 
+A core reset sets o(a), the lane state and the loop state of every aircraft to
+zero.
+
 Both resets are asserted asynchronously. Each is released through a two-stage
 synchronizer of its own domain. Let E be the first ``clk_core`` rising edge at
 which ``rst_core_n`` is sampled high. The core logic acts for the first time at
 edge E+2, so ``pkt_in_ready`` is first high in the cycle that begins at edge
 E+2. Every output valid is low and ``pkt_in_ready`` is low while the core is in
-reset.
+reset. In the same way the sample side acts for the first time at its own edge
+E+2, where E is the first ``clk_sample`` edge that samples ``rst_sample_n``
+high.
 
-A reset of one domain reaches the other domain only as data through a two-stage
-synchronizer, never as an asynchronous clear. A core reset ends any ``fft_``,
+A reset of one domain reaches the other domain only as data, never as an
+asynchronous clear: each side watches the other side's synchronized reset (the
+output of that domain's reset synchronizer, not the other reset pin) through
+two flip-flops of its own clock. A core reset ends any ``fft_``,
 ``est_`` or ``pkt_out`` frame in progress without its ``last`` word, so the FFT,
 the equalizer and the host must be reset with the block or drop a frame that a
 reset cut. A reset must last at least eight
@@ -166,12 +173,13 @@ the first sample of an OFDM symbol. A symbol is normally 548 samples long, but
 the block uses only the flags and never counts symbol lengths.
 
 The sample passes a capture register and an eight-word asynchronous FIFO with
-Gray-coded pointers into ``clk_core``. The FIFO write pointer is synchronized
-into ``clk_core`` by two flip-flops. A sample *arrives* in the ``clk_core``
-cycle in which it is at the head of the FIFO, that is, the read pointer differs
-from the synchronized write pointer, and the core side is running (not in reset
-and not seeing a sample-domain reset). The sample is taken from the FIFO in that
-cycle. At most one sample arrives per cycle.
+Gray-coded pointers into ``clk_core``. The FIFO word is written at the
+``clk_sample`` edge after the capture edge. The FIFO write pointer is
+synchronized into ``clk_core`` by two flip-flops. A sample *arrives* in the
+``clk_core`` cycle in which it is at the head of the FIFO, that is, the read
+pointer differs from the synchronized write pointer, and the core side is
+running (not in reset and not seeing a sample-domain reset). The sample is taken
+from the FIFO in that cycle. At most one sample arrives per cycle.
 
 4.2 Sample numbers and the buffer
 ---------------------------------
@@ -189,7 +197,9 @@ A sample that arrives with its start flag opens a symbol. The start queue
 receives the pair (S, n) at the end of the arrival cycle, where S is the
 sample's number and n is the 8-bit symbol number counter, which then rises by
 one. If the queue holds four entries, the pair is dropped and the event
-``START_OVERFLOW`` is raised (the symbol number still rises). Samples that
+``START_OVERFLOW`` is raised (the symbol number still rises). A push finds the
+queue as it stands in its own cycle. An entry that leaves in the same cycle
+makes room from the next cycle. Samples that
 arrive before the first flag after any reset are written to the buffer but
 belong to no symbol.
 
@@ -197,20 +207,23 @@ belong to no symbol.
 ----------------------------------------
 
 When the core sees a sample-domain reset (the synchronized flag rises and is
-high first in cycle g), no sample arrives while the flag is high, and in cycle
-g+1, once for each rise:
+high first in cycle g), no sample arrives while the flag is high. Once for each
+rise:
 
-* a window that has requested at least one word makes its next request, in
-  the first request slot from cycle g+1 on (section 5.2), as a cut word
-  (section 5.4), and every other window of the
-  batch is dropped without requests, also when the batch has been formed but has
-  made no request yet;
-* the start queue is emptied, and no batch is formed while the flag is high;
-* the symbol number rises by one, so that no symbol before the gap is adjacent
-  to one after it, and the event ``SAMPLE_GAP`` is raised.
+* in cycle g, ``SAMPLE_GAP`` is raised and the symbol number rises by one (the
+  new number is seen from cycle g+1), so that no symbol before the gap is
+  adjacent to one after it;
+* from cycle g+1 the start queue is empty, and no batch is formed while the
+  flag is high;
+* a window that has requested at least one word makes its next request in the
+  first request slot from cycle g+1 (section 5.2) as a cut word (section 5.4),
+  and every other window of the batch is dropped without requests, also when
+  the batch has been formed but has made no request yet.
 
-Symbol timing restarts at the first flagged sample that arrives after the flag
-falls.
+A core reset clears the core's copy of the flag to low, so a sample reset that
+is still asserted when the core leaves reset is seen as a rise and raises
+``SAMPLE_GAP``. Symbol timing restarts at the first flagged sample that arrives
+after the flag falls.
 
 5 Window scheduling
 ===================
@@ -221,7 +234,8 @@ falls.
 A batch holds the windows of one symbol, one for each aircraft that is active.
 The batch is formed in the first cycle h in which the start queue is not empty,
 the core does not see a sample-domain reset, and every window of the previous
-batch has made its last request in a cycle before h. In cycle h the head entry
+batch has made its last request in a cycle before h. A skipped window counts as
+having made its last request in its skip cycle. In cycle h the head entry
 (S, n) leaves the queue and the active flags and timing offsets o(a) of all
 aircraft are read. The windows are sorted by offset, ascending, and by aircraft
 number where offsets are equal. A batch with no active aircraft ends in cycle h.
@@ -320,13 +334,16 @@ window. All arithmetic wraps modulo 2^32.
 * In both cases R = ``rate``.
 
 The lane state takes ``phase_ref`` = P, ``freq_ref`` = F, ``ref_sample`` = j and
-``ref_valid`` = 1 at the end of cycle X+3, even when the window is later skipped.
+``ref_valid`` = 1 at the end of cycle X+3, even when the window is later skipped
+or dropped by a sample gap.
 A lane-state command from the track unit (section 8.4) for the aircraft being
 loaded that arrives in cycles X to X+3 is applied at the end of cycle X+4, on
 top of the load. A waiting command whose cycle X+4 falls inside a newer load of
 the same aircraft waits again in the same way. Any other command is applied at
-the end of the cycle in which it arrives. The phase of a window therefore continues the
-aircraft's phase in sample time across the samples between its windows.
+the end of the cycle in which it arrives. Commands of one aircraft that fall due
+in one cycle are applied in order of arrival. The phase of a window therefore
+continues the aircraft's phase in sample time across the samples between its
+windows.
 
 6.2 Recursion and rotation
 --------------------------
@@ -378,7 +395,9 @@ and including the next ``pilot_last``.
 
 Each window that made requests leaves an entry in the 16-entry window queue:
 aircraft, symbol number, offset, epoch and cut flag. A full queue drops the entry and
-raises ``QUEUE_OVERFLOW``. The first pilot of a group takes the head entry.
+raises ``QUEUE_OVERFLOW``. A push finds the queue as it stands in its own cycle.
+An entry that leaves in the same cycle makes room from the next cycle. The
+first pilot of a group takes the head entry.
 If the head entry's aircraft differs from the pilot's while the second entry's
 matches, the head entry is dropped and the second taken, so that one window
 whose pilots never came costs one group. The group is good if the queue was not
@@ -409,7 +428,8 @@ pilots after the 32nd are not written.
 For each aircraft the block keeps a flag ``prev_valid`` with the symbol number,
 offset and configuration epoch of its last good group. At the last pilot of a
 good group these take the group's values. A group that is not good clears the
-flag, and so does a configuration of the aircraft.
+flag of its entry's aircraft. A group that found no entry clears no flag. A
+configuration clears the flag of its aircraft.
 
 The epoch is a 2-bit count for each aircraft that rises at the end of the sixth
 cycle of each configure operation (section 8.4). A window carries the epoch of its aircraft in its load cycle X,
@@ -442,9 +462,11 @@ configuration.
 
 A good group queues a readout of its 32 estimates. The job can start in cycle
 p+3, where p is the cycle of the group's last pilot. Jobs are served in order,
-one at a time. The job queue holds 32 waiting jobs, one for each aircraft and
-store, besides the running job, so it cannot overflow. A readout requests words 0 to 31 of the aircraft from its store,
-one per cycle, in each cycle c in which
+one at a time. The next job can make its first request in the cycle after the
+previous job's last request. The job queue holds 32 waiting jobs, one for each
+aircraft and store, besides the running job, so it cannot overflow. A readout
+requests words 0 to 31 of the aircraft from its store, one per cycle, in each
+cycle c in which
 
 * the ``est_`` credit count in cycle c-1 is above zero (it starts at 4, falls in
   each cycle with a request, and rises in the cycle after each word taken), and
@@ -477,8 +499,8 @@ the same offset and the same epoch, judged at the group's first pilot. An offset
 the two symbols rotates every bin by a different amount, so the comparison is
 skipped for that symbol. When enabled, the estimate g(i) of pilot i of the
 previous symbol is read from the other store in cycle p+2, for each pilot while
-the group is still good (every pilot so far carries the entry's aircraft, and
-it is one of the first 32).
+the group is still good (its entry is not cut, every pilot so far carries the
+entry's aircraft, and it is one of the first 32).
 
 With h(i) the estimates of pilot i, the correlations are
 
@@ -528,6 +550,31 @@ fraction bits) and the last angles.
   samples from moving the window on every symbol, which would stop the
   inter-pilot correlation (section 8.1). A configuration sets
   o(a) = clamp((zext32(``offset_pred``) + 32) >> 6, 0, 1023) directly.
+
+The loops settle for
+
+* ``kp_f`` from 2 to 15 and ``ki_f`` from 1 to 15, except ``kp_f`` = 2 with
+  ``ki_f`` = 1;
+* ``kp_t`` and ``ki_t`` each from 1 to 15.
+
+The ranges follow from the loop law. For window n of an aircraft let r(n) be
+the residual frequency (2^-32 turn per sample) and d(n) the timing error
+(samples). The estimates of a window carry the residual phase of its middle
+(sample 255.5), so the angle of Ct is 548 r(n) + 255.5 (r(n) - r(n-1)) in
+2^-32 turn, and E = G m(n) with G = 548/512 and
+m(n) = r(n) + (255.5/548)(r(n) - r(n-1)).
+The angle of Cf turns by d(n)/32 turn per pilot step, so T = G m(n) samples
+with G = 1 and m(n) = d(n). Group n sets the correction
+c(n) = b (m(0) + ... + m(n)) + a m(n), with a = G 2^-kp and b = G 2^-ki, and
+the error of window n+k is the error before the first correction less c(n).
+Here k = 1 when the track update is written before the next window's batch is
+formed (timing, section 5.1) or before its load cycle X (frequency, section
+6.1), and k is 2 or 3 when it is written later. The ranges are those in which
+every root of the characteristic equation lies inside the unit circle for k =
+1, 2 and 3. At ``kp_f`` = 0 the proportional gain on r(n) is 1.57, and at
+``kp_t`` = 0 the loop moves the offset by the whole measured error on every
+symbol; both diverge. The ranges leave out the rounding of the offset to whole
+samples and its hysteresis, which hold an error of up to 0.75 sample.
 
 8.4 Track operations
 --------------------
@@ -589,6 +636,8 @@ Type   Name          Length Payload
 0x04   read status   0      none
 ====== ============= ====== =====================================================
 
+Payload bits that the table does not name are ignored.
+
 A configuration clears the aircraft's loop state (``f_integ``, ``f_corr``,
 ``t_integ``, ``t_corr``) and its ``prev_valid`` flag, sets the lane state and
 the offset from ``offset_pred``, and sets the active flag, all in the sixth cycle
@@ -634,6 +683,7 @@ last word is taken.
 
 A reply that is ready in cycle t can start in cycle t at the earliest
 (section 10), and a reply started in cycle t shows its header from cycle t+1.
+The words of a reply follow one per cycle while ``pkt_out_ready`` is high.
 
 10 Events
 =========
@@ -641,17 +691,24 @@ A reply that is ready in cycle t can start in cycle t at the earliest
 The following table lists the events. Events raised in one cycle are ORed into
 a pending event word.
 
-=== ==================== =======================================================
-Bit Event                Raised when
-=== ==================== =======================================================
-0   ``WINDOW_CUT``       a window is cut at the overwrite limit or by a gap
-1   ``WINDOW_SKIPPED``   a stale window is skipped
-2   ``SAMPLE_GAP``       the core sees a sample-domain reset
-3   ``READOUT_CUT``      an estimate readout is cut or dropped
-4   ``PILOT_ERROR``      a pilot group is not good (section 7.2)
-5   ``START_OVERFLOW``   a symbol start finds the start queue full
-6   ``QUEUE_OVERFLOW``   a window finds the window queue full
-=== ==================== =======================================================
+=== ==================== ================================ ==========================================
+Bit Event                Raised when                      Raised in cycle
+=== ==================== ================================ ==========================================
+0   ``WINDOW_CUT``       a window is cut at the overwrite the cycle of the cut word's request
+                         limit or by a gap
+1   ``WINDOW_SKIPPED``   a stale window is skipped        the skip cycle (section 5.4)
+2   ``SAMPLE_GAP``       the core sees a sample-domain    cycle g (section 4.4)
+                         reset
+3   ``READOUT_CUT``      an estimate readout is cut or    the cycle p of the first pilot that cuts
+                         dropped                          the readout (section 7.5), for a dropped
+                                                          job and for a running one
+4   ``PILOT_ERROR``      a pilot group is not good        the cycle of the group's last pilot
+                         (section 7.2)
+5   ``START_OVERFLOW``   a symbol start finds the start   the arrival cycle of the flagged sample
+                         queue full
+6   ``QUEUE_OVERFLOW``   a window finds the window queue  the cycle of the window's last request
+                         full
+=== ==================== ================================ ==========================================
 
 In each cycle in which the reply port is idle, the block starts a request's
 reply if one is ready, and otherwise an event reply if events are pending. The

@@ -77,10 +77,11 @@ side's reset, and the core takes samples only while it sees neither. What each
 reset clears at the ports is given in the interface specification, section 3.1.
 
 The write pointer of the ingress FIFO has no asynchronous clear. On a sample
-reset it is cleared synchronously at the second ``clk_sample`` edge of the
-reset or later. The core needs at most three ``clk_core`` cycles (26.1 ns) to
-see the reset and stop taking samples, and the second edge comes at least one
-``clk_sample`` period (32.55 ns) after assertion. The core therefore never
+reset it is cleared synchronously at the third ``clk_sample`` edge of the
+reset or later, since the ingress samples its own reset through two flip-flops
+first. The core needs at most three ``clk_core`` cycles (26.1 ns) to see the
+reset and stop taking samples, and the third edge comes at least two
+``clk_sample`` periods (65.1 ns) after assertion. The core therefore never
 samples the pointer while it jumps.
 
 A reset must last until the other domain has seen it and emptied its side of
@@ -94,20 +95,16 @@ Reset        Step                                               Time after asser
 core         sample side sees the core reset                    3 periods, 97.7 ns
 core         write pointer cleared at the next edge             4 periods, 130.2 ns
 sample       core sees the sample reset and stops arrivals      3 cycles, 26.1 ns
-sample       write pointer cleared at the second edge           at least 32.55 ns
-sample       cleared read pointer reaches the sample side       about 132 ns
+sample       write pointer cleared at the third edge            at least 65.1 ns
 ============ ================================================== =====================
 
 The core chain is the longer one. The write pointer is zero 4 ``clk_sample``
 periods (130.2 ns) after assertion, and the core's pointer synchronizer samples
 it only from edge E+2 after the release (interface specification, section 3.1).
-On the sample chain the read pointer needs about 132 ns to come back, but the
-sample side writes again only two of its own edges after its release, so a
-reset of about 2.1 periods would do. The minimum length is set at 8
-``clk_sample`` periods (260.4 ns) with both clocks running, which is twice the
-longer chain. The same length holds for both resets together. Samples presented
-during either reset are dropped, and a sample reset ends symbol timing until the
-next flagged sample (``dfe_start``).
+The minimum length is set at 8 ``clk_sample`` periods (260.4 ns) with both
+clocks running, which is twice the longer chain. The same length holds for both
+resets together. Samples presented during either reset are dropped, and a
+sample reset ends symbol timing until the next flagged sample (``dfe_start``).
 
 2.3 Modes
 ---------
@@ -273,15 +270,16 @@ Pilot i of aircraft a is word a*32 + i, with antenna 0 in bits 31:0 and antenna
 
 Aircraft a owns words a*16 to a*16 + 15. The following table gives the layout.
 
-====== ============================================================
+====== ===============================================================
 Word   Contents
-====== ============================================================
-w0     ``f_integ`` (bits 63:32), ``f_corr`` (bits 31:0)
-w1     ``t_integ`` (bits 63:32), ``t_corr`` (bits 31:0)
-w2     loop shifts and ``offset_pred`` (packing in the track unit)
-w3     last angles of Ct and Cf, update count
-w4-w15 unused
-====== ============================================================
+====== ===============================================================
+w0     ``f_integ`` (bits 31:0), ``f_corr`` (bits 63:32)
+w1     ``t_integ`` (bits 31:0), ``t_corr`` (bits 63:32)
+w2     ``offset_pred`` (15:0), ``kp_f`` (19:16), ``ki_f`` (23:20),
+       ``kp_t`` (27:24), ``ki_t`` (31:28), angle of Ct (47:32), angle of
+       Cf (63:48)
+w3-w15 unused
+====== ===============================================================
 
 A flip-flop for each aircraft marks that its track state has been written since
 reset, and ``prev_valid`` marks its previous estimates. No unit uses a stored

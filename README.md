@@ -180,10 +180,6 @@ to [runs/release-11.rst](runs/release-11.rst).
   command registers until a waiting command falls due, which four
   assertions check in simulation only, and the bench does not reach an
   update followed by a packet command in one due cycle (bench-3).
-- The interface specification does not state the order of two commands of
-  one aircraft that fall due in one cycle; the RTL follows the model's order
-  of arrival. The track store table of the block specification (section
-  4.3) does not match the RTL's word layout (found in bench-4, not changed).
 - The scheduler's sort and snap paths are the deepest logic. A second
   re-timing pass (run retime-2) took the cells over the 64,000 ceiling and
   was not merged. Synthesis maps for area (no delay target in the ABC
