@@ -163,6 +163,7 @@ grt-rel15   fc1b617   global rt. -0.193    -3.1      -0.031    0        -      -
 route-rel15 fc1b617   route      -0.361    -7.4      -0.122    0        0      -            `release-12 <release-12.rst>`_
 eco-rel15   fc1b617   routed rep +0.086    0.0       +0.051    -        0      -            `release-12 <release-12.rst>`_
 release-12  fc1b617   sign-off   +0.086    0.0       +0.051    -        0 [15] 62,989       `release-12 <release-12.rst>`_
+mutants-1   ff25e40   mutants    -         -         -         -        -      -            `mutants-1 <mutants-1.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
