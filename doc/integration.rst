@@ -17,7 +17,7 @@ TopMetal1 straps that the chip feeds from its own TopMetal2 straps.
 
 The block is routed but not signed off (section 10). Figures of the layout
 and the views in these notes are measured on the final database of run
-release-12, ``make signoff`` from a clean checkout of commit fc1b617 (RTL
+release-13, ``make signoff`` from a clean checkout of commit ff25e40 (RTL
 facc9d2), which built the views, where a table or paragraph names that run;
 the rest are from earlier runs, each named where it is given. Port behaviour is given in the Spinebill-ULFE interface specification and
 timing budgets in the Spinebill-ULFE block specification, section 6.2.
@@ -27,11 +27,11 @@ timing budgets in the Spinebill-ULFE block specification, section 6.2.
 
 The outline is a 3:1 rectangle with its long edges west and east, between the
 digital front end on the west and the FFT and equalizer on the east. The
-following table gives its size from the final database of run release-12. The
+following table gives its size from the final database of run release-13. The
 floorplan fixes the die and core, and no later stage changes them.
 
 ============================== ===============================================
-Item                           Value (run release-12)
+Item                           Value (run release-13)
 ============================== ===============================================
 Die (abstract size)            1,145.76 x 3,402.00 um, 3.898 mm2, origin (0, 0)
 Core                           1,125.60 x 3,379.32 um from (10.08, 11.34)
@@ -68,7 +68,7 @@ column where both clock trunks start: ``clk_sample`` at x 827.04 um,
 
 Every input pin has its nearest load within 200 um of the pin: the routed
 repair adds a buffer beside the pin where placement left the first load
-further away, which in run release-12 were the 19 inputs ``pkt_in_data[14]``
+further away, which in run release-13 were the 19 inputs ``pkt_in_data[14]``
 to ``[31]`` and ``pkt_in_valid`` (520 to 680 um before it). The chip's driver
 therefore sees a buffer's input and a short wire at each input.
 
@@ -95,17 +95,17 @@ also carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for a
 chip tree that balances to the block. The following table gives the earliest
 and latest arrival of the rising edge at the clock pins of the registers and
 macros, and the mean arrival that the port budgets count from, at each corner
-of run release-12.
+of run release-13.
 
 ================ ========== ======================== ===================
 Clock            Corner     Insertion delay (ns)     Mean arrival (ns)
 ================ ========== ======================== ===================
-``clk_core``     slow       2.091 to 3.554           3.324
-``clk_core``     typical    1.339 to 2.274           2.139
-``clk_core``     fast       0.930 to 1.587           1.489
-``clk_sample``   slow       1.345 to 1.488           1.449
-``clk_sample``   typical    0.855 to 0.955           0.933
-``clk_sample``   fast       0.596 to 0.655           0.641
+``clk_core``     slow       2.088 to 3.555           3.331
+``clk_core``     typical    1.336 to 2.274           2.144
+``clk_core``     fast       0.928 to 1.586           1.492
+``clk_sample``   slow       1.343 to 1.491           1.453
+``clk_sample``   typical    0.853 to 0.961           0.937
+``clk_sample``   fast       0.595 to 0.660           0.645
 ================ ========== ======================== ===================
 
 The spread of ``clk_core`` comes mostly from the banks' advanced branch,
@@ -122,10 +122,10 @@ nearest the mean arrival of its clock at every corner (``-reference_pin`` in
 clock pin, M the mean arrival of the table above and B a port's budget from
 the block specification, section 6.2. An input must then be stable at its pin
 by t + M + B, and an output is stable at its pin by t + M + T - B for the
-capture edge one period T later. At the slow corner of run release-12, for
+capture edge one period T later. At the slow corner of run release-13, for
 example, a ``pilot_`` bin (B = 3.5 ns) launched at a ``clk_core`` edge must be
-stable at its pin 6.82 ns after that edge reaches the block's clock pin, and
-the block presents an ``fft_`` word (B = 3.5 ns) at its pin by 8.52 ns after
+stable at its pin 6.83 ns after that edge reaches the block's clock pin, and
+the block presents an ``fft_`` word (B = 3.5 ns) at its pin by 8.53 ns after
 its launching edge reached the clock pin.
 
 When the chip times the block through its Liberty model, the setup, hold and
@@ -186,10 +186,10 @@ while the chains shift.
 
 The block has one supply, VDD, and one ground, VSS. Their pins are the
 block's TopMetal1 straps, which run north to south over the whole core height.
-The following table describes them from the final database of run release-12.
+The following table describes them from the final database of run release-13.
 
 ====================== ============================================
-Item                   Value (run release-12)
+Item                   Value (run release-13)
 ====================== ============================================
 Layer                  TopMetal1, north to south
 Width                  3.2 um
@@ -250,14 +250,14 @@ share it. The block takes 0.5% of it (6 mV at the 1.20 V at which the sign-off
 computes the drop) from its feed points to its cells, and the chip keeps 1.5%
 (18 mV) from its pads to the crossings over the block. The following table
 gives the block's drop from the feed points above, measured by the sign-off
-command on the final database of run release-12 with the power of the bench's
+command on the final database of run release-13 with the power of the bench's
 workload (33.36 mW).
 
 ====== ================== ==================== ===============
-Rail   Drop (release-12)  Block share          Chip share
+Rail   Drop (release-13)  Block share          Chip share
 ====== ================== ==================== ===============
 VDD    0.08% (0.94 mV)    0.5% (6 mV)          1.5% (18 mV)
-VSS    0.16% (1.88 mV)    0.5% (6 mV)          1.5% (18 mV)
+VSS    0.16% (1.89 mV)    0.5% (6 mV)          1.5% (18 mV)
 ====== ================== ==================== ===============
 
 The sign-off command holds the block alone to the whole 2%, so the split is
@@ -287,9 +287,9 @@ from y 2,422.98 to 3,122.28 um (run release-9), the TopMetal1 tracks between the
 supply straps are reserved for the read data of banks 0 and 3. The block's
 timing is extracted without any wire above them. The chip must draw only its
 supply straps on TopMetal2 over that area, with no signal wire and no fill, to
-avoid coupling that the block's budget does not contain. Release-12 carries
-47 of bank 0's and 46 of bank 3's 64 read-data nets on TopMetal1 there
-(release-11: 43 and 45).
+avoid coupling that the block's budget does not contain. Release-13 carries
+47 of bank 0's and 46 of bank 3's 64 read-data nets on TopMetal1 there, as
+release-12 did (release-11: 43 and 45).
 
 8 Test interface
 ================
@@ -309,7 +309,7 @@ Mode        ``test_mode``  ``scan_en``  Clocks
 
 In ``shift`` every clock gate is open and the reset pins reach the flip-flops
 directly. The following table gives the chain lengths of the final netlist of
-run release-12, traced and shifted by ``scripts/scan_shift.sh``.
+run release-13, traced and shifted by ``scripts/scan_shift.sh``.
 
 ============= ============== ================
 Chain         Clock          Flip-flops
@@ -415,13 +415,13 @@ netlist leaves out, and 92 drivers are only partly annotated.
 corner for the parasitics and timing model, one per mode for the constraints,
 one for the netlists and one for the abstract. It reruns when the script, the
 constraints, the extraction rules or the corner settings change. In run
-release-12, at 12 threads, ``make views`` took about 5 min after the GDS
-(from the GDS log at 20:08:23 to the last view at 20:13:28 by the logs'
-times), ``make gds`` about 45 s, and ``make check_views`` about 16 min for
-its three corners, from the end of the clock check at 21:04:01 to the last
-corner's log at 21:19:53 (run release-11: 9 min, 1 min 10 s and 7 min;
-run release-10: 9 min 30 s, 1 min 20 s and about 20 min with trials beside
-it).
+release-13, at 12 threads, ``make views`` took about 5 min after the GDS
+(from the GDS log at 05:38:22 to the last view at 05:43:25 by the logs'
+times), ``make gds`` about 37 s, and ``make check_views`` about 10 min for
+its three corners, from the end of the clock check at 06:31:02 to the last
+corner's log at 06:41:25 (run release-12: 5 min, 45 s and 16 min with a
+trial beside it for its first hour; run release-11: 9 min, 1 min 10 s and
+7 min).
 
 9.4 Own check of the views
 --------------------------
@@ -452,7 +452,7 @@ clock to output             2% of the arc or 50 ps, the larger    table built fr
                                                                   output driver's own table
 =========================== ===================================== ===========================
 
-The following table gives the result of run release-12, with the largest
+The following table gives the result of run release-13, with the largest
 difference between model and layout for each kind of arc.
 
 ======== ============ ============ ============ ===================================
@@ -465,7 +465,8 @@ fast     below 0.1 ps below 0.1 ps below 0.1 ps +23.7 ps (``est_data[27]``, rise
 ======== ============ ============ ============ ===================================
 
 Every clock to output arc of the models is later than the layout's arrival,
-by 23.7 to 59.9 ps at most (run release-11: 23.5 to 59.4 ps). The 372 pins of the abstract match the final DEF
+by 23.7 to 59.9 ps at most, as in run release-12 (run release-11: 23.5 to
+59.4 ps). The 372 pins of the abstract match the final DEF
 (212 on the east edge and 66 on the west edge on Metal3, 92 on the north edge
 on Metal2, VDD and VSS on TopMetal1). The conditions of the models, the
 abstract's size and obstructions, the netlists, the parasitics, the
@@ -473,10 +474,10 @@ constraints and the GDS pass too, 29 items in all, and none failed.
 
 ``make check_views_broken`` must fail the check. It writes the fast model in
 a session with both the slow and fast corners loaded and moves ``fft_valid``
-5.04 um north in a copy of the abstract. On run release-12's views the check
+5.04 um north in a copy of the abstract. On run release-13's views the check
 failed 352 items: all 350 clock to output arcs of the fast model, off by up
-to +3.096 ns (``pkt_out_data[19]``) because they carry the slow corner's
-arrivals (run release-11: +3.096 ns at the same pin), the
+to +3.093 ns (``pkt_out_data[19]``) because they carry the slow corner's
+arrivals (runs release-11 and release-12: +3.096 ns at the same pin), the
 model's conditions (1.08 V and 125 C), and the position of ``fft_valid``. The
 setup, hold and clock tree arcs of that model matched the fast layout, so
 only the output arcs and the conditions give such a model away.
@@ -485,20 +486,20 @@ only the output arcs and the conditions give such a model away.
 =================
 
 The block is not signed off. The sign-off command ended SIGNOFF OPEN on run
-release-12 (``make signoff`` from a clean checkout of fc1b617, RTL facc9d2),
+release-13 (``make signoff`` from a clean checkout of ff25e40, RTL facc9d2),
 whose final database built the views: no group failed, and the following
 items are open.
 
-* Setup is met at every corner and mode, with +0.086 ns at slow in
+* Setup is met at every corner and mode, with +0.066 ns at slow in
   ``func`` (``cfg_aircraft[1]_reg`` to the enable of a scheduler clock
-  gate), and hold with +0.051 ns at fast; no slew, capacitance or fanout
+  gate), and hold with +0.050 ns at fast; no slew, capacitance or fanout
   pin is over its limit.
 * The mutants bar of the verification (25 of 30 caught against 26) is
   missed; it concerns the benches, not the layout or the views.
 * The clock tree meets the block specification's own budget at every
-  corner in both modes, with little margin at slow (global skew 0.425 ns
-  against 0.45, gate lead 0.967 ns against 1.0); the sign-off command's
-  clock checks pass (clock slew 59.2 ps at typical, port skew 0.230 ns).
+  corner in both modes, with little margin at slow (global skew 0.422 ns
+  against 0.45, gate lead 0.973 ns against 1.0); the sign-off command's
+  clock checks pass (clock slew 59.1 ps at typical, port skew 0.224 ns).
 * Only mode ``func`` has a timing model. Shift timing at the ports rests on
   ``ulfe_shift.sdc``.
 * Each timing session reports drivers without parasitics, the outputs of the

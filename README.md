@@ -14,13 +14,13 @@ to the FFT. Returning pilot bins give least-squares channel
 estimates for the equalizer and the correlations that drive a frequency loop
 and a timing loop for each aircraft. The block is one flat level with seven
 SRAM macros. The RTL of main (scheduler of facc9d2) synthesizes to 62,989
-cells, 62,897 without buffers and ties (run release-12).
+cells, 62,897 without buffers and ties (runs release-12 and release-13).
 
-<img src="runs/release-12.png" alt="routed one-lane ulfe of run release-12, make signoff of fc1b617" width="180">
+<img src="runs/release-13.png" alt="routed one-lane ulfe of run release-13, make signoff of ff25e40" width="180">
 
 The block is **not signed off**, and release 1.0 is not released (section
-Release). The latest complete `make signoff` run, release-12 (clean clone of
-fc1b617, one-lane block, `LANES` = 1, RTL of facc9d2, on the frozen die of
+Release). The latest complete `make signoff` run, release-13 (clean clone of
+ff25e40, one-lane block, `LANES` = 1, RTL of facc9d2, on the frozen die of
 1,145.76 x 3,402.00 um), ended SIGNOFF OPEN: no group of the sign-off
 command failed, 28 passed, DRC, LVS, routing, antenna, slack, electrical,
 clocks and IR among them, and the one open item is the mutants bar (25 of 30
@@ -28,8 +28,8 @@ caught against 26). The five survivors change no output under the inputs
 that the interface specification allows, and two of them fall under the
 command's own replacement rules, which it does not settle on this design; the
 item stands in `signoff/pending` as a `tool:` row. Setup is met at every
-corner (+0.086 ns at slow), and every own check passed in the run, the clock
-budget among them (skew 0.425 ns against 0.45, gate lead 0.967 ns against
+corner (+0.066 ns at slow), and every own check passed in the run, the clock
+budget among them (skew 0.422 ns against 0.45, gate lead 0.973 ns against
 1.0 at slow).
 
 ## Targets and results
@@ -41,39 +41,39 @@ described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2); `.ci/run` on a clean clone of d52762f for two lanes (BENCH_LANES PASS) | met |
-| Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, the same five survivors in release-9 to release-12 and mutants-1; the five survivors change no output under the inputs that the interface specification allows (run bench-4), and two of them (13, 15) fall under the command's own replacement rules, which it does not settle on this design | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`, a `tool:` row) |
-| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Core clock | 115 MHz, setup met at every corner | +0.086 ns at slow in func (`cfg_aircraft[1]_reg` to the enable of the clock gate `u_scheduler.g_state[6].u_rate_gate.u_cell`), +1.507 ns at typical, +2.267 ns at fast; +3.139 ns at slow in shift. Release-11 read +0.028 ns at the packet input `pkt_in_data[25]`, which the routed repair now buffers at its pin (fc1b617) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Core clock, flow figures | (not a sign-off figure) | -0.637 ns after the tree, -0.193 ns at global route after repair, -0.361 ns extracted after routing, +0.086 ns extracted after the routed repair (margin 0.15 ns), which the sign-off command reads to the digit | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | information |
-| Hold, slow and fast corners | met | met at every corner and mode (worst +0.051 ns at fast) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run; 46 of 26,295 compare points to the RTL rest on random cycles, as the command notes) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 59.2 ps at most; port skew 0.230 ns; the command's clock skew figure 0.431 ns (release-11: 0.536 ns); clocks group PASS (16 of 16) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Clock tree, own budget | specification 8.2 | met at every corner in func and shift (15 of 15 at slow, 4 of 4 at typical and fast). At slow in func: `clk_core` insertion 3.378 to 3.803 ns (4.000), banks' lead 0.954 to 1.294 ns (0.600 to 2.200), 87 input registers -0.019 to 0.242 ns after the mean (-0.100 to 0.450), global skew 0.425 ns (0.450), gate lead 0.967 ns at `_108195__copy1` (1.000), tree slew at most 0.205 ns (0.230; 0.131 ns at typical against 0.150). Release-11 missed skew (0.563 ns) and gate lead (1.041 ns) | own check `scripts/check_clocks.tcl` in release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners | own check `make check_views` in release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Utilization at the floorplan | 53% | 53.09% at the floorplan; within the limit of `check_layout` (32 of 32 pass) with the RTL of facc9d2 | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2); `.ci/run` on a clean clone of d52762f for two lanes (BENCH_LANES PASS) | met |
+| Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, the same five survivors in release-9 to release-13 and mutants-1; the five survivors change no output under the inputs that the interface specification allows (run bench-4), and two of them (13, 15) fall under the command's own replacement rules, which it does not settle on this design | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`, a `tool:` row) |
+| Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Core clock | 115 MHz, setup met at every corner | +0.066 ns at slow in func (`cfg_aircraft[1]_reg` to the enable of the clock gate `u_scheduler.g_state[6].u_rate_gate.u_cell`), +1.518 ns at typical, +2.245 ns at fast; at slow in shift setup +3.151 ns and recovery +1.389 ns. Release-12 read +0.086 ns on the same path; release-11 read +0.028 ns at the packet input `pkt_in_data[25]`, which the routed repair now buffers at its pin (fc1b617) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Core clock, flow figures | (not a sign-off figure) | -0.636 ns after the tree, -0.193 ns at global route after repair, -0.354 ns extracted after routing, +0.066 ns extracted after the routed repair (margin 0.15 ns), which the sign-off command reads to the digit | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | information |
+| Hold, slow and fast corners | met | met at every corner and mode (worst +0.050 ns at fast) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Gate-level bench, synthesized and final netlists | 12 runs from 4 starts each | 24 of 24 pass | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Equivalence to synthesis and to the RTL | proved | pass (6 of 6 and 7 of 7, both inside the complete run; 47 of 26,295 compare points to the RTL rest on random cycles, as the command notes) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Crossings, structure | listed schemes | pass (8 of 8, 6 of 6) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Clock tree, sign-off | clock slew 150 ps at typical, port skew 0.5 ns | clock slew at typical 59.1 ps at most; port skew 0.224 ns; the command's clock skew figure 0.417 ns (release-12: 0.431 ns, release-11: 0.536 ns); clocks group PASS (16 of 16) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Clock tree, own budget | specification 8.2 | met at every corner in func and shift (15 of 15 at slow, 4 of 4 at typical and fast). At slow in func: `clk_core` insertion 3.394 to 3.816 ns (4.000), banks' lead 0.963 to 1.304 ns (0.600 to 2.200), 87 input registers -0.018 to 0.236 ns after the mean (-0.100 to 0.450), global skew 0.422 ns (0.450), gate lead 0.973 ns at `_108195__copy1` (1.000), tree slew at most 0.205 ns (0.230; 0.131 ns at typical against 0.150). Release-11 missed skew (0.563 ns) and gate lead (1.041 ns) | own check `scripts/check_clocks.tcl` in release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Scan shift through every chain | all bits | 8 chains, 8,010 flip-flops, every bit matched (SCAN PASS) | own check `make scan-shift` in release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Four-state run after reset | no X on control outputs | none on the final netlist (FOUR-STATE PASS) | own check `make four-state-netlist` in release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Hand-off views against the layout | every Liberty arc and abstract pin matches | 29 of 29 pass at three corners | own check `make check_views` in release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Utilization at the floorplan | 53% | 53.09% at the floorplan; within the limit of `check_layout` (32 of 32 pass) with the RTL of facc9d2 | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Outline | 3:1, frozen die 1,145.76 x 3,402.00 um | 1,145.76 x 3,402.00 um, die area 3,897,876 um2 (goal met) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
 | Withdrawn 2048x64 macro | none | none (removed from the run-time views) | release-1 (`make signoff`, clean clone of 864b909, RTL 9035865) | met |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; `scripts/check_layout.tcl` 32 of 32 pass | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Routing | no overflow, clean | no overflow in any global route (the stage's own check, PASS); the detailed router and both routed repair rounds end at 0 violations; routing check 6 of 6 (PASS) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Outer banks' read data on TopMetal1 (R1) | every bit | every `A_DOUT` pin within its capacitance limit through a buffer fixed across the channel (macros group 11 of 11); after routing 47 of bank 0's and 46 of bank 3's 64 read buffer outputs use TopMetal1, the rest run round the banks' east ends | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met for the pin loads; the global router's TopMetal1 split stays open (release-8, section 2) |
-| Static IR drop | 2% per rail (0.5% the block's share) | 0.156% (1.88 mV) at the worst rail | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Antenna | none | none (antenna group PASS) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| LVS | clean | PASS (11 of 11) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| DRC | clean | PASS (3 of 3): no marker of the sign-off deck (the macros are black boxes) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over at any corner; worst slew `sym_bank0` `A_DIN[53]` 0.5876 ns against 0.5952 at slow, worst capacitance `est_store0` `A_DOUT[13]` 56.22 fF against 64; the routed repair buffers every store output over 0.060 pF beside its pin (d4d20cf; four in this run) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
-| Power on the bench workload | reported | 33.36 mW (one lane; clock 19.77 mW) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | reported |
-| Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | met |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1; `scripts/check_layout.tcl` 32 of 32 pass | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Routing | no overflow, clean | no overflow in any global route (the stage's own check, PASS); the detailed router and both routed repair rounds end at 0 violations; routing check 6 of 6 (PASS) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Outer banks' read data on TopMetal1 (R1) | every bit | every `A_DOUT` pin within its capacitance limit through a buffer fixed across the channel (macros group 11 of 11); after routing 47 of bank 0's and 46 of bank 3's 64 read buffer outputs use TopMetal1, the rest run round the banks' east ends | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met for the pin loads; the global router's TopMetal1 split stays open (release-8, section 2) |
+| Static IR drop | 2% per rail (0.5% the block's share) | 0.157% (1.89 mV) at the worst rail | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Antenna | none | none (antenna group PASS) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| LVS | clean | PASS (11 of 11) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| DRC | clean | PASS (3 of 3): no marker of the sign-off deck (the macros are black boxes) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over at any corner; worst slew `sym_bank0` `A_DIN[55]` 0.5808 ns against 0.5952 at slow, worst capacitance `est_store0` `A_DOUT[13]` 56.24 fF against 64; the routed repair buffers every store output over 0.060 pF beside its pin (d4d20cf; four in this run) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
+| Power on the bench workload | reported | 33.36 mW (one lane; clock 19.76 mW) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | reported |
+| Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
 | Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `.ci/run` (`make ci` at 8 threads) passes in 16 min 13 s with an empty HOME and a clean environment, exit status 0, with the broken-input checks of release-12 beside it (function checks PARTIAL with the mutants row open, bench at two lanes, placement with the 45.36 um channels, floorplan check 43 of 43) | `.ci/run` on a clean clone of d52762f (RTL facc9d2) | met |
-| Complete sign-off run | SIGNOFF PASS | SIGNOFF OPEN: no group failed; open: mutants (its `tool:` row); 28 groups pass, slack, electrical, DRC, routing, LVS, antenna and clocks among them | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | open: not signed off |
-| `make signoff` from a clean checkout | SIGNOFF PASS | completed eight times, never SIGNOFF PASS; release-12 in 2 h 37 min 36 s at 12 threads (sign-off command 45 min 37 s), exit status 0: every own check passed, the sign-off command ended SIGNOFF OPEN on the mutants row | release-12 (`make signoff`, clean clone of fc1b617, RTL facc9d2) | open: not signed off |
+| Complete sign-off run | SIGNOFF PASS | SIGNOFF OPEN: no group failed; open: mutants (its `tool:` row); 28 groups pass, slack, electrical, DRC, routing, LVS, antenna and clocks among them | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | open: not signed off |
+| `make signoff` from a clean checkout | SIGNOFF PASS | completed nine times, never SIGNOFF PASS; release-13 in 2 h 26 min 18 s at 12 threads alone on a replaced machine (sign-off command 43 min 48 s), exit status 0: every own check passed, the sign-off command ended SIGNOFF OPEN on the mutants row | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | open: not signed off |
 
 ## Tools
 
@@ -96,7 +96,7 @@ platform files in `$FLOW_HOME`, and `jq`.
 | `make check_views` | holds the views to the final layout, one corner per session (`check_views_broken` must fail) |
 | `make check_clocks` | holds the clock trees of the final database to the budget of the block specification, section 8.2, one corner and mode per session |
 | `make scan-shift`, `make four-state` | own scan shift and four-state simulations (`scan-shift-broken` and `four-state-broken` must fail) |
-| `make signoff THREADS=n` | rebuilds the block from a clean checkout to GDS and views, runs the sign-off command on n cores with `--record` (its figures go to `runs/signoff.csv`) and the own checks (floorplan, layout, clocks, views, scan shift, four-state netlist), outside CI; 2 h 53 min with `THREADS=12` alone on the 15-core development machine (run release-7), 4 h 12 min, 4 h 37 min and 4 h 0 min with trials beside it (runs release-9, release-10 and release-11), 2 h 38 min with a three-thread trial beside it for its first hour (run release-12) |
+| `make signoff THREADS=n` | rebuilds the block from a clean checkout to GDS and views, runs the sign-off command on n cores with `--record` (its figures go to `runs/signoff.csv`) and the own checks (floorplan, layout, clocks, views, scan shift, four-state netlist), outside CI; 2 h 53 min with `THREADS=12` alone on the 15-core development machine (run release-7), 4 h 12 min, 4 h 37 min and 4 h 0 min with trials beside it (runs release-9, release-10 and release-11), 2 h 38 min with a three-thread trial beside it for its first hour (run release-12), 2 h 26 min alone on a replaced machine of the same kind (run release-13) |
 
 `build/` is a link to a folder under `/var/cache` on the development machine;
 on a fresh checkout `make` creates it as a plain folder.
@@ -117,8 +117,8 @@ on a fresh checkout `make` creates it as a plain folder.
 
 ## Release
 
-Release 1.0 is **not signed off**. The latest complete candidate is fc1b617
-(run release-12, [runs/release-12.rst](runs/release-12.rst)), built and
+Release 1.0 is **not signed off**. The latest complete candidate is ff25e40
+(run release-13, [runs/release-13.rst](runs/release-13.rst)), built and
 judged by `make signoff THREADS=12` from a clean clone. The sign-off
 command's verdict was SIGNOFF OPEN: every group passed but mutants (25 of
 30), whose row in `signoff/pending` starts with `tool:`. DRC, LVS, routing,
@@ -127,12 +127,12 @@ equivalence passed, and every own check passed (`make signoff` exit
 status 0). Since the mutants bar is missed, `signoff run
 signoff/ulfe.toml --release` was not run.
 Earlier candidates are recorded in [runs/release-1.rst](runs/release-1.rst)
-to [runs/release-11.rst](runs/release-11.rst).
+to [runs/release-12.rst](runs/release-12.rst).
 
 ## Open items
 
 - The mutants bar is missed: 25 of 30 caught against 26 (release-9 to
-  release-12). The command keeps two survivors that its own rules replace:
+  release-13). The command keeps two survivors that its own rules replace:
   mutant 15 is a combinational identity (bit 0 takes no part in
   `queue_left >= 2`), and mutant 13 changes only reads that no output
   uses, its set-aside case for RAM pins; on this flat design neither its
@@ -152,8 +152,8 @@ to [runs/release-11.rst](runs/release-11.rst).
 - The global router carries only 70 to 100 of the 141 nets that cross each
   inner bank over it on TopMetal1 and sends the rest round the banks' east
   ends; with channels of 30.24 um that overflowed (release-6, release-8),
-  and the channels are now 45.36 um wide (release-9 to release-12: no
-  overflow; release-12: 47 and 46 read data nets of banks 0 and 3 on
+  and the channels are now 45.36 um wide (release-9 to release-13: no
+  overflow; release-12 and release-13: 47 and 46 read data nets of banks 0 and 3 on
   TopMetal1 after routing). Why the
   router does not fill the TopMetal1 columns over the banks is not known
   (release-8, section 2); the detoured nets cost setup before repair.
@@ -163,8 +163,8 @@ to [runs/release-11.rst](runs/release-11.rst).
   `sg13g2_buf_1` repair buffers (74 chained cells in trial t15), which
   cannot be taken out there (the tool stopped in the global router).
 - The clock tree meets its own budget since release-12, with little
-  margin at slow: global skew 0.425 ns against 0.450 and gate lead
-  0.967 ns against 1.000. The balancing that got it there (b5b17e3:
+  margin at slow: global skew 0.425 and 0.422 ns against 0.450 and gate
+  lead 0.967 and 0.973 ns against 1.000 (release-12 and release-13). The balancing that got it there (b5b17e3:
   delay-only balancing of early gates and leaves on the global routes,
   gate lead caps, fewer delay cells in front of the mux band tap) was
   judged at global route in trials t22 to t27; release-10 and release-11
@@ -187,12 +187,12 @@ to [runs/release-11.rst](runs/release-11.rst).
   script).
 - `LANES` = 2 is verified by the bench only, not laid out.
 - The integration notes (doc/integration.rst) give the outline, clock,
-  supply, IR, scan, view-check and broken-view figures from release-12
+  supply, IR, scan, view-check and broken-view figures from release-13
   (the pin table from release-9, whose pins the later runs keep).
 - The broken-input checks (`check_views_broken`, `scan-shift-broken`,
   `four-state-broken`) are outside `make signoff`; they ran after it on
-  the builds of release-10 to release-12 and each failed its faulty input
-  (runs/release-12.rst, section 5). The sign-off command's logs of its
+  the builds of release-10 to release-13 and each failed its faulty input
+  (runs/release-13.rst, section 5). The sign-off command's logs of its
   proofs of the five surviving mutants are empty, and only those (run
   mutants-1), so whether the proofs of 13 and 15 ended undecided or found a
   difference under inputs outside the interface specification is not
