@@ -43,7 +43,7 @@ described in [runs/](runs/README.rst).
 |---|---|---|---|---|
 | Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
-| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2); `.ci/run` on a clean clone of d52762f for two lanes (BENCH_LANES PASS) | met |
+| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2); `.ci/run` on a clean clone of 2d9c36f for two lanes (BENCH_LANES PASS) | met |
 | Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
 | Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, the same five survivors in release-9 to release-13 and mutants-1; the five survivors change no output under the inputs that the interface specification allows (run bench-4), and two of them (13, 15) fall under the command's own replacement rules, which it does not settle on this design | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2); bench-4 | open (pending `ulfe:mutants:all`, a `tool:` row) |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
@@ -71,7 +71,7 @@ described in [runs/](runs/README.rst).
 | Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over at any corner; worst slew `sym_bank0` `A_DIN[55]` 0.5808 ns against 0.5952 at slow, worst capacitance `est_store0` `A_DOUT[13]` 56.24 fF against 64; the routed repair buffers every store output over 0.060 pF beside its pin (d4d20cf; four in this run) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
 | Power on the bench workload | reported | 33.36 mW (one lane; clock 19.76 mW) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | reported |
 | Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
-| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `.ci/run` (`make ci` at 8 threads) passes in 16 min 13 s with an empty HOME and a clean environment, exit status 0, with the broken-input checks of release-12 beside it (function checks PARTIAL with the mutants row open, bench at two lanes, placement with the 45.36 um channels, floorplan check 43 of 43) | `.ci/run` on a clean clone of d52762f (RTL facc9d2) | met |
+| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `.ci/run` (`make ci` at 8 threads) passes in 15 min 25 s with an empty HOME and a clean environment, exit status 0, alone on the replaced machine (function checks PARTIAL with the mutants row open, bench at two lanes, placement with the 45.36 um channels, floorplan check 43 of 43) | `.ci/run` on a clean clone of 2d9c36f (RTL facc9d2) | met |
 | Complete sign-off run | SIGNOFF PASS | SIGNOFF OPEN: no group failed; open: mutants (its `tool:` row); 28 groups pass, slack, electrical, DRC, routing, LVS, antenna and clocks among them | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | open: not signed off |
 | `make signoff` from a clean checkout | SIGNOFF PASS | completed nine times, never SIGNOFF PASS; release-13 in 2 h 26 min 18 s at 12 threads alone on a replaced machine (sign-off command 43 min 48 s), exit status 0: every own check passed, the sign-off command ended SIGNOFF OPEN on the mutants row | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | open: not signed off |
 
