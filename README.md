@@ -45,7 +45,7 @@ described in [runs/](runs/README.rst).
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
 | Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2); `.ci/run` on a clean clone of 2d9c36f for two lanes (BENCH_LANES PASS) | met |
 | Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
-| Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, the same five survivors in release-9 to release-13 and mutants-1; the five survivors change no output under the inputs that the interface specification allows (run bench-4), and two of them (13, 15) fall under the command's own replacement rules, which it does not settle on this design | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2); mutants-1 (`signoff run --only mutants`, clean clone of ff25e40, RTL facc9d2); bench-4 (RTL facc9d2) | open (pending `ulfe:mutants:all`, a `tool:` row) |
+| Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, the same five survivors in release-9 to release-13, mutants-1 and mutants-2; the five survivors change no output under the inputs that the interface specification allows (run bench-4), and two of them (13, 15) fall under the command's own replacement rules, which it does not settle on this design | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2); mutants-1 (`signoff run --only mutants`, clean clone of ff25e40, RTL facc9d2); mutants-2 (the same on 6d237b0, RTL facc9d2); bench-4 (RTL facc9d2) | open (pending `ulfe:mutants:all`, a `tool:` row) |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
 | Core clock | 115 MHz, setup met at every corner | +0.066 ns at slow in func (`cfg_aircraft[1]_reg` to the enable of the clock gate `u_scheduler.g_state[6].u_rate_gate.u_cell`), +1.518 ns at typical, +2.245 ns at fast; at slow in shift setup +3.151 ns and recovery +1.389 ns. Release-12 read +0.086 ns on the same path; release-11 read +0.028 ns at the packet input `pkt_in_data[25]`, which the routed repair now buffers at its pin (fc1b617) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
 | Core clock, flow figures | (not a sign-off figure) | -0.636 ns after the tree, -0.193 ns at global route after repair, -0.354 ns extracted after routing, +0.066 ns extracted after the routed repair (margin 0.15 ns), which the sign-off command reads to the digit | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | information |
@@ -143,7 +143,8 @@ to [runs/release-12.rst](runs/release-12.rst).
   no test can catch them; none was swapped for one that passes. A longer
   `patience` does not reach the command's proofs (20 s of CPU each at
   patience 4 and 40). Tried again on 28 December on a replaced machine
-  with the configuration unchanged (run mutants-1): the same result.
+  with the configuration unchanged (run mutants-1), and again in a new
+  session (run mutants-2): the same result.
 - Fixing the packet port logic in the north band (`PACKET_BAND`, off) helps
   the packet input path but drags `op_kind_reg` away from the track unit,
   whose store enable it reaches through `op_valid`; a register between
@@ -193,8 +194,9 @@ to [runs/release-12.rst](runs/release-12.rst).
   `four-state-broken`) are outside `make signoff`; they ran after it on
   the builds of release-10 to release-13 and each failed its faulty input
   (runs/release-13.rst, section 5). The sign-off command's logs of its
-  proofs of the five surviving mutants are empty, and only those (run
-  mutants-1), so whether the proofs of 13 and 15 ended undecided or found a
+  proofs of the five surviving mutants are empty, and only those (runs
+  mutants-1 and mutants-2); they are its only sequential proofs (`dprove`
+  under a CPU limit of 20 s), and it reports no time-out, so whether the proofs of 13 and 15 ended undecided or found a
   difference under inputs outside the interface specification is not
   known.
 - The flow's own antenna check reads 4 nets after the routed repair of
