@@ -547,15 +547,15 @@ fraction bits) and the last angles.
   6 fraction bits), the offset o(a) becomes clamp((x + 32) >> 6, 0, 1023) only
   when x differs from o(a) * 64 by 48 or more, in either direction. Otherwise
   it stays. The hysteresis of 0.75 sample keeps a delay that lies between two
-  samples from moving the window on every symbol, which would stop the
-  inter-pilot correlation (section 8.1). A configuration sets
+  samples from moving the window on every symbol, except with ``kp_t`` = 1
+  (see below). Each move skips the inter-pilot correlation of the next symbol
+  (section 8.1). A configuration sets
   o(a) = clamp((zext32(``offset_pred``) + 32) >> 6, 0, 1023) directly.
 
-The loops settle for
-
-* ``kp_f`` from 2 to 15 and ``ki_f`` from 1 to 15, except ``kp_f`` = 2 with
-  ``ki_f`` = 1;
-* ``kp_t`` and ``ki_t`` each from 1 to 15.
+The frequency loop settles for ``kp_f`` from 2 to 15 and ``ki_f`` from 1 to
+15, except ``kp_f`` = 2 with ``ki_f`` = 1. The timing loop brings the window to
+less than one sample from the symbol start for ``ki_t`` from 2 to 6 with any
+``kp_t`` from 1 to 15.
 
 The ranges follow from the loop law. For window n of an aircraft let r(n) be
 the residual frequency (2^-32 turn per sample) and d(n) the timing error
@@ -569,12 +569,45 @@ c(n) = b (m(0) + ... + m(n)) + a m(n), with a = G 2^-kp and b = G 2^-ki, and
 the error of window n+k is the error before the first correction less c(n).
 Here k = 1 when the track update is written before the next window's batch is
 formed (timing, section 5.1) or before its load cycle X (frequency, section
-6.1), and k is 2 or 3 when it is written later. The ranges are those in which
+6.1), and k is 2 or 3 when it is written later. The frequency range, and
+``kp_t`` and ``ki_t`` each from 1 to 15 for the timing loop, are those in which
 every root of the characteristic equation lies inside the unit circle for k =
 1, 2 and 3. At ``kp_f`` = 0 the proportional gain on r(n) is 1.57, and at
 ``kp_t`` = 0 the loop moves the offset by the whole measured error on every
-symbol; both diverge. The ranges leave out the rounding of the offset to whole
-samples and its hysteresis, which hold an error of up to 0.75 sample.
+symbol; both diverge.
+
+The characteristic equation leaves out that the shifts truncate toward minus
+infinity, that the offset moves in whole samples, and its hysteresis. With
+them, the timing loop leaves the following, for k from 1 to 3 and for k that
+changes from symbol to symbol.
+
+* ``ki_t`` of 7 or more can leave an early error of less than
+  2^(``ki_t`` - 6) samples. T >> ``ki_t`` is 0 for T from 0 to
+  2^``ki_t`` - 1, so ``t_integ`` does not move, and the proportional term
+  alone holds no correction. From ``ki_t`` = 10 on, that is any early error
+  that Cf measures (under 16 samples). A late error of 1/64 sample or more
+  always moves ``t_integ``.
+* ``ki_t`` = 1 can leave the offset cycling when the update reaches a later
+  window (k of 2 or 3): over up to five samples and up to about two samples
+  from the symbol start, and with ``kp_t`` = 1, at k = 3 or with k changing,
+  over more than Cf measures, so that the window is lost.
+* A symbol start that lies between two samples can leave the offset stepping
+  between them, so that the error left for ``ki_t`` from 2 to 6 is less than
+  one sample but can come close to it. With ``kp_t`` = 1 the offset can step
+  on every symbol, so that no inter-pilot correlation is enabled and the
+  frequency loop stops. With ``kp_t`` of 2 or more and ``ki_t`` from 2 to 6 it
+  steps on at most every second symbol.
+
+In the frequency loop only shifts above 7 truncate, since E has seven zero
+bits. The angle measurement of section 8.2 returns odd values, in units of
+2^-16 turn: -3 and 3 nearest zero, then -7 and 7, and then steps of 10. For
+``ki_f`` of 10 or more, E >> ``ki_f`` is 0 for a measured angle from 0 to
+2^(``ki_f`` - 7) - 1, so a residual frequency that measures there stays: a
+phase step of up to about 2^(``ki_f`` - 7) + 5 units per symbol, with any
+``kp_f``. A residual that measures negative always moves ``f_integ``. For
+``ki_f`` of 9 or less the truncation leaves nothing beyond the resolution of
+the measurement, and the residual keeps moving within about 7 units per
+symbol either side of zero (26 with ``ki_f`` = 1).
 
 8.4 Track operations
 --------------------

@@ -171,6 +171,7 @@ route-rel16 ff25e40   route      -0.354    -6.7      -0.155    0        0      -
 eco-rel16   ff25e40   routed rep +0.066    0.0       +0.050    -        0      -            `release-13 <release-13.rst>`_
 release-13  ff25e40   sign-off   +0.066    0.0       +0.050    -        0 [16] 62,989       `release-13 <release-13.rst>`_
 mutants-2   6d237b0   mutants    -         -         -         -        -      -            `mutants-2 <mutants-2.rst>`_
+loop-1      -         loop law   -         -         -         -        -      -            `loop-1 <loop-1.rst>`_
 =========== ========= ========== ========= ========= ========= ======== ====== ============ =====================
 
 [1] The first RTL before the review deltas, never committed as such; its
