@@ -166,8 +166,11 @@ refer to the interface specification unless the block specification is named.
        formed. Ct is then skipped on every symbol or on half of them.
      - high
      - The offset moves only when the target differs from it by 0.75
-       sample or more (8.3), so a delay between two samples no longer moves
-       the window. A true drift still skips Ct for one symbol per move.
+       sample or more (8.3), so a delay between two samples moves the
+       window far less often: on at most every second symbol with ``kp_t``
+       of 2 or more and ``ki_t`` from 2 to 6. With ``kp_t`` = 1 it can
+       still move it on every symbol, and Ct is then never enabled (8.3,
+       run loop-1). A true drift still skips Ct for one symbol per move.
      - pilots
    * - **Configuration during a pilot group.** A configuration whose sixth
        cycle falls between the first and last pilot of the same aircraft's

@@ -187,6 +187,13 @@ to [runs/release-12.rst](runs/release-12.rst).
   was not merged. Synthesis maps for area (no delay target in the ABC
   script).
 - `LANES` = 2 is verified by the bench only, not laid out.
+- The offset hysteresis does not stop a delay between two samples from
+  moving the window: with `kp_t` = 1 the offset can step on every symbol,
+  which skips every inter-pilot correlation and so stops the frequency
+  loop, and with `kp_t` of 2 or more and `ki_t` from 2 to 6 on at most every
+  second symbol; `ki_t` of 7 or more leaves an early timing error and
+  `ki_t` = 1 can cycle (interface specification 8.3, run loop-1). The loop
+  law is kept as written, and the bench never closes the loop.
 - The integration notes (doc/integration.rst) give the outline, clock,
   supply, IR, scan, view-check and broken-view figures from release-13
   (the pin table from release-9, whose pins the later runs keep).
