@@ -71,7 +71,7 @@ described in [runs/](runs/README.rst).
 | Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over at any corner; worst slew `sym_bank0` `A_DIN[55]` 0.5808 ns against 0.5952 at slow, worst capacitance `est_store0` `A_DOUT[13]` 56.24 fF against 64; the routed repair buffers every store output over 0.060 pF beside its pin (d4d20cf; four in this run) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
 | Power on the bench workload | reported | 33.36 mW (one lane; clock 19.76 mW) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | reported |
 | Cells | 64,000 ceiling | 62,989 cells in synthesis (`synth_cells`) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
-| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `.ci/run` (`make ci` at 8 threads) passes in 15 min 25 s with an empty HOME and a clean environment, exit status 0, alone on the replaced machine (function checks PARTIAL with the mutants row open, bench at two lanes, placement with the 45.36 um channels, floorplan check 43 of 43) | `.ci/run` on a clean clone of 2d9c36f (RTL facc9d2) | met |
+| Early sign-off on the placed database, and CI | constrained, sdc, exceptions pass | pass (SIGNOFF PARTIAL, 4 checks); `.ci/run` (`make ci` at 8 threads) passes in 14 min 13 s with an empty HOME and a clean environment, exit status 0, alone on the 15-core machine (function checks PARTIAL with the mutants row open, bench at two lanes, placement with the 45.36 um channels, floorplan check 43 of 43) | `.ci/run` on a clean clone of db4a3ce (RTL facc9d2) | met |
 | Complete sign-off run | SIGNOFF PASS | SIGNOFF OPEN: no group failed; open: mutants (its `tool:` row); 28 groups pass, slack, electrical, DRC, routing, LVS, antenna and clocks among them | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | open: not signed off |
 | `make signoff` from a clean checkout | SIGNOFF PASS | completed nine times, never SIGNOFF PASS; release-13 in 2 h 26 min 18 s at 12 threads alone on a replaced machine (sign-off command 43 min 48 s), exit status 0: every own check passed, the sign-off command ended SIGNOFF OPEN on the mutants row | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | open: not signed off |
 
