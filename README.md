@@ -43,7 +43,7 @@ described in [runs/](runs/README.rst).
 |---|---|---|---|---|
 | Symbol throughput (`bench_symbol_cycles`) | at most 6,150 cycles | 6,143 (one lane, six aircraft) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
 | Track update (`bench_track_latency_cycles`) | at most 26 cycles | 19 | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
-| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2); `.ci/run` on a clean clone of 2d9c36f for two lanes (BENCH_LANES PASS) | met |
+| Bench against the reference model | 12 runs pass | 16 of 16 sign-off bench items at one lane, including the `pending_command` stage; 12 of 12 runs at two lanes (`scripts/bench_lanes.sh 2`) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2); `.ci/run` on a clean clone of db4a3ce for two lanes (BENCH_LANES PASS, 12 of 12) | met |
 | Coverage, lines and branches | 90% | 99.5% of lines, 99.2% of branches (3 of 3) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
 | Mutants caught, all and control | 85%, 70% | 25 of 30 (83.3%), control 100%, on facc9d2, the same five survivors in release-9 to release-13, mutants-1 and mutants-2; the five survivors change no output under the inputs that the interface specification allows (run bench-4), and two of them (13, 15) fall under the command's own replacement rules, which it does not settle on this design | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2); mutants-1 (`signoff run --only mutants`, clean clone of ff25e40, RTL facc9d2); mutants-2 (the same on 6d237b0, RTL facc9d2); bench-4 (RTL facc9d2) | open (pending `ulfe:mutants:all`, a `tool:` row) |
 | Setup at the slow corner, placed, func | within 5% of the period (-0.43 ns) | -0.112 ns, TNS -0.89 ns (ideal clocks) | release-13 (`make signoff`, clean clone of ff25e40, RTL facc9d2) | met |
